@@ -1,0 +1,134 @@
+asrc_slice design review
+========================
+
+Before design work the plan was read against the requirements alone, with
+concrete cases worked through it: normal operation, limits and mode changes,
+and the budgets. Rows R1 to R10 come from that review. The revised plan was
+then reviewed the same way, which gave rows S1 to S3. Every fix below is part
+of the specification, and the last column names the testbench run or flow
+step that must show it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 33 32 22
+
+   * - Row
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - high
+     - With a strobe every 512 cycles, the first accumulate came 10 to 40
+       cycles after the strobe, so each instant overran into the next strobe
+       and instants ran every 1,024 cycles (1.0 MS/s).
+     - A one-deep pending strobe. The phases for the next instant are
+       computed during the current one, group 0 issues in the cycle after
+       group 15, and only a strobe that meets a pending one is an overrun.
+     - workload (prints ``FIGURE instant_cycles 512`` with no overrun),
+       overrun (strobes every 400 cycles, exact count)
+   * - R2
+     - high
+     - A single in-order input FIFO let a burst of beats for groups 0 to 15
+       retire one per 32 cycles. A beat for group 0 waited about 480 cycles,
+       and a group whose newest sample was still queued read a stale one.
+     - One sample queue per bank, so a free bank window takes up to 16
+       writes. The read position is held 18 samples behind the newest, so
+       the window ends two samples early.
+     - burst (16 beats in reverse group order before a strobe, bit-exact),
+       workload (input 0.4% faster than the instants, no beat lost)
+   * - R3
+     - high
+     - With ``out_ready`` low and the output FIFO nearly full, a group
+       already in the lanes took the last entry and the next result or a
+       status response was lost.
+     - A credit for every started group's result, and a separate status
+       response register.
+     - stall (``out_ready`` low over 10 groups from several phases of a
+       group, with a status read meanwhile)
+   * - R4
+     - high
+     - Skipped strobes or a stopped group let the window drift into the write
+       position or the previous lap of the ring, and a wrapped 16-bit
+       timestamp looked fresh.
+     - Skipped strobes still advance the phase. A group without a sample for
+       8 updates unlocks, is muted, and re-centres on its next sample.
+     - starve (one group stopped for 20 instants), overrun (long run with
+       overruns keeps the window)
+   * - R5
+     - medium
+     - After ``rst_n`` fell, ``in_ready`` stayed high for two to three edges,
+       and unreset phases and SRAM contents made outputs depend on the start
+       state.
+     - Reset latencies and the fate of beats around them are specified.
+       Phases and loop state are reset, and taps not written since the
+       group was enabled read as zero.
+     - reset (mid-traffic, with an access in the first cycle after release),
+       the four-state simulation and the netlist runs
+   * - R6
+     - medium
+     - In shift mode with ``scan_en`` held at 1, the timer saw no edge
+       through the clock gates, so hold behind the gates was left unrepaired.
+     - The flow's constraints leave ``scan_en`` and ``scan_mode`` free. The
+       sign-off modes hold them.
+     - sign-off hold in shift mode at FF, scan shift simulation through all
+       eight chains
+   * - R7
+     - medium
+     - The Horner pipeline needed 63 to 78% of the space south of the
+       kernels, and kernel B touched the first lane tile, so the broadcast
+       crossed macros.
+     - A 20 um standard-cell gap between the kernels and the lane field.
+     - density map and layout picture of the first placement
+   * - R8
+     - medium
+     - At ``LANES`` = 4 a lane with two macros held only half the history
+       that two channels need.
+     - A lane has 8 / ``LANES`` channel slices with an even and odd bank each,
+       16 history macros at either value.
+     - workload at ``LANES`` = 4 in the first synthesis study
+   * - R9
+     - minor
+     - An SLVT cap of 20% at the base only made the 940 ps revision harder,
+       since the ECO touches at most 4% of cells.
+     - Cap at 30% of cells at the base.
+     - SLVT share from the project's script at every layout
+   * - R10
+     - note
+     - The kit's behavioural SRAM models OR new data into the word, which
+       would corrupt read-modify-writes and kernel reloads in simulation.
+     - The project's simulation models write plainly.
+     - reload, collision (repeated history writes to one word)
+   * - S1
+     - high
+     - Phases advanced at the strobe, while the running instant and the
+       pending one still needed the old values. A stall or an overrun gave
+       an instant the phase meant for the next one.
+     - Phases are tied to instants. A group's update runs at its issue, after
+       the instant has taken its phase, and skips count against the pending
+       instant, which has its own phase.
+     - phase_stall, overrun
+   * - S2
+     - high
+     - A coefficient load between a ``KERNEL_SELECT`` write and the next group
+       0 issue went into the kernel about to become active, so an instant ran
+       on a half-loaded kernel.
+     - The shadow follows the active select, a pending bit shows a requested
+       change, loads are dropped and counted while it is set, and a select
+       written while idle applies at once.
+     - reload, registers
+   * - S3
+     - high
+     - A two-cycle history write could meet the first read of a group that
+       starts without notice, so the read saw a half-written word or the
+       write merged stale data.
+     - History reads come a fixed number of cycles after the tap issue, and
+       the write unit starts a read-modify-write only if neither of its two
+       cycles meets a read.
+     - collision
+
+One finding was not adopted. A reading of the locked size ceiling of 96,000
+cells as a doubled size estimate is not a fault, because that figure is the
+sign-off size check's ceiling, set at twice the estimate since synthesis
+settings alone move the count by half, and the planned 48,000 cells remain
+the figure the count is reported against and that decides the lane count.

@@ -1,0 +1,567 @@
+asrc_slice specification
+========================
+
+Design
+------
+
+The slice resamples 16 converter groups of eight channels, each group on its
+own sample clock, onto the recorder's common output instants. An instant is
+announced by a one-cycle strobe on ``instant_strobe`` with its time on
+``instant_time``. For every instant the slice computes all 128 output channels
+as 32-tap interpolations and sends one 128-bit output beat per enabled group.
+
+The work is laid out in time rather than in parallel. A sequencer walks the 16
+groups in order and gives each group 32 consecutive cycles, one per tap. In
+each cycle the coefficient generator evaluates one 20-bit coefficient for the
+current group and tap, and it is broadcast to eight MAC lanes, one per channel
+of the group, which multiply it with their own history sample. One group takes
+32 cycles and one instant 16 x 32 = 512, so at 1.02 GHz the slice delivers
+2.0 MS/s per channel (2.08 MS/s at 1.064 GHz). Instants follow each other
+with no gap, and the pipeline latency is paid once, not per instant.
+
+The design is flat, runs on one clock, and is built as one level. The size
+parameter is ``LANES`` in the RTL package, planned at 8. At 4 lanes each lane
+serves two channels and an instant takes 1,024 cycles.
+
+Data flow
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 58
+
+   * - Unit
+     - Module
+     - Job
+   * - Input framer
+     - ``asrc_framer``
+     - decodes the beat kind, keeps the per-group sample state, queues sample
+       beats per history bank, passes configuration requests on
+   * - Configuration
+     - ``asrc_config``
+     - registers, kernel select, coefficient loads, status responses
+   * - Ratio tracker
+     - ``asrc_tracker``
+     - snapshots, per-group second-order loop on one shared datapath
+   * - Sequencer
+     - ``asrc_sequencer``
+     - strobes, pending and running instants, credits, the tap issue bundle
+   * - Coefficient generator
+     - ``asrc_coef_gen``
+     - kernel SRAMs A and B, Horner pipeline, coefficient broadcast
+   * - History write
+     - ``asrc_history_write``
+     - read-modify-write of queued samples around the lanes' reads, lane
+       control
+   * - MAC lane (x ``LANES``)
+     - ``asrc_lane``
+     - history SRAMs, 16x20 multiply, 40-bit accumulate, round and saturate
+   * - Packer
+     - ``asrc_packer``
+     - output FIFO of four beats, status response register, output mux,
+       credit return
+   * - Pass-through
+     - ``asrc_pass_through``
+     - two register stages for the neighbouring capture block's bus
+
+A sample beat enters at the west edge, is counted by the framer and waits in
+the queue of its history bank until the history write unit finds two free
+cycles on that bank. A strobe freezes the sample state of every group into a
+snapshot. When the instant runs, the sequencer asks the tracker for each
+group's phase, turns the phase into 32 history addresses and a kernel address
+per tap, and the coefficient generator and the lanes do the rest. The packer
+collects the eight lane results into one beat and sends it east.
+
+Clocking and reset
+------------------
+
+There is one clock, ``clk``, with a period of 980 ps (940 ps in the ECO
+revision) and 10 ns in scan shift. Configuration arrives in band, so there is
+no second clock.
+
+``rst_n`` is asynchronous at the pin. It passes a two-flop synchronizer
+(``asrc_reset_sync``) whose inverted output is the internal active-high
+synchronous ``reset``. ASAP7 has no scan flop with an asynchronous clear, so
+the reset takes effect a fixed number of edges after the pin. In scan mode
+``reset`` is ``~rst_n`` directly. We also keep ``reset_delayed``, the reset
+one cycle later, and close the ports while ``port_quiet = reset |
+reset_delayed`` is high: ``in_ready``, ``out_valid`` and both pass-through
+valid stages are held at 0.
+
+Take E0, E1, E2 and so on as consecutive rising edges, with ``rst_n``
+changing between E0 and E1.
+
+* Entry. The synchronizer samples 0 at E1 and E2, ``reset`` is high after E2
+  and acts on the registers at E3 and at every edge while the pin is low.
+  From the cycle after E2, ``in_ready`` and ``out_valid`` are 0.
+* Exit. ``reset`` is low after E2 and ``port_quiet`` after E3. ``in_ready``
+  may be 1 in the cycle after E3, so the earliest input transfer completes at
+  E4.
+
+The reset clears every control register: configuration registers (to their
+reset values), counters, queues, the pending and running instants, credits
+(back to 4), phases, integrators, lock and idle state, and fill counts.
+Datapath pipeline registers and SRAM contents are not reset. The kernel SRAMs
+keep their words across a reset, and because the kernel select returns to A,
+kernel B is then the shadow. History contents are ignored after a reset
+because every fill count is zero. What happens to beats around a reset is
+given in the interface description, section Reset.
+
+Input beats and sample state
+----------------------------
+
+The framer handles one beat per cycle, in order. ``in_ready`` comes from
+registers and has no combinational path from ``in_*``. For each group the
+framer keeps a 6-bit ``write_count``, a 7-bit ``fill``, the 16-bit
+``newest_time`` and a ``seen`` flag. An accepted sample beat of an enabled
+group takes ring slot ``write_count``, and at acceptance ``write_count``
+steps by one (mod 64), ``fill`` becomes min(fill + 1, 64), ``newest_time``
+takes ``in_timestamp`` and ``seen`` is set. A sample beat for a disabled group
+is accepted and dropped. While a group's enable bit is 0 its ``fill`` is held
+at 0, and ``write_count`` and ``newest_time`` hold. The beat itself is queued
+for bank ``group[0]``.
+
+Instants, strobes, overruns and credits
+---------------------------------------
+
+The sequencer has one pending and one running instant. A strobe that finds no
+pending instant becomes the pending one, with its time and a skip count of 0,
+and the tracker copies every group's sample state into the pending snapshot
+(``seen`` flags then clear). A sample accepted in the strobe's own cycle is not
+in the snapshot and leaves ``seen`` set. A strobe that finds an instant
+pending is an overrun: ``OVERRUN_COUNT`` counts it, the pending instant's skip
+count steps by one (saturating at 7), and nothing else happens.
+
+The pending instant starts in the cycle after the last tap of group 15 of the
+running instant is issued, or in the cycle after its strobe when the sequencer
+is idle. In the start cycle the pending instant and its snapshot become the
+running ones, ``INSTANT_COUNT`` steps, the group enables are latched, the
+kernel select is applied, and group 0 issues. A strobe in that same cycle finds
+the pending register being emptied and becomes the new pending instant. For
+example, a strobe at cycle 1000 on an idle slice issues tap 0 of group 0 at
+cycle 1001, and back-to-back instants start exactly 512 cycles apart.
+
+Group g issues taps 0 to 31 in 32 consecutive cycles and group g + 1 follows
+at once. A group whose latched enable is 0 issues no taps, gets no tracker
+update and gives no beat, but still takes its 32 cycles, so the instant length
+does not depend on the enables.
+
+Credits keep the output FIFO from overflowing. The sequencer holds 4 credits
+after reset, and an enabled group starts only if it holds one, which it takes.
+A sample beat leaving the output port returns one. Without a credit at a group
+boundary the issue waits, and every later group with it. The instant start
+itself (snapshot, count, enables, kernel select) is not delayed, only the taps.
+Status responses have their own register and take no credit.
+
+Phases are tied to instants. Group g issued in instant k uses the phase the
+tracker holds for g, and the tracker then computes g's phase for instant k + 1
+from instant k's snapshot and skip count. A skip count is final once its
+instant starts, because later overruns count against the next pending instant.
+A stall therefore changes when an instant runs but never which phase it uses.
+
+Ratio tracker
+-------------
+
+Each group has a 40-bit ``phase`` (6.34 unsigned, bits 39..34 the ring index),
+a signed 40-bit integrator ``integ``, a ``locked`` flag and a 4-bit ``idle``
+count. The configuration gives the group's ``seed`` (``RATIO_SEED``, 6.34
+samples per instant) and ``LOOP_BANDWIDTH`` with the shifts ``kp`` (bits 3..0)
+and ``ki`` (bits 7..4). The update for group g runs at the group's issue, after
+the phase for this instant has been taken. With the running snapshot's
+``n = write_count``, ``ts = newest_time`` and ``seen``, the instant's time
+``T`` and its skip count ``s``, and all arithmetic modulo 2^40 unless stated:
+
+.. code-block:: text
+
+   inc     = seed + integ
+   step    = (1 + s) * inc
+   elapsed = min((T - ts) mod 2^16, 1023)
+   frac    = bits [49:9] of elapsed * inc          (50-bit product)
+   W       = ((n - 1) mod 64) << 34  +  frac
+   e       = W - (18 << 34) - phase                 (signed 40-bit)
+
+``W`` is the write position at the instant: the newest sample plus the time
+since it arrived, converted to samples with the current increment (an instant
+is 2^9 cycles). The loop holds the read position 18 samples behind it, so the
+32-tap window ends about two samples before the newest sample and never reads
+one that may still wait in a queue. Then, with ``>>>`` an arithmetic shift:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - State
+     - Update
+   * - locked, seen
+     - ``integ += e >>> ki``, then ``phase += (1 + s) * (seed + integ) + (e >>> kp)``,
+       ``idle = 0``. ``WINDOW_ERROR_COUNT`` counts the update if
+       ``|e| >= 8 << 34``.
+   * - locked, not seen
+     - ``phase += step`` (free run, integrator holds), ``idle += 1``, and the
+       group unlocks when ``idle`` reaches 8
+   * - unlocked, seen
+     - ``phase = W - (18 << 34) + step`` (re-centre), integrator holds,
+       ``locked = 1``, ``idle = 0``
+   * - unlocked, not seen
+     - ``phase += step``, ``idle`` holds
+
+A group whose enable bit is 0 gets no update, and its ``locked`` and ``idle``
+are cleared for as long as the bit is 0. A ``RATIO_SEED`` write clears the
+group's integrator. An unlocked group still issues its taps, but its beat
+carries all-zero data.
+
+With rate error ``u`` and ``a = 2^-kp``, ``b = 2^-ki``, the locked loop per
+instant is
+
+.. code-block:: text
+
+   e[k+1] = (1 - a - b) e[k] + u[k-1]
+   u[k]   = u[k-1] - b e[k]
+
+whose poles solve ``z^2 - (2 - a - b) z + (1 - a) = 0``. The loop is stable
+for every pair of shifts and has real poles when ``(a + b)^2 >= 4b``. The reset
+value 0x83 (``kp`` = 3, ``ki`` = 8) puts the poles at 0.951 and 0.920, just
+over critical damping, with a time constant of about 20 instants. In the
+reference model's self-test, input 0.4% faster than the instants locks at the
+first update, the largest ``|e|`` is 0.025 samples, it is under 0.0015 samples
+after 200 instants, and the increment settles at 1.004007.
+
+Read window
+-----------
+
+At the issue of group g the phase is split into ``p = phase[39:34]`` and
+``f = phase[33:0]``. The segment is ``f[33:31]`` and the local abscissa
+``x = f[30:19]`` (12 bits, unsigned), so the lower 19 fraction bits are not
+used by the datapath. Tap k (0..31) reads ring index ``i = (p - 15 + k) mod 64``
+from bank ``g[0]`` at SRAM address ``{g[3:1], i[5:1]}``, half ``i[0]`` (half 0
+is bits 15..0, half 1 bits 31..16), and the kernel word at address
+``{k[4:0], segment[2:0]}``.
+
+A tap's sample counts only if it was written since the group was enabled,
+judged by the running snapshot: with ``d = (n - 1 - i) mod 64`` the sample is
+valid if ``d < fill``. Otherwise it reads as 0, so outputs never depend on the
+SRAMs' power-up contents.
+
+For example, group 5 with ``phase = 40 + 0.3`` samples has ``p`` = 40,
+segment 2 and ``x`` = 1638. Tap 0 reads ring index 25, which is word 76 of
+the odd bank, half 1, with kernel word 2. Tap 31 reads index 56.
+
+Coefficient generation
+----------------------
+
+The kernel is a sinc under the four-term Blackman-Harris window, a sum of
+cosines as in "Window functions on FPGAs", section Implementation:
+
+.. code-block:: text
+
+   h(t) = sinc(t) w(t),   sinc(t) = sin(pi t) / (pi t),   |t| <= 16
+   w(t) = 0.35875 - 0.48829 cos(2 pi u) + 0.14128 cos(4 pi u) - 0.01168 cos(6 pi u)
+   u    = (t + 16) / 32
+   t    = k - 15 - (segment + x / 4096) / 8
+
+Every tap is cut into 8 segments of 1/8 sample, and each segment is a cubic in
+``x / 4096``. The coefficient width follows the kernel's resolution, as the
+same article argues in its paragraph on the data width of the window
+function: 32 taps x 8 segments x 2^12 steps are 2^20 points, which 20 bits
+resolve.
+
+A kernel word is 128 bits and holds four signed 32-bit coefficients scaled so
+that 1.0 is 2^30: c3 in bits 127..96, c2 in 95..64, c1 in 63..32 and c0 in
+31..0. The generator evaluates, with x unsigned and every sum wrapped to 32
+bits,
+
+.. code-block:: text
+
+   y3 = c3
+   y2 = ((y3 * x) >>> 12) + c2          (32 x 12-bit signed product, 44 bits)
+   y1 = ((y2 * x) >>> 12) + c1
+   y0 = ((y1 * x) >>> 12) + c0
+   coef = saturate_20((y0 + 2^11) >>> 12)
+
+The rounding add is exact (33 bits). ``coef`` is signed 20-bit with 1.0 at
+2^18.
+
+The reference model fits the words offline. Each segment is a least-squares
+cubic over 256 points (x = 8, 24, .. 4088), computed in plain double-precision
+arithmetic without a vector library so that the words are repeatable, and
+rounded to the nearest 2^-30. Because x < 4096, every Horner intermediate is
+bounded by the sum of the coefficient magnitudes, which is at most 1.05 for
+these words, so nothing wraps. Measured over every word and every x, the
+coefficient is within 1.0 LSB of h(t) and the 32 coefficients of any phase
+sum to 1.0 within 1.2e-5.
+
+The two kernel SRAMs are A (select 0) and B (select 1). One is active and the
+other is the shadow, which takes the coefficient loads. Taps issued from group
+0 of an instant onwards read the kernel that was active at that group 0 issue.
+The select and load rules are in the interface description, section Kernel
+select.
+
+History and bank conflicts
+--------------------------
+
+Each lane holds, per channel slice, an even bank (groups 0, 2, .. 14) and an
+odd bank (groups 1, 3, .. 15), each a 256x32 SRAM of 8 groups x 32 words of two
+samples. During group g the lanes read bank ``g[0]`` once per cycle. Because
+groups alternate banks, each bank is read for 32 cycles and left free for 32.
+
+The SRAM has no write mask, so a sample write is a read-modify-write: the word
+is read in cycle c and the merged word written in c + 1, in all eight lanes'
+same bank at the same address, each lane merging its own channel. The framer
+keeps one queue of four beats per bank, so a beat never waits behind a beat for
+the other bank, and a free window can take up to 16 writes.
+
+Reads always win. The lanes read the history a fixed number of cycles after
+the tap issue, to line up with the coefficient pipeline, so the history write
+unit sees every read coming. It starts a read-modify-write on bank b in cycle
+c only if bank b has no read in cycles c and c + 1. A write therefore never
+corrupts a read, a read never sees a half-written word, and the first read of
+a group needs no warning. The kit's behavioural SRAM models OR new data into
+the word. The project's simulation models write plainly.
+
+MAC and output
+--------------
+
+Each lane multiplies its 16-bit sample (0 for an invalid tap) by the 20-bit
+coefficient into a 36-bit product in two pipeline stages, and accumulates 32
+products in 40 bits. The first tap loads the product instead of adding, with
+the clear as a select of zero on the feedback operand, so the only one-cycle
+loop is one 40-bit add and one mux. After tap 31:
+
+.. code-block:: text
+
+   result = saturate_16((acc + 2^17) >>> 18)      (round half up, exact add)
+
+The packer forms one beat per enabled group and instant: ``out_kind`` 0,
+``out_group`` g, ``out_timestamp`` the instant's time, channel c in bits
+16c+15..16c, all zero if the group was unlocked at its issue. Beats keep group
+order. A status response and a sample beat waiting together leave status
+first. ``out_*`` come from registers, with at most a 2:1 select after them,
+and ``out_valid`` stays high until the beat is taken.
+
+Pass-through
+------------
+
+``pass_out_data`` and ``pass_out_valid`` are ``pass_in_data`` and
+``pass_in_valid`` delayed by exactly two cycles through two scanned register
+stages. The valid stages reset to 0 and are held at 0 while ``port_quiet`` is
+high. The data stages are not reset. The neighbouring capture block owns the
+bus's meaning.
+
+Reference model
+---------------
+
+The bit-exact reference is the Python model in ``model/``. It fits and
+returns the kernel words (``kernel_words()``), evaluates one coefficient
+(``coefficient(word, x)``), and ``SliceModel`` takes cycle-stamped events
+(``reset``, ``sample``, ``write``, ``read``, ``strobe``, ``reserved``,
+``finish``) and lists the expected sample beats and status responses in
+order. A sample counts in a strobe's snapshot if its cycle is earlier than the
+strobe's. Within one cycle the sequencer's work comes before the input events,
+which is how the registers behave: a write in cycle c is seen by the sequencer
+from cycle c + 1, and a coefficient load in the cycle of a group 0 issue sees
+the select state from before that issue. Without an output stall the model's
+timing is exact (start one cycle after the strobe when idle, otherwise 512
+cycles after the previous start, group g at start + 32g). Stall runs describe
+``out_ready`` to the model with ``hold_output``, which models the credits with
+an assumed result latency, so such runs keep a guard band of a few cycles.
+The model also lists history reads that fall within a few tens of cycles of a
+write to the same slot, where the RTL outcome depends on queue timing, and a
+test must avoid them.
+
+``python3 model/asrc_model.py --selftest`` checks the words against a stored
+digest, Horner against floating point, the DC gain, register behaviour,
+instant timing, overruns, credits, and the loop's lock, error, starvation and
+output, and exits non-zero on any failure.
+
+Floorplan
+---------
+
+The outline is a 2.2 : 1 rectangle, long side east-west, at 52% starting
+utilization of cells and macros over the core, fixed from the synthesized area
+at RTL freeze. With about 7,000 um2 of cells and 8,430 um2 of macros, the
+core is about 29,700 um2, near 256 x 116 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Macro
+     - Count
+     - Placement
+   * - fakeram7_256x32 (8.36 x 42 um)
+     - 16
+     - history, one lane tile per lane: even bank mirrored (MY) and odd bank
+       (R0), pin edges facing a 10 um channel that opens towards the centre
+       line. Four tiles along the north edge, four along the south edge.
+   * - fakeram_256x128 (16.72 x 84 um)
+     - 2
+     - kernels A and B against the north edge, east of the west zone,
+       mirrored so that their pin edges face a 10 um channel between them
+
+Data flows west to east. The west zone (about 40 um) holds the framer,
+configuration, tracker and sequencer. East of the kernels, a standard-cell gap
+of about 20 um separates them from the lane field, so the Horner pipeline has
+the space south of the kernels and in the gap, and the broadcast reaches the
+centre band without crossing a macro. The centre band between the two tile
+rows (about 32 um) carries the coefficient broadcast, the history write data
+and the lane results, with each lane's multiplier and accumulator at its
+tile's channel. The packer, output FIFO and second pass-through stage are in
+the east zone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Edge
+     - Pins
+   * - West
+     - input stream on M4 at the middle of the edge, ``pass_in_*`` on M6 in the
+       north and south thirds
+   * - East
+     - output stream on M4 at the middle of the edge, ``pass_out_*`` on M6 in
+       the north and south thirds at the same heights as the west side
+   * - North
+     - ``clk``, ``rst_n``, ``instant_strobe``, ``instant_time``, scan pins,
+       near the middle of the lane field
+
+The pass-through bits run straight over the macro rows on M6 and leave the
+centre band to the lanes. Routing uses M1 to M7. Power uses M1 and M2 rails,
+M5 and M6 straps, and wide M8 and M9 straps with the block pins on M9. Macros
+join through M5 over their M4 supply pins. The static drop limit is 3% per rail
+at TT with 42 mW of SRAM power (2 mW per history macro, 5 mW per kernel macro).
+
+There is one clock tree from the north pin. The SRAM clock pins join the
+register tree. There are nine clock gates (``asrc_clock_gate``), one per lane
+on the MAC pipeline and one on the tracker's loop state, each with its test
+enable on ``scan_en``. The SRAMs stay on the free-running clock.
+
+Timing budget
+-------------
+
+Setup is closed at 980 ps at SS (0.63 V, 100 C) with 5% OCV, and the ECO
+revision at 940 ps. Hold is closed at SS and FF with 8 ps of uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Flop to flop
+     - 980 ps
+     - 940 ps
+   * - Setup uncertainty, 3% of the period
+     - 29.4 ps
+     - 28.2 ps
+   * - OCV, 5% of a path that fills the cycle
+     - about 45 ps
+     - about 43 ps
+   * - Clock-to-output and setup of a flop at SS
+     - about 100 ps
+     - about 100 ps
+   * - Clock skew
+     - 30 ps
+     - 30 ps
+   * - Left for logic and wire
+     - about 775 ps
+     - about 739 ps
+
+An SRAM read launches from the macro clock instead of a flop. Its 218 ps
+clock-to-output with the 10% derate is 240 ps, so 980 - 29.4 - 240 - 45 (OCV)
+minus 45 (capture setup) leaves about 620 ps, or 590 ps after 30 ps of skew. That
+is why SRAM outputs are registered next to the macro. A 40-bit add fits in one
+cycle. A 16x20 multiply does not at SS and takes two stages. The ECO revision
+takes about 40 ps from every path (38.8 ps of period less uncertainty) and may
+touch at most 4% of the cells, so the base flow repairs setup against 0.94 ns
+in its repair margin while the constraints stay at 0.98 ns. LVT is the main
+flavour, and SLVT is kept under 30% of cells at the base because the limit is
+35% and the ECO touches at most 4%. Figures that rest on the SRAM's
+typical-only view are estimates.
+
+The port budgets are fractions of the period, measured against the mean clock
+arrival:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Port
+     - Budget
+     - 980 ps
+     - 940 ps
+     - Left inside
+   * - Input stream, ``instant_*``: input delay
+     - 40%
+     - 392 ps
+     - 376 ps
+     - 559 ps
+   * - Output stream: output delay
+     - 50%
+     - 490 ps
+     - 470 ps
+     - 461 ps
+   * - Pass-through: input and output delay
+     - 45%
+     - 441 ps
+     - 423 ps
+     - 510 ps
+   * - Every port in shift mode
+     - 40%
+     - 4 ns of 10 ns
+     -
+     -
+
+The last column is what the base period leaves inside the block after the
+budget and the setup uncertainty. The output stream gets 461 ps, so every
+``out_*`` leaves from a register with at most a 2:1 select after it. Ports are
+driven by BUFx4_ASAP7_75t_R and loaded with 10 fF.
+
+Scan
+----
+
+The slice is full scan with SDFH flops in eight chains (``scan_in[7:0]``,
+``scan_out[7:0]``), stitched by location after the first global placement,
+balanced to within one flop, and with no chain ending on a synchronizer's first
+stage. ``scan_out`` is tied low in the RTL until stitching. In shift mode
+(``scan_mode`` = 1, ``scan_en`` = 1) the reset comes straight from ``rst_n`` and
+every clock gate is forced on by ``scan_en``. The flow's constraints leave
+``scan_en`` and ``scan_mode`` free, so the timer sees the gated clocks and hold
+behind the gates is repaired for shift. The sign-off modes hold them by case
+analysis.
+
+Size
+----
+
+The first estimates add to about 42,000 cells before repair and tree buffers,
+which should land near the planned 48,000 with 8 lanes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Unit
+     - Cells
+   * - Framer
+     - 3,500
+   * - Configuration
+     - 1,500
+   * - Tracker
+     - 7,000
+   * - Sequencer
+     - 800
+   * - Coefficient generator
+     - 6,000
+   * - History write
+     - 1,500
+   * - MAC lanes, 8 x 2,300
+     - 18,400
+   * - Packer
+     - 2,200
+   * - Pass-through
+     - 1,000
+   * - Total
+     - 41,900
+
+The first synthesis counts them and the count is reported against 48,000. If
+8 lanes give more than about 62,000 cells, we drop to 4 lanes and the instant
+takes 1,024 cycles. The choice is made at that first count and not later. At 4
+lanes a lane has two channel slices, each with its own even and odd bank, so
+there are 16 history macros at either value.
