@@ -17,6 +17,11 @@ package asrc_pkg;
   localparam int FRAC_W = 34;
   localparam int TIME_W = 16;
 
+  // Datapath latencies in cycles after a tap issue
+  localparam int COEF_LATENCY = 9;
+  localparam int HISTORY_READ_DELAY = COEF_LATENCY - 1;
+  localparam int RESULT_LATENCY = COEF_LATENCY + 5;
+
   // Beat kinds on in_kind and out_kind
   localparam logic [1:0] KIND_SAMPLE = 2'd0;
   localparam logic [1:0] KIND_WRITE = 2'd1;

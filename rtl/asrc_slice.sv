@@ -397,7 +397,6 @@ module asrc_slice
 
   asrc_pass_through u_pass_through (
     .clk(clk),
-    .reset(reset),
     .port_quiet(port_quiet),
     .pass_in_valid(pass_in_valid),
     .pass_in_data(pass_in_data),

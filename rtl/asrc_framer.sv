@@ -1,0 +1,215 @@
+// Input framer: input register, kind decode and the two sample queues
+//
+// Beats enter a head register with one skid entry behind it, so in_ready is a register
+// output. The head beat is handled in order: a sample beat of an enabled group takes the
+// next ring slot of its group and goes into the queue of its bank (group bit 0), a beat of a
+// disabled group or of the reserved kind is dropped, and a write or read goes to the
+// configuration unit when it is ready. The framer keeps each group's write count, fill,
+// newest timestamp and seen flag, which the tracker takes as a snapshot at each strobe.
+module asrc_framer
+  import asrc_pkg::*;
+(
+  input  logic                          clk,
+  input  logic                          reset,
+  input  logic                          port_quiet,
+
+  input  logic                          in_valid,
+  output logic                          in_ready,
+  input  logic [1:0]                    in_kind,
+  input  logic [3:0]                    in_group,
+  input  logic [15:0]                   in_timestamp,
+  input  logic [127:0]                  in_data,
+
+  input  logic [GROUPS-1:0]             group_enable,
+
+  output logic [1:0]                    bank_beat_valid,
+  output logic [1:0][3:0]               bank_beat_group,
+  output logic [1:0][5:0]               bank_beat_slot,
+  output logic [1:0][127:0]             bank_beat_data,
+  input  logic [1:0]                    bank_beat_pop,
+
+  output logic                          cfg_valid,
+  output logic                          cfg_write,
+  output logic [15:0]                   cfg_address,
+  output logic [3:0]                    cfg_group,
+  output logic [127:0]                  cfg_data,
+  input  logic                          cfg_ready,
+  output logic                          reserved_event,
+
+  output logic [GROUPS-1:0][5:0]        group_write_count,
+  output logic [GROUPS-1:0][6:0]        group_fill,
+  output logic [GROUPS-1:0][15:0]       group_newest_time,
+  output logic [GROUPS-1:0]             group_seen,
+  input  logic                          snapshot_take
+);
+
+  localparam int QUEUE_DEPTH = 4;
+  localparam logic [6:0] FILL_MAX = 7'(RING);
+
+  logic [GROUPS-1:0][6:0] fill;
+
+  // Head and skid registers
+  logic         head_valid;
+  logic [1:0]   head_kind;
+  logic [3:0]   head_group;
+  logic [15:0]  head_timestamp;
+  logic [127:0] head_data;
+  logic         skid_valid;
+  logic [1:0]   skid_kind;
+  logic [3:0]   skid_group;
+  logic [15:0]  skid_timestamp;
+  logic [127:0] skid_data;
+  logic         transfer;
+  logic         head_take;
+  logic         head_free;
+
+  // Decode of the head beat
+  logic         head_sample;
+  logic         head_enabled;
+  logic         head_bank;
+  logic         sample_accept;
+  logic [1:0]   queue_full;
+
+  assign in_ready = !skid_valid && !port_quiet;
+  assign transfer = in_valid && in_ready;
+
+  always_comb begin
+    case (head_kind)
+      KIND_SAMPLE: head_take = !head_enabled || !queue_full[head_bank];
+      KIND_WRITE, KIND_READ: head_take = cfg_ready;
+      default: head_take = 1'b1;
+    endcase
+  end
+
+  assign head_free = !head_valid || head_take;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      head_valid <= 1'b0;
+      skid_valid <= 1'b0;
+    end else if (head_free) begin
+      head_valid <= skid_valid || transfer;
+      skid_valid <= 1'b0;
+    end else if (transfer) begin
+      skid_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_free) begin
+      if (skid_valid) begin
+        head_kind <= skid_kind;
+        head_group <= skid_group;
+        head_timestamp <= skid_timestamp;
+        head_data <= skid_data;
+      end else begin
+        head_kind <= in_kind;
+        head_group <= in_group;
+        head_timestamp <= in_timestamp;
+        head_data <= in_data;
+      end
+    end
+    if (transfer) begin
+      skid_kind <= in_kind;
+      skid_group <= in_group;
+      skid_timestamp <= in_timestamp;
+      skid_data <= in_data;
+    end
+  end
+
+  // Kind decode
+  assign head_sample = head_valid && head_kind == KIND_SAMPLE;
+  assign head_enabled = group_enable[head_group];
+  assign head_bank = head_group[0];
+  assign sample_accept = head_sample && head_enabled && !queue_full[head_bank];
+
+  assign cfg_valid = head_valid && (head_kind == KIND_WRITE || head_kind == KIND_READ);
+  assign cfg_write = head_kind == KIND_WRITE;
+  assign cfg_address = head_timestamp;
+  assign cfg_group = head_group;
+  assign cfg_data = head_data;
+
+  assign reserved_event = head_valid && head_kind == KIND_RESERVED;
+
+  // Sample queues, one per bank
+  for (genvar bank = 0; bank < 2; bank++) begin : g_queue
+    logic [QUEUE_DEPTH-1:0][3:0]   entry_group;
+    logic [QUEUE_DEPTH-1:0][5:0]   entry_slot;
+    logic [QUEUE_DEPTH-1:0][127:0] entry_data;
+    logic [1:0] write_pointer;
+    logic [1:0] read_pointer;
+    logic [2:0] count;
+    logic       push;
+    logic       pop;
+
+    assign push = sample_accept && head_bank == 1'(bank);
+    assign pop = bank_beat_pop[bank];
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        write_pointer <= 2'd0;
+        read_pointer <= 2'd0;
+        count <= 3'd0;
+      end else begin
+        if (push) begin
+          write_pointer <= write_pointer + 2'd1;
+        end
+        if (pop) begin
+          read_pointer <= read_pointer + 2'd1;
+        end
+        count <= count + 3'(push) - 3'(pop);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (push) begin
+        entry_group[write_pointer] <= head_group;
+        entry_slot[write_pointer] <= group_write_count[head_group];
+        entry_data[write_pointer] <= head_data;
+      end
+    end
+
+    assign queue_full[bank] = count == 3'(QUEUE_DEPTH);
+    assign bank_beat_valid[bank] = count != 3'd0;
+    assign bank_beat_group[bank] = entry_group[read_pointer];
+    assign bank_beat_slot[bank] = entry_slot[read_pointer];
+    assign bank_beat_data[bank] = entry_data[read_pointer];
+
+    assert property (@(posedge clk) disable iff (reset !== 1'b0) !(pop && count == 3'd0));
+  end
+
+  // Sample state per group
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group_state
+    logic accept_here;
+
+    assign accept_here = sample_accept && head_group == 4'(g);
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        group_write_count[g] <= 6'd0;
+        fill[g] <= 7'd0;
+        group_newest_time[g] <= 16'd0;
+        group_seen[g] <= 1'b0;
+      end else begin
+        if (accept_here) begin
+          group_write_count[g] <= group_write_count[g] + 6'd1;
+          group_newest_time[g] <= head_timestamp;
+          if (fill[g] != FILL_MAX) begin
+            fill[g] <= fill[g] + 7'd1;
+          end
+        end
+        if (!group_enable[g]) begin
+          fill[g] <= 7'd0;
+        end
+
+        // An acceptance in the snapshot cycle is left for the next snapshot
+        group_seen[g] <= accept_here || (group_seen[g] && !snapshot_take);
+      end
+    end
+
+    // The fill register clears one cycle after the enable does, so a snapshot in that
+    // cycle gets the masked value.
+    assign group_fill[g] = group_enable[g] ? fill[g] : 7'd0;
+  end
+
+endmodule
