@@ -18,6 +18,15 @@ module asrc_reset_sync (
     stage2_n <= stage1_n;
   end
 
-  assign reset = scan_mode ? ~rst_n : ~stage2_n;
+  // Scan bypass as one kit cell. Written as a mux, synthesis adds the
+  // consensus term ~rst_n & ~stage2_n, which case analysis on scan_mode
+  // cannot cut, and the raw pin then reaches every reset in functional mode.
+  AO22x1_ASAP7_75t_L u_bypass (
+    .A1(scan_mode),
+    .A2(~rst_n),
+    .B1(~scan_mode),
+    .B2(~stage2_n),
+    .Y(reset)
+  );
 
 endmodule
