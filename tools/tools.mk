@@ -1,0 +1,71 @@
+# Tools of the flow: synthesis by gatesyn, layout by laypnr, pictures by openroad.
+# Included by the Makefile; run from the repository's root.
+
+FLOW_DIR ?= build/flow
+KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef
+
+SYNTH := gatesyn
+LAYOUT := laypnr -exit
+DRAW := QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
+
+RTL_FILES := $(wildcard rtl/*.sv)
+SDC_FILES := constraints/asrc_slice.sdc
+FLOW_COMMON := flow/settings.tcl $(SDC_FILES)
+
+.PHONY: synth floorplan place pictures flow
+
+synth: $(FLOW_DIR)/synth/asrc_slice.v
+floorplan: $(FLOW_DIR)/floorplan/asrc_slice.odb
+place: $(FLOW_DIR)/place/asrc_slice.odb
+pictures: $(FLOW_DIR)/place/layout.png $(FLOW_DIR)/place/density.png
+flow: place pictures
+
+STAMP := python3 scripts/stamp.py
+
+.PHONY: always
+always:
+
+# Each stage depends on a stamp that changes only with the content of its inputs
+$(FLOW_DIR)/synth/inputs.sha: always
+	@$(STAMP) $@ tools/synth.tcl $(SDC_FILES) $(RTL_FILES)
+
+$(FLOW_DIR)/floorplan/inputs.sha: $(FLOW_DIR)/synth/asrc_slice.v always
+	@$(STAMP) $@ flow/floorplan.tcl $(FLOW_COMMON) $<
+
+$(FLOW_DIR)/scan/inputs.sha: $(FLOW_DIR)/floorplan/asrc_slice.odb always
+	@$(STAMP) $@ flow/scan_swap.tcl $(FLOW_COMMON) $<
+
+$(FLOW_DIR)/pdn/inputs.sha: $(FLOW_DIR)/scan/asrc_slice.odb always
+	@$(STAMP) $@ flow/pdn.tcl $(FLOW_COMMON) $<
+
+$(FLOW_DIR)/place/inputs.sha: $(FLOW_DIR)/pdn/asrc_slice.odb always
+	@$(STAMP) $@ flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON) $<
+
+$(FLOW_DIR)/synth/asrc_slice.v: $(FLOW_DIR)/synth/inputs.sha
+	mkdir -p $(@D)
+	$(SYNTH) tools/synth.tcl > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
+
+$(FLOW_DIR)/floorplan/asrc_slice.odb: $(FLOW_DIR)/floorplan/inputs.sha
+	mkdir -p $(@D)
+	$(LAYOUT) flow/floorplan.tcl > $(@D)/floorplan.log 2>&1 || (tail -20 $(@D)/floorplan.log; exit 1)
+
+$(FLOW_DIR)/scan/asrc_slice.odb: $(FLOW_DIR)/scan/inputs.sha
+	mkdir -p $(@D)
+	$(LAYOUT) flow/scan_swap.tcl > $(@D)/scan.log 2>&1 || (tail -20 $(@D)/scan.log; exit 1)
+
+$(FLOW_DIR)/pdn/asrc_slice.odb: $(FLOW_DIR)/pdn/inputs.sha
+	mkdir -p $(@D)
+	$(LAYOUT) flow/pdn.tcl > $(@D)/pdn.log 2>&1 || (tail -20 $(@D)/pdn.log; exit 1)
+
+$(FLOW_DIR)/place/asrc_slice.odb: $(FLOW_DIR)/place/inputs.sha
+	mkdir -p $(@D)
+	$(LAYOUT) flow/place.tcl > $(@D)/place.log 2>&1 || (tail -20 $(@D)/place.log; exit 1)
+
+$(FLOW_DIR)/place/layout.png: flow/pictures.tcl $(FLOW_DIR)/place/asrc_slice.odb
+	PICTURE_STAGE_DIR=$(FLOW_DIR)/place $(DRAW) flow/pictures.tcl > $(FLOW_DIR)/place/pictures.log 2>&1 \
+	  || (tail -20 $(FLOW_DIR)/place/pictures.log; exit 1)
+
+$(FLOW_DIR)/place/density.png: scripts/density_map.py $(FLOW_DIR)/place/asrc_slice.odb
+	python3 scripts/density_map.py $(FLOW_DIR)/place/asrc_slice.def $@ \
+	  $(foreach tag,L R SL,--lef $(KIT_LEF)/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
+	  --lef $(KIT_LEF)/fakeram7_256x32.lef --lef $(KIT_LEF)/fakeram_256x128.lef
