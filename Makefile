@@ -1,0 +1,57 @@
+# asrc_slice: model, testbench, layout flow and sign-off
+#
+#   make ci          what continuous integration runs
+#   make bench       every testbench run in Verilator (RUN=name for one)
+#   make cases       regenerate the testbench cases from the reference model
+#   make place       synthesis through placement (stages in build/flow)
+#   make signoff     the whole sign-off of the routed block
+
+SHELL := /bin/bash
+CONFIG := signoff/asrc_slice.toml
+SIGNOFF_OUT := build/signoff
+
+include tools/tools.mk
+
+.PHONY: ci model-check cases cases-check bench function early check-floorplan signoff
+
+# Reference model
+model-check:
+	python3 model/asrc_model.py --selftest
+
+cases:
+	python3 tests/gen_cases.py
+
+# The committed cases must be what the model gives today
+cases-check:
+	rm -rf build/cases-check
+	python3 tests/gen_cases.py --out build/cases-check
+	diff -r -q tests/cases build/cases-check
+
+# Testbench in Verilator, outside the sign-off
+BENCH_DIR := build/bench
+BENCH_RUNS := workload overrun burst stall starve reset reload registers collision phase_stall
+BENCH_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+BENCH_SOURCES := $(BENCH_RTL) $(wildcard tb/models/*.sv) tb/asrc_slice_tb.sv
+RUN ?= $(BENCH_RUNS)
+
+$(BENCH_DIR)/Vtb: $(BENCH_SOURCES)
+	mkdir -p $(BENCH_DIR)
+	verilator --binary --timing -j 4 --top-module asrc_slice_tb -Wno-fatal -Wno-lint -Wno-style \
+	  --timescale 1ns/1ps -Mdir $(BENCH_DIR)/obj -o ../Vtb $(BENCH_SOURCES) > $(BENCH_DIR)/build.log
+
+bench: $(BENCH_DIR)/Vtb
+	@for run in $(RUN); do \
+	  $(BENCH_DIR)/Vtb +test=$$run +period_ns=0.98 > $(BENCH_DIR)/$$run.log 2>&1; \
+	  if grep -E '^BENCH' $(BENCH_DIR)/$$run.log | tail -n 1 | grep -q '^BENCH PASS'; then echo "$$run: pass"; \
+	  else echo "$$run: FAIL (see $(BENCH_DIR)/$$run.log)"; exit 1; fi; \
+	done
+
+# Sign-off groups that need only the sources
+function:
+	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+
+# Constraints and taps on the placed layout
+early: $(FLOW_DIR)/place/asrc_slice.odb
+	signoff run $(CONFIG) --early $(FLOW_DIR)/place/asrc_slice.def --out $(SIGNOFF_OUT)/early
+
+ci: model-check cases-check function place equivalence early

@@ -1,0 +1,111 @@
+# Timing constraints of asrc_slice, in ps and fF
+
+# Mode: func and shift for sign-off, flow for the layout
+if {[info exists ::SIGNOFF_MODE]} {
+  set sdc_mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+  set sdc_mode $::env(SIGNOFF_MODE)
+} else {
+  error "asrc_slice.sdc: set SIGNOFF_MODE to func, shift or flow"
+}
+
+switch -- $sdc_mode {
+  func -
+  flow {
+    set clock_period 980.0
+    set setup_uncertainty 29.4
+  }
+  shift {
+    set clock_period 10000.0
+    set setup_uncertainty 300.0
+  }
+  default {
+    error "asrc_slice.sdc: unknown mode $sdc_mode"
+  }
+}
+
+# Clock
+create_clock -name clk -period $clock_period [get_ports clk]
+set_clock_uncertainty -setup $setup_uncertainty [get_clocks clk]
+set_clock_uncertainty -hold 8.0 [get_clocks clk]
+
+# Test mode
+switch -- $sdc_mode {
+  func {
+    # Functional mode holds the scan controls low, as the tester's board does
+    set_case_analysis 0 [get_ports scan_mode]
+    set_case_analysis 0 [get_ports scan_en]
+  }
+  shift {
+    # Shift mode holds scan_mode and scan_en high for the whole shift
+    set_case_analysis 1 [get_ports scan_mode]
+    set_case_analysis 1 [get_ports scan_en]
+  }
+}
+
+# Boundary drive and load
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10.0 [all_outputs]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAM macros have a typical view only, so they carry twice the cells' derate
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
+
+# Port budgets, from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+proc port_budget {direction share ports} {
+  global clock_period outside
+  set_${direction}_delay {*}$outside -max [expr {$share * $clock_period}] $ports
+  set_${direction}_delay {*}$outside -min 0.0 $ports
+}
+
+set stream_inputs [get_ports {in_valid in_kind* in_group* in_timestamp* in_data*}]
+set output_stream [get_ports {out_valid out_kind* out_group* out_timestamp* out_data*}]
+set control_inputs [get_ports {rst_n scan_mode scan_en scan_in*}]
+
+if {$sdc_mode eq "shift"} {
+  # The tester drives rst_n with the shift clock, so it is an ordinary input here
+  port_budget input 0.40 [all_inputs -no_clocks]
+  port_budget output 0.40 [all_outputs]
+} else {
+  # Input stream
+  port_budget input 0.40 $stream_inputs
+  port_budget output 0.40 [get_ports in_ready]
+
+  # Output stream
+  port_budget input 0.50 [get_ports out_ready]
+  port_budget output 0.50 $output_stream
+
+  # Pass-through
+  port_budget input 0.45 [get_ports pass_in_*]
+  port_budget output 0.45 [get_ports pass_out_*]
+
+  # Output instant
+  port_budget input 0.40 [get_ports instant_*]
+
+  # Reset and scan
+  port_budget input 0.40 $control_inputs
+  port_budget output 0.50 [get_ports scan_out*]
+}
+
+if {$sdc_mode eq "func"} {
+  # rst_n is asynchronous at the pin and only the reset synchronizer samples it, so its
+  # paths get no hold check and one period from the pin as a bound, clock latency aside.
+  set_false_path -hold -from [get_ports rst_n]
+  set_max_delay -ignore_clock_latency $clock_period -from [get_ports rst_n]
+}
+
+if {$sdc_mode eq "flow"} {
+  # With scan_mode free, rst_n and scan_mode reach every reset and the port valids through
+  # the synchronizer's bypass. Those paths exist only in shift mode, at its own period, so
+  # the layout does not repair their setup at 980 ps. Their hold stays, to be repaired.
+  set_false_path -setup -from [get_ports {rst_n scan_mode}]
+}

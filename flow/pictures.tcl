@@ -1,0 +1,16 @@
+# Layout picture of a stage, drawn from the stage's DEF
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set stage_dir $::env(PICTURE_STAGE_DIR)
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach tag {L R SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram7_256x32.lef
+read_lef $platform/lef/fakeram_256x128.lef
+read_def $stage_dir/asrc_slice.def
+
+# Cells and macros, without the power grid hiding them
+save_image -width 2400 -display_option {{Nets/Power} false} -display_option {{Nets/Ground} false} \
+  $stage_dir/layout.png

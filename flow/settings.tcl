@@ -1,0 +1,95 @@
+# Kit, libraries and checks shared by the layout stages
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set build_dir build/flow
+if {[info exists ::env(FLOW_BUILD_DIR)]} {
+  set build_dir $::env(FLOW_BUILD_DIR)
+}
+set design asrc_slice
+set sdc_file constraints/asrc_slice.sdc
+
+# The layout times the flow mode, where scan_en and scan_mode are free
+set SIGNOFF_MODE flow
+
+# Technology and cells
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach tag {L R SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram7_256x32.lef
+read_lef $platform/lef/fakeram_256x128.lef
+
+# Slow corner
+foreach flavour {LVT RVT SLVT} {
+  foreach group {AO_%s_SS_nldm_211120.lib.gz INVBUF_%s_SS_nldm_220122.lib.gz OA_%s_SS_nldm_211120.lib.gz
+                 SEQ_%s_SS_nldm_220123.lib SIMPLE_%s_SS_nldm_211120.lib.gz} {
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_[format $group $flavour]
+  }
+}
+read_liberty $platform/lib/NLDM/fakeram7_256x32.lib
+read_liberty $platform/lib/NLDM/fakeram_256x128.lib
+
+# Constraints, with every query required to find something
+proc read_constraints {} {
+  global sdc_file
+  set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+  foreach query $queries {
+    rename ::$query ::plain_$query
+    proc ::$query {args} [string map [list QUERY $query] {
+      set found [::plain_QUERY {*}$args]
+      if {![llength $found] && "-quiet" ni $args} {
+        error "constraint query 'QUERY $args' matches nothing"
+      }
+      return $found
+    }]
+  }
+  set failed [catch {read_sdc $sdc_file} message]
+  foreach query $queries {
+    rename ::$query {}
+    rename ::plain_$query ::$query
+  }
+  if {$failed} {
+    error "$sdc_file: $message"
+  }
+}
+
+proc check_constraints {report} {
+  if {![check_setup -verbose > $report]} {
+    error "check_setup found unconstrained or unclocked paths, see $report"
+  }
+}
+
+# Every supply pin on its net
+proc check_supplies {} {
+  set open {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        lappend open "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  if {[llength $open]} {
+    error "[llength $open] supply pins on no net, such as [lrange $open 0 4]"
+  }
+}
+
+proc stage_dir {stage} {
+  global build_dir
+  file mkdir $build_dir/$stage
+  return $build_dir/$stage
+}
+
+proc open_stage {stage} {
+  global build_dir design platform
+  read_db $build_dir/$stage/$design.odb
+  read_constraints
+  source $platform/setRC.tcl
+}
+
+proc save_stage {stage} {
+  global design
+  set folder [stage_dir $stage]
+  write_db $folder/$design.odb
+  write_def $folder/$design.def
+}
