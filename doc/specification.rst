@@ -137,9 +137,12 @@ running instant is issued, or in the cycle after its strobe when the sequencer
 is idle. In the start cycle the pending instant and its snapshot become the
 running ones, ``INSTANT_COUNT`` steps, the group enables are latched, the
 kernel select is applied, and group 0 issues. A strobe in that same cycle finds
-the pending register being emptied and becomes the new pending instant. For
-example, a strobe at cycle 1000 on an idle slice issues tap 0 of group 0 at
-cycle 1001, and back-to-back instants start exactly 512 cycles apart.
+the pending register being emptied and becomes the new pending instant. The
+strobe and the input beats are registered at the ports, so the slice handles
+each of them one cycle after it appears there, and the cycles in this section
+count from that handling. For example, a strobe at the port in cycle 999 is
+handled in cycle 1000, tap 0 of group 0 issues in cycle 1001 on an idle slice,
+and back-to-back instants start exactly 512 cycles apart.
 
 Group g issues taps 0 to 31 in 32 consecutive cycles and group g + 1 follows
 at once. A group whose latched enable is 0 issues no taps, gets no tracker
