@@ -133,7 +133,7 @@ module asrc_framer
 
   // Sample queues, one per bank
   for (genvar bank = 0; bank < 2; bank++) begin : g_queue
-    logic [QUEUE_DEPTH-1:0][3:0]   entry_group;
+    logic [QUEUE_DEPTH-1:0][2:0]   entry_group_high;
     logic [QUEUE_DEPTH-1:0][5:0]   entry_slot;
     logic [QUEUE_DEPTH-1:0][127:0] entry_data;
     logic [1:0] write_pointer;
@@ -163,7 +163,7 @@ module asrc_framer
 
     always_ff @(posedge clk) begin
       if (push) begin
-        entry_group[write_pointer] <= head_group;
+        entry_group_high[write_pointer] <= head_group[3:1];
         entry_slot[write_pointer] <= group_write_count[head_group];
         entry_data[write_pointer] <= head_data;
       end
@@ -171,7 +171,8 @@ module asrc_framer
 
     assign queue_full[bank] = count == 3'(QUEUE_DEPTH);
     assign bank_beat_valid[bank] = count != 3'd0;
-    assign bank_beat_group[bank] = entry_group[read_pointer];
+    // The queue's bank is the group's low bit, so only the upper bits are stored
+    assign bank_beat_group[bank] = {entry_group_high[read_pointer], 1'(bank)};
     assign bank_beat_slot[bank] = entry_slot[read_pointer];
     assign bank_beat_data[bank] = entry_data[read_pointer];
 
