@@ -4,6 +4,7 @@
 #   make bench       every testbench run in Verilator (RUN=name for one)
 #   make cases       regenerate the testbench cases from the reference model
 #   make place       synthesis through placement (stages in build/flow)
+#   make checks      the project's own checks (floorplan, scan shift, four-state, targets, equivalence)
 #   make signoff     the whole sign-off of the routed block
 
 SHELL := /bin/bash
@@ -11,6 +12,8 @@ CONFIG := signoff/asrc_slice.toml
 SIGNOFF_OUT := build/signoff
 
 include tools/tools.mk
+include scripts/checks.mk
+include tools/checks.mk
 
 .PHONY: ci model-check cases cases-check bench function early check-floorplan signoff
 
@@ -54,4 +57,4 @@ function:
 early: $(FLOW_DIR)/place/asrc_slice.odb
 	signoff run $(CONFIG) --early $(FLOW_DIR)/place/asrc_slice.def --out $(SIGNOFF_OUT)/early
 
-ci: model-check cases-check function place equivalence early
+ci: model-check cases-check function place check-floorplan equivalence early

@@ -1,0 +1,118 @@
+#!/usr/bin/env python3
+"""Copies of the layout's outputs with one known fault each, on which the checks must fail."""
+
+import argparse
+import pathlib
+import re
+import sys
+
+
+def chain_member(listing, chain):
+    names = [line.split(None, 1)[1].strip() for line in pathlib.Path(listing).read_text().splitlines()
+             if line.strip() and int(line.split()[0]) == chain]
+    return names[len(names) // 2]
+
+
+def replace_once(text, pattern, replacement, what):
+    changed, count = re.subn(pattern, replacement, text, count=1, flags=re.M)
+    if count != 1:
+        sys.exit(f"broken_inputs.py: {what} not found")
+    return changed
+
+
+# Placed DEF: lane 2's odd bank mirrored, chain 3 cut in the middle, one pass-through
+# output pin a track higher than its input
+def broken_def(arguments):
+    text = pathlib.Path(arguments.input).read_text()
+    text = replace_once(text, r"^(\s*- g_lane\\\[2\\\]\.u_lane\.g_slice\\\[0\\\]\.u_odd\.u_macro fakeram7_256x32 \+ \w+ \( -?\d+ -?\d+ \)) N ;",
+                        r"\1 FN ;", "lane 2's odd bank")
+    cut = chain_member(arguments.chains, 3)
+    connection = f"( {cut} SI )"
+    if text.count(connection) != 1:
+        sys.exit(f"broken_inputs.py: {connection} not found once")
+    text = text.replace(connection, "")
+    text = replace_once(text, r"^(\s*- pass_out_data\[7\] \+ NET .*\n(?:.*\n)*?\s*\+ FIXED \( -?\d+ )(-?\d+)",
+                        lambda found: found.group(1) + str(int(found.group(2)) + 64), "pin pass_out_data[7]")
+    pathlib.Path(arguments.output).write_text(text)
+    print(f"{arguments.output}: lane 2's odd bank MY, chain 3 cut at {cut}, pass_out_data[7] 0.064 um high")
+
+
+# DEF with 30% of the standard cells moved from RVT to SLVT
+def broken_flavours(arguments):
+    lines = pathlib.Path(arguments.input).read_text().split("\n")
+    cells = sum(1 for line in lines if re.match(r"\s*- \S+ \w+_ASAP7_75t_(L|R|SL) ", line))
+    wanted = int(0.3 * cells)
+    changed = 0
+    for index, line in enumerate(lines):
+        if changed < wanted and re.match(r"\s*- \S+ \w+_ASAP7_75t_R ", line) and "TAPCELL" not in line:
+            lines[index] = line.replace("_ASAP7_75t_R ", "_ASAP7_75t_SL ", 1)
+            changed += 1
+    pathlib.Path(arguments.output).write_text("\n".join(lines))
+    print(f"{arguments.output}: {changed} of {cells} cells moved from RVT to SLVT")
+
+
+# Netlist: the first pass-through stage of bit 5 bypassed, and one flop of chain 3
+# without scan enable
+def broken_netlist(arguments):
+    text = pathlib.Path(arguments.input).read_text()
+    first = re.search(r"\\u_pass_through\.first_data\[5\]\S*\s+\((?:[^;])*?\.D\(([^)]*)\)", text)
+    if not first:
+        sys.exit("broken_inputs.py: first pass-through stage of bit 5 not found")
+    text = replace_once(text, r"(\\u_pass_through\.second_data\[5\]\S*\s+\((?:[^;])*?\.D\()([^)]*)(\))",
+                        lambda found: found.group(1) + first.group(1) + found.group(3), "second stage of bit 5")
+    flop = chain_member(arguments.chains, 3).replace("\\", "")
+    text = replace_once(text, r"(\\" + re.escape(flop) + r"\s+\((?:[^;])*?\.SE\()([^)]*)(\))",
+                        lambda found: found.group(1) + "1'b0" + found.group(3), f"flop {flop}")
+    pathlib.Path(arguments.output).write_text(text)
+    print(f"{arguments.output}: pass_in_data[5] skips its first stage, {flop} has SE low")
+
+
+# Floorplan DEF without its top tenth of rows, which shrinks the core
+def broken_floorplan(arguments):
+    text = pathlib.Path(arguments.input).read_text()
+    rows = [int(found.group(1)) for found in re.finditer(r"^ROW \S+ \S+ -?\d+ (-?\d+) ", text, re.M)]
+    limit = min(rows) + 0.9 * (max(rows) - min(rows))
+    kept = [line for line in text.split("\n")
+            if not (line.startswith("ROW ") and int(line.split()[4]) > limit)]
+    pathlib.Path(arguments.output).write_text("\n".join(kept))
+    print(f"{arguments.output}: {len(text.split(chr(10))) - len(kept)} rows above {limit / 1000:.1f} um left out")
+
+
+# Layout scripts whose placement routes signals up to M8
+def broken_flow(arguments):
+    output = pathlib.Path(arguments.output)
+    output.mkdir(parents=True, exist_ok=True)
+    for script in pathlib.Path(arguments.input).glob("*.tcl"):
+        text = script.read_text()
+        if script.name == "place.tcl":
+            text = replace_once(text, r"-signal M2-M7", "-signal M2-M8", "the placement's signal layers")
+        (output / script.name).write_text(text)
+    print(f"{output}: placement routes signals on M2 to M8")
+
+
+# RTL whose packer no longer resets its presenting flag
+def broken_rtl(arguments):
+    output = pathlib.Path(arguments.output)
+    output.mkdir(parents=True, exist_ok=True)
+    for source in pathlib.Path(arguments.input).glob("*.sv"):
+        text = source.read_text()
+        if source.name == "asrc_packer.sv":
+            text = replace_once(text, r"^\s*presenting <= 1'b0;\n", "", "the reset of presenting")
+        (output / source.name).write_text(text)
+    print(f"{output}: the packer's presenting flag has no reset")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("kind", choices=["def", "floorplan", "flow", "flavours", "netlist", "rtl"])
+    parser.add_argument("--input", required=True)
+    parser.add_argument("--output", required=True)
+    parser.add_argument("--chains", help="scan chain listing of the flow")
+    arguments = parser.parse_args()
+    makers = {"def": broken_def, "floorplan": broken_floorplan, "flow": broken_flow, "flavours": broken_flavours,
+              "netlist": broken_netlist, "rtl": broken_rtl}
+    makers[arguments.kind](arguments)
+
+
+if __name__ == "__main__":
+    main()
