@@ -18,13 +18,27 @@
     "rtl/asrc_slice.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.98, "target_ns": 0.98}],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.98,
+      "target_ns": 0.98
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "asrc_slice_tb",
-    "files": ["tb/asrc_slice_tb.sv"],
+    "files": [
+      "tb/asrc_slice_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -37,14 +51,31 @@
       "+test=reload",
       "+test=registers",
       "+test=collision",
-      "+test=phase_stall"
+      "+test=phase_stall",
+      "+test=enables"
     ]
   },
   "spec": "doc/specification.rst",
   "model": "model/asrc_model.py",
-  "macros": ["fakeram7_256x32", "fakeram_256x128"],
+  "macros": [
+    "fakeram7_256x32",
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/asrc_slice.sdc"]},
-  "goal": {"figure": "bench_instant_cycles", "claimed": 512},
-  "lineage": {"kind": "own", "documents": ["Window functions on FPGAs"]}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/asrc_slice.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_instant_cycles",
+    "claimed": 512
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Window functions on FPGAs"
+    ]
+  }
 }

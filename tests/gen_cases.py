@@ -57,7 +57,7 @@ class CaseError(Exception):
 
 
 class Beat:
-    def __init__(self, desired, kind, group, address, data, exact, lost=False):
+    def __init__(self, desired, kind, group, address, data, exact, lost=False, repeat=0):
         self.desired = desired
         self.kind = kind
         self.group = group
@@ -65,6 +65,8 @@ class Beat:
         self.data = data
         self.exact = exact
         self.lost = lost
+        # further transfers of the same beat on the following cycles
+        self.repeat = repeat
         self.cycle = None
         self.deadline = None
 
@@ -125,15 +127,16 @@ class Case:
         data = reference.pack_samples(self.sample_values(group))
         self.beats.append(Beat(cycle, KIND_SAMPLE, group, self.time(timestamp), data, exact, lost))
 
-    def write(self, cycle, address, data, group=0, exact=False):
-        self.beats.append(Beat(cycle, KIND_WRITE, group, address, data, exact))
+    def write(self, cycle, address, data, group=0, exact=False, repeat=0):
+        self.beats.append(Beat(cycle, KIND_WRITE, group, address, data, exact, repeat=repeat))
 
     def read(self, cycle, address, group=0, exact=False):
         self.beats.append(Beat(cycle, KIND_READ, group, address, self.random.getrandbits(128), exact))
 
-    def reserved(self, cycle, exact=False):
+    def reserved(self, cycle, exact=False, repeat=0):
         self.beats.append(Beat(cycle, KIND_RESERVED, self.random.getrandbits(4),
-                               self.random.getrandbits(16), self.random.getrandbits(128), exact))
+                               self.random.getrandbits(16), self.random.getrandbits(128), exact,
+                               repeat=repeat))
 
     def strobe(self, cycle):
         self.strobes.append(cycle)
@@ -219,7 +222,7 @@ class Case:
                             cycle = high + 1
                             moved = True
             beat.cycle = cycle
-            previous = cycle
+            previous = cycle + beat.repeat
             if beat.kind == KIND_READ:
                 read_free = cycle + READ_SPACING
             if beat.kind == KIND_SAMPLE:
@@ -229,7 +232,7 @@ class Case:
             if beat.exact:
                 beat.deadline = beat.cycle
                 continue
-            deadline = beat.cycle + SLACK
+            deadline = beat.cycle + beat.repeat + SLACK
             if beat.kind == KIND_SAMPLE:
                 later = [s for s in guarded if s > beat.cycle]
                 if later:
@@ -259,7 +262,9 @@ class Case:
         for fall, _ in self.resets[1:]:
             events.append((fall + 2, 1, len(events), ("reset",)))
         for beat, cycle in zip(self.beats, self.model_cycles(late)):
-            events.append((cycle, 2, len(events), ("beat", beat)))
+            for transfer in range(beat.repeat + 1):
+                at = cycle if late and not beat.exact else cycle + transfer
+                events.append((at, 2, len(events), ("beat", beat)))
         for strobe in self.strobes:
             events.append((strobe, 3, len(events), ("strobe", strobe)))
         events.sort(key=lambda e: (e[0], e[1], e[2]))
@@ -284,7 +289,7 @@ class Case:
         return model
 
     def end_cycle(self):
-        last = max([b.cycle for b in self.beats] + self.strobes + [end for _, end in self.holds])
+        last = max([b.cycle + b.repeat for b in self.beats] + self.strobes + [end for _, end in self.holds])
         return last + 4 * INSTANT
 
     def expected(self, model):
@@ -333,7 +338,7 @@ class Case:
             (folder / name).write_text(HEADER + "".join(line + "\n" for line in lines))
 
         dump("inputs.hex", ["%08x%08x%02x%02x%02x%04x%06x%032x" % (
-            b.cycle, b.deadline, int(b.lost), b.kind, b.group, b.address, 0, b.data & reference.MASK128)
+            b.cycle, b.deadline, int(b.lost), b.kind, b.group, b.address, b.repeat, b.data & reference.MASK128)
             for b in self.beats])
         dump("strobes.hex", ["%08x" % s for s in sorted(self.strobes)])
         dump("samples.hex", ["%04x%04x%04x%032x" % (int(optional), group, time, data)
@@ -408,9 +413,10 @@ def flat_kernel(seed):
     return words
 
 
-def bring_up(case, groups, kernel_b=None, kernel_a=None):
+def bring_up(case, groups, kernel_b=None, kernel_a=None, cycle=None):
     """Load kernel B and select it, optionally load A, enable groups."""
-    cycle = case.first_cycle()
+    if cycle is None:
+        cycle = case.first_cycle()
     cycle = case.load_kernel(cycle, kernel_b or fitted_kernel())
     case.write(cycle, KERNEL_SELECT, 1)
     cycle += 1
@@ -956,6 +962,333 @@ def build_phase_stall():
     return case
 
 
+# Every global register read twice, an odd number of cycles apart, so that a register
+# bit that toggles while it should hold is seen in either phase
+GLOBAL_REGISTERS = (ID, GROUP_ENABLE, KERNEL_SELECT, OVERRUN_COUNT, RESERVED_COUNT, ADDRESS_ERROR_COUNT,
+                    DROPPED_LOAD_COUNT, LOCK_STATE, INSTANT_COUNT, WINDOW_ERROR_COUNT)
+
+
+def read_twice(case, cycle, addresses, group=0):
+    for address in addresses:
+        case.read(cycle, address, group)
+        case.read(cycle + READ_SPACING + 1, address, group)
+        cycle += 2 * READ_SPACING + 2
+    return cycle
+
+
+def build_long():
+    case = Case("long", 11)
+    case.time_offset = 0x10000 - 2000
+    # Groups 0 and 2 run without their odd neighbours. Group 5 has a seed 1.5 times its
+    # sample rate and shifts of 15, so that its phase error runs through the ring and the
+    # window error count passes 128.
+    groups = 0xE025
+    wander = 5
+    count = 300
+    cycle = bring_up(case, groups)
+    case.write(cycle, RATIO_SEED, ONE + ONE // 2, wander)
+    case.write(cycle + 1, LOOP_BANDWIDTH, 0xFF, wander)
+    cycle = case.prefill(cycle + 2, group_list(groups), 36)
+    first = cycle + 150
+    # after the first instant a strobe every 256 cycles: one is pending at each start and
+    # the other overruns, so every instant runs with a skip count of 1 and the counters
+    # pass 256
+    strobes = [first] + [first + 100 + 256 * k for k in range(2 * (count - 1))]
+    for strobe in strobes:
+        case.strobe(strobe)
+    starts, _, overruns = instant_timeline(strobes)
+    end = strobes[-1]
+    # the reads of group 5 may fall on any slot, so its samples keep clear of its issue
+    busy = [(start - 1, start + 32 * wander + 60) for start in starts]
+    for group in group_list(groups):
+        skip = (lambda t: any(low <= t <= high for low, high in busy)) if group == wander else None
+        case.periodic(group, first + 20 + 13 * group, 256 / (1.0 + 0.0002 * (group - 7)), end, skip)
+
+    # counters between a pending strobe and the next overrun
+    for instant in (100, 254, 255, 256, 258, 299):
+        case.read(starts[instant] + 200, INSTANT_COUNT)
+        case.read(starts[instant] + 201, OVERRUN_COUNT)
+        case.read(starts[instant] + 202, WINDOW_ERROR_COUNT)
+    idle = starts[-1] + INSTANT + 80
+    idle = read_twice(case, idle, (INSTANT_COUNT, OVERRUN_COUNT, WINDOW_ERROR_COUNT, LOCK_STATE))
+    for group in group_list(groups):
+        for address in (PHASE, PHASE_INCREMENT):
+            case.read(idle, address, group)
+            idle += 1
+
+    # The three counters of the configuration unit through every bit and past the wrap, one
+    # event per cycle: coefficient loads dropped behind a select written in the last instant,
+    # which stays pending while no instant follows, reserved beats, and writes to ID.
+    case.write(starts[-1] + 100, KERNEL_SELECT, 0)
+    cycle = idle + 20
+    events = ((DROPPED_LOAD_COUNT, lambda at, repeat: case.write(at, COEFFICIENT + 17, 0, repeat=repeat)),
+              (RESERVED_COUNT, lambda at, repeat: case.reserved(at, repeat=repeat)),
+              (ADDRESS_ERROR_COUNT, lambda at, repeat: case.write(at, ID, 5, repeat=repeat)))
+    for address, event in events:
+        for count_part in (40000, 30000):
+            event(cycle, count_part - 1)
+            cycle += count_part + 2
+            cycle = read_twice(case, cycle, (address,))
+    read_twice(case, cycle, (KERNEL_SELECT,))
+
+    def check(model, samples, status):
+        require(model.dropped_load_count == 70000 % 65536 and model.reserved_count == 70000 % 65536
+                and model.address_error_count == 70000 % 65536, "long: counters past the wrap")
+        require(model.instant_count == count and len(starts) == count, "long: %d instants" % model.instant_count)
+        require(model.overrun_count == len(overruns) and len(overruns) > 256,
+                "long: %d overruns" % model.overrun_count)
+        require(len(samples) == 6 * count, "long: %d sample beats" % len(samples))
+        require(model.window_error_count > 128, "long: %d window errors" % model.window_error_count)
+        locked = [value for (group, address, value) in status if address == LOCK_STATE]
+        require(locked == [groups, groups], "long: groups not locked at the end")
+        require(sum(1 for s in samples[-6 * 200:] if s[2] == 0) == 0, "long: zero beats after lock")
+    case.checks.append(check)
+    return case
+
+
+def build_enables():
+    case = Case("enables", 12)
+    case.time_offset = 0x10000 - 7000
+    cycle = case.first_cycle()
+    cycle = read_twice(case, cycle, GLOBAL_REGISTERS)
+    for k in range(3):
+        case.reserved(cycle + k)
+    cycle = read_twice(case, cycle + 4, (RESERVED_COUNT,))
+
+    # Output held while two reads are answered: the first response waits at the port and
+    # the second in the configuration unit. Only reads wait for responses, so the beats
+    # after them must still flow.
+    case.hold(cycle, cycle + 300)
+    case.read(cycle + 10, ID)
+    case.read(cycle + 17, GROUP_ENABLE)
+    for k in range(12):
+        case.reserved(cycle + 40 + 20 * k)
+    case.write(cycle + 290, LOOP_BANDWIDTH, 0x74, 1)
+    cycle = read_twice(case, cycle + 320, (RESERVED_COUNT, LOOP_BANDWIDTH), 1)
+
+    # groups 1 and 10 to 12 stay disabled at first, so that the output can be held over an
+    # instant start without a stall at any result latency
+    groups = 0xE3FD
+    cycle = bring_up(case, groups, kernel_b=flat_kernel(121), cycle=cycle)
+    cycle = case.prefill(cycle + 2, group_list(groups), 36)
+    first = cycle + 150
+    strobes = [first + INSTANT * k for k in range(12)]
+    # gaps after instants 5 and 7 for reads while idle
+    del strobes[9]
+    del strobes[6]
+    for strobe in strobes:
+        case.strobe(strobe)
+    starts, _, _ = instant_timeline(strobes)
+    quiet = []
+
+    # output held from before the beat of group 13 of instant 2 until the beat of group 0
+    # of instant 3 has joined the three beats left of instant 2
+    case.hold(starts[2] + 32 * 13 + 24, starts[3] + 60)
+
+    # groups 4 and 6 cleared during their own update in instant 5 and set again before the
+    # update writes back, one cycle apart in the two groups; the write-back must keep the
+    # lock cleared
+    quiet.append((starts[5] + 32 * 4 - 70, starts[5] + 32 * 6 + 15))
+    for group, reenable in ((4, 9), (6, 10)):
+        issue = starts[5] + 32 * group
+        case.write(issue + 4, GROUP_ENABLE, groups & ~(1 << group), exact=True)
+        case.write(issue + reenable, GROUP_ENABLE, groups, exact=True)
+    idle = starts[5] + INSTANT + 80
+    case.read(idle, LOCK_STATE)
+    for group in (4, 6):
+        case.read(idle + 1 + group, PHASE, group)
+
+    # then one group at a time cleared and set again while idle: the lock of that group
+    # alone must clear, with nothing else opening the tracker's clock
+    cycle = idle + 20
+    for group in group_list(groups):
+        case.write(cycle, GROUP_ENABLE, groups & ~(1 << group))
+        case.write(cycle + 3, GROUP_ENABLE, groups)
+        case.read(cycle + 5, LOCK_STATE)
+        cycle += READ_SPACING + 2
+    quiet.append((idle - 50, cycle))
+
+    # group 8 cleared just before its issue in instant 7 and set again in the issue cycle:
+    # it issues unlocked, and its update must not lock it. Group 9 is set again one cycle
+    # earlier, is enabled at its issue and locks again.
+    quiet.append((starts[7] + 32 * 8 - 70, starts[7] + 32 * 9 + 5))
+    for group, reenable in ((8, 0), (9, -1)):
+        issue = starts[7] + 32 * group
+        case.write(issue - 3, GROUP_ENABLE, groups & ~(1 << group), exact=True)
+        case.write(issue + reenable, GROUP_ENABLE, groups, exact=True)
+
+    # every group cleared and set again while idle, with no snapshot, update or seed write
+    # between, which leaves the whole lock state to be cleared by the enable alone
+    idle = starts[7] + INSTANT + 80
+    case.read(idle, LOCK_STATE)
+    case.write(idle + 10, GROUP_ENABLE, 0)
+    case.write(idle + 13, GROUP_ENABLE, groups)
+    read_twice(case, idle + 20, (LOCK_STATE, GROUP_ENABLE))
+
+    for group in group_list(groups):
+        case.periodic(group, first + 29 * group + 30, INSTANT / (1.0 + 0.0003 * (group - 8)), strobes[-1],
+                      skip=lambda t: any(low <= t <= high for low, high in quiet))
+    idle = starts[-1] + INSTANT + 80
+    cycle = read_twice(case, idle, GLOBAL_REGISTERS)
+
+    # Groups 10 to 12 enabled with large seeds and samples whose timestamps lie about 1000
+    # cycles before the strobe, so that the elapsed time times the increment reaches the top
+    # bits of the product. They issue unlocked and re-centre on it.
+    stale = {10: (int(7.9 * ONE), 1000), 11: (int(5.3 * ONE), 960), 12: (int(3.7 * ONE), 1010)}
+    for group, (seed, _) in stale.items():
+        case.write(cycle, RATIO_SEED, seed, group)
+        cycle += 1
+    case.write(cycle, GROUP_ENABLE, ALL_GROUPS)
+    cycle = case.prefill(cycle + 2, [1], 36)
+    lone = cycle + 260
+    for group, (_, lag) in stale.items():
+        for k in range(3):
+            case.sample(cycle + 2 * k + group, group, timestamp=lone - lag + 5 * k)
+    case.strobe(lone)
+    idle = lone + 1 + INSTANT + 80
+    for group in stale:
+        case.read(idle, PHASE, group)
+        case.read(idle + 1, PHASE_INCREMENT, group)
+        idle += 2
+
+    # then nominal seeds, a fresh history, and every group enabled; after two instants all
+    # inputs stop for nine instants, so that every group free-runs for seven updates,
+    # unlocks at the eighth and re-centres when the samples return
+    cycle = idle + 10
+    for group in stale:
+        case.write(cycle, RATIO_SEED, ONE, group)
+        cycle += 1
+    case.write(cycle, GROUP_ENABLE, groups)
+    case.write(cycle + 3, GROUP_ENABLE, ALL_GROUPS)
+    cycle = case.prefill(cycle + 6, list(stale), 36)
+    base = cycle + 150
+    tail = [base + INSTANT * k for k in range(19)]
+    for strobe in tail:
+        case.strobe(strobe)
+    starved = (tail[1] - 250, tail[10] + 20)
+    tail_quiet = []
+    # A seed write between two updates is the only cycle that opens the tracker's clock
+    # there, which changes the parity of its clock edges between a group's updates
+    for instant in (4, 7):
+        case.write(tail[instant] + 1 + 32 * 3 + 22, RATIO_SEED, ONE, 1)
+
+    # Writes for the groups that differ from group 15 in one bit, made while group 15 is
+    # updated, must leave its update alone. In the re-centring instant its neighbours are
+    # cleared from three cycles before its issue until after it, and it must lock. In the
+    # instants after, their seeds are written in its update and in its issue cycle, and it
+    # must take its integrator step.
+    neighbours = [15 ^ (1 << bit) for bit in range(4)]
+    issue = tail[11] + 1 + 32 * 15
+    case.write(issue - 3, GROUP_ENABLE, ALL_GROUPS & ~sum(1 << group for group in neighbours), exact=True)
+    case.write(issue + 10, GROUP_ENABLE, ALL_GROUPS, exact=True)
+    tail_quiet.append((issue - 80, issue + 15))
+    issue = tail[14] + 1 + 32 * 15
+    for offset, group in enumerate(neighbours):
+        case.write(issue + 4 + offset, RATIO_SEED, ONE, group, exact=True)
+    tail_quiet.append((issue - 10, issue + 10))
+    for instant, group in zip(range(15, 19), neighbours):
+        issue = tail[instant] + 1 + 32 * 15
+        case.write(issue, RATIO_SEED, ONE, group, exact=True)
+        tail_quiet.append((issue - 10, issue + 10))
+    for group in range(16):
+        case.periodic(group, base + 13 * group + 9, INSTANT / (1.0 + 0.0003 * (group - 8)), tail[-1],
+                      skip=lambda t: starved[0] <= t <= starved[1]
+                      or any(low <= t <= high for low, high in tail_quiet))
+    idle = tail[-1] + 1 + INSTANT + 80
+    for group in [15] + neighbours:
+        case.read(idle, PHASE_INCREMENT, group)
+        case.read(idle + 1, PHASE, group)
+        idle += 2
+    cycle = read_twice(case, idle + 10, GLOBAL_REGISTERS)
+
+    # six instants with group 0 disabled, which must neither take a credit nor issue
+    case.write(cycle, GROUP_ENABLE, ALL_GROUPS & ~1)
+    last = [cycle + 150 + INSTANT * k for k in range(6)]
+    for strobe in last:
+        case.strobe(strobe)
+    for group in range(1, 16):
+        case.periodic(group, cycle + 13 * group + 9, INSTANT, last[-1])
+    idle = last[-1] + 1 + INSTANT + 80
+    cycle = read_twice(case, idle, GLOBAL_REGISTERS)
+
+    # Every group from 1 on cleared in the cycle before its issue and set again three
+    # cycles after it. Its lock register is still set in the issue cycle, but the group
+    # issues unlocked, gives an all-zero beat and must not lock in its update.
+    case.write(cycle, GROUP_ENABLE, ALL_GROUPS)
+    final = [cycle + 150 + INSTANT * k for k in range(3)]
+    for strobe in final:
+        case.strobe(strobe)
+    final_quiet = []
+    for group in range(1, 16):
+        issue = final[1] + 1 + 32 * group
+        case.write(issue - 1, GROUP_ENABLE, ALL_GROUPS & ~(1 << group), exact=True)
+        case.write(issue + 3, GROUP_ENABLE, ALL_GROUPS, exact=True)
+        final_quiet.append((issue - 75, issue + 8))
+    for group in range(16):
+        case.periodic(group, cycle + 13 * group + 9, INSTANT, final[-1],
+                      skip=lambda t: any(low <= t <= high for low, high in final_quiet))
+    idle = final[-1] + 1 + INSTANT + 80
+    cycle = read_twice(case, idle, GLOBAL_REGISTERS)
+
+    # Group 0 restarted with 17 samples and re-centred. The output is then held from
+    # between the beats of groups 11 and 12, so that group 0 of the next instant finds no
+    # credit and issues after the start: its taps are judged by the running snapshot, whose
+    # fill is odd and reaches the middle of the window.
+    case.write(cycle, GROUP_ENABLE, ALL_GROUPS & ~1)
+    case.write(cycle + 3, GROUP_ENABLE, ALL_GROUPS)
+    cycle = case.prefill(cycle + 6, [0], 17)
+    stalled = [cycle + 150 + INSTANT * k for k in range(2)]
+    for strobe in stalled:
+        case.strobe(strobe)
+    case.hold(stalled[0] + 1 + 415, stalled[1] + 1 + 120)
+    for group in range(1, 16):
+        case.periodic(group, cycle + 13 * group + 9, INSTANT, stalled[-1])
+    idle = stalled[-1] + 1 + INSTANT + 300
+    read_twice(case, idle, GLOBAL_REGISTERS)
+
+    def check(model, samples, status):
+        values = [s[2] for s in status]
+        log = {(entry[0], entry[1]): entry for entry in model.update_log}
+        final_instant = len(starts) + 1 + len(tail) + 6 + 1
+        locked = [value for (group, address, value) in status if address == LOCK_STATE]
+        require(locked[2] == groups & ~0x50, "enables: lock state after the clear in the update 0x%x" % locked[2])
+        cleared = 0x50
+        for index, group in enumerate(group_list(groups)):
+            cleared |= 1 << group
+            require(locked[3 + index] == groups & ~cleared, "enables: lock state after clearing group %d" % group)
+        after = 3 + len(group_list(groups))
+        require(locked[after] == groups & ~0x100 and locked[after + 1] == 0 and locked[after + 2] == 0,
+                "enables: lock state around the clear while idle %s" % [hex(v) for v in locked[after:after + 3]])
+        require(values[-1] == 0 and values[-2] == 0, "enables: window errors")
+        instants = len(starts) + 1 + len(tail) + 3 + 2
+        require(len([s for s in samples if s[0] == 0]) == instants, "enables: beats of group 0")
+        restart = log[(final_instant + 2, 0)]
+        require(not restart[3] and restart[4] and log[(final_instant + 3, 0)][3], "enables: group 0 restart")
+        require(log[(final_instant + 3, 0)][2] > stalled[1] + 100, "enables: group 0 not stalled")
+        require(len([s for s in samples if s[0] == 1]) == len(tail) + 1 + 6 + 3 + 2, "enables: beats of group 1")
+        for group in range(1, 16):
+            before, during, after = [log[(final_instant + k, group)] for k in (-1, 0, 1)]
+            require(before[3] and not during[3] and not after[3] and during[4],
+                    "enables: group %d around its clear before the issue" % group)
+        require(not log[(7, 8)][3] and not log[(7, 9)][3] and log[(7, 8)][4],
+                "enables: groups 8 and 9 not cleared before their issue")
+        first_tail = len(starts) + 1
+        require(all(not log[(first_tail + k, group)][4] for k in range(2, 11) for group in range(16)),
+                "enables: samples seen while starved")
+        for group in range(16):
+            states = [log[(first_tail + k, group)][3] for k in range(2, 16)]
+            expected = [True] * 8 + [False] * 2 + [True] * 4
+            if group in (7, 11, 13, 14):
+                expected[10] = False
+            require(states == expected, "enables: group %d lock states while starved %s" % (group, states))
+        require(all(log[(first_tail + k, 15)][3] and log[(first_tail + k, 15)][4] for k in range(14, 19)),
+                "enables: group 15 not locked and seen while its neighbours' seeds are written")
+        products = [entry for entry in model.update_log if entry[0] == len(starts) and entry[1] in stale]
+        require(len(products) == 3 and all(entry[4] for entry in products), "enables: stale samples not seen")
+    case.checks.append(check)
+    return case
+
+
 BUILDERS = {
     "workload": build_workload,
     "overrun": build_overrun,
@@ -967,6 +1300,8 @@ BUILDERS = {
     "registers": build_registers,
     "collision": build_collision,
     "phase_stall": build_phase_stall,
+    "long": build_long,
+    "enables": build_enables,
 }
 
 
