@@ -43,6 +43,28 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the eight chains are stitched after global placement"
 
+[[allow]]
+what = "constant_output"
+names = ["out_kind[0]"]
+reason = "the slice sends only sample beats (kind 0) and status responses (kind 2), so bit 0 of out_kind is always 0"
+
 [power]
 mode = "func"
 workload = "test=workload"
+# The sustained part of the workload, from the second instant to the last, as the bench prints it
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
+
+# Output beats are sample beats (kind 0) or status responses (kind 2) only
+[[allow]]
+what = "constant_output"
+names = ["out_kind[0]"]
+reason = "the slice sends only kinds 0 and 2, so bit 0 of out_kind is always 0; the port keeps the 2-bit kind field of the input stream"
+
+# The long run drives every status counter past its upper bits. It counts for coverage
+# and mutants; at 366,000 cycles it would multiply the netlist simulations' time.
+[[extra_bench]]
+top = "asrc_slice_tb"
+files = ["tb/asrc_slice_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=long"]
