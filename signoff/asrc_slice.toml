@@ -55,12 +55,6 @@ workload = "test=workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
 
-# Output beats are sample beats (kind 0) or status responses (kind 2) only
-[[allow]]
-what = "constant_output"
-names = ["out_kind[0]"]
-reason = "the slice sends only kinds 0 and 2, so bit 0 of out_kind is always 0; the port keeps the 2-bit kind field of the input stream"
-
 # The long run drives every status counter past its upper bits. It counts for coverage
 # and mutants; at 366,000 cycles it would multiply the netlist simulations' time.
 [[extra_bench]]
