@@ -12,5 +12,6 @@ read_lef $platform/lef/fakeram_256x128.lef
 read_def $stage_dir/asrc_slice.def
 
 # Cells and macros, without the power grid hiding them
-save_image -width 2400 -display_option {{Nets/Power} false} -display_option {{Nets/Ground} false} \
+set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 2400}]
+save_image -width $width -display_option {{Nets/Power} false} -display_option {{Nets/Ground} false} \
   $stage_dir/layout.png

@@ -19,15 +19,28 @@ foreach tag {L R SL} {
 read_lef $platform/lef/fakeram7_256x32.lef
 read_lef $platform/lef/fakeram_256x128.lef
 
-# Slow corner
-foreach flavour {LVT RVT SLVT} {
-  foreach group {AO_%s_SS_nldm_211120.lib.gz INVBUF_%s_SS_nldm_220122.lib.gz OA_%s_SS_nldm_211120.lib.gz
-                 SEQ_%s_SS_nldm_220123.lib SIMPLE_%s_SS_nldm_211120.lib.gz} {
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_[format $group $flavour]
-  }
+# Corners
+# Placement times the slow corner alone. From the clock tree on, a stage sets
+# timing_corners to {ss ff} before it sources this file, so that hold is repaired
+# at both corners. The SRAMs have one typical view, which serves both.
+if {![info exists timing_corners]} {
+  set timing_corners ss
 }
-read_liberty $platform/lib/NLDM/fakeram7_256x32.lib
-read_liberty $platform/lib/NLDM/fakeram_256x128.lib
+if {[llength $timing_corners] > 1} {
+  define_corners {*}$timing_corners
+}
+foreach corner $timing_corners {
+  set which [expr {[llength $timing_corners] > 1 ? [list -corner $corner] : {}}]
+  set kit_corner [string toupper $corner]
+  foreach flavour {LVT RVT SLVT} {
+    foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
+                   SEQ_%s_%s_nldm_220123.lib SIMPLE_%s_%s_nldm_211120.lib.gz} {
+      read_liberty {*}$which $platform/lib/NLDM/asap7sc7p5t_[format $group $flavour $kit_corner]
+    }
+  }
+  read_liberty {*}$which $platform/lib/NLDM/fakeram7_256x32.lib
+  read_liberty {*}$which $platform/lib/NLDM/fakeram_256x128.lib
+}
 
 # Constraints, with every query required to find something
 proc read_constraints {} {
@@ -92,4 +105,38 @@ proc save_stage {stage} {
   set folder [stage_dir $stage]
   write_db $folder/$design.odb
   write_def $folder/$design.def
+}
+
+# Standard cells by threshold flavour, taps and fill aside
+proc report_flavours {file} {
+  set flavours [dict create L 0 R 0 SL 0]
+  set cells 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match {TAPCELL*} [$master getName]] || [string match {FILLER*} [$master getName]]} continue
+    if {[regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> flavour]} {
+      dict incr flavours $flavour
+    }
+    incr cells
+  }
+  set report [open $file w]
+  puts $report "$cells standard cells"
+  dict for {flavour count} $flavours {
+    puts $report [format "%-3s %6d  %5.1f%%" $flavour $count [expr {100.0 * $count / $cells}]]
+  }
+  close $report
+}
+
+# Setup and hold at each corner, in ps
+proc report_slacks {file} {
+  global timing_corners
+  set report [open $file w]
+  foreach corner $timing_corners {
+    set scene [expr {[llength $timing_corners] > 1 ? [list -corner $corner] : {}}]
+    foreach side {max min} check {setup hold} {
+      puts $report [format "%-3s %-5s wns %8.1f  tns %10.1f" $corner $check \
+        [worst_slack -$side {*}$scene] [total_negative_slack -$side {*}$scene]]
+    }
+  }
+  close $report
 }

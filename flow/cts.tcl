@@ -1,0 +1,138 @@
+# Clock tree: one tree from the clk pin, with the SRAMs on the register tree
+
+set timing_corners {ss ff}
+source flow/settings.tcl
+
+open_stage place
+set_thread_count 8
+set cts_dir [stage_dir cts]
+set block [ord::get_db_block]
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* SDFL* DHL* DLL* ICG*}
+
+# The platform prices clock wires at 51 ohm/um, nearly three times M5, where the
+# trunks run, which makes the tree late and large
+set_wire_rc -clock -layer M5
+
+# SRAM clock pins leave the clock while the tree is built. Left on, they get a macro
+# tree of their own that is balanced against neither the registers nor each other.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set pin [$inst findITerm clk]
+  if {[$pin getNet] eq "NULL" || [[$pin getNet] getName] ne "clk"} {
+    error "[$inst getName] is not clocked by clk"
+  }
+  lappend sram_clock_pins $pin
+  $pin disconnect
+}
+
+# The tool's own bounds on the tree come in CTS_ARGS
+set cts_args [expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : {}}]
+clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} {*}$cts_args
+
+# Leaf nets of the free-running clock: those that reach register clock pins and
+# pass no clock gate on the way from the root
+proc gated {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return 0
+  }
+  set inst [$driver getInst]
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    return 1
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      return [gated [$iterm getNet]]
+    }
+  }
+  return 0
+}
+
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm CLK] getNet]
+  if {[dict exists $leaves $net] || [$net getFirstOutput] eq "NULL"} continue
+  if {[gated $net]} continue
+  dict set leaves $net [[$net getFirstOutput] getAvgXY]
+}
+
+# Each SRAM gets a buffer of its own beside its clock pin, fed from the net ahead of
+# the nearest leaf buffer. The pin's 25 fF on a leaf net slowed that net's edge to
+# 140 ps and clocked the SRAM 50 ps after its registers. One level up, the new
+# buffer's own delay takes the leaf buffer's place.
+set dbu [$block getDbUnitsPerMicron]
+set joined [open $cts_dir/sram_clocks.rpt w]
+foreach pin $sram_clock_pins {
+  set inst [$pin getInst]
+  lassign [$pin getAvgXY] found x y
+  set best ""
+  set best_distance 0
+  dict for {net place} $leaves {
+    lassign $place found leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  set leaf_buffer [[$best getFirstOutput] getInst]
+  set feed [[$leaf_buffer findITerm A] getNet]
+  $pin connect $feed
+
+  # The buffer stands 3 um out from the pin edge, clear of the halo
+  set box [$inst getBBox]
+  set outward [expr {$x < ([$box xMin] + [$box xMax]) / 2 ? -3.0 : 3.0}]
+  set name [string map {\\ {} . _ [ _ ] _} [$inst getName]]
+  insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins [list [$inst getName]/clk] \
+    -location [list [expr {double($x) / $dbu + $outward}] [expr {double($y) / $dbu}]] \
+    -buffer_name clkbuf_sram_$name -net_name clknet_sram_$name
+  puts $joined [format "%s fed from %s (ahead of %s, %.1f um away)" [$inst getName] [$feed getName] \
+    [$leaf_buffer getName] [expr {double($best_distance) / $dbu}]]
+}
+close $joined
+
+# Port budgets now count from the registers' mean clock arrival, so the constraints
+# are read again over the built tree
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+
+report_clock_latency -scenes ss -digits 1 > $cts_dir/latency_before_repair.rpt
+report_slacks $cts_dir/slack_before_repair.rpt
+
+# Setup is repaired to the ECO's 940 ps, while the constraints keep 980 ps. Hold gets
+# a margin at both corners, and the SRAM inputs take their 50 ps from the library.
+repair_timing -setup -setup_margin 40
+repair_timing -hold -hold_margin 10
+
+# Hold buffers on the shared SRAM address nets drive macros in several lanes, so
+# their slew is repaired afterwards
+repair_design
+detailed_placement
+check_placement -verbose -report_file_name $cts_dir/check_placement.rpt
+
+global_connect
+check_supplies
+save_stage cts
+
+# Reports
+estimate_parasitics -placement
+report_slacks $cts_dir/slack.rpt
+file delete $cts_dir/clock.rpt
+foreach corner $timing_corners {
+  report_clock_skew -setup -scenes $corner -digits 1 >> $cts_dir/clock.rpt
+  report_clock_latency -scenes $corner -digits 1 >> $cts_dir/clock.rpt
+}
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} \
+  -digits 1 > $cts_dir/setup_paths.rpt
+report_checks -path_delay min -scenes ff -group_path_count 10 -format full_clock_expanded -digits 1 \
+  > $cts_dir/hold_paths.rpt
+report_design_area > $cts_dir/area.rpt
+report_flavours $cts_dir/cells.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $cts_dir/electrical.rpt

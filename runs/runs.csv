@@ -1,0 +1,10 @@
+run,stage reached,corners,setup WNS ps,setup TNS ps,hold WNS ps,overflow gcell edges,DRC violations,standard cells,cell area um2,utilisation %,LVT %,RVT %,SLVT %,record
+place-1,placement,SS,-24.0,-54.3,met (ideal clock),5,,50271,16401,57,14.2,78.4,7.4,runs/place-1.rst
+place-2,placement,SS,-108.3,-4396.6,met (ideal clock),33,,51244,16467,57,12.0,77.5,10.5,runs/place-2.rst
+cts-1,clock tree,SS FF,+56.1,0,+10.0,,,54191,16773,58,14.0,74.9,11.1,runs/cts-1.rst
+cts-2,clock tree,SS FF,+57.2,0,+10.0,,,53719,16740,58,13.7,75.0,11.3,runs/cts-2.rst
+final-1,final (routed and filled),SS FF extracted,+56.0,0,+10.0,3,0,55166,16861,58,12.2,77.0,10.8,runs/final-1.rst
+signoff-timing-1,sign-off timing groups on final-1,SS TT FF,+62.7,0,+10.0,,,55166,16861,58,12.2,77.0,10.8,runs/signoff-timing-1.rst
+signoff-1,whole sign-off on final-1 (FAIL: structure and record),SS TT FF,+62.7,0,+10.0,,0,55166,16861,58.2,12.2,77.0,10.8,runs/signoff-1.rst
+final-2,final (routed and filled),SS FF extracted,+61.3,0,+8.2,3,0,54660,16829,58,13.3,77.4,9.4,runs/final-2.rst
+signoff-2,layout and timing checks on final-2,SS TT FF,+68.5,0,+4.6,,0,54660,16829,58.1,13.3,77.4,9.4,runs/signoff-2.rst
