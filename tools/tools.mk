@@ -1,4 +1,4 @@
-# Tools of the flow: synthesis by gatesyn, layout by laypnr, pictures by openroad.
+# Tools of the flow: synthesis by gatesyn, layout by laypnr, pictures by openroad, GDS by KLayout.
 # Included by the Makefile; run from the repository's root.
 
 FLOW_DIR ?= build/flow
@@ -12,13 +12,17 @@ RTL_FILES := $(wildcard rtl/*.sv)
 SDC_FILES := constraints/asrc_slice.sdc
 FLOW_COMMON := flow/settings.tcl $(SDC_FILES)
 
-.PHONY: synth floorplan place pictures flow
+.PHONY: synth floorplan place pictures flow cts route final gds
 
 synth: $(FLOW_DIR)/synth/asrc_slice.v
 floorplan: $(FLOW_DIR)/floorplan/asrc_slice.odb
 place: $(FLOW_DIR)/place/asrc_slice.odb
 pictures: $(FLOW_DIR)/place/layout.png $(FLOW_DIR)/place/density.png
 flow: place pictures
+cts: $(FLOW_DIR)/cts/asrc_slice.odb
+route: $(FLOW_DIR)/route/asrc_slice.odb
+gds: $(FLOW_DIR)/final/asrc_slice.gds
+final: $(FLOW_DIR)/final/asrc_slice.odb gds $(FLOW_DIR)/final/layout.png
 
 STAMP := python3 scripts/stamp.py
 
@@ -41,6 +45,15 @@ $(FLOW_DIR)/pdn/inputs.sha: $(FLOW_DIR)/scan/asrc_slice.odb always
 $(FLOW_DIR)/place/inputs.sha: $(FLOW_DIR)/pdn/asrc_slice.odb always
 	@$(STAMP) $@ flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON) $<
 
+$(FLOW_DIR)/cts/inputs.sha: $(FLOW_DIR)/place/asrc_slice.odb always
+	@$(STAMP) $@ flow/cts.tcl $(FLOW_COMMON) $<
+
+$(FLOW_DIR)/route/inputs.sha: $(FLOW_DIR)/cts/asrc_slice.odb always
+	@$(STAMP) $@ flow/route.tcl $(FLOW_COMMON) $<
+
+$(FLOW_DIR)/final/inputs.sha: $(FLOW_DIR)/route/asrc_slice.odb always
+	@$(STAMP) $@ flow/final.tcl $(FLOW_COMMON) $<
+
 $(FLOW_DIR)/synth/asrc_slice.v: $(FLOW_DIR)/synth/inputs.sha
 	mkdir -p $(@D)
 	$(SYNTH) tools/synth.tcl > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
@@ -60,6 +73,30 @@ $(FLOW_DIR)/pdn/asrc_slice.odb: $(FLOW_DIR)/pdn/inputs.sha
 $(FLOW_DIR)/place/asrc_slice.odb: $(FLOW_DIR)/place/inputs.sha
 	mkdir -p $(@D)
 	$(LAYOUT) flow/place.tcl > $(@D)/place.log 2>&1 || (tail -20 $(@D)/place.log; exit 1)
+
+# laypnr's tree builder trades skew between registers for slack unless -max_skew
+# bounds it. With 20 ps the registers stay within a few ps of each other before routing.
+$(FLOW_DIR)/cts/asrc_slice.odb: $(FLOW_DIR)/cts/inputs.sha
+	mkdir -p $(@D)
+	CTS_ARGS="-max_skew 20" $(LAYOUT) flow/cts.tcl > $(@D)/cts.log 2>&1 || (tail -20 $(@D)/cts.log; exit 1)
+
+$(FLOW_DIR)/route/asrc_slice.odb: $(FLOW_DIR)/route/inputs.sha
+	mkdir -p $(@D)
+	$(LAYOUT) flow/route.tcl > $(@D)/route.log 2>&1 || (tail -20 $(@D)/route.log; exit 1)
+
+$(FLOW_DIR)/final/asrc_slice.odb: $(FLOW_DIR)/final/inputs.sha
+	mkdir -p $(@D)
+	$(LAYOUT) flow/final.tcl > $(@D)/final.log 2>&1 || (tail -20 $(@D)/final.log; exit 1)
+
+# GDS merge and the picture of the routed block, by the open tools
+$(FLOW_DIR)/final/asrc_slice.gds: flow/gds.py $(FLOW_DIR)/final/asrc_slice.odb
+	klayout -zz -r flow/gds.py -rd def_file=$(FLOW_DIR)/final/asrc_slice.def -rd gds_file=$@.part \
+	  > $(FLOW_DIR)/final/gds.log 2>&1 || (tail -20 $(FLOW_DIR)/final/gds.log; exit 1)
+	mv $@.part $@
+
+$(FLOW_DIR)/final/layout.png: flow/pictures.tcl $(FLOW_DIR)/final/asrc_slice.odb
+	PICTURE_STAGE_DIR=$(FLOW_DIR)/final PICTURE_WIDTH=800 $(DRAW) flow/pictures.tcl > $(FLOW_DIR)/final/pictures.log 2>&1 \
+	  || (tail -20 $(FLOW_DIR)/final/pictures.log; exit 1)
 
 $(FLOW_DIR)/place/layout.png: flow/pictures.tcl $(FLOW_DIR)/place/asrc_slice.odb
 	PICTURE_STAGE_DIR=$(FLOW_DIR)/place $(DRAW) flow/pictures.tcl > $(FLOW_DIR)/place/pictures.log 2>&1 \
