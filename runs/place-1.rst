@@ -27,7 +27,7 @@ FAx1 cells, mostly RVT, behind a fan-out of 31 on an OR2x4::
    1    1.6  108.5   52.3  876.3 ^ _077376_/CON (FAx1_ASAP7_75t_R)
                              -24.0   slack (VIOLATED)
 
-Synthesis estimated the clock to be missed by 94 ps (FLOW-044). A miss of this size
+Synthesis estimated the clock to be missed by 94 ps. A miss of this size
 was left to timing repair after the clock tree.
 
 What followed

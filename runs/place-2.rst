@@ -14,7 +14,7 @@ Timing
 
 The netlist came out slower than place-1's, although the change touched one cell.
 Synthesis now estimated the clock to be missed by 206 ps instead of 94 ps, called the
-clock out of reach (FLOW-042) and aimed the whole netlist at what it judged reachable,
+clock out of reach and aimed the whole netlist at what it judged reachable,
 so that other paths were allowed to miss by as much as the worst. The worst placed
 paths moved from the coefficient generator to the tracker's 40-bit phase adders and
 the lanes' product registers::

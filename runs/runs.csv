@@ -1,4 +1,5 @@
 run,stage reached,corners,setup WNS ps,setup TNS ps,hold WNS ps,overflow gcell edges,DRC violations,standard cells,cell area um2,utilisation %,LVT %,RVT %,SLVT %,record
+synth-1,synthesis,SS,,,,,,45213,,,,,,runs/synth-1.rst
 place-1,placement,SS,-24.0,-54.3,met (ideal clock),5,,50271,16401,57,14.2,78.4,7.4,runs/place-1.rst
 place-2,placement,SS,-108.3,-4396.6,met (ideal clock),33,,51244,16467,57,12.0,77.5,10.5,runs/place-2.rst
 cts-1,clock tree,SS FF,+56.1,0,+10.0,,,54191,16773,58,14.0,74.9,11.1,runs/cts-1.rst
