@@ -9,3 +9,4 @@ signoff-timing-1,sign-off timing groups on final-1,SS TT FF,+62.7,0,+10.0,,,5516
 signoff-1,whole sign-off on final-1 (FAIL: structure and record),SS TT FF,+62.7,0,+10.0,,0,55166,16861,58.2,12.2,77.0,10.8,runs/signoff-1.rst
 final-2,final (routed and filled),SS FF extracted,+61.3,0,+8.2,3,0,54660,16829,58,13.3,77.4,9.4,runs/final-2.rst
 signoff-2,layout and timing checks on final-2,SS TT FF,+68.5,0,+4.6,,0,54660,16829,58.1,13.3,77.4,9.4,runs/signoff-2.rst
+signoff-3,whole sign-off (record),SS TT FF,+68.5,0,+4.6,3,0,54660,,58,13.3,77.4,9.4,runs/signoff-3.rst

@@ -1,0 +1,17 @@
+name,figure,value
+asrc_slice,bench_instant_cycles,512
+asrc_slice,bench_workload_end_ns,10559
+asrc_slice,bench_workload_start_ns,1527
+asrc_slice,cell_area_um2,8168.53
+asrc_slice,core_area_um2,28956.1
+asrc_slice,die_area_um2,30562
+asrc_slice,excepted_endpoints,4
+asrc_slice,exceptions,6
+asrc_slice,hold_slack_ns,0.004577
+asrc_slice,max_delays_ns,0.98
+asrc_slice,period_ns,0.98
+asrc_slice,power_mw,125.18
+asrc_slice,setup_slack_ns,0.068531
+asrc_slice,synth_cells,45654
+asrc_slice,timed_endpoints,42891
+asrc_slice,wire_length_um,484190
