@@ -106,3 +106,9 @@ $(FLOW_DIR)/place/density.png: scripts/density_map.py $(FLOW_DIR)/place/asrc_sli
 	python3 scripts/density_map.py $(FLOW_DIR)/place/asrc_slice.def $@ \
 	  $(foreach tag,L R SL,--lef $(KIT_LEF)/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
 	  --lef $(KIT_LEF)/fakeram7_256x32.lef --lef $(KIT_LEF)/fakeram_256x128.lef
+
+# Small picture of the routed block for the README, cells and macros without the wires
+doc/images/layout.png: flow/pictures.tcl $(FLOW_DIR)/final/asrc_slice.odb
+	PICTURE_STAGE_DIR=$(FLOW_DIR)/final PICTURE_WIDTH=2400 PICTURE_WIRES=0 PICTURE_FILE=$(FLOW_DIR)/final/cells.png \
+	  $(DRAW) flow/pictures.tcl > $(FLOW_DIR)/final/readme_picture.log 2>&1 || (tail -20 $(FLOW_DIR)/final/readme_picture.log; exit 1)
+	convert $(FLOW_DIR)/final/cells.png -resize 800x $@
