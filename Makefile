@@ -5,7 +5,9 @@
 #   make cases       regenerate the testbench cases from the reference model
 #   make place       synthesis through placement (stages in build/flow)
 #   make checks      the project's own checks (floorplan, scan shift, four-state, targets, equivalence)
-#   make signoff     the whole sign-off of the routed block
+#   make views       hand-off views of the routed block (GDS, LEF, Liberty, netlists, SPEF, SDC)
+#   make eco         the 940 ps ECO round on the frozen base database
+#   make signoff     both revisions rebuilt and signed off, with the own checks
 
 SHELL := /bin/bash
 CONFIG := signoff/asrc_slice.toml
@@ -14,6 +16,8 @@ SIGNOFF_OUT := build/signoff
 include tools/tools.mk
 include scripts/checks.mk
 include tools/checks.mk
+include tools/views.mk
+include tools/eco.mk
 
 .PHONY: ci model-check cases cases-check bench function early check-floorplan signoff
 
@@ -51,10 +55,19 @@ bench: $(BENCH_DIR)/Vtb
 
 # Sign-off groups that need only the sources
 function:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 
 # Constraints and taps on the placed layout
 early: $(FLOW_DIR)/place/asrc_slice.odb
 	signoff run $(CONFIG) --early $(FLOW_DIR)/place/asrc_slice.def --out $(SIGNOFF_OUT)/early
 
 ci: model-check cases-check function place check-floorplan equivalence early
+
+# Both revisions rebuilt, the whole sign-off of each, then the own checks on the
+# final stage. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
+signoff: final eco
+	signoff run $(CONFIG) -j 8 $(SIGNOFF_FLAGS)
+	signoff run signoff/asrc_slice_eco.toml -j 8 --out $(SIGNOFF_OUT)/asrc_slice-eco $(SIGNOFF_FLAGS)
+	$(MAKE) checks CHECK_STAGE=final CLOCK_STAGE=final

@@ -9,11 +9,28 @@ if {[info exists ::SIGNOFF_MODE]} {
   error "asrc_slice.sdc: set SIGNOFF_MODE to func, shift or flow"
 }
 
+# Revision: base at 980 ps, or the ECO revision at 940 ps
+if {[info exists ::ASRC_REVISION]} {
+  set revision $::ASRC_REVISION
+} elseif {[info exists ::env(ASRC_REVISION)]} {
+  set revision $::env(ASRC_REVISION)
+} else {
+  set revision base
+}
+if {$revision ni {base eco}} {
+  error "asrc_slice.sdc: unknown revision $revision"
+}
+
 switch -- $sdc_mode {
   func -
   flow {
-    set clock_period 980.0
-    set setup_uncertainty 29.4
+    if {$revision eq "eco"} {
+      set clock_period 940.0
+      set setup_uncertainty 29.4 ;# the limits hold the base's figure, more than 3% of 940 ps
+    } else {
+      set clock_period 980.0
+      set setup_uncertainty 29.4
+    }
   }
   shift {
     set clock_period 10000.0
@@ -44,7 +61,20 @@ switch -- $sdc_mode {
 }
 
 # Boundary drive and load
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The block's timing views are read with SDC_DRIVING_CELL = 0, because the timing model
+# would otherwise count the input drive into every arc, and the top gives its own drive.
+set drive_inputs 1
+if {[info exists ::SDC_DRIVING_CELL]} {
+  set drive_inputs $::SDC_DRIVING_CELL
+} elseif {[info exists ::env(SDC_DRIVING_CELL)]} {
+  set drive_inputs $::env(SDC_DRIVING_CELL)
+}
+if {$drive_inputs ni {0 1}} {
+  error "asrc_slice.sdc: SDC_DRIVING_CELL must be 0 or 1"
+}
+if {$drive_inputs} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10.0 [all_outputs]
 
 # On-chip variation

@@ -13,5 +13,11 @@ read_def $stage_dir/asrc_slice.def
 
 # Cells and macros, without the power grid hiding them
 set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 2400}]
-save_image -width $width -display_option {{Nets/Power} false} -display_option {{Nets/Ground} false} \
-  $stage_dir/layout.png
+set options [list -display_option {{Nets/Power} false} -display_option {{Nets/Ground} false}]
+
+# The routed block's signal wires cover the cells at a small size, so a picture can leave them out
+if {[info exists ::env(PICTURE_WIRES)] && !$::env(PICTURE_WIRES)} {
+  lappend options -display_option {{Nets/Signal} false} -display_option {{Nets/Clock} false}
+}
+set picture [expr {[info exists ::env(PICTURE_FILE)] ? $::env(PICTURE_FILE) : "$stage_dir/layout.png"}]
+save_image -width $width {*}$options $picture

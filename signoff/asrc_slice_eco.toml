@@ -1,0 +1,83 @@
+# Sign-off configuration of the asrc_slice block, ECO revision at 940 ps
+include = "signoff/asrc_slice.limits.toml"
+name = "asrc_slice-eco"
+design = "build/eco/design.json"
+patience = 3
+
+[files]
+synth = "build/flow/synth/asrc_slice.v"
+def = "build/eco/round1/asrc_slice.def"
+gds = "build/eco/round1/asrc_slice.gds"
+
+# The revision's own clock: 1.064 GHz, with the specification's 3% setup uncertainty
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 0.94
+uncertainty_ns = [0.008, 0.0282]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/asrc_slice.sdc"]
+vars = { ASRC_REVISION = "eco" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/asrc_slice.sdc"]
+vars = { ASRC_REVISION = "eco" }
+
+# The round may resize, swap and add cells, and leaves the function, the pins, the
+# outline and the clock tree of the routed base as they are. This round moved no cell,
+# so its placement is held too. The start is the base's final DEF read into an
+# OpenROAD database: the round wrote a DEF equal to the base's byte for byte, and the
+# check takes a start that equals the final layout's file for a misplaced path.
+[frozen]
+start = "build/eco/start.odb"
+keep = ["logic", "ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+# The reset pin is asynchronous; it only feeds the two-stage synchronizer
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n is asynchronous at the pin and is synchronized by u_reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "in shift mode scan_mode routes rst_n around the synchronizer so the tester controls the reset directly"
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the eight chains are stitched after global placement"
+
+[[allow]]
+what = "constant_output"
+names = ["out_kind[0]"]
+reason = "the slice sends only sample beats (kind 0) and status responses (kind 2), so bit 0 of out_kind is always 0"
+
+[power]
+mode = "func"
+workload = "test=workload"
+# The sustained part of the workload, from the second instant to the last, as the bench prints it
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
+
+# The long run drives every status counter past its upper bits. It counts for coverage
+# and mutants; at 366,000 cycles it would multiply the netlist simulations' time.
+[[extra_bench]]
+top = "asrc_slice_tb"
+files = ["tb/asrc_slice_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=long"]
