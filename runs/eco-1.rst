@@ -52,8 +52,15 @@ failed ``sdc``::
         fail uncertainty/func: clk setup: 0.0282 ns (above 0 and at least 0.0294)
 
 The ECO revision's constraints now keep 29.4 ps, which is more than 3% of 940 ps and
-costs 1.2 ps of setup slack. The revision's clock entry keeps the period of 0.94 ns
-and the specification's 28.2 ps.
+costs 1.2 ps of setup slack.
+
+The revision's own clock entry (0.94 ns, 28.2 ps) binds neither figure, since the
+limits' entry for ``clk`` matches first. The period is held by the revision's design
+description, whose target is 0.94 ns: a run of ``sdc`` with the base's 980 ps in the
+revision's configuration passed ``period/func`` and failed only on the target::
+
+  FAIL  sdc          19 of 20 items passed
+        fail target/clk: 0.98 ns (at most 0.94), the shortest period of any mode, against the design's target_ns
 
 Hold padding left out
 ---------------------

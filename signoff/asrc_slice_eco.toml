@@ -9,7 +9,9 @@ synth = "build/flow/synth/asrc_slice.v"
 def = "build/eco/round1/asrc_slice.def"
 gds = "build/eco/round1/asrc_slice.gds"
 
-# The revision's own clock: 1.064 GHz, with the specification's 3% setup uncertainty
+# The revision's own clock: 1.064 GHz, with the specification's 3% setup uncertainty.
+# The limits' entry for clk comes first and binds, with its 29.4 ps of uncertainty, so
+# the period of 0.94 ns is held by the design description's target (item target/clk).
 [[timing.clock]]
 name = ["clk"]
 modes = ["func"]
