@@ -17,8 +17,9 @@ def main():
     parser.add_argument("--threads", type=int, default=4)
     arguments = parser.parse_args()
 
-    # Synthesis drops the sample queues' group bit 0, which always equals the queue's
-    # bank, so the registers cannot be paired one to one and the job compares them free
+    # Paired one to one, eqcheck leaves the proof undecided on registers that no name
+    # pairs (seen behind in_ready), so the job compares registers free. The sign-off's
+    # equiv and rtl checks compare the final netlist register by register.
     lines = [
         "input_paths:",
         "  - ['in/ref.v', 'in/ref.v.boxes']",
