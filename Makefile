@@ -70,4 +70,4 @@ SIGNOFF_FLAGS ?=
 signoff: final eco
 	signoff run $(CONFIG) -j 8 $(SIGNOFF_FLAGS)
 	signoff run signoff/asrc_slice_eco.toml -j 8 --out $(SIGNOFF_OUT)/asrc_slice-eco $(SIGNOFF_FLAGS)
-	$(MAKE) checks CHECK_STAGE=final CLOCK_STAGE=final
+	$(MAKE) -k checks CHECK_STAGE=final CLOCK_STAGE=final

@@ -14,3 +14,4 @@ eco-1,ECO round 1 at 940 ps (0 of 54660 cells touched),SS FF extracted,+21.3,0,+
 signoff-eco-timing-1,sign-off timing groups on eco-1 at 28.2 ps uncertainty (FAIL: sdc uncertainty and frozen start),SS TT FF,+29.7,0,+4.6,,,54660,16829,58.1,13.3,77.4,9.4,runs/eco-1.rst
 signoff-eco-1,whole ECO sign-off on eco-1 at 940 ps (FAIL: record only),SS TT FF,+28.5,0,+4.6,,0,54660,16829,58.1,13.3,77.4,9.4,runs/eco-1.rst
 signoff-4,whole sign-off of the clean rebuild,SS TT FF,+68.5,0,+4.6,3,0,54660,,58,13.3,77.4,9.4,runs/signoff-4.rst
+eco-2,ECO sign-off of the clean rebuild at 940 ps,SS TT FF,+28.5,0,+4.6,3,0,54660,,58,13.3,77.4,9.4,runs/eco-2.rst
