@@ -462,8 +462,9 @@ Where requests meet
    * - Status read of ``PHASE``, ``PHASE_INCREMENT`` or ``LOCK_STATE`` during
        the update of that group
      - Order free: the read returns the value before or after the update.
-       Counters read in the cycle they count may likewise return either
-       value.
+       The update takes the 19 cycles that follow the group's issue, and
+       ``WINDOW_ERROR_COUNT`` counts at its end. Counters read in the cycle
+       they count may likewise return either value.
    * - ``RATIO_SEED`` write during an instant
      - The integrator is cleared by the write. A write handled before the
        group's update is used by that update, and one handled after it takes
