@@ -69,6 +69,12 @@ Open items, each listed in `signoff/pending` or below:
 - Clock skew is 30.8 ps between registers and SRAM clock pins without derates, 0.8 ps
   over the 30 ps that the timing budget assumes, so `make checks` fails on that item.
   Timing meets at every corner with the real skew.
+- At the placement stage, before the clock tree, setup WNS is -90.5 ps (9.2% of the
+  period, run final-2), against the 5% that the trial netlist aimed at; the first
+  placement (place-1) had -24 ps. Synthesis estimates the lanes' first multiply stage
+  206 ps short and then relaxes the whole clock. The repair after the clock tree
+  closes it (+61 ps at 980 ps), and the next RTL step is to rebalance the lanes'
+  two multiply stages.
 - RVT is the main threshold flavour (77% of cells), where the plan names LVT. Every
   limit is met with it, and SLVT stays at 9.4%.
 - Hold at FF is +4.6 ps, at the first pass-through stage behind `pass_in_data`. It
