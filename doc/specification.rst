@@ -382,7 +382,11 @@ Floorplan
 The outline is a 2.2 : 1 rectangle, long side east-west, at 52% starting
 utilization of cells and macros over the core, fixed from the synthesized area
 at RTL freeze. With about 7,000 um2 of cells and 8,430 um2 of macros, the
-core is about 29,700 um2, near 256 x 116 um.
+core is about 29,700 um2, near 256 x 116 um. The synthesized netlist at RTL
+freeze has 6,630 um2 of cells, which with the macros' 8,427 um2 gives a core of
+252.936 x 114.480 um (28,956 um2, aspect 2.209) inside a die of 257.256 x
+118.800 um (30,562 um2). After taps, the clock tree and repair, the routed block
+uses 58% of the core.
 
 .. list-table::
    :header-rows: 1
