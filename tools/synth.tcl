@@ -41,16 +41,40 @@ set_design_rules -same_polarity
 # Design
 read_rtl -top asrc_slice $rtl_files
 
-# The synchronizer is built apart, so that rst_n reaches only its first stage and the
-# scan-mode bypass gate. Merged into the logic behind it, the bypass hides from case
-# analysis, and rst_n would be timed to the port valids in functional mode.
-set_keep_hierarchy -ports asrc_reset_sync
+# The synchronizer is synthesized with the rest. Its scan-mode bypass is one instantiated
+# kit cell (AO22), which keeps rst_n apart from the logic behind it; the check after
+# synthesis holds that. Built apart (set_keep_hierarchy -ports), gatesyn budgets the
+# module's border as if rst_n passed the bypass in functional mode: the reset output
+# then started 830 ps into the cycle, the clock counted as out of reach (FLOW-042,
+# 206 ps short) and the whole netlist was built slower.
 
 # Constraints of the functional mode
 set SIGNOFF_MODE func
 read_sdc -read_dir /opt/signoff constraints/asrc_slice.sdc
 
 synthesize -stages $synth_dir/stages
+report_estimate -path_count 4 > $synth_dir/estimate.rpt
+
+# rst_n reaches only the synchronizer's first stage and, through one inverter, the
+# bypass cell's scan-mode arm
+proc check_reset_pin {} {
+  set bypass [get_cells -quiet u_reset_sync.u_bypass]
+  if {![llength $bypass] || [get_property $bypass ref_name] ne "AO22x1_ASAP7_75t_L"} {
+    error "synth.tcl: the reset bypass u_reset_sync.u_bypass is not the kit's AO22x1 cell"
+  }
+  set loads [lsort [lmap pin [get_pins -quiet -of_objects [get_nets rst_n]] {get_full_name $pin}]]
+  set inverter [lsearch -inline -not -glob $loads {u_reset_sync.stage1_n*/D}]
+  if {[llength $loads] != 2 || [llength $inverter] != 1 || ![string match {*/A} $inverter]} {
+    error "synth.tcl: rst_n reaches [join $loads {, }], not only the first stage and one inverter"
+  }
+  set inverter_name [file dirname $inverter]
+  set arm [lsort [lmap pin [get_pins -of_objects [get_nets -of_objects [get_pins $inverter_name/Y]]] {get_full_name $pin}]]
+  if {![string match {INVx*} [get_property [get_cells $inverter_name] ref_name]]
+      || $arm ne [lsort [list $inverter_name/Y u_reset_sync.u_bypass/A2]]} {
+    error "synth.tcl: the inverted rst_n reaches $arm, not only the bypass arm u_reset_sync.u_bypass/A2"
+  }
+}
+check_reset_pin
 
 # Reports
 report_results > $synth_dir/results.rpt
