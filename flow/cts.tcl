@@ -64,9 +64,9 @@ foreach inst [$block getInsts] {
 # Each SRAM gets a buffer of its own beside its clock pin, fed from the net ahead of
 # the nearest leaf buffer. The pin's 25 fF on a leaf net slowed that net's edge to
 # 140 ps and clocked the SRAM 50 ps after its registers. One level up, the new
-# buffer's own delay takes the leaf buffer's place.
+# buffer's own delay takes the leaf buffer's place. A BUFx12f drives the pin.
 set dbu [$block getDbUnitsPerMicron]
-set joined [open $cts_dir/sram_clocks.rpt w]
+set sram_feeds [dict create]
 foreach pin $sram_clock_pins {
   set inst [$pin getInst]
   lassign [$pin getAvgXY] found x y
@@ -88,11 +88,89 @@ foreach pin $sram_clock_pins {
   set box [$inst getBBox]
   set outward [expr {$x < ([$box xMin] + [$box xMax]) / 2 ? -3.0 : 3.0}]
   set name [string map {\\ {} . _ [ _ ] _} [$inst getName]]
-  insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins [list [$inst getName]/clk] \
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [list [$inst getName]/clk] \
     -location [list [expr {double($x) / $dbu + $outward}] [expr {double($y) / $dbu}]] \
     -buffer_name clkbuf_sram_$name -net_name clknet_sram_$name
-  puts $joined [format "%s fed from %s (ahead of %s, %.1f um away)" [$inst getName] [$feed getName] \
-    [$leaf_buffer getName] [expr {double($best_distance) / $dbu}]]
+  # insert_buffer appends a number to the names, so the buffer is found as the pin's driver
+  set sram_buffer [[[$pin getNet] getFirstOutput] getInst]
+  dict set sram_feeds [$inst getName] [list $name $sram_buffer $feed $leaf_buffer $best_distance \
+    [expr {double($x) / $dbu + 2 * $outward}] [expr {double($y) / $dbu}]]
+}
+
+# The SRAM pins still came 30 ps after the earliest registers that they exchange data
+# with, which is all the skew that the timing budget allows. Each SRAM's clock is
+# weighed against those registers, from placed wires at the slow corner: where it
+# stands nearer their latest than their earliest clock, its buffer is fed instead from
+# the net one level higher, through a BUFx4, and that is kept if it brings the SRAM
+# nearer the middle of their span. The registers are those in the fan-in of the
+# SRAM's inputs and the fan-out of its read data.
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+
+proc clock_arrival {pin_name} {
+  return [get_property [get_pins $pin_name] arrival_max_rise]
+}
+
+proc partner_span {inst_name} {
+  set clocks {}
+  set inputs [get_pins -quiet [list $inst_name/addr_in* $inst_name/wd_in* $inst_name/we_in $inst_name/ce_in]]
+  set outputs [get_pins -quiet $inst_name/rd_out*]
+  if {![llength $inputs] || ![llength $outputs]} {
+    error "cts.tcl: $inst_name has no address or read data pins"
+  }
+  set cells [concat [get_fanin -to $inputs -startpoints_only -only_cells] [get_fanout -from $outputs -endpoints_only -only_cells]]
+  foreach cell $cells {
+    set owner [get_full_name $cell]
+    foreach cell_pin [get_pins -quiet -of_objects $cell] {
+      if {[get_property $cell_pin name] eq "CLK"} {
+        dict set clocks $owner [get_property $cell_pin arrival_max_rise]
+      }
+    }
+  }
+  if {![dict size $clocks]} {
+    error "cts.tcl: no register exchanges data with $inst_name"
+  }
+  set values [lsort -real [dict values $clocks]]
+  return [list [lindex $values 0] [lindex $values end] [dict size $clocks]]
+}
+
+set joined [open $cts_dir/sram_clocks.rpt w]
+dict for {inst_name feed_info} $sram_feeds {
+  lassign $feed_info name sram_buffer feed leaf_buffer distance first_x first_y
+  lassign [partner_span $inst_name] earliest latest partners
+  set middle [expr {($earliest + $latest) / 2.0}]
+  set arrival [clock_arrival $inst_name/clk]
+  set how "ahead of [$leaf_buffer getName], [format %.1f [expr {double($distance) / $dbu}]] um away"
+  if {$arrival > $middle} {
+    set upper_driver [[$feed getFirstOutput] getInst]
+    set upper_feed [[$upper_driver findITerm A] getNet]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [list [$sram_buffer getName]/A] \
+      -location [list $first_x $first_y] -buffer_name clkbuf_sram_first_$name -net_name clknet_sram_first_$name
+    set first_net [[$sram_buffer findITerm A] getNet]
+    set first [[$first_net getFirstOutput] getInst]
+    [$first findITerm A] disconnect
+    [$first findITerm A] connect $upper_feed
+    estimate_parasitics -placement
+    set raised [clock_arrival $inst_name/clk]
+    if {abs($raised - $middle) < abs($arrival - $middle)} {
+      set how "through [$first getName] from [$upper_feed getName], one level up; [format %.1f $arrival] ps from [$feed getName]"
+      set feed $upper_feed
+      set arrival $raised
+    } else {
+      # Back to the first feed
+      [$first findITerm A] disconnect
+      [$first findITerm Y] disconnect
+      [$sram_buffer findITerm A] disconnect
+      [$sram_buffer findITerm A] connect $feed
+      odb::dbInst_destroy $first
+      odb::dbNet_destroy $first_net
+      estimate_parasitics -placement
+    }
+  }
+  puts $joined [format "%s fed from %s (%s): %.1f ps, its %d registers %.1f to %.1f ps" $inst_name [$feed getName] $how \
+    $arrival $partners $earliest $latest]
 }
 close $joined
 
@@ -107,9 +185,11 @@ report_clock_latency -scenes ss -digits 1 > $cts_dir/latency_before_repair.rpt
 report_slacks $cts_dir/slack_before_repair.rpt
 
 # Setup is repaired to the ECO's 940 ps, while the constraints keep 980 ps. Hold gets
-# a margin at both corners, and the SRAM inputs take their 50 ps from the library.
+# 15 ps at both corners, with room at the input ports (repair_hold), and the SRAM
+# inputs take their 50 ps from the library. With 10 ps, FF hold at the first
+# pass-through stage came out at +2.8 ps after extraction; with 15, at +8.2.
 repair_timing -setup -setup_margin 40
-repair_timing -hold -hold_margin 10
+repair_hold 15
 
 # Hold buffers on the shared SRAM address nets drive macros in several lanes, so
 # their slew is repaired afterwards

@@ -10,9 +10,11 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Outline
-# The core holds the synthesized cells and the macros at 52%, as a 2.2 : 1 rectangle.
-# Its height is a whole number of 2.16 um, where rows (0.27 um) and M4 tracks
-# (0.048 um) meet, so that macros against the north edge stay on their tracks.
+# Fixed at RTL freeze. The core then held the synthesized cells (6,630.1 um2) and the
+# macros at 52%, as a 2.2 : 1 rectangle whose height is a whole number of 2.16 um,
+# where rows (0.27 um) and M4 tracks (0.048 um) meet, so that macros against the north
+# edge stay on their tracks. The utilization that the netlist gives today is reported
+# below, and the floorplan check holds it within half a point of 52%.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -24,14 +26,10 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set utilization 0.52
-set aspect 2.2
 set row_height 0.270
 set site_width 0.054
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set height_step 2.16
-set core_height [expr {round(sqrt($core_area / $aspect) / $height_step) * $height_step}]
-set core_width [expr {round($core_area / $core_height / $site_width) * $site_width}]
+set core_width 252.936
+set core_height 114.480
 set margin 2.16
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]

@@ -27,7 +27,7 @@ report_slacks $route_dir/slack_global_route.rpt
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 40
-repair_timing -hold -hold_margin 10
+repair_hold 15
 detailed_placement
 global_route -end_incremental -congestion_report_file $route_dir/congestion_repaired.rpt
 estimate_parasitics -global_routing

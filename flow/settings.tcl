@@ -66,6 +66,21 @@ proc read_constraints {} {
   }
 }
 
+# Hold repair with room at the input ports. Their min delays count from the register
+# nearest the mean clock arrival, which the constraints pick again at each stage, and
+# from the global routes to the extracted layout the hold of pass_in paths fell by up
+# to 12 ps while the hold margin held elsewhere. The repair therefore sees every data
+# input 15 ps earlier than the constraints give, and the constraints are read again
+# after it, so that reports and later stages time the ports as written.
+set port_hold_room 15.0
+
+proc repair_hold {margin} {
+  global outside port_hold_room
+  set_input_delay {*}$outside -min [expr {-$port_hold_room}] [all_inputs -no_clocks]
+  repair_timing -hold -hold_margin $margin
+  read_constraints
+}
+
 proc check_constraints {report} {
   if {![check_setup -verbose > $report]} {
     error "check_setup found unconstrained or unclocked paths, see $report"
