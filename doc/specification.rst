@@ -383,10 +383,12 @@ The outline is a 2.2 : 1 rectangle, long side east-west, at 52% starting
 utilization of cells and macros over the core, fixed from the synthesized area
 at RTL freeze. With about 7,000 um2 of cells and 8,430 um2 of macros, the
 core is about 29,700 um2, near 256 x 116 um. The synthesized netlist at RTL
-freeze has 6,630 um2 of cells, which with the macros' 8,427 um2 gives a core of
+freeze had 6,630 um2 of cells, which with the macros' 8,427 um2 gave a core of
 252.936 x 114.480 um (28,956 um2, aspect 2.209) inside a die of 257.256 x
-118.800 um (30,562 um2). After taps, the clock tree and repair, the routed block
-uses 58% of the core.
+118.800 um (30,562 um2). The outline keeps these figures. Once synthesis took
+the reset synchronizer in with the rest of the logic, the same RTL gave
+6,545 um2 of cells, which fill the core to 51.7% at the floorplan. After taps,
+the clock tree and repair, the routed block uses about 58% of the core.
 
 .. list-table::
    :header-rows: 1
@@ -438,7 +440,9 @@ join through M5 over their M4 supply pins. The static drop limit is 3% per rail
 at TT with 42 mW of SRAM power (2 mW per history macro, 5 mW per kernel macro).
 
 There is one clock tree from the north pin. The SRAM clock pins join the
-register tree. There are nine clock gates (``asrc_clock_gate``), one per lane
+register tree, each through a buffer of its own, fed one or two levels above
+the leaves so that its clock lands within the span of the registers that it
+exchanges data with. There are nine clock gates (``asrc_clock_gate``), one per lane
 on the MAC pipeline and one on the tracker's loop state, each with its test
 enable on ``scan_en``. The SRAMs stay on the free-running clock.
 
