@@ -54,9 +54,12 @@ talk to the slice. The budgets are those of the specification: 40% of the period
 the input stream and the strobe, 50% for the output stream in both directions and
 45% for the pass-through in each direction, with no minimum delay allowed below 0.
 
-Note that hold at the pass-through inputs is thin (about 5 ps at FF with a 0 ps
-minimum input delay), because the first stage registers sit next to their pins. A
-driver outside the block must give those inputs at least that much hold delay.
+Hold at the inputs counts from a minimum input delay of 0 ps. The layout's hold
+repair held 15 ps of room at every data input; in the extracted timing of the final
+stage (run final-3) the least hold slack from an input is +22.6 ps at FF, at the
+pass-through's first stage, whose registers sit next to their pins. A driver outside
+the block may therefore let its data change up to about that much before the
+mean register clock edge, that is with a minimum input delay down to about -22 ps.
 
 Reset and scan
 --------------

@@ -15,3 +15,7 @@ signoff-eco-timing-1,sign-off timing groups on eco-1 at 28.2 ps uncertainty (FAI
 signoff-eco-1,whole ECO sign-off on eco-1 at 940 ps (FAIL: record only),SS TT FF,+28.5,0,+4.6,,0,54660,16829,58.1,13.3,77.4,9.4,runs/eco-1.rst
 signoff-4,whole sign-off of the clean rebuild,SS TT FF,+68.5,0,+4.6,3,0,54660,,58,13.3,77.4,9.4,runs/signoff-4.rst
 eco-2,ECO sign-off of the clean rebuild at 940 ps,SS TT FF,+28.5,0,+4.6,3,0,54660,,58,13.3,77.4,9.4,runs/eco-2.rst
+synth-2,synthesis (reset synchronizer taken in),SS,,,,,,44204,,,,,,runs/place-3.rst
+place-3,placement (frozen outline),SS,-26.8,-76.5,met (ideal clock),4,,49239,16346,56,13.5,79.0,7.5,runs/place-3.rst
+cts-3,clock tree (SRAM clocks weighed),SS FF,+57.4,0,+15.0,,,51316,16604,57,16.5,76.9,6.6,runs/final-3.rst
+final-3,final (routed and filled),SS FF extracted,+58.3,0,+12.3,8,0,51974,16680,58,13.6,76.2,10.2,runs/final-3.rst
