@@ -482,9 +482,14 @@ is why SRAM outputs are registered next to the macro. A 40-bit add fits in one
 cycle. A 16x20 multiply does not at SS and takes two stages. The ECO revision
 takes about 40 ps from every path (38.8 ps of period less uncertainty) and may
 touch at most 4% of the cells, so the base flow repairs setup against 0.94 ns
-in its repair margin while the constraints stay at 0.98 ns. LVT is the main
-flavour, and SLVT is kept under 30% of cells at the base because the limit is
-35% and the ECO touches at most 4%. Figures that rest on the SRAM's
+in its repair margin while the constraints stay at 0.98 ns. The plan named LVT
+as the main flavour. Synthesis reads LVT first and takes the less leaky RVT
+wherever a path has time, which makes RVT the main flavour (about three
+quarters of the cells); a build with RVT barred (run vt-1) gained 5 ps of setup
+and cost 2,400 more hold buffers, 8 ps of FF hold and 4% more power, so RVT
+stays the main flavour and LVT and SLVT serve the late paths. SLVT is kept under
+30% of cells at the base because the limit is 35% and the ECO touches at most
+4%. Figures that rest on the SRAM's
 typical-only view are estimates.
 
 The port budgets are fractions of the period, measured against the mean clock
