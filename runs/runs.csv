@@ -19,4 +19,7 @@ synth-2,synthesis (reset synchronizer taken in),SS,,,,,,44204,,,,,,runs/place-3.
 place-3,placement (frozen outline),SS,-26.8,-76.5,met (ideal clock),4,,49239,16346,56,13.5,79.0,7.5,runs/place-3.rst
 cts-3,clock tree (SRAM clocks weighed),SS FF,+57.4,0,+15.0,,,51316,16604,57,16.5,76.9,6.6,runs/final-3.rst
 final-3,final (routed and filled),SS FF extracted,+58.3,0,+12.3,8,0,51974,16680,58,13.6,76.2,10.2,runs/final-3.rst
+signoff-5,whole sign-off of the clean rebuild (base; ECO result not read),SS TT FF,+65.1,0,+12.3,8,0,51974,16680,58,13.6,76.2,10.2,runs/signoff-5.rst
+signoff-6,whole sign-off of the rebuild on a new machine,SS TT FF,+65.1,0,+12.3,8,0,51974,16680,58,13.6,76.2,10.2,runs/signoff-6.rst
+eco-3,ECO sign-off of that rebuild at 940 ps (0 cells touched),SS TT FF,+25.1,0,+12.3,8,0,51974,16680,58,13.6,76.2,10.2,runs/eco-3.rst
 vt-1,LVT main flavour (RVT barred; not kept),SS FF extracted,+63.0,0,+4.1,,,54643,16845,58,91.2,0,8.8,runs/vt-1.rst

@@ -20,43 +20,42 @@ and south edges, and the lane datapaths fill the band between the rows.
 
 ## Targets and results
 
-Figures come from commit 7eb6db0, rebuilt from a clean checkout by `make signoff`
-(records `runs/signoff-4.rst` and `runs/eco-2.rst`), and from the own checks on the
-same layout. Paths through the SRAMs and the SRAM power rest on the macros'
-typical-only views, so those figures are estimates.
+Figures come from commit aba8fcb, rebuilt from a clean checkout by `make signoff`
+(records `runs/signoff-6.rst` and `runs/eco-3.rst`), and from the own checks on the
+same layout. Later commits change no input of the flow. Paths through the SRAMs and
+the SRAM power rest on the macros' typical-only views, so those figures are estimates.
 
 | Target | Specification | Base, 980 ps | ECO revision, 940 ps | Run |
 |---|---|---|---|---|
-| Setup at SS with 5% OCV | met | +68.5 ps | +28.5 ps | signoff-4, eco-2 |
-| Hold at SS and FF | met | +17.1 ps SS, +4.6 ps FF | same layout | signoff-4, eco-2 |
-| Shift mode (10 ns) setup and hold | met | +1,277 ps, +4.6 ps FF | same | signoff-4 |
+| Setup at SS with 5% OCV | met | +65.1 ps | +25.1 ps | signoff-6, eco-3 |
+| Hold at SS and FF | met | +32.4 ps SS, +12.3 ps FF | same layout | signoff-6, eco-3 |
+| Shift mode (10 ns) setup and hold | met | +1,262 ps, +12.3 ps FF | same | signoff-6 |
 | Input stream and strobe inputs | 40% of the period | met (392 ps budget) | met (376 ps) | sign-off `sdc`, `slack` |
 | Output stream | 50% | met (490 ps) | met (470 ps) | sign-off `sdc`, `slack` |
 | Pass-through in and out | 45% each | met (441 ps) | met (423 ps) | sign-off `sdc`, `slack` |
-| SLVT share of cells | at most 35% (base aim 30%) | 9.4% | 9.4% | check-targets on final |
-| Static IR drop per rail | at most 3% | VDD 1.59%, VSS 1.39% | same | signoff-4 |
+| SLVT share of cells | at most 35% (base aim 30%) | 10.2% | 10.2% | check-targets on final |
+| Static IR drop per rail | at most 3% | VDD 1.61%, VSS 1.53% | VDD 1.67%, VSS 1.59% | signoff-6, eco-3 |
 | Cycles per output instant | at most 512 | 512 | 512 | bench run `workload` |
-| ECO cells touched | at most 4% (2,186) | | 0 | eco-1 |
-| Cell count | planned 48,000 | 45,535 logic cells | same | synth-1, check-targets |
-| Utilization at the floorplan | 52% | 52.0% | same | check-floorplan |
+| ECO cells touched | at most 4% (2,078) | | 0 | eco-3 |
+| Cell count | planned 48,000 | 44,077 logic cells | same | synth-2, check-targets |
+| Utilization at the floorplan | 52% | 51.7% | same | check-floorplan |
 | Outline | 2.2 : 1, east-west | core 2.209, die 2.165 | same | check-floorplan |
-| Clock skew (timing budget) | 30 ps | 30.8 ps without derates | same | check-targets (open) |
-| Clock insertion delay | recorded | 223 to 263 ps at SS | same | check-targets |
+| Clock skew (timing budget) | 30 ps | 23.1 ps without derates | same | check-targets |
+| Clock insertion delay | recorded | 220.5 to 250.6 ps without derates | same | check-targets |
 | Pass-through stages | exactly two | two, all 257 bits | same | check-targets |
-| DRC, LVS, routing | clean | 0, pass, 0 violations | same | signoff-4, eco-2 |
+| DRC, LVS, routing | clean | 0, pass, 0 violations | same | signoff-6, eco-3 |
 | Coverage | 90% lines and branches | 100%, 100% | | sign-off `coverage` |
 | Mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | | sign-off `mutants` |
-| Power at TT, workload | recorded | 125.2 mW (SRAMs 93.8 mW, estimate) | | signoff-4 |
+| Power at TT, workload | recorded | 125.7 mW (SRAMs 93.8 mW, estimate) | 129.2 mW | signoff-6, eco-3 |
 
 ## Status
 
-The base revision at 980 ps gives SIGNOFF PASS from a clean rebuild (signoff-4).
-The ECO revision at 940 ps, made by a scripted round on the frozen base database
-that touched 0 cells, also gives SIGNOFF PASS (eco-2). Both runs found no locked
-limits beside the clone they ran in and reported the lock as not applicable;
-`signoff lock` passes in the project's folder. The design is not signed off yet:
-the own clock skew check, one of the scripts that sign-off includes, misses its 30 ps
-by 0.8 ps (first open item below). Every other own check passes on the same layout.
+Both revisions are signed off. The base at 980 ps gives SIGNOFF PASS from a clean
+rebuild (signoff-6). The ECO revision at 940 ps, made by a scripted round on the
+frozen base database that touched 0 cells, gives SIGNOFF PASS (eco-3). Every own
+check passed on the same layout: floorplan, scan shift of all eight chains,
+four-state reset, SLVT share, cell count, pass-through stages, outline, clock skew,
+insertion delay and the equivalence of the final netlist with the RTL.
 
 RTL freeze is declared at commit 6fe0425, the last change to `rtl/`. The outline that
 52% utilization gives from the synthesized area is fixed with it: die 257.256 x
@@ -64,27 +63,24 @@ RTL freeze is declared at commit 6fe0425, the last change to `rtl/`. The outline
 configuration holds the die area to it as a goal. After the freeze, an RTL change
 needs a reason from a report, a review or a failing test.
 
-Open items, each listed in `signoff/pending` or below:
+Open items and known weaknesses, the first also listed in `signoff/pending`:
 
-- Clock skew is 30.8 ps between registers and SRAM clock pins without derates, 0.8 ps
-  over the 30 ps that the timing budget assumes, so `make checks` fails on that item.
-  Timing meets at every corner with the real skew.
-- At the placement stage, before the clock tree, setup WNS is -90.5 ps (9.2% of the
-  period, run final-2), against the 5% that the trial netlist aimed at; the first
-  placement (place-1) had -24 ps. Synthesis estimates the lanes' first multiply stage
-  206 ps short and then relaxes the whole clock. The repair after the clock tree
-  closes it (+61 ps at 980 ps), and the next RTL step is to rebalance the lanes'
-  two multiply stages.
-- RVT is the main threshold flavour (77% of cells), where the plan names LVT. Every
-  limit is met with it, and SLVT stays at 9.4%.
-- Hold at FF is +4.6 ps, at the first pass-through stage behind `pass_in_data`. It
-  meets, with little to spare for the chip's drivers (see `doc/integration.rst`).
-- The ECO revision keeps the base's 29.4 ps of setup uncertainty, which the locked
-  limits hold for `clk`, where 3% of 940 ps would be 28.2 ps. It is the stricter
-  figure.
+- The ECO revision is timed with the base's 29.4 ps of setup uncertainty, which the
+  specification's limits hold for `clk` in both revisions, where 3% of 940 ps would
+  be 28.2 ps. It is the stricter figure, and it is met.
+- RVT is the main threshold flavour (76% of cells), where the plan names LVT. A build
+  with RVT barred (run vt-1) gained 5 ps of setup and cost 2,400 more hold buffers,
+  8 ps of FF hold and 4% more power, so RVT stays.
+- The ECO round touched no cell, because the base's repair aims at 940 ps and the
+  base already meets it (+18.3 ps in the flow's own timing). The round's editing
+  steps therefore have not run on this layout.
+- Mutant 101 of the sign-off's default draw (a cleared enable during a loop update
+  whose write-back then restores the lock) is left alive by the testbench; other
+  draws leave the mutants listed in `runs/bench-1.rst`.
+- The sign-off's RTL check settles 582 of 31,483 compare points (lane partial
+  products) on random cycles; the own equivalence check proves the whole netlist,
+  with `scan_en` at 0 and the scan outputs left out.
 - The 4-lane build elaborates and synthesizes, and was not run through the testbench.
-- Mutants left alive by the draws tried are listed in the bench records; the bars
-  pass on every draw tried.
 
 The design is flat, one level, so flat timing across a hierarchy does not apply.
 
