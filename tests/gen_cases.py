@@ -1244,6 +1244,35 @@ def build_enables():
     for group in range(1, 16):
         case.periodic(group, cycle + 13 * group + 9, INSTANT, stalled[-1])
     idle = stalled[-1] + 1 + INSTANT + 300
+    cycle = read_twice(case, idle, GLOBAL_REGISTERS)
+
+    # Locked groups cleared and set again inside their own update, in an instant that
+    # brought them no sample, so that the update counts an idle instant for them. The
+    # pulses sit at different points of the update, and all must leave the group
+    # unlocked: an all-zero beat in the next instant, then the re-centring on the next
+    # sample. Groups 5 and 9 wait three more instants for theirs.
+    pulses = {2: (1, 2), 12: (4, 9), 15: (9, 14), 5: (12, 15), 9: (14, 16)}
+    pulsed = sum(1 << group for group in pulses)
+    late = (5, 9)
+    pulse_strobes = [cycle + 150 + INSTANT * k for k in range(3)]
+    pulse_strobes += [pulse_strobes[-1] + INSTANT * k for k in range(2, 6)]
+    for strobe in pulse_strobes:
+        case.strobe(strobe)
+    for group, (clear, reenable) in pulses.items():
+        issue = pulse_strobes[2] + 1 + 32 * group
+        case.write(issue + clear, GROUP_ENABLE, ALL_GROUPS & ~(1 << group), exact=True)
+        case.write(issue + reenable, GROUP_ENABLE, ALL_GROUPS, exact=True)
+    missing = {group: (pulse_strobes[1] - SAMPLE_GUARD_BEFORE,
+                       pulse_strobes[3 if group in late else 2] + INSTANT + 10) for group in pulses}
+    for group in range(16):
+        window = missing.get(group)
+        case.periodic(group, cycle + 13 * group + 9, INSTANT, pulse_strobes[-1],
+                      skip=lambda t, window=window: window is not None and window[0] <= t <= window[1])
+    idle = pulse_strobes[2] + 1 + INSTANT + 80
+    case.read(idle, LOCK_STATE)
+    for offset, group in enumerate(pulses):
+        case.read(idle + 1 + offset, PHASE, group)
+    idle = pulse_strobes[-1] + 1 + INSTANT + 80
     read_twice(case, idle, GLOBAL_REGISTERS)
 
     def check(model, samples, status):
@@ -1260,12 +1289,13 @@ def build_enables():
         require(locked[after] == groups & ~0x100 and locked[after + 1] == 0 and locked[after + 2] == 0,
                 "enables: lock state around the clear while idle %s" % [hex(v) for v in locked[after:after + 3]])
         require(values[-1] == 0 and values[-2] == 0, "enables: window errors")
-        instants = len(starts) + 1 + len(tail) + 3 + 2
+        instants = len(starts) + 1 + len(tail) + 3 + 2 + len(pulse_strobes)
         require(len([s for s in samples if s[0] == 0]) == instants, "enables: beats of group 0")
         restart = log[(final_instant + 2, 0)]
         require(not restart[3] and restart[4] and log[(final_instant + 3, 0)][3], "enables: group 0 restart")
         require(log[(final_instant + 3, 0)][2] > stalled[1] + 100, "enables: group 0 not stalled")
-        require(len([s for s in samples if s[0] == 1]) == len(tail) + 1 + 6 + 3 + 2, "enables: beats of group 1")
+        require(len([s for s in samples if s[0] == 1]) == len(tail) + 1 + 6 + 3 + 2 + len(pulse_strobes),
+                "enables: beats of group 1")
         for group in range(1, 16):
             before, during, after = [log[(final_instant + k, group)] for k in (-1, 0, 1)]
             require(before[3] and not during[3] and not after[3] and during[4],
@@ -1285,6 +1315,20 @@ def build_enables():
                 "enables: group 15 not locked and seen while its neighbours' seeds are written")
         products = [entry for entry in model.update_log if entry[0] == len(starts) and entry[1] in stale]
         require(len(products) == 3 and all(entry[4] for entry in products), "enables: stale samples not seen")
+
+        pulse_instant = final_instant + 4 + 2
+        for group in pulses:
+            states = [log[(pulse_instant + k, group)][3:5] for k in range(5)]
+            if group in late:
+                expected = [(True, False)] + [(False, False)] * 3 + [(False, True)]
+            else:
+                expected = [(True, False), (False, True)] + [(True, True)] * 3
+            require(states == expected, "enables: group %d around its clear in the update %s" % (group, states))
+        require(locked[-3] == ALL_GROUPS & ~pulsed and locked[-2] == ALL_GROUPS and locked[-1] == ALL_GROUPS,
+                "enables: lock state after the clear in an idle update %s" % [hex(v) for v in locked[-3:]])
+        muted = [s for s in samples[-16 * 4:-16 * 3] if (pulsed >> s[0]) & 1]
+        require(len(muted) == len(pulses) and all(s[2] == 0 for s in muted),
+                "enables: beats of the groups cleared in their update")
     case.checks.append(check)
     return case
 
