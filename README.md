@@ -20,21 +20,23 @@ and south edges, and the lane datapaths fill the band between the rows.
 
 ## Targets and results
 
-Figures come from commit aba8fcb, rebuilt from a clean checkout by `make signoff`
-(records `runs/signoff-6.rst` and `runs/eco-3.rst`), and from the own checks on the
-same layout. Later commits change no input of the flow. Paths through the SRAMs and
-the SRAM power rest on the macros' typical-only views, so those figures are estimates.
+Figures come from the sign-off of commit eb1bd62 by `make signoff` (record
+`runs/signoff-7.rst`), on a layout rebuilt from a clean checkout with the same flow
+inputs (`runs/signoff-6.rst`, and `runs/eco-3.rst` for the ECO round), and from the
+own checks on that layout. Later commits change only records and this file. Paths through the SRAMs
+and the SRAM power rest on the macros' typical-only views, so those figures are
+estimates.
 
 | Target | Specification | Base, 980 ps | ECO revision, 940 ps | Run |
 |---|---|---|---|---|
-| Setup at SS with 5% OCV | met | +65.1 ps | +25.1 ps | signoff-6, eco-3 |
-| Hold at SS and FF | met | +32.4 ps SS, +12.3 ps FF | same layout | signoff-6, eco-3 |
-| Shift mode (10 ns) setup and hold | met | +1,262 ps, +12.3 ps FF | same | signoff-6 |
+| Setup at SS with 5% OCV | met | +65.1 ps | +25.1 ps | signoff-7 |
+| Hold at SS and FF | met | +32.4 ps SS, +12.3 ps FF | same layout | signoff-7 |
+| Shift mode (10 ns) setup and hold | met | +1,262 ps, +12.3 ps FF | same | signoff-7 |
 | Input stream and strobe inputs | 40% of the period | met (392 ps budget) | met (376 ps) | sign-off `sdc`, `slack` |
 | Output stream | 50% | met (490 ps) | met (470 ps) | sign-off `sdc`, `slack` |
 | Pass-through in and out | 45% each | met (441 ps) | met (423 ps) | sign-off `sdc`, `slack` |
 | SLVT share of cells | at most 35% (base aim 30%) | 10.2% | 10.2% | check-targets on final |
-| Static IR drop per rail | at most 3% | VDD 1.61%, VSS 1.53% | VDD 1.67%, VSS 1.59% | signoff-6, eco-3 |
+| Static IR drop per rail | at most 3% | VDD 1.61%, VSS 1.53% | VDD 1.67%, VSS 1.59% | signoff-7 |
 | Cycles per output instant | at most 512 | 512 | 512 | bench run `workload` |
 | ECO cells touched | at most 4% (2,078) | | 0 | eco-3 |
 | Cell count | planned 48,000 | 44,077 logic cells | same | synth-2, check-targets |
@@ -43,16 +45,16 @@ the SRAM power rest on the macros' typical-only views, so those figures are esti
 | Clock skew (timing budget) | 30 ps | 23.1 ps without derates | same | check-targets |
 | Clock insertion delay | recorded | 220.5 to 250.6 ps without derates | same | check-targets |
 | Pass-through stages | exactly two | two, all 257 bits | same | check-targets |
-| DRC, LVS, routing | clean | 0, pass, 0 violations | same | signoff-6, eco-3 |
+| DRC, LVS, routing | clean | 0, pass, 0 violations | same | signoff-7 |
 | Coverage | 90% lines and branches | 100%, 100% | | sign-off `coverage` |
 | Mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | | sign-off `mutants` |
-| Power at TT, workload | recorded | 125.7 mW (SRAMs 93.8 mW, estimate) | 129.2 mW | signoff-6, eco-3 |
+| Power at TT, workload | recorded | 125.7 mW (SRAMs 93.8 mW, estimate) | 129.2 mW | signoff-7 |
 
 ## Status
 
-Both revisions are signed off. The base at 980 ps gives SIGNOFF PASS from a clean
-rebuild (signoff-6). The ECO revision at 940 ps, made by a scripted round on the
-frozen base database that touched 0 cells, gives SIGNOFF PASS (eco-3). Every own
+Both revisions are signed off. In one run on a clean rebuild (signoff-7), the base
+at 980 ps gives SIGNOFF PASS, and so does the ECO revision at 940 ps, made by a
+scripted round on the frozen base database that touched 0 cells (eco-3). Every own
 check passed on the same layout: floorplan, scan shift of all eight chains,
 four-state reset, SLVT share, cell count, pass-through stages, outline, clock skew,
 insertion delay and the equivalence of the final netlist with the RTL.
@@ -74,9 +76,11 @@ Open items and known weaknesses, the first also listed in `signoff/pending`:
 - The ECO round touched no cell, because the base's repair aims at 940 ps and the
   base already meets it (+18.3 ps in the flow's own timing). The round's editing
   steps therefore have not run on this layout.
-- Mutant 101 of the sign-off's default draw (a cleared enable during a loop update
-  whose write-back then restores the lock) is left alive by the testbench; other
-  draws leave the mutants listed in `runs/bench-1.rst`.
+- Mutant 101 of the sign-off's default draw survives. It drops the guard on the
+  write-back of an unlocked group's idle count after an enable cleared during the
+  loop update, which no output reads (run bench-2, with a new case that reaches it);
+  a formal proof of that did not finish. Other draws leave the mutants listed in
+  `runs/bench-1.rst`. One control mutant is caught only by the extra run `long`.
 - The sign-off's RTL check settles 582 of 31,483 compare points (lane partial
   products) on random cycles; the own equivalence check proves the whole netlist,
   with `scan_en` at 0 and the scan outputs left out.
