@@ -63,7 +63,3 @@ files = ["tb/asrc_slice_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=long"]
 
-# Outline fixed at RTL freeze: 257.256 x 118.800 um die from the synthesized area at 52%
-[[goal]]
-figure = "die_area_um2"
-max = 30562.1
