@@ -2,6 +2,7 @@
 #
 #   make ci          what continuous integration runs
 #   make bench       every testbench run in Verilator (RUN=name for one)
+#   make bench-lanes4  the workload on a build with LANES = 4
 #   make cases       regenerate the testbench cases from the reference model
 #   make place       synthesis through placement (stages in build/flow)
 #   make checks      the project's own checks (floorplan, scan shift, four-state, targets, equivalence)
@@ -19,7 +20,7 @@ include tools/checks.mk
 include tools/views.mk
 include tools/eco.mk
 
-.PHONY: ci model-check cases cases-check bench function early check-floorplan signoff
+.PHONY: ci model-check cases cases-check bench bench-lanes4 function early check-floorplan signoff
 
 # Reference model
 model-check:
@@ -52,6 +53,31 @@ bench: $(BENCH_DIR)/Vtb
 	  if grep -E '^BENCH' $(BENCH_DIR)/$$run.log | tail -n 1 | grep -q '^BENCH PASS'; then echo "$$run: pass"; \
 	  else echo "$$run: FAIL (see $(BENCH_DIR)/$$run.log)"; exit 1; fi; \
 	done
+
+# Workload on a 4-lane build
+# The package is copied with LANES = 4 into the build folder, so that rtl/ keeps the built size.
+LANES4_DIR := build/lanes4
+LANES4_INSTANT_CYCLES ?= 1024
+LANES4_SOURCES := $(LANES4_DIR)/asrc_pkg.sv $(filter-out rtl/asrc_pkg.sv,$(BENCH_RTL)) \
+  $(wildcard tb/models/*.sv) tb/asrc_slice_tb.sv
+
+$(LANES4_DIR)/asrc_pkg.sv: rtl/asrc_pkg.sv
+	mkdir -p $(LANES4_DIR)
+	sed 's/localparam int LANES = 8;/localparam int LANES = 4;/' $< > $@.tmp
+	grep -q 'localparam int LANES = 4;' $@.tmp
+	mv $@.tmp $@
+
+$(LANES4_DIR)/Vtb: $(LANES4_SOURCES)
+	verilator --binary --timing -j 4 --top-module asrc_slice_tb -Wno-fatal -Wno-lint -Wno-style \
+	  --timescale 1ns/1ps -Mdir $(LANES4_DIR)/obj -o ../Vtb $(LANES4_SOURCES) > $(LANES4_DIR)/build.log
+
+bench-lanes4: $(LANES4_DIR)/Vtb
+	$(LANES4_DIR)/Vtb +test=workload_lanes4 +period_ns=0.98 > $(LANES4_DIR)/workload_lanes4.log 2>&1 || true
+	@grep -E '^(BENCH|FIGURE instant_cycles)' $(LANES4_DIR)/workload_lanes4.log || true
+	@if grep -E '^BENCH' $(LANES4_DIR)/workload_lanes4.log | tail -n 1 | grep -q '^BENCH PASS' \
+	  && grep -q '^FIGURE instant_cycles $(LANES4_INSTANT_CYCLES)$$' $(LANES4_DIR)/workload_lanes4.log; \
+	then echo "workload_lanes4: pass"; \
+	else echo "workload_lanes4: FAIL (see $(LANES4_DIR)/workload_lanes4.log)"; exit 1; fi
 
 # Sign-off groups that need only the sources
 function:

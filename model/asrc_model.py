@@ -22,9 +22,11 @@ GROUPS = 16
 CHANNELS = 8
 TAPS = 32
 RING = 64
+LANES = 8
 GROUP_CYCLES = 32
 INSTANT_CYCLES = GROUPS * GROUP_CYCLES
 CREDITS = 4
+BEAT_LATENCY = 47
 
 MASK16 = (1 << 16) - 1
 MASK40 = (1 << 40) - 1
@@ -58,7 +60,8 @@ ADDR_COEFFICIENT_FIRST = 0x0100
 ADDR_COEFFICIENT_LAST = 0x01FF
 
 # A history sample written this close to its read may or may not be seen,
-# because the write waits in its bank queue for a free pair of cycles.
+# because the write waits in its bank queue for a free pair of cycles. The
+# window doubles at 4 lanes, where a bank is read for 64 cycles at a time.
 HAZARD_BEFORE = 64
 HAZARD_AFTER = 16
 
@@ -155,9 +158,22 @@ class SliceModel:
     from a group's first tap issue to its beat's first chance at the port.
     That latency belongs to the RTL, so stall runs keep guard bands of a few
     cycles around every decision that depends on it.
+
+    With 4 lanes each lane runs the 32 taps of a group once per channel slice,
+    so a group takes 64 cycles and an instant 1,024. Only the timing changes,
+    not the arithmetic.
     """
 
-    def __init__(self, beat_latency=47):
+    def __init__(self, beat_latency=None, lanes=LANES):
+        if lanes not in (4, 8):
+            raise ValueError("lanes must be 4 or 8, not %r" % lanes)
+        self.lanes = lanes
+        self.slices = CHANNELS // lanes
+        self.group_cycles = GROUP_CYCLES * self.slices
+        self.instant_cycles = GROUPS * self.group_cycles
+        self.hazard_before = HAZARD_BEFORE * self.slices
+        if beat_latency is None:
+            beat_latency = BEAT_LATENCY + TAPS * (self.slices - 1)
         self.beat_latency = beat_latency
         self.expected_samples = []
         self.expected_status = []
@@ -405,7 +421,7 @@ class SliceModel:
                 if boundary > limit:
                     return
                 self._issue(instant, group, boundary)
-            instant.boundary = boundary + GROUP_CYCLES
+            instant.boundary = boundary + self.group_cycles
             instant.group += 1
 
     def _start_instant(self, start):
@@ -447,7 +463,7 @@ class SliceModel:
             if distance >= fill:
                 continue
             if locked:
-                self._check_read(group, index, cycle + tap)
+                self._check_read(group, index, cycle + tap, cycle + tap + self.group_cycles - TAPS)
             samples = self.ring[group][index]
             for channel in range(CHANNELS):
                 accumulators[channel] += samples[channel] * weight
@@ -469,12 +485,13 @@ class SliceModel:
             self._idle[group] = 0
         self.update_log.append((instant.index, group, cycle, locked, instant.snapshot[group][3], state[4], phase))
 
-    def _check_read(self, group, index, cycle):
+    # A slot is read once per channel slice, from first to last
+    def _check_read(self, group, index, first, last):
         written = self._ring_written[group][index]
-        if written is not None and written > cycle - HAZARD_BEFORE:
-            self.hazards.append((cycle, "group %d slot %d read %d cycles after its write"
-                                 % (group, index, cycle - written)))
-        self._ring_read[group][index] = cycle
+        if written is not None and written > first - self.hazard_before:
+            self.hazards.append((first, "group %d slot %d read %d cycles after its write"
+                                 % (group, index, first - written)))
+        self._ring_read[group][index] = last
 
     # Output credits
     def _departure(self, ready, previous):
@@ -711,6 +728,17 @@ def _register_checks(failures):
            and len(model.expected_samples) == 16 * model.instant_count,
            "output held 3000 cycles: issue waits for a credit, no beat lost, %d overruns"
            % model.overrun_count, failures)
+
+    # 4 lanes
+    model = SliceModel(lanes=4)
+    model.write(1, ADDR_GROUP_ENABLE, 0, 0x8001)
+    for cycle in (100, 1124, 1636, 2148):
+        model.strobe(cycle, cycle)
+    model.finish(5000)
+    cycles = [entry[2] for entry in model.update_log]
+    _check(cycles == [101, 1061, 1125, 2085, 2149, 3109] and model.overrun_count == 1,
+           "4 lanes: group 15 at start + 960, instants 1,024 apart, a strobe after 512 overruns",
+           failures)
 
 
 def selftest():

@@ -71,7 +71,7 @@ class Beat:
         self.deadline = None
 
 
-def instant_timeline(strobes):
+def instant_timeline(strobes, instant=INSTANT):
     """Starts and overruns of a strobe list when the output never stalls."""
     starts = []
     snapshots = []
@@ -83,7 +83,7 @@ def instant_timeline(strobes):
             start = max(pending + 1, free)
             if start <= strobe:
                 starts.append(start)
-                free = start + INSTANT
+                free = start + instant
                 pending = None
         if pending is None:
             pending = strobe
@@ -98,8 +98,10 @@ def instant_timeline(strobes):
 # A case counts time in bench cycles: a beat listed at cycle c is presented from the
 # cycle that ends with rising edge c, and a strobe at c carries (c + time_offset) mod 2^16.
 class Case:
-    def __init__(self, name, seed):
+    def __init__(self, name, seed, lanes=reference.LANES):
         self.name = name
+        self.lanes = lanes
+        self.instant = INSTANT * reference.LANES // lanes
         self.random = random.Random(seed)
         self.beats = []
         self.strobes = []
@@ -192,7 +194,7 @@ class Case:
     def snapshot_strobes(self):
         if self.guard_all_strobes:
             return sorted(self.strobes)
-        return instant_timeline(self.strobes)[1]
+        return instant_timeline(self.strobes, self.instant)[1]
 
     def schedule(self):
         guarded = self.snapshot_strobes()
@@ -255,7 +257,7 @@ class Case:
         return cycles
 
     def run_model(self, late=False, latency=40, keep_all=False):
-        model = reference.SliceModel(beat_latency=-(1 << 30) if keep_all else latency)
+        model = reference.SliceModel(beat_latency=-(1 << 30) if keep_all else latency, lanes=self.lanes)
         events = []
         for start, end in self.holds:
             events.append((start, 0, len(events), ("hold", start, end)))
@@ -290,7 +292,7 @@ class Case:
 
     def end_cycle(self):
         last = max([b.cycle + b.repeat for b in self.beats] + self.strobes + [end for _, end in self.holds])
-        return last + 4 * INSTANT
+        return last + 4 * self.instant
 
     def expected(self, model):
         """Sample beats with their reset flag, and status responses."""
@@ -431,23 +433,25 @@ def group_list(mask):
 
 
 # Runs
-def build_workload():
-    case = Case("workload", 1)
+def build_workload(lanes=reference.LANES, short=0):
+    name = "workload" if lanes == reference.LANES else "workload_lanes%d" % lanes
+    case = Case(name, 1, lanes)
+    period = case.instant - short
     case.time_offset = 0x10000 - 6000
     case.options = 1
-    case.instant_spacing = INSTANT
+    case.instant_spacing = case.instant
     case.drain = 100
     cycle = bring_up(case, ALL_GROUPS)
     cycle = case.prefill(cycle + 2, list(range(16)), 36)
     first = cycle + 150
     count = 20
     for k in range(count):
-        case.strobe(first + INSTANT * k)
-    end = first + INSTANT * (count - 1)
+        case.strobe(first + period * k)
+    end = first + period * (count - 1)
     for group in range(16):
         ratio = 1.0 + (group - 7.5) * 0.0004
-        case.periodic(group, first + 37 * group + 20, INSTANT / ratio, end - 150)
-    idle = end + INSTANT + 80
+        case.periodic(group, first + 37 * group + 20, period / ratio, end - 150)
+    idle = end + period + 80
     for offset, address in enumerate((INSTANT_COUNT, OVERRUN_COUNT, WINDOW_ERROR_COUNT, LOCK_STATE)):
         case.read(idle + offset, address)
 
@@ -1335,6 +1339,9 @@ def build_enables():
 
 BUILDERS = {
     "workload": build_workload,
+    # Strobes one cycle short of the instant keep the 4-lane slice busy back to back, so
+    # the spacing measured is its own instant length and not the strobe period.
+    "workload_lanes4": lambda: build_workload(lanes=4, short=1),
     "overrun": build_overrun,
     "burst": build_burst,
     "stall": build_stall,
