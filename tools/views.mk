@@ -1,62 +1,115 @@
-# Hand-off views of the routed block for chip integration, written by laypnr.
+# Hand-off views of both revisions for chip integration, written by laypnr: the base
+# from the final stage, the ECO revision from its last kept round.
 # Included by the Makefile after tools.mk; run from the repository's root.
 
-VIEWS_DIR := build/views
+VIEWS_DIR ?= build/views
+ECO_FINAL_DIR ?= build/eco/final
+VIEWS_REVISIONS := base eco
 VIEWS_CORNERS := ss tt ff
-VIEWS_INPUTS := flow/views.tcl $(FLOW_COMMON) $(FLOW_DIR)/final/asrc_slice.odb
-VIEWS_LAYOUT := $(addprefix $(VIEWS_DIR)/asrc_slice,.lef .v _physical.v _func.sdc)
-VIEWS_TIMING := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/asrc_slice_$(corner).lib $(VIEWS_DIR)/asrc_slice_$(corner).spef)
-VIEWS := $(VIEWS_DIR)/asrc_slice.gds $(VIEWS_LAYOUT) $(VIEWS_TIMING)
+VIEWS_MODES := func shift
+
+# Source folder and clock period (ps) of each revision
+VIEWS_SOURCE_base = $(FLOW_DIR)/final
+VIEWS_SOURCE_eco = $(ECO_FINAL_DIR)
+VIEWS_PERIOD_base := 980
+VIEWS_PERIOD_eco := 940
+VIEWS_SHIFT_PERIOD := 10000
+
+# Views, and the record of the period and slacks that each model was timed at
+VIEWS_NAMES := $(addprefix asrc_slice,.gds .lef .v _physical.v $(foreach mode,$(VIEWS_MODES),_$(mode).sdc) \
+  $(foreach corner,$(VIEWS_CORNERS),_$(corner).lib _$(corner).spef))
+VIEWS_RECORDS := $(foreach corner,$(VIEWS_CORNERS),asrc_slice_$(corner).rpt)
+VIEWS_SCRIPTS := flow/views.tcl $(FLOW_COMMON)
+$(foreach revision,$(VIEWS_REVISIONS),$(eval VIEWS_$(revision) := $(addprefix $(VIEWS_DIR)/$(revision)/,$(VIEWS_NAMES) $(VIEWS_RECORDS))))
 
 # The slice sends only sample beats and status responses, so synthesis ties bit 0 of
-# out_kind low and no Liberty arc reaches it
-VIEWS_CHECK := python3 scripts/check_views.py --corners $(VIEWS_CORNERS) --constant 'out_kind[0]'
+# out_kind low and no Liberty arc reaches it. The ECO revision keeps the base's
+# outline, pins and grid, so its abstract is compared with the base's.
+VIEWS_CHECK = python3 scripts/check_views.py --corners $(VIEWS_CORNERS) --constant 'out_kind[0]' \
+  --period func=$(VIEWS_PERIOD_$(1)) --period shift=$(VIEWS_SHIFT_PERIOD) \
+  $(if $(filter eco,$(1)),--base $(VIEWS_DIR)/base) --views $(2)
 
-.PHONY: views check-views check-views-broken
+.PHONY: views views-base views-eco check-views check-views-broken
 
-views: $(VIEWS)
-	$(VIEWS_CHECK) --views $(VIEWS_DIR)
+views: $(VIEWS_base) $(VIEWS_eco)
+	status=0; $(call VIEWS_CHECK,base,$(VIEWS_DIR)/base) || status=1; \
+	  $(call VIEWS_CHECK,eco,$(VIEWS_DIR)/eco) || status=1; exit $$status
+
+views-base: $(VIEWS_base)
+	$(call VIEWS_CHECK,base,$(VIEWS_DIR)/base)
+
+views-eco: $(VIEWS_eco) $(VIEWS_DIR)/base/asrc_slice.lef
+	$(call VIEWS_CHECK,eco,$(VIEWS_DIR)/eco)
 
 check-views: scripts/check_views.py
-	$(VIEWS_CHECK) --views $(VIEWS_DIR)
+	status=0; $(call VIEWS_CHECK,base,$(VIEWS_DIR)/base) || status=1; \
+	  $(call VIEWS_CHECK,eco,$(VIEWS_DIR)/eco) || status=1; exit $$status
 
 # Each session uses four threads, so they run one after another
-.NOTPARALLEL: views
+.NOTPARALLEL: views views-base views-eco check-views-broken
 
-$(VIEWS_DIR)/asrc_slice.gds: $(FLOW_DIR)/final/asrc_slice.gds
-	mkdir -p $(@D)
-	cp $< $@.part
-	mv $@.part $@
+# One laypnr session of a revision: the step, then the files that it writes
+views_session = mkdir -p $(VIEWS_DIR)/$(1) && rm -f $(3) && start=$$(date +%s) && \
+  VIEWS_STEP=$(2) VIEWS_DIR=$(VIEWS_DIR)/$(1) VIEWS_DATABASE=$(VIEWS_SOURCE_$(1))/asrc_slice.odb ASRC_REVISION=$(1) \
+  $(LAYOUT) flow/views.tcl > $(VIEWS_DIR)/$(1)/$(2).log 2>&1 \
+  && echo "views $(1) $(2): $$(( $$(date +%s) - start )) s" \
+  || (rm -f $(3); tail -20 $(VIEWS_DIR)/$(1)/$(2).log; exit 1)
 
-# Abstract, netlists with and without the physical cells, and the functional constraints
-$(VIEWS_LAYOUT) &: $(VIEWS_INPUTS)
-	mkdir -p $(VIEWS_DIR)
-	rm -f $(VIEWS_LAYOUT)
-	VIEWS_STEP=layout VIEWS_DIR=$(VIEWS_DIR) $(LAYOUT) flow/views.tcl > $(VIEWS_DIR)/layout.log 2>&1 \
-	  || (rm -f $(VIEWS_LAYOUT); tail -20 $(VIEWS_DIR)/layout.log; exit 1)
+# The source databases are named in a second expansion, because tools/eco.mk is read
+# after this file and may set ECO_FINAL_DIR to its last round
+.SECONDEXPANSION:
 
-# SPEF and Liberty of one corner
-$(VIEWS_DIR)/asrc_slice_%.lib $(VIEWS_DIR)/asrc_slice_%.spef: $(VIEWS_INPUTS)
-	mkdir -p $(VIEWS_DIR)
-	rm -f $(VIEWS_DIR)/asrc_slice_$*.lib $(VIEWS_DIR)/asrc_slice_$*.spef
-	VIEWS_STEP=$* VIEWS_DIR=$(VIEWS_DIR) $(LAYOUT) flow/views.tcl > $(VIEWS_DIR)/$*.log 2>&1 \
-	  || (rm -f $(VIEWS_DIR)/asrc_slice_$*.lib $(VIEWS_DIR)/asrc_slice_$*.spef; tail -20 $(VIEWS_DIR)/$*.log; exit 1)
+define revision_views
+$(VIEWS_DIR)/$(1)/asrc_slice.gds: $$$$(VIEWS_SOURCE_$(1))/asrc_slice.gds
+	mkdir -p $$(@D)
+	cp $$< $$@.part
+	mv $$@.part $$@
 
-# Broken copies: a LEF without the pin in_data[5], an SS Liberty without the pin
-# in_valid, an FF Liberty whose out_valid has no arcs, and an empty TT SPEF
+# Abstract and netlists
+$(addprefix $(VIEWS_DIR)/$(1)/asrc_slice,.lef .v _physical.v) &: $(VIEWS_SCRIPTS) $$$$(VIEWS_SOURCE_$(1))/asrc_slice.odb
+	$$(call views_session,$(1),layout,$(addprefix $(VIEWS_DIR)/$(1)/asrc_slice,.lef .v _physical.v))
+
+# SPEF, Liberty and the model's timing record of one corner
+$(VIEWS_DIR)/$(1)/asrc_slice_%.lib $(VIEWS_DIR)/$(1)/asrc_slice_%.spef $(VIEWS_DIR)/$(1)/asrc_slice_%.rpt: \
+  $(VIEWS_SCRIPTS) $$$$(VIEWS_SOURCE_$(1))/asrc_slice.odb
+	$$(call views_session,$(1),$$*,$$(addprefix $(VIEWS_DIR)/$(1)/asrc_slice_$$*,.lib .spef .rpt))
+
+# Constraints of one mode, timed on the slow corner's SPEF
+$(VIEWS_DIR)/$(1)/asrc_slice_%.sdc: $(VIEWS_SCRIPTS) $$$$(VIEWS_SOURCE_$(1))/asrc_slice.odb $(VIEWS_DIR)/$(1)/asrc_slice_ss.spef
+	$$(call views_session,$(1),$$*,$$@)
+endef
+
+$(foreach revision,$(VIEWS_REVISIONS),$(eval $(call revision_views,$(revision))))
+
+# Broken copies. Base: a LEF without the pin in_data[5], an SS Liberty without the pin
+# in_valid, an FF Liberty whose out_valid has no arcs, an empty TT SPEF, and the
+# functional constraints in place of the shift mode's. ECO revision: the base's
+# functional constraints and TT timing record (980 ps), and a LEF whose in_data[5]
+# sits one M4 track (48 nm) higher.
 VIEWS_BROKEN := $(VIEWS_DIR)/broken
 
-check-views-broken: $(VIEWS) scripts/check_views.py
+check-views-broken: $(VIEWS_base) $(VIEWS_eco) scripts/check_views.py
 	rm -rf $(VIEWS_BROKEN)
-	mkdir -p $(VIEWS_BROKEN)
-	for view in $(notdir $(VIEWS)); do ln -s ../$$view $(VIEWS_BROKEN)/$$view; done
-	rm $(VIEWS_BROKEN)/asrc_slice.lef $(VIEWS_BROKEN)/asrc_slice_ss.lib $(VIEWS_BROKEN)/asrc_slice_ff.lib \
-	  $(VIEWS_BROKEN)/asrc_slice_tt.spef
-	sed '/^  PIN in_data\[5\]$$/,/^  END in_data\[5\]$$/d' $(VIEWS_DIR)/asrc_slice.lef > $(VIEWS_BROKEN)/asrc_slice.lef
-	sed '/^    pin("in_valid") {$$/,/^    }$$/d' $(VIEWS_DIR)/asrc_slice_ss.lib > $(VIEWS_BROKEN)/asrc_slice_ss.lib
-	sed '/^    pin("out_valid") {$$/,/^    }$$/{/^      timing() {$$/,/^      }$$/d}' $(VIEWS_DIR)/asrc_slice_ff.lib \
-	  > $(VIEWS_BROKEN)/asrc_slice_ff.lib
-	touch $(VIEWS_BROKEN)/asrc_slice_tt.spef
-	@scripts/expect_failure.sh $(VIEWS_BROKEN)/check_views.log '^FAIL lef pins: .*missing in_data\[5\]' \
+	for revision in $(VIEWS_REVISIONS); do \
+	  mkdir -p $(VIEWS_BROKEN)/$$revision; \
+	  for view in $(VIEWS_NAMES) $(VIEWS_RECORDS); do ln -s ../../$$revision/$$view $(VIEWS_BROKEN)/$$revision/$$view; done; \
+	done
+	cd $(VIEWS_BROKEN)/base && rm asrc_slice.lef asrc_slice_ss.lib asrc_slice_ff.lib asrc_slice_tt.spef asrc_slice_shift.sdc
+	sed '/^  PIN in_data\[5\]$$/,/^  END in_data\[5\]$$/d' $(VIEWS_DIR)/base/asrc_slice.lef > $(VIEWS_BROKEN)/base/asrc_slice.lef
+	sed '/^    pin("in_valid") {$$/,/^    }$$/d' $(VIEWS_DIR)/base/asrc_slice_ss.lib > $(VIEWS_BROKEN)/base/asrc_slice_ss.lib
+	sed '/^    pin("out_valid") {$$/,/^    }$$/{/^      timing() {$$/,/^      }$$/d}' $(VIEWS_DIR)/base/asrc_slice_ff.lib \
+	  > $(VIEWS_BROKEN)/base/asrc_slice_ff.lib
+	touch $(VIEWS_BROKEN)/base/asrc_slice_tt.spef
+	cp $(VIEWS_DIR)/base/asrc_slice_func.sdc $(VIEWS_BROKEN)/base/asrc_slice_shift.sdc
+	cd $(VIEWS_BROKEN)/eco && rm asrc_slice.lef asrc_slice_func.sdc asrc_slice_tt.rpt
+	cp $(VIEWS_DIR)/base/asrc_slice_func.sdc $(VIEWS_DIR)/base/asrc_slice_tt.rpt $(VIEWS_BROKEN)/eco/
+	awk '/^  PIN in_data\[5\]$$/ {pin = 1} pin && $$1 == "RECT" {$$3 += 0.048; $$5 += 0.048} /^  END in_data\[5\]$$/ {pin = 0} {print}' \
+	  $(VIEWS_DIR)/eco/asrc_slice.lef > $(VIEWS_BROKEN)/eco/asrc_slice.lef
+	@status=0; scripts/expect_failure.sh $(VIEWS_BROKEN)/check_views_base.log '^FAIL lef pins: .*missing in_data\[5\]' \
 	  '^FAIL liberty ss ports: .*missing in_valid' '^FAIL liberty ff arcs: .*none on out_valid' \
-	  '^FAIL spef tt view: .* is empty' -- $(VIEWS_CHECK) --views $(VIEWS_BROKEN)
+	  '^FAIL spef tt view: .* is empty' '^FAIL sdc shift clock: clk at 980 ps, not 10000' \
+	  '^FAIL sdc shift case analysis: scan_mode at 0, scan_en at 0, not 1' \
+	  -- $(call VIEWS_CHECK,base,$(VIEWS_BROKEN)/base) || status=1; \
+	scripts/expect_failure.sh $(VIEWS_BROKEN)/check_views_eco.log '^FAIL sdc func clock: clk at 980 ps, not 940' \
+	  '^FAIL liberty tt period: 980 ps .*, not 940' '^FAIL lef against base: .*differ: in_data\[5\]$$' \
+	  -- $(call VIEWS_CHECK,eco,$(VIEWS_BROKEN)/eco) || status=1; exit $$status
