@@ -9,27 +9,92 @@ writes the views that integration reads into ``build/views``.
 Views
 -----
 
+``make views`` writes one folder of views for each revision, with the same file
+names in both, so a chip flow changes revision by changing the folder. The base's
+views are made from the final stage's database and GDS, and the ECO revision's from
+those of its last kept round.
+
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 18 22 40 20
+
+   * - Revision
+     - Folder
+     - Made from
+     - Clock period
+   * - base
+     - ``build/views/base``
+     - the final stage (``asrc_slice.odb`` and ``.gds``)
+     - 980 ps
+   * - ECO revision
+     - ``build/views/eco``
+     - the last kept ECO round (``asrc_slice.odb`` and ``.gds``)
+     - 940 ps
+
+Every folder holds the files below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
 
    * - View
      - Contents
+     - Between the revisions
    * - ``asrc_slice.gds``
      - the routed block, with the kit's cells merged in. The fakeram macros are
        empty cells, as the kit ships no layout of them.
+     - differs in the cells that the ECO rounds changed
    * - ``asrc_slice.lef``
      - abstract: 855 signal pins on M4 to M6, VDD and VSS on M8 and M9, every layer
        from M1 to M9 obstructed over the die
+     - the same
    * - ``asrc_slice_{ss,tt,ff}.lib``
      - timing models, one corner per file, written without the input drive so
        that the chip's own drivers count once
+     - timed at the revision's period
    * - ``asrc_slice.v``, ``asrc_slice_physical.v``
      - final netlist, without and with taps, fill and supply connections
+     - differs in the cells that the ECO rounds changed
    * - ``asrc_slice_{ss,tt,ff}.spef``
      - extracted parasitics (one set of RC rules serves every corner in ASAP7)
-   * - ``asrc_slice_func.sdc``
-     - the functional constraints as the timer read them
+     - differs on the nets that the ECO rounds changed or routed again
+   * - ``asrc_slice_func.sdc``, ``asrc_slice_shift.sdc``
+     - the constraints of the functional and scan shift modes as the timer read
+       them, input drive included
+     - the functional clock and its port budgets follow the revision's period
+
+Each Liberty model is written in a session that has only its corner loaded,
+because with several corners loaded the fast model would take the slow corner's
+clock-to-output and hide hold misses at the top. The ECO revision's models and
+constraints are written with the revision set to ``eco``, so that the functional
+clock is 940 ps and every port budget is a share of 940 ps (the input stream's 40%
+is 376 ps, against 392 ps in the base). A Liberty model carries no clock period
+itself. Its arcs follow the cells and wires on the port paths, so the two
+revisions' models differ only where a round changed a cell on such a path. The
+period and slacks at which each model was timed are written next to it, in
+``asrc_slice_{ss,tt,ff}.rpt``. The shift mode runs at the scan clock's 10 ns in
+both revisions.
+
+The ECO rounds resize cells, swap their threshold flavour and add buffers, within
+the specification's limit of 4% of the standard cells. Those cells appear in the ECO
+revision's netlists, GDS and parasitics, and they change its leakage and switching
+power, so the revision's power and static drop come from its own sign-off run and
+not from the base's. The outline, the pins, the power grid and the clock tree are
+the same in both revisions, and so is the abstract. The chip's floorplan and its
+supply connections on M8 and M9 therefore serve either revision.
+
+``make views`` checks each folder once it is written, and fails unless:
+
+- every view is present and reads as its format,
+- the netlist, the abstract and every Liberty model have the same ports, and every
+  pin that the functional mode does not hold constant has an arc to ``clk``,
+- each mode's constraints set the clock to the revision's period and hold
+  ``scan_mode`` and ``scan_en`` at 0 in the functional mode and at 1 in the shift mode,
+- every Liberty model was timed at the revision's period,
+- the ECO revision's abstract has the base's outline and every pin shape of it.
+
+``make check-views-broken`` runs the check on broken copies of both folders and
+passes only when each breakage is reported.
 
 The Liberty models and every figure that involves the SRAMs rest on the macros'
 typical-only views with a 10% derate, so they are estimates.

@@ -1,23 +1,27 @@
-# Hand-off views of the routed block: the abstract, netlists and constraints, or one corner's timing
+# Hand-off views of one routed revision: the abstract and netlists, one mode's constraints, or one corner's timing
 
-# VIEWS_STEP is layout, or the corner (ss, tt or ff) whose SPEF and Liberty it writes.
-# Each corner gets a session of its own, because with several corners loaded the
-# timing model takes the slow clock-to-output for every view.
+# VIEWS_STEP is layout, a mode (func or shift) whose constraints it writes, or the
+# corner (ss, tt or ff) whose SPEF and Liberty it writes. Each corner gets a session
+# of its own, because with several corners loaded the timing model takes the slow
+# clock-to-output for every view.
 set step $::env(VIEWS_STEP)
-if {$step ni {layout ss tt ff}} {
-  error "views.tcl: VIEWS_STEP must be layout, ss, tt or ff, not '$step'"
+if {$step ni {layout func shift ss tt ff}} {
+  error "views.tcl: VIEWS_STEP must be layout, func, shift, ss, tt or ff, not '$step'"
 }
-set timing_corners [expr {$step eq "layout" ? "ss" : $step}]
-source flow/settings.tcl
-set SIGNOFF_MODE func
+foreach name {VIEWS_DIR VIEWS_DATABASE ASRC_REVISION} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    error "views.tcl: $name is not set"
+  }
+}
 
-set views_dir build/views
-if {[info exists ::env(VIEWS_DIR)]} {
-  set views_dir $::env(VIEWS_DIR)
-}
+set timing_corners [expr {$step in {ss tt ff} ? $step : "ss"}]
+source flow/settings.tcl
+set views_dir $::env(VIEWS_DIR)
+set ::ASRC_REVISION $::env(ASRC_REVISION)
+set SIGNOFF_MODE func
 file mkdir $views_dir
 
-read_db $build_dir/final/$design.odb
+read_db $::env(VIEWS_DATABASE)
 set_thread_count 4
 source $platform/setRC.tcl
 set ::clock_tree_built 1
@@ -56,14 +60,14 @@ if {$step eq "layout"} {
     }
   }
   write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
-
-  # Constraints of the functional mode as read, on extracted parasitics for the
-  # reference pin of the port budgets. Extraction drops the router's patches, so it
-  # comes after the abstract.
-  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+} elseif {$step in {func shift}} {
+  # One mode's constraints as read. The port budgets take their reference register
+  # from the clock arrivals, so the timer first reads this revision's slow-corner SPEF.
+  set SIGNOFF_MODE $step
+  read_spef $views_dir/${design}_ss.spef
   read_constraints
   set_propagated_clock [all_clocks]
-  write_sdc -no_timestamp $views_dir/${design}_func.sdc
+  write_sdc -no_timestamp $views_dir/${design}_$step.sdc
 } else {
   # Parasitics. The kit has one set of RC rules, so every corner's SPEF is the same
   # extraction; each session writes its own so that its model is timed on that file.
@@ -78,7 +82,9 @@ if {$step eq "layout"} {
   set_propagated_clock [all_clocks]
   write_timing_model -library_name ${design}_$step -cell_name $design $views_dir/${design}_$step.lib
 
+  # Period and slacks that the model was written at
   set report [open $views_dir/${design}_$step.rpt w]
+  puts $report [format "%-3s period %.1f  revision %s" $step [get_property [get_clocks clk] period] $::ASRC_REVISION]
   foreach side {max min} check {setup hold} {
     puts $report [format "%-3s %-5s wns %8.1f  tns %10.1f" $step $check [worst_slack -$side] [total_negative_slack -$side]]
   }

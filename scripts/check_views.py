@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hand-off views of the routed block against each other and the netlist."""
+"""Hand-off views of one revision against each other, the netlist and the base's abstract."""
 
 import argparse
 import pathlib
@@ -11,6 +11,8 @@ from layout_files import read_lef
 POWER_PINS = {"VDD": "POWER", "VSS": "GROUND"}
 POWER_LAYERS = ("M8", "M9")
 CLOCK = "clk"
+SCAN_CONTROLS = ("scan_mode", "scan_en")
+MODE_SCAN_VALUE = {"func": "0", "shift": "1"}
 
 results = []
 
@@ -101,11 +103,36 @@ def clock_arcs(pin):
     return [group for group in pin[3] if group[0] == "timing" and group[2].get("related_pin") == CLOCK]
 
 
-def case_analysis_ports(sdc_path):
-    ports = set()
-    for found in re.finditer(r"^set_case_analysis\s+\S+\s+\[get_ports\s+\{?([^\]}]+)\}?\]", sdc_path.read_text(), re.M):
-        ports.update(found.group(1).split())
-    return ports
+# Port to the value that the constraints hold it at
+def case_analysis(sdc_path):
+    held = {}
+    for found in re.finditer(r"^set_case_analysis\s+(\S+)\s+\[get_ports\s+\{?([^\]}]+)\}?\]", sdc_path.read_text(), re.M):
+        for port in found.group(2).split():
+            held[port] = found.group(1)
+    return held
+
+
+def clock_periods(sdc_path):
+    periods = []
+    for line in sdc_path.read_text().splitlines():
+        if line.startswith("create_clock") and re.search(r"-name\s+\{?" + CLOCK + r"\}?\s", line):
+            found = re.search(r"-period\s+([0-9.]+)", line)
+            if not found:
+                raise ValueError(f"no period in '{line[:80]}'")
+            periods.append(float(found.group(1)))
+    return periods
+
+
+# Pin name to (layer, box) shapes of a LEF macro, supplies included
+def pin_shapes(macro):
+    return {name: sorted(pin["rects"]) for name, pin in macro.pins.items()}
+
+
+def mode_period(text):
+    mode, _, value = text.partition("=")
+    if mode not in MODE_SCAN_VALUE or not value:
+        raise argparse.ArgumentTypeError(f"'{text}' is not MODE=PS with a mode of {', '.join(MODE_SCAN_VALUE)}")
+    return mode, float(value)
 
 
 def main():
@@ -115,17 +142,25 @@ def main():
     parser.add_argument("--corners", nargs="+", default=["ss", "tt", "ff"])
     parser.add_argument("--constant", action="append", default=[],
                         help="output port that the netlist ties to a constant, so it has no arc")
+    parser.add_argument("--period", action="append", type=mode_period, default=[], required=True,
+                        help="MODE=PS, the clock period that the mode's constraints and models must carry")
+    parser.add_argument("--base", help="views of the revision whose outline, pins and grid these must keep")
     arguments = parser.parse_args()
     views = pathlib.Path(arguments.views)
     design = arguments.design
+    periods = dict(arguments.period)
+    missing_modes = set(MODE_SCAN_VALUE) - set(periods)
+    if missing_modes:
+        parser.error(f"no --period for {', '.join(sorted(missing_modes))}")
 
     files = {
         "gds": views / f"{design}.gds",
         "lef": views / f"{design}.lef",
         "netlist": views / f"{design}.v",
         "physical netlist": views / f"{design}_physical.v",
-        "sdc": views / f"{design}_func.sdc",
     }
+    for mode in MODE_SCAN_VALUE:
+        files[f"sdc {mode}"] = views / f"{design}_{mode}.sdc"
     for corner in arguments.corners:
         files[f"liberty {corner}"] = views / f"{design}_{corner}.lib"
         files[f"spef {corner}"] = views / f"{design}_{corner}.spef"
@@ -139,6 +174,7 @@ def main():
         "liberty": lambda data: re.search(rb"\bcell\s*\(\s*\"?" + design.encode() + rb"\"?\s*\)", data),
         "spef": lambda data: re.search(rb'^\*DESIGN "' + design.encode() + rb'"', data, re.M),
     }
+    print(f"views of {design} in {views}")
     present = {}
     for item, path in files.items():
         kind = "netlist" if "netlist" in item else item.split()[0]
@@ -153,6 +189,29 @@ def main():
             report(f"{item} view", right, f"{path.name}, {path.stat().st_size} bytes" if right
                    else f"{path.name} does not read as {kind}")
             present[item] = right
+
+    # Constraints of each mode: the clock at the revision's period, and the scan
+    # controls held as the mode sets them
+    mode_cases = {}
+    for mode, value in MODE_SCAN_VALUE.items():
+        item = f"sdc {mode}"
+        if not present.get(item):
+            continue
+        try:
+            found = clock_periods(files[item])
+        except ValueError as error:
+            report(f"{item} clock", False, str(error))
+            continue
+        report(f"{item} clock", found == [periods[mode]],
+               f"{CLOCK} at {found[0]:g} ps" + ("" if found == [periods[mode]] else f", not {periods[mode]:g}")
+               if len(found) == 1 else f"{len(found)} clocks named {CLOCK}")
+        cases = case_analysis(files[item])
+        wrong = [port for port in SCAN_CONTROLS if cases.get(port) != value]
+        report(f"{item} case analysis", not wrong,
+               f"{' and '.join(SCAN_CONTROLS)} held at {value}" if not wrong else
+               ", ".join(f"{port} at {cases.get(port, 'no value')}" for port in wrong) + f", not {value}")
+        mode_cases[mode] = cases
+
     if not all(present.get(item) for item in ("netlist", "physical netlist")):
         report("ports", False, "no netlist to compare the other views with")
         return 1
@@ -197,9 +256,25 @@ def main():
             report("lef obstructions", all(f"M{level}" in obstructed for level in range(1, 10)),
                    f"on {' '.join(metals) or 'no metal'}")
 
+            # The ECO revision keeps the base's outline, pins and grid
+            if arguments.base:
+                base_lef = pathlib.Path(arguments.base) / f"{design}.lef"
+                base = read_lef([base_lef]).get(design) if base_lef.is_file() else None
+                if base is None:
+                    report("lef against base", False, f"no MACRO {design} in {base_lef}")
+                else:
+                    ours, theirs = pin_shapes(macro), pin_shapes(base)
+                    moved = [name for name in set(ours) | set(theirs) if ours.get(name) != theirs.get(name)]
+                    outline = (macro.width, macro.height) == (base.width, base.height)
+                    report("lef against base", outline and not moved,
+                           f"outline {macro.width:g} x {macro.height:g} um"
+                           + ("" if outline else f" against {base.width:g} x {base.height:g}")
+                           + f", {len(set(theirs) - set(moved))} of {len(theirs)} pins drawn as in {base_lef}"
+                           + (f", differ: {listed(moved)}" if moved else ""))
+
     # Liberty: every port, and an arc to the clock on every pin but those that are
     # constant in the functional mode
-    held = case_analysis_ports(files["sdc"]) if present.get("sdc") else set()
+    held = set(mode_cases.get("func", {}))
     constant = set(arguments.constant)
     unmatched = constant - set(ports)
     if unmatched:
@@ -208,6 +283,17 @@ def main():
         item = f"liberty {corner}"
         if not present.get(item):
             continue
+
+        # The session's record of the period that it wrote the model at
+        record = views / f"{design}_{corner}.rpt"
+        found = re.search(r"^\S+\s+period\s+([0-9.]+)", record.read_text(), re.M) if record.is_file() else None
+        if found is None:
+            report(f"{item} period", False, f"no period in {record}")
+        else:
+            period = float(found.group(1))
+            report(f"{item} period", period == periods["func"], f"{period:g} ps in {record.name}"
+                   + ("" if period == periods["func"] else f", not {periods['func']:g}"))
+
         try:
             root = liberty_groups(files[item].read_text())
         except ValueError as error:
