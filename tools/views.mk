@@ -82,8 +82,8 @@ endef
 $(foreach revision,$(VIEWS_REVISIONS),$(eval $(call revision_views,$(revision))))
 
 # Broken copies. Base: a LEF without the pin in_data[5], an SS Liberty without the pin
-# in_valid, an FF Liberty whose out_valid has no arcs, an empty TT SPEF, and the
-# functional constraints in place of the shift mode's. ECO revision: the base's
+# in_valid, an FF Liberty whose out_valid has no arcs, an empty TT SPEF, and the two
+# modes' constraints swapped. ECO revision: the base's
 # functional constraints and TT timing record (980 ps), and a LEF whose in_data[5]
 # sits one M4 track (48 nm) higher.
 VIEWS_BROKEN := $(VIEWS_DIR)/broken
@@ -94,21 +94,23 @@ check-views-broken: $(VIEWS_base) $(VIEWS_eco) scripts/check_views.py
 	  mkdir -p $(VIEWS_BROKEN)/$$revision; \
 	  for view in $(VIEWS_NAMES) $(VIEWS_RECORDS); do ln -s ../../$$revision/$$view $(VIEWS_BROKEN)/$$revision/$$view; done; \
 	done
-	cd $(VIEWS_BROKEN)/base && rm asrc_slice.lef asrc_slice_ss.lib asrc_slice_ff.lib asrc_slice_tt.spef asrc_slice_shift.sdc
+	cd $(VIEWS_BROKEN)/base && rm asrc_slice.lef asrc_slice_ss.lib asrc_slice_ff.lib asrc_slice_tt.spef asrc_slice_*.sdc
 	sed '/^  PIN in_data\[5\]$$/,/^  END in_data\[5\]$$/d' $(VIEWS_DIR)/base/asrc_slice.lef > $(VIEWS_BROKEN)/base/asrc_slice.lef
 	sed '/^    pin("in_valid") {$$/,/^    }$$/d' $(VIEWS_DIR)/base/asrc_slice_ss.lib > $(VIEWS_BROKEN)/base/asrc_slice_ss.lib
 	sed '/^    pin("out_valid") {$$/,/^    }$$/{/^      timing() {$$/,/^      }$$/d}' $(VIEWS_DIR)/base/asrc_slice_ff.lib \
 	  > $(VIEWS_BROKEN)/base/asrc_slice_ff.lib
 	touch $(VIEWS_BROKEN)/base/asrc_slice_tt.spef
 	cp $(VIEWS_DIR)/base/asrc_slice_func.sdc $(VIEWS_BROKEN)/base/asrc_slice_shift.sdc
+	cp $(VIEWS_DIR)/base/asrc_slice_shift.sdc $(VIEWS_BROKEN)/base/asrc_slice_func.sdc
 	cd $(VIEWS_BROKEN)/eco && rm asrc_slice.lef asrc_slice_func.sdc asrc_slice_tt.rpt
 	cp $(VIEWS_DIR)/base/asrc_slice_func.sdc $(VIEWS_DIR)/base/asrc_slice_tt.rpt $(VIEWS_BROKEN)/eco/
 	awk '/^  PIN in_data\[5\]$$/ {pin = 1} pin && $$1 == "RECT" {$$3 += 0.048; $$5 += 0.048} /^  END in_data\[5\]$$/ {pin = 0} {print}' \
 	  $(VIEWS_DIR)/eco/asrc_slice.lef > $(VIEWS_BROKEN)/eco/asrc_slice.lef
 	@status=0; scripts/expect_failure.sh $(VIEWS_BROKEN)/check_views_base.log '^FAIL lef pins: .*missing in_data\[5\]' \
 	  '^FAIL liberty ss ports: .*missing in_valid' '^FAIL liberty ff arcs: .*none on out_valid' \
-	  '^FAIL spef tt view: .* is empty' '^FAIL sdc shift clock: clk at 980 ps, not 10000' \
-	  '^FAIL sdc shift case analysis: scan_mode at 0, scan_en at 0, not 1' \
+	  '^FAIL spef tt view: .* is empty' '^FAIL sdc func clock: clk at 10000 ps, not 980' \
+	  '^FAIL sdc func case analysis: scan_mode at 1, scan_en at 1, not 0' \
+	  '^FAIL sdc shift clock: clk at 980 ps, not 10000' '^FAIL sdc shift case analysis: scan_mode at 0, scan_en at 0, not 1' \
 	  -- $(call VIEWS_CHECK,base,$(VIEWS_BROKEN)/base) || status=1; \
 	scripts/expect_failure.sh $(VIEWS_BROKEN)/check_views_eco.log '^FAIL sdc func clock: clk at 980 ps, not 940' \
 	  '^FAIL liberty tt period: 980 ps .*, not 940' '^FAIL lef against base: .*differ: in_data\[5\]$$' \
