@@ -184,11 +184,21 @@ estimate_parasitics -placement
 report_clock_latency -scenes ss -digits 1 > $cts_dir/latency_before_repair.rpt
 report_slacks $cts_dir/slack_before_repair.rpt
 
-# Setup is repaired to the ECO's 940 ps, while the constraints keep 980 ps. Hold gets
-# 15 ps at both corners, with room at the input ports (repair_hold), and the SRAM
-# inputs take their 50 ps from the library. With 10 ps, FF hold at the first
+# Setup is repaired to the base's 980 ps with 5 ps in hand (see the specification's
+# timing budget). Sizing and buffering go first, and threshold swaps only take the
+# paths that these leave short. The slack left over above the margin then goes back
+# to power, mostly as swaps to slower thresholds, which also leaves the ECO room under
+# the SLVT cap.
+set setup_margin 5
+repair_timing -setup -setup_margin $setup_margin -skip_vt_swap
+if {[worst_slack -max] < $setup_margin} {
+  repair_timing -setup -setup_margin $setup_margin
+}
+repair_timing -recover_power 100 -setup_margin $setup_margin
+
+# Hold gets 15 ps at both corners, with room at the input ports (repair_hold), and the
+# SRAM inputs take their 50 ps from the library. With 10 ps, FF hold at the first
 # pass-through stage came out at +2.8 ps after extraction; with 15, at +8.2.
-repair_timing -setup -setup_margin 40
 repair_hold 15
 
 # Hold buffers on the shared SRAM address nets drive macros in several lanes, so

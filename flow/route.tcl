@@ -21,12 +21,18 @@ global_route -congestion_report_file $route_dir/congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_slacks $route_dir/slack_global_route.rpt
 
-# Repair on the global routes, to the same 940 ps and hold margin as after the tree.
-# The nets that the repair and legalization change are routed again at the end of the
+# Repair on the global routes, with the setup and hold margins of the tree stage. The
+# nets that the repair and legalization change are routed again at the end of the
 # incremental session.
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 40
+set setup_margin 5
+if {[worst_slack -max] < $setup_margin} {
+  repair_timing -setup -setup_margin $setup_margin -skip_vt_swap
+}
+if {[worst_slack -max] < $setup_margin} {
+  repair_timing -setup -setup_margin $setup_margin
+}
 repair_hold 15
 detailed_placement
 global_route -end_incremental -congestion_report_file $route_dir/congestion_repaired.rpt
