@@ -4,10 +4,14 @@ name = "asrc_slice-eco"
 design = "build/eco/design.json"
 patience = 3
 
+# The last kept round; round0 is the base's final layout as the ECO finds it
+[vars]
+round = "round1"
+
 [files]
 synth = "build/flow/synth/asrc_slice.v"
-def = "build/eco/round1/asrc_slice.def"
-gds = "build/eco/round1/asrc_slice.gds"
+def = "build/eco/$round/asrc_slice.def"
+gds = "build/eco/$round/asrc_slice.gds"
 
 # The revision's own clock: 1.064 GHz, with the specification's 3% setup uncertainty.
 # The limits' entry for clk comes first and binds, with its 29.4 ps of uncertainty, so
