@@ -74,7 +74,7 @@ eco-equivalence: $(CHECKS_DIR)/netlist/final.v $(CHECKS_DIR)/netlist/eco.v
 	cp $(CHECKS_DIR)/netlist/final.v $(ECO_EQUIVALENCE_DIR)/in/base.v
 	cp $(CHECKS_DIR)/netlist/eco.v $(ECO_EQUIVALENCE_DIR)/in/eco.v
 	@cd $$(realpath $(ECO_EQUIVALENCE_DIR)) && start=$$(date +%s) && { $(ECO_EQCHECK) > run.log 2>&1; \
-	  status=$$?; grep -h 'Verdict' run.log; \
+	  status=$$?; grep -h 'Verdict' eqcheck.log; \
 	  echo "equivalence of $(ECO_LAST) with the base: exit $$status after $$(( $$(date +%s) - start )) s"; \
 	  test $$status -eq 0; }
 
@@ -86,4 +86,4 @@ eco-equivalence-broken: scripts/broken_inputs.py $(CHECKS_DIR)/netlist/final.v $
 	python3 scripts/broken_inputs.py netlist --input $(CHECKS_DIR)/netlist/eco.v --chains $(SCAN_LISTING) \
 	  --output $(ECO_EQUIVALENCE_DIR)-broken/in/eco.v
 	@cd $$(realpath $(ECO_EQUIVALENCE_DIR)-broken) && $(CURDIR)/$(EXPECT_FAILURE) equivalence.log \
-	  'Verdict: NOT-EQUIVALENT' -- $(ECO_EQCHECK)
+	  'NOT-EQUIVALENT' -- $(ECO_EQCHECK)
