@@ -6,8 +6,9 @@
 #   make cases       regenerate the testbench cases from the reference model
 #   make place       synthesis through placement (stages in build/flow)
 #   make checks      the project's own checks (floorplan, scan shift, four-state, targets, equivalence)
+#   make eco-equivalence  the last ECO round's netlist against the base's
 #   make views       hand-off views of the routed block (GDS, LEF, Liberty, netlists, SPEF, SDC)
-#   make eco         the 940 ps ECO round on the frozen base database
+#   make eco         the 940 ps ECO rounds on copies of the frozen base database
 #   make signoff     both revisions rebuilt and signed off, with the own checks
 
 SHELL := /bin/bash
@@ -95,5 +96,6 @@ SIGNOFF_FLAGS ?=
 
 signoff: final eco
 	signoff run $(CONFIG) -j 8 $(SIGNOFF_FLAGS)
-	signoff run signoff/asrc_slice_eco.toml -j 8 --out $(SIGNOFF_OUT)/asrc_slice-eco $(SIGNOFF_FLAGS)
-	$(MAKE) -k checks CHECK_STAGE=final CLOCK_STAGE=final
+	python3 scripts/eco_frozen.py --touched $(ECO_FINAL_DIR)/touched.rpt --config signoff/asrc_slice_eco.toml --check
+	signoff run signoff/asrc_slice_eco.toml -D round=$(ECO_LAST) -j 8 --out $(SIGNOFF_OUT)/asrc_slice-eco $(SIGNOFF_FLAGS)
+	$(MAKE) -k checks eco-equivalence CHECK_STAGE=final CLOCK_STAGE=final
