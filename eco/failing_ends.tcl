@@ -92,7 +92,7 @@ proc report_failing_ends {prefix dont_use {scene ss}} {
     }
     set share [expr {$last > $first ? $wire / ($last - $first) : 0.0}]
     set cause [expr {$share > 0.3 ? "wire" : "logic"}]
-    set hold [get_property $end slack_min]
+    set hold [get_property [find_timing_paths -path_delay min -scenes ff -to $end] slack]
 
     dict update groups "$unit|$cause" group {
       if {![info exists group]} {
@@ -107,13 +107,13 @@ proc report_failing_ends {prefix dont_use {scene ss}} {
 
   set report [open $prefix.rpt w]
   puts $report [format "%d failing setup ends at %s" [llength $paths] $scene]
-  puts $report [format "%-32s %-6s %6s %9s %10s %9s" unit cause ends "WNS ps" "TNS ps" "hold ps"]
+  puts $report [format "%-32s %-6s %6s %9s %10s %9s" unit cause ends "WNS ps" "TNS ps" "FF hold"]
   foreach key [lsort [dict keys $groups]] {
     lassign [split $key |] unit cause
     lassign [dict get $groups $key] count worst total hold_worst
     puts $report [format "%-32s %-6s %6d %9.1f %10.1f %9.1f" $unit $cause $count $worst $total $hold_worst]
   }
-  puts $report "\n   slack     hold  wire  unit                           start -> end"
+  puts $report "\n   slack  FF hold  wire  unit                           start -> end"
   puts $report [join $ends \n]
   close $report
 
