@@ -86,7 +86,10 @@ step that must show it.
        that two channels need.
      - A lane has 8 / ``LANES`` channel slices with an even and odd bank each,
        16 history macros at either value.
-     - workload at ``LANES`` = 4 in the first synthesis study
+     - workload at ``LANES`` = 4 against the model, bit-exact with 1,024
+       cycles per instant (run bench-3, ``make bench-lanes4``); that run
+       also found the tracker's time scaling fixed at 512-cycle instants,
+       which is open for the 4-lane option
    * - R9
      - minor
      - An SLVT cap of 20% at the base only made the 940 ps revision harder,
@@ -132,3 +135,63 @@ cells as a doubled size estimate is not a fault, because that figure is the
 sign-off size check's ceiling, set at twice the estimate since synthesis
 settings alone move the count by half, and the planned 48,000 cells remain
 the figure the count is reported against and that decides the lane count.
+
+The closure change, in which the base is closed at its own 980 ps and the
+940 ps revision is reached by ECO rounds on the frozen base, was read against
+the budgets and the run records. It gave rows E1 to E5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 33 32 22
+
+   * - Row
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E1
+     - high
+     - A base margin taken from the gap between the flow and sign-off comes
+       out at zero or less. Sign-off read about 7 ps more setup slack than the
+       flow on the same layouts, and the repair overshot its own margin by 16
+       to 17 ps.
+     - The margin (5 ps) covers the flow's drift from the tree stage to
+       extraction alone. The base is recorded at 940 ps in the flow's and in
+       sign-off's timing as the ECO's start.
+     - run final-4 (base at 980 ps, and its start at 940 ps)
+   * - E2
+     - high
+     - A carry chain that is already SLVT at its largest drive gains nothing
+       from swaps or sizing, and the frozen logic rules out rebuilding it, so
+       such a path closed near 0 ps at 980 ps cannot reach 940 ps. The SLVT
+       share does not show this.
+     - The base repair sizes and buffers before it swaps thresholds. The
+       ECO's start record splits the cells of the failing paths into those
+       that can still be sped up and those that cannot, and ends of the
+       second kind are fixed in the base.
+     - run final-4 (start record and its cell split)
+   * - E3
+     - medium
+     - Hold takes a share of the 4%. A faster main flavour needed about six
+       hold buffers for every hundred cells made faster (run vt-1), and hold
+       padding in an earlier ECO round took 113 cells for 153 narrow ends.
+     - Part of the 4% is kept for hold, which is repaired in the same round
+       and only where an end misses its margin.
+     - touched counts of each ECO round (run eco-4)
+   * - E4
+     - medium
+     - The ECO script read the base's final database in every round, so a
+       second round dropped the first one's edits, its count was a total, and
+       the sign-off configuration named only the first round's files.
+     - Each round reads the previous round's database and reports its own
+       and the running count, each cell once. The configuration names the
+       last round.
+     - ECO round records and the sign-off of the last round (run eco-4)
+   * - E5
+     - medium
+     - Frozen placement without exceptions fails a round in which
+       legalization shifts a resized cell, and dropping placement would leave
+       the macros and the power grid unchecked.
+     - Placement stays frozen with the touched start cells as named
+       exceptions, and the power-only layers V7 to M9 are frozen too.
+     - sign-off's frozen check of the last round (run eco-4)

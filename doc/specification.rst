@@ -479,17 +479,26 @@ An SRAM read launches from the macro clock instead of a flop. Its 218 ps
 clock-to-output with the 10% derate is 240 ps, so 980 - 29.4 - 240 - 45 (OCV)
 minus 45 (capture setup) leaves about 620 ps, or 590 ps after 30 ps of skew. That
 is why SRAM outputs are registered next to the macro. A 40-bit add fits in one
-cycle. A 16x20 multiply does not at SS and takes two stages. The ECO revision
-takes about 40 ps from every path (38.8 ps of period less uncertainty) and may
-touch at most 4% of the cells, so the base flow repairs setup against 0.94 ns
-in its repair margin while the constraints stay at 0.98 ns. The plan named LVT
-as the main flavour. Synthesis reads LVT first and takes the less leaky RVT
-wherever a path has time, which makes RVT the main flavour (about three
-quarters of the cells); a build with RVT barred (run vt-1) gained 5 ps of setup
-and cost 2,400 more hold buffers, 8 ps of FF hold and 4% more power, so RVT
-stays the main flavour and LVT and SLVT serve the late paths. SLVT is kept under
-30% of cells at the base because the limit is 35% and the ECO touches at most
-4%. Figures that rest on the SRAM's
+cycle. A 16x20 multiply does not at SS and takes two stages.
+
+The base flow repairs setup to 980 ps with 5 ps in hand, after the clock tree and
+again on the global routes where an end falls short. The margin covers the flow's
+own drift from the tree stage to extraction, which moved the worst slack by -1.2
+to +3.7 ps in runs final-1 to final-3. We take nothing for the gap to sign-off,
+whose timer read about 7 ps more slack than the flow on the same layouts. The
+repair sizes and buffers before it swaps thresholds, so that low-threshold cells
+stay on the paths that sizing cannot close, and the slack left above the margin
+is then given back to power. The ECO revision takes about 40 ps from every path
+(38.8 ps of period less uncertainty) by timing-ECO rounds on the frozen base,
+which may touch at most 4% of the standard cells.
+
+Synthesis reads LVT first and
+takes the less leaky RVT wherever a path has time, which makes RVT the main
+flavour (about four fifths of the cells), where the plan named LVT. A build with
+RVT barred (run vt-1) gained 5 ps of setup and cost 2,400 more hold buffers, 8 ps
+of FF hold and 4% more power, so RVT stays the main flavour and LVT and SLVT serve
+the late paths. SLVT is kept under 30% of cells at the base because the limit is
+35% and the ECO touches at most 4%. Figures that rest on the SRAM's
 typical-only view are estimates.
 
 The port budgets are fractions of the period, measured against the mean clock

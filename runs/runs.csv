@@ -24,3 +24,5 @@ signoff-6,whole sign-off of the rebuild on a new machine,SS TT FF,+65.1,0,+12.3,
 eco-3,ECO sign-off of that rebuild at 940 ps (0 cells touched),SS TT FF,+25.1,0,+12.3,8,0,51974,16680,58,13.6,76.2,10.2,runs/eco-3.rst
 vt-1,LVT main flavour (RVT barred; not kept),SS FF extracted,+63.0,0,+4.1,,,54643,16845,58,91.2,0,8.8,runs/vt-1.rst
 signoff-7,whole sign-off of both revisions with the bench of bench-2,SS TT FF,+65.1 / +25.1,0,+12.3,8,0,51974,16680,58,13.6,76.2,10.2,runs/signoff-7.rst
+final-4,final (base closed at 980 ps: margin 5 ps and power recovery),SS FF extracted,+24.5,0,+9.3,20,0,52395,16706,58,13.1,82.3,4.6,runs/final-4.rst
+signoff-final-4,whole sign-off of final-4 (FAIL: record only),SS TT FF,+29.5,0,+8.7,20,0,52395,16706,58,13.1,82.3,4.6,runs/final-4.rst
