@@ -96,6 +96,6 @@ SIGNOFF_FLAGS ?=
 
 signoff: final eco
 	signoff run $(CONFIG) -j 8 $(SIGNOFF_FLAGS)
-	python3 scripts/eco_frozen.py --touched $(ECO_FINAL_DIR)/touched.rpt --config signoff/asrc_slice_eco.toml --check
+	python3 scripts/eco_frozen.py --base $(ECO_BASE_CELLS) --cells $(ECO_FINAL_DIR)/cells.txt --config signoff/asrc_slice_eco.toml --check
 	signoff run signoff/asrc_slice_eco.toml -D round=$(ECO_LAST) -j 8 --out $(SIGNOFF_OUT)/asrc_slice-eco $(SIGNOFF_FLAGS)
 	$(MAKE) -k checks eco-equivalence CHECK_STAGE=final CLOCK_STAGE=final

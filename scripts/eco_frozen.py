@@ -1,14 +1,28 @@
 #!/usr/bin/env python3
-"""Writes the ECO configuration's exceptions to frozen placement from the last round's touched list."""
+"""Writes the ECO configuration's exceptions to frozen placement: the base's cells that the rounds moved or removed."""
 
 import argparse
 import pathlib
 import re
 import sys
 
-BEGIN = "# Touched cells of the ECO rounds, written by scripts/eco_frozen.py from touched.rpt"
-END = "# End of the touched cells"
-KINDS = ("added", "removed", "resized", "swapped", "moved")
+BEGIN = "# Start cells that the ECO rounds moved or removed, written by scripts/eco_frozen.py"
+END = "# End of the moved and removed cells"
+
+
+# Cell tables of the rounds: name, master, x, y and orientation, the name in braces
+# where it holds brackets
+def read_cells(path):
+    cells = {}
+    for number, line in enumerate(pathlib.Path(path).read_text().splitlines(), 1):
+        found = re.fullmatch(r"(?:\{([^{}]+)\}|(\S+)) (\S+) (-?\d+) (-?\d+) (\S+)", line)
+        if not found:
+            sys.exit(f"eco_frozen.py: cannot read line {number} of {path}: '{line}'")
+        name = found.group(1) or found.group(2)
+        cells[name] = found.group(4, 5, 6)
+    if not cells:
+        sys.exit(f"eco_frozen.py: {path} lists no cell")
+    return cells
 
 
 # Sign-off prints names as the DEF has them, with escaped brackets, and reads the
@@ -19,24 +33,15 @@ def pattern(name):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--touched", required=True, help="touched.rpt of the last round")
+    parser.add_argument("--base", required=True, help="the base's cells, start_cells.txt of round 1")
+    parser.add_argument("--cells", required=True, help="the last round's cells.txt")
     parser.add_argument("--config", required=True, help="the ECO revision's sign-off configuration")
     parser.add_argument("--check", action="store_true", help="fail if the configuration is not up to date")
     arguments = parser.parse_args()
 
-    names = []
-    for line in pathlib.Path(arguments.touched).read_text().splitlines():
-        words = line.split()
-        # The count table has the same first words, followed by the counts
-        if len(words) == 3 and words[1].isdigit() and words[2].isdigit():
-            continue
-        if words and words[0] in KINDS:
-            if len(words) != 3:
-                sys.exit(f"eco_frozen.py: cannot read '{line}' in {arguments.touched}")
-            if words[0] != "added":
-                names.append(words[1])
-    if not re.search(r"^touched\s+\d+\s+\d+", pathlib.Path(arguments.touched).read_text(), re.M):
-        sys.exit(f"eco_frozen.py: {arguments.touched} has no touched line")
+    base = read_cells(arguments.base)
+    final = read_cells(arguments.cells)
+    names = [name for name, place in base.items() if final.get(name) != place]
 
     lines = [BEGIN, "except = ["]
     lines += [f'  "{pattern(name)}",' for name in sorted(names)]
@@ -47,15 +52,15 @@ def main():
     text = config.read_text()
     found = re.search(re.escape(BEGIN) + r".*?" + re.escape(END), text, re.S)
     if not found:
-        sys.exit(f"eco_frozen.py: {config} has no block of touched cells")
+        sys.exit(f"eco_frozen.py: {config} has no block of exceptions")
     updated = text[:found.start()] + block + text[found.end():]
     if arguments.check:
         if updated != text:
-            sys.exit(f"eco_frozen.py: the exceptions in {config} differ from {arguments.touched}")
-        print(f"{config}: {len(names)} touched start cells listed, as in {arguments.touched}")
+            sys.exit(f"eco_frozen.py: the exceptions in {config} differ from {arguments.cells}")
+        print(f"{config}: {len(names)} moved or removed start cells listed, as in {arguments.cells}")
         return
     config.write_text(updated)
-    print(f"{config}: {len(names)} touched start cells listed")
+    print(f"{config}: {len(names)} moved or removed start cells listed")
 
 
 if __name__ == "__main__":

@@ -40,79 +40,11 @@ vars = { ASRC_REVISION = "eco" }
 start = "build/eco/start.odb"
 keep = ["logic", "ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 layers = ["V7", "M8", "V8", "M9"]
-reason = "the ECO rounds swap, resize or move these cells on the paths that miss 940 ps, and legalization may shift a resized cell"
-# Touched cells of the ECO rounds, written by scripts/eco_frozen.py from touched.rpt
+reason = "the ECO rounds resize cells on the paths that miss 940 ps, and legalization may shift a resized cell or its neighbour"
+# Start cells that the ECO rounds moved or removed, written by scripts/eco_frozen.py
 except = [
-  "_053744_",
-  "_053745_",
-  "_053750_",
-  "_055106_",
-  "_055115_",
-  "_055119_",
-  "_055122_",
-  "_055274_",
-  "_055650_",
-  "_055715_",
-  "_059762_",
-  "_059769_",
-  "_059783_",
-  "_059802_",
-  "_060039_",
-  "_060041_",
-  "_060043_",
-  "_061395_",
-  "_061730_",
-  "_061780_",
-  "_062045_",
-  "_062055_",
-  "_062062_",
-  "_062312_",
-  "_062348_",
-  "_063386_",
-  "_063392_",
-  "_063394_",
-  "_063541_",
-  "_063559_",
-  "_063560_",
-  "_063714_",
-  "_063715_",
-  "_063718_",
-  "_063720_",
-  "_063728_",
-  "_063761_",
-  "_065766_",
-  "_065768_",
-  "_065928_",
-  "_067833_",
-  "_067850_",
-  "_067877_",
-  "_069348_",
-  "_069423_",
-  "_076331_",
-  "_076339_",
-  "_076765_",
-  "_076769_",
-  "_076770_",
-  "g_lane??0??.u_lane.coef_operand??0??$_DFF_P_",
-  "g_lane??0??.u_lane.coef_operand??3??$_DFF_P_",
-  "g_lane??1??.u_lane.coef_operand??1??$_DFF_P_",
-  "g_lane??3??.u_lane.coef_operand??10??$_DFF_P_",
-  "g_lane??3??.u_lane.sample_operand??8??$_DFF_P_",
-  "g_lane??6??.u_lane.lower_product??8??$_DFF_P_",
-  "g_lane??7??.u_lane.product??0??$_DFF_P_",
-  "rebuffer1706",
-  "rebuffer4727",
-  "rebuffer4728",
-  "rebuffer4986",
-  "remap10334",
-  "remap10381",
-  "remap9771",
-  "u_coef_gen.square_upper??10??$_DFF_P_",
-  "u_tracker.increment_next??18??$_DFF_P_",
-  "u_tracker.increment_next??20??$_DFF_P_",
-  "u_tracker.op_seed??0??$_DFFE_PP_",
 ]
-# End of the touched cells
+# End of the moved and removed cells
 
 [[macro]]
 name = "fakeram7_256x32"
