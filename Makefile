@@ -88,7 +88,7 @@ function:
 early: $(FLOW_DIR)/place/asrc_slice.odb
 	signoff run $(CONFIG) --early $(FLOW_DIR)/place/asrc_slice.def --out $(SIGNOFF_OUT)/early
 
-ci: model-check cases-check function place check-floorplan equivalence early
+ci: model-check cases-check bench-lanes4 function place check-floorplan equivalence early
 
 # Both revisions rebuilt, the whole sign-off of each, then the own checks on the
 # final stage. SIGNOFF_FLAGS=--record renews runs/signoff.csv.

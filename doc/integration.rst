@@ -81,7 +81,9 @@ revision's netlists, GDS and parasitics, and they change its leakage and switchi
 power, so the revision's power and static drop come from its own sign-off run and
 not from the base's. The outline, the pins, the power grid and the clock tree are
 the same in both revisions, and so is the abstract. The chip's floorplan and its
-supply connections on M8 and M9 therefore serve either revision.
+supply connections on M8 and M9 therefore serve either revision. In release 1.0 the
+ECO revision comes from one round, which swapped the threshold flavour of 68 cells
+on the lane, tracker and Horner paths and added 3 hold buffers (run eco-4).
 
 ``make views`` checks each folder once it is written, and fails unless:
 
@@ -112,19 +114,21 @@ lane field.
 Clock and timing
 ----------------
 
-The clock pin feeds one tree with a mean register arrival of about 237 ps at SS and
-140 ps at FF. Port budgets count from that mean arrival, so the chip-level tree must
-deliver ``clk`` to the block pin early by the same amount relative to the sinks that
-talk to the slice. The budgets are those of the specification: 40% of the period for
-the input stream and the strobe, 50% for the output stream in both directions and
-45% for the pass-through in each direction, with no minimum delay allowed below 0.
+The clock pin feeds one tree with a mean register arrival of about 234 ps at SS and
+140 ps at FF (sign-off, run signoff-8), the same in both revisions. Port budgets
+count from that mean arrival, so the chip-level tree must deliver ``clk`` to the
+block pin early by the same amount relative to the sinks that talk to the slice. The
+budgets are those of the specification: 40% of the period for the input stream and
+the strobe, 50% for the output stream in both directions and 45% for the
+pass-through in each direction, with no minimum delay allowed below 0.
 
 Hold at the inputs counts from a minimum input delay of 0 ps. The layout's hold
 repair held 15 ps of room at every data input; in the extracted timing of the final
-stage (run final-3) the least hold slack from an input is +22.6 ps at FF, at the
-pass-through's first stage, whose registers sit next to their pins. A driver outside
-the block may therefore let its data change up to about that much before the
-mean register clock edge, that is with a minimum input delay down to about -22 ps.
+stage (run final-4) the least hold slack from an input is +15.5 ps at FF, at the
+pass-through's first stage, whose registers sit next to their pins. The ECO round
+changed no cell on those paths. A driver outside the block may therefore let its data
+change up to about 15 ps before the mean register clock edge, that is with a minimum
+input delay down to about -15 ps.
 
 Reset and scan
 --------------
@@ -140,8 +144,9 @@ listing that the flow writes.
 Power
 -----
 
-The block's static drop is about 1.6% on VDD and 1.4% on VSS at the workload's power
-(125 mW at TT, 94 mW of it in the SRAMs by the specification's figures), measured
-with ideal supplies on the block's M9 pins. The limit of 3% is shared with the
-chip's grid above the block, so the chip has about 1.4% of the supply left for its
-own grid at the slice's pins.
+The block's static drop at the workload's power is 1.62% on VDD and 1.39% on VSS in
+the base (125.4 mW at TT, 93.8 mW of it in the SRAMs by the specification's figures)
+and 1.68% and 1.44% in the ECO revision (128.8 mW at its faster clock), measured
+with ideal supplies on the block's M9 pins (run signoff-8). The limit of 3% is
+shared with the chip's grid above the block, so the chip has about 1.3% of the
+supply left for its own grid at the slice's pins.

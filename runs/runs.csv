@@ -26,3 +26,6 @@ vt-1,LVT main flavour (RVT barred; not kept),SS FF extracted,+63.0,0,+4.1,,,5464
 signoff-7,whole sign-off of both revisions with the bench of bench-2,SS TT FF,+65.1 / +25.1,0,+12.3,8,0,51974,16680,58,13.6,76.2,10.2,runs/signoff-7.rst
 final-4,final (base closed at 980 ps: margin 5 ps and power recovery),SS FF extracted,+24.5,0,+9.3,20,0,52395,16706,58,13.1,82.3,4.6,runs/final-4.rst
 signoff-final-4,whole sign-off of final-4 (FAIL: record only),SS TT FF,+29.5,0,+8.7,20,0,52395,16706,58,13.1,82.3,4.6,runs/final-4.rst
+eco-start-4,sign-off timing of final-4 at 940 ps (FAIL: setup on 7 ends),SS TT FF,-10.5,-31.6,+8.7,,,52395,16706,58,13.1,82.3,4.6,runs/final-4.rst
+eco-4,ECO round 1 at 940 ps (71 of 52395 cells touched),SS FF extracted,+0.4,0,+9.3,,0,52398,16707,58,13.0,82.3,4.7,runs/eco-4.rst
+signoff-8,release run: whole sign-off of both revisions (980 / 940 ps),SS TT FF,+29.5 / +4.9,0,+8.7,20,0,52395 / 52398,16706 / 16707,58,13.1 / 13.0,82.3,4.6 / 4.7,runs/signoff-8.rst
