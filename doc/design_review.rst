@@ -177,7 +177,8 @@ the budgets and the run records. It gave rows E1 to E5.
        padding in an earlier ECO round took 113 cells for 153 narrow ends.
      - Part of the 4% is kept for hold, which is repaired in the same round
        and only where an end misses its margin.
-     - touched counts of each ECO round (run eco-4)
+     - touched counts of each ECO round (run eco-4; a trial round for 10 ps of
+       hold took 680 cells, run eco-5)
    * - E4
      - medium
      - The ECO script read the base's final database in every round, so a

@@ -145,8 +145,8 @@ Power
 -----
 
 The block's static drop at the workload's power is 1.62% on VDD and 1.39% on VSS in
-the base (125.4 mW at TT, 93.8 mW of it in the SRAMs by the specification's figures)
-and 1.68% and 1.44% in the ECO revision (128.8 mW at its faster clock), measured
-with ideal supplies on the block's M9 pins (run signoff-8). The limit of 3% is
-shared with the chip's grid above the block, so the chip has about 1.3% of the
-supply left for its own grid at the slice's pins.
+the base (125.4 mW at TT, 93.8 mW of it in the SRAMs, an estimate from their
+typical-only views) and 1.68% and 1.44% in the ECO revision (128.8 mW at its faster
+clock), measured with ideal supplies on the block's M9 pins (run signoff-8). The
+limit of 3% is shared with the chip's grid above the block, so the chip has about
+1.3% of the supply left for its own grid at the slice's pins.

@@ -79,10 +79,10 @@ Checks of the round
 What was not exercised
 ----------------------
 
-Only one round was needed, so a round that starts from another round's database has
-not run on this layout, although the rules for it are in place (``tools/eco.mk``
-chains round N to round N-1, and the running count compares with the base's cell
-table). The round resized, moved and removed no cell, so the legalization of resized
-cells, the rerouting of their nets, and sign-off's matching of the wildcard names
-that the generator writes for escaped brackets have not run either. The revision's
+Only one round was needed. The round resized, moved and removed no cell, so the
+legalization of resized cells, the rerouting of their nets, and sign-off's matching
+of the wildcard names that the generator writes for escaped brackets did not run in
+it. A later trial round for hold (eco-5, not kept) started from this round's
+database and resized 132 cells, none of which moved, so sign-off's matching of the
+exceptions is still not exercised. The revision's
 setup slack of +4.9 ps at SS and the FF hold of +8.7 ps are thin; both are met.

@@ -88,9 +88,10 @@ Open items and known weaknesses, the first also listed in `signoff/pending`:
   be 28.2 ps. It is the stricter figure, and it is met.
 - The margins are thin: the ECO revision's setup at SS is +4.9 ps and FF hold is
   +8.7 ps in both revisions, on a register-to-register path of the tracker.
-- Only one ECO round was needed. A round that starts from another round's database,
-  the legalization of resized cells and sign-off's reading of the exceptions that
-  the rounds would write for moved cells have not run on this layout.
+- Only one ECO round was needed. A trial second round for hold (run eco-5, not kept)
+  started from round 1's database and counted across both, but no round has moved a
+  start cell, so sign-off's reading of the exceptions that the rounds would write for
+  moved cells has not run.
 - At `LANES` = 4 the workload is bit-exact against the model with 1,024 cycles per
   instant (run bench-3, in `make ci`), but the tracker scales the write position for
   512-cycle instants, so the 4-lane option's loop error grows to about one sample;
