@@ -20,14 +20,16 @@ and south edges, and the lane datapaths fill the band between the rows.
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `v1.0`, which carries this file. Its figures come
-from one `make signoff` on a clean checkout of commit 480168f (run signoff-8,
-`runs/signoff-8.rst`), which rebuilt both revisions from the sources, ran the whole
-sign-off of each and the own checks, and renewed the recorded figures. The release
-commit adds to 480168f only that run's records, this file, the documents, and the
-4-lane workload in the test command; no input of the flow, the ECO round or the
-sign-off configurations changed. Paths through the SRAMs and the SRAM power rest on
-the macros' typical-only views, so those figures are estimates.
+Release 1.0 is commit 96b2536, tagged `v1.0`. Its figures come from one `make
+signoff` on a clean checkout of commit 480168f (run signoff-8, `runs/signoff-8.rst`),
+which rebuilt both revisions from the sources, ran the whole sign-off of each and
+the own checks, and renewed the recorded figures. The release commit adds to 480168f
+only that run's records, this file, the documents, and the 4-lane workload in the
+test command. A second `make signoff` on a clean checkout of the tag gave SIGNOFF
+PASS for both revisions with every recorded figure matched and the same layouts
+(run signoff-9). Later commits change only records and documents. Paths through the
+SRAMs and the SRAM power rest on the macros' typical-only views, so those figures
+are estimates.
 
 ## Targets and results
 
@@ -66,7 +68,7 @@ ran on the same layout in the same run. Sign-off's DRC deck ran on 63 of the die
 
 ## Status
 
-Closed: both revisions give SIGNOFF PASS in signoff-8. The base is closed for its
+Closed: both revisions give SIGNOFF PASS in signoff-8 and signoff-9. The base is closed for its
 own 980 ps: its flow repairs setup to 980 ps with 5 ps in hand, sizing before
 threshold swaps, and gives the spare slack back to power (run final-4). At 940 ps the
 base misses by 10.5 ps on 7 ends in sign-off. One scripted ECO round on a copy of the
