@@ -68,14 +68,14 @@ ran on the same layout in the same run. Sign-off's DRC deck ran on 63 of the die
 
 ## Status
 
-Closed: both revisions give SIGNOFF PASS in signoff-8 and signoff-9. The base is closed for its
-own 980 ps: its flow repairs setup to 980 ps with 5 ps in hand, sizing before
-threshold swaps, and gives the spare slack back to power (run final-4). At 940 ps the
-base misses by 10.5 ps on 7 ends in sign-off. One scripted ECO round on a copy of the
-routed base database swapped 68 cells' thresholds and added 3 hold buffers, 71 of
-52,395 standard cells (0.14%, against 2,095), and closed the revision (run eco-4).
-`make views` writes and checks the hand-off views of both revisions
-(41 of 41 and 42 of 42 items of the views check in signoff-8).
+Closed: both revisions give SIGNOFF PASS in signoff-8 and signoff-9. The base is
+closed for its own 980 ps: its flow repairs setup to 980 ps with 5 ps in hand,
+sizing before threshold swaps, and gives the spare slack back to power (run
+final-4). At 940 ps the base misses by 10.5 ps on 7 ends in sign-off. One scripted
+ECO round on a copy of the routed base database swapped 68 cells' thresholds and
+added 3 hold buffers, 71 of 52,395 standard cells (0.14%, against 2,095), and closed
+the revision (run eco-4). `make views` writes and checks the hand-off views of both
+revisions (41 of 41 and 42 of 42 items of the views check in signoff-8).
 
 RTL freeze is declared at commit 6fe0425, the last change to `rtl/`. The outline that
 52% utilization gives from the synthesized area is fixed with it: die 257.256 x
