@@ -51,7 +51,7 @@ chains (1,254 or 1,255 flops each), the four-state reset run, SLVT share (4.6%),
 synthesized cell count (44,077), pass-through stages (257 of 257 bits through exactly
 two flops), outline, clock skew (24.1 ps between registers without derates, against
 30 ps), insertion delay (219.2 to 250.2 ps without derates), equivalence of the final
-netlist with the RTL (eqcheck, 24 s) and of the ECO round with the base, registers
+netlist with the RTL (24 s) and of the ECO round with the base, registers
 paired one to one (3 s).
 
 Views
