@@ -1,0 +1,431 @@
+#!/usr/bin/env python3
+"""Standard-cell power of a routed layout, split by part and by unit, from sign-off's per-instance power."""
+
+import argparse
+import collections
+import gzip
+import math
+import re
+import sys
+
+COLUMNS = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
+
+UNITS = ["u_framer", "u_config", "u_tracker", "u_sequencer", "u_coef_gen", "u_history_write", "lanes",
+         "u_packer", "u_pass_through", "reset"]
+
+# Cells that connect only to a port (a tied output, say) take the port's unit
+PORT_UNITS = {"in_": "u_framer", "out_": "u_packer", "pass_": "u_pass_through", "instant_": "u_sequencer",
+              "rst_n": "reset", "scan_": "reset", "clk": "clock tree"}
+
+PARTS = ["Flops", "Clock tree buffers", "Clock gates", "Hold buffers", "Combinational logic and repair buffers",
+         "SRAMs", "Fill and tap cells"]
+
+FLOP = re.compile(r"^(SDF|DFF)")
+BUFFER = re.compile(r"^(BUF|INV|CKINV|HB)")
+STANDARD_CELL = re.compile(r"^[A-Za-z0-9]+_ASAP7_75t_(L|R|SL)$")
+PHYSICAL = re.compile(r"^(FILLER|FILLERxp5|TAPCELL|DECAP)")
+
+
+class InputError(Exception):
+    pass
+
+
+# Per-instance power table
+def read_instances(path):
+    opener = gzip.open if path.endswith(".gz") else open
+    rows = {}
+    with opener(path, "rt") as table:
+        header = table.readline().rstrip("\n").split("\t")
+        if header != COLUMNS:
+            raise InputError(f"{path}: columns are {header}, expected {COLUMNS}")
+        for number, line in enumerate(table, start=2):
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != len(COLUMNS):
+                raise InputError(f"{path}:{number}: {len(fields)} fields, expected {len(COLUMNS)}")
+            name, cell = fields[0], fields[1]
+            try:
+                internal, switching, leakage, total = (float(value) for value in fields[2:])
+            except ValueError:
+                raise InputError(f"{path}:{number}: a power figure is not a number")
+            if not all(math.isfinite(value) and value >= 0 for value in (internal, switching, leakage, total)):
+                raise InputError(f"{path}:{number}: negative or non-finite power")
+            if abs(internal + switching + leakage - total) > 1e-9 + 1e-6 * total:
+                raise InputError(f"{path}:{number}: total_w is not the sum of its parts")
+            if name in rows:
+                raise InputError(f"{path}:{number}: instance {name} listed twice")
+            rows[name] = {"cell": cell, "internal": internal, "switching": switching, "leakage": leakage,
+                          "total": total}
+    if not rows:
+        raise InputError(f"{path}: no instances")
+    return rows
+
+
+# Pin directions of the kit's cells and macros
+def read_lef_directions(paths):
+    directions = {}
+    for path in paths:
+        macro = pin = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    macro = words[1]
+                    directions.setdefault(macro, {})
+                elif words[0] == "PIN" and macro:
+                    pin = words[1]
+                elif words[0] == "DIRECTION" and macro and pin:
+                    directions[macro][pin] = words[1]
+                elif words[0] == "END" and len(words) > 1 and words[1] == macro:
+                    macro = pin = None
+    if not directions:
+        raise InputError("no cells found in the LEF files")
+    return directions
+
+
+def clean(name):
+    return name.replace("\\", "")
+
+
+# Components and net connections of a DEF; the routes are skipped
+def read_def(path):
+    components = {}
+    nets = {}
+    section = None
+    net = None
+    collecting = False
+    connection = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
+    with open(path) as design:
+        for line in design:
+            stripped = line.strip()
+            if stripped.startswith("COMPONENTS "):
+                section = "components"
+                continue
+            if stripped.startswith("NETS "):
+                section = "nets"
+                continue
+            if stripped.startswith("END "):
+                section = None
+                collecting = False
+                continue
+            if section == "components" and stripped.startswith("- "):
+                words = stripped.split()
+                components[clean(words[1])] = words[2]
+            elif section == "nets":
+                if stripped.startswith("- "):
+                    words = stripped.split(None, 2)
+                    net = clean(words[1])
+                    nets[net] = []
+                    text = words[2] if len(words) > 2 else ""
+                    collecting = True
+                elif collecting:
+                    text = stripped
+                else:
+                    continue
+                head = text
+                if "+" in text or text.endswith(";"):
+                    head = re.split(r"\+|;", text, maxsplit=1)[0]
+                    collecting = False
+                for instance, pin in connection.findall(head):
+                    nets[net].append((clean(instance), pin))
+    if not components or not nets:
+        raise InputError(f"{path}: no COMPONENTS or NETS section")
+    return components, nets
+
+
+class Netlist:
+    def __init__(self, components, nets, directions):
+        self.cells = components
+        self.nets = nets
+        self.driver = {}
+        self.sinks = collections.defaultdict(list)
+        self.inputs = collections.defaultdict(list)
+        self.outputs = collections.defaultdict(list)
+        self.ports = collections.defaultdict(list)
+        for net, pins in nets.items():
+            for instance, pin in pins:
+                if instance == "PIN":
+                    self.ports[net].append(pin)
+                    continue
+                cell = components.get(instance)
+                if cell is None:
+                    raise InputError(f"net {net} connects {instance}, which is no component")
+                direction = directions.get(cell, {}).get(pin)
+                if direction is None:
+                    raise InputError(f"pin {pin} of {cell} ({instance}) has no direction in the LEF files")
+                if direction == "OUTPUT":
+                    if net in self.driver:
+                        raise InputError(f"net {net} has two drivers")
+                    self.driver[net] = (instance, pin)
+                    self.outputs[instance].append(net)
+                else:
+                    self.sinks[net].append((instance, pin))
+                    self.inputs[instance].append(net)
+
+    def port_net(self, port):
+        found = [net for net, pins in self.nets.items() if ("PIN", port) in pins]
+        if len(found) != 1:
+            raise InputError(f"port {port} is on {len(found)} nets")
+        return found[0]
+
+
+def base_cell(cell):
+    return re.sub(r"_ASAP7_75t_(L|R|SL)$", "", cell)
+
+
+# Clock tree from the clock port through buffers, inverters and gates
+def trace_clock(netlist, port):
+    buffers = set()
+    gates = set()
+    sinks = {}
+    children = collections.defaultdict(list)
+    stack = [(netlist.port_net(port), None)]
+    seen = set()
+    while stack:
+        net, parent = stack.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        for instance, pin in netlist.sinks[net]:
+            cell = base_cell(netlist.cells[instance])
+            if BUFFER.match(cell):
+                buffers.add(instance)
+            elif cell.startswith("ICG") and pin == "CLK":
+                gates.add(instance)
+            elif FLOP.match(cell) and pin == "CLK":
+                sinks[instance] = parent
+                continue
+            elif cell.startswith("fakeram") and pin == "clk":
+                sinks[instance] = parent
+                continue
+            else:
+                raise InputError(f"clock net {net} reaches pin {pin} of {instance} ({cell})")
+            children[parent].append(instance)
+            for output in netlist.outputs[instance]:
+                stack.append((output, instance))
+    return {"buffers": buffers, "gates": gates, "sinks": sinks, "children": children}
+
+
+def unit_of_name(name):
+    if name.startswith("g_lane["):
+        return "lanes"
+    if name.startswith("u_reset_sync.") or name.startswith("reset_delayed"):
+        return "reset"
+    first = name.split(".", 1)[0]
+    if "." in name and first in UNITS:
+        return first
+    return None
+
+
+def port_unit(port):
+    for prefix, unit in PORT_UNITS.items():
+        if port.startswith(prefix):
+            return unit
+    raise InputError(f"port {port} belongs to no unit")
+
+
+# Units of the unnamed cells: first from the cells they drive, then from the cells that drive
+# them, and last from the ports they connect to
+def label_units(netlist, labels, skip_nets):
+    def spread(candidates, neighbours):
+        changed = True
+        while changed:
+            changed = False
+            found = {}
+            for instance in candidates:
+                if instance in labels:
+                    continue
+                votes = collections.Counter(labels[other] for other in neighbours(instance) if other in labels)
+                if votes:
+                    best = max(votes.values())
+                    found[instance] = sorted(unit for unit, count in votes.items() if count == best)[0]
+            if found:
+                labels.update(found)
+                changed = True
+
+    def driven(instance):
+        for net in netlist.outputs[instance]:
+            if net not in skip_nets:
+                for other, _ in netlist.sinks[net]:
+                    yield other
+
+    def drivers(instance):
+        for net in netlist.inputs[instance]:
+            if net not in skip_nets and net in netlist.driver:
+                yield netlist.driver[net][0]
+
+    def connected(instance):
+        for net in netlist.outputs[instance] + netlist.inputs[instance]:
+            for port in netlist.ports.get(net, []):
+                yield "PIN:" + port
+            yield from (other for other, _ in netlist.sinks[net])
+            if net in netlist.driver:
+                yield netlist.driver[net][0]
+
+    unlabelled = [instance for instance in netlist.cells if instance not in labels]
+    spread(unlabelled, driven)
+    spread(unlabelled, drivers)
+    for ports in netlist.ports.values():
+        for port in ports:
+            labels["PIN:" + port] = port_unit(port)
+    spread(unlabelled, connected)
+
+
+def classify(instances, netlist, clock):
+    parts = {}
+    units = {}
+    problems = []
+    for name, row in instances.items():
+        cell = row["cell"]
+        if netlist.cells.get(name) != cell:
+            problems.append(f"{name} ({cell}) is not in the DEF as that cell")
+            continue
+        base = base_cell(cell)
+        if PHYSICAL.match(base):
+            parts[name] = "Fill and tap cells"
+        elif base.startswith("fakeram"):
+            parts[name] = "SRAMs"
+        elif not STANDARD_CELL.match(cell):
+            problems.append(f"{name}: cell {cell} is neither a standard cell of the kit nor an SRAM")
+        elif base.startswith("ICG"):
+            parts[name] = "Clock gates"
+        elif FLOP.match(base):
+            parts[name] = "Flops"
+        elif name in clock["buffers"]:
+            parts[name] = "Clock tree buffers"
+        elif name.startswith("clkbuf"):
+            problems.append(f"{name} is named as a clock buffer but is not on the clock tree")
+        elif re.fullmatch(r"hold\d+", name):
+            if not BUFFER.match(base):
+                problems.append(f"{name} is named as a hold buffer but is a {cell}")
+            parts[name] = "Hold buffers"
+        elif re.match(r"^(DHL|DLL|ICG|SDF|DFF)", base):
+            problems.append(f"{name}: sequential cell {cell} of no known part")
+        else:
+            parts[name] = "Combinational logic and repair buffers"
+    missing = set(netlist.cells) - set(instances)
+    for name in sorted(missing)[:10]:
+        problems.append(f"{name} is in the DEF but not in the power table")
+    if problems:
+        raise InputError("\n".join(problems[:20]) + (f"\n... {len(problems)} problems" if len(problems) > 20 else ""))
+
+    # Units
+    for name, part in parts.items():
+        if part == "Fill and tap cells":
+            continue
+        if part == "Clock tree buffers":
+            units[name] = "clock tree"
+            continue
+        unit = unit_of_name(name)
+        if unit:
+            units[name] = unit
+        elif part in ("Flops", "Clock gates", "SRAMs"):
+            raise InputError(f"{name}: {part.lower()} outside every known unit")
+    clock_nets = {net for instance in clock["buffers"] | clock["gates"] for net in netlist.outputs[instance]}
+    clock_nets.add(netlist.port_net("clk"))
+    placed = {name: unit for name, unit in units.items()}
+    physical = {name for name, part in parts.items() if part == "Fill and tap cells"}
+    for name in physical:
+        placed[name] = None
+    label_units(netlist, placed, clock_nets)
+    unplaced = [name for name in parts if name not in physical and placed.get(name) is None]
+    if unplaced:
+        raise InputError(f"{len(unplaced)} cells reach no unit through the netlist, for example {sorted(unplaced)[:5]}")
+    for name in parts:
+        if name not in physical:
+            units[name] = placed[name]
+    return parts, units
+
+
+def milliwatts(value):
+    return f"{value * 1e3:8.3f}"
+
+
+def breakdown(instances, parts, units):
+    by_part = collections.defaultdict(lambda: [0, 0.0])
+    by_combinational = collections.defaultdict(lambda: [0, 0.0])
+    by_unit = collections.defaultdict(lambda: collections.defaultdict(float))
+    for name, part in parts.items():
+        power = instances[name]["total"]
+        by_part[part][0] += 1
+        by_part[part][1] += power
+        if part == "Combinational logic and repair buffers":
+            by_combinational[units[name]][0] += 1
+            by_combinational[units[name]][1] += power
+        if part in ("SRAMs", "Fill and tap cells"):
+            if part == "SRAMs":
+                by_unit[units[name]]["sram"] += power
+            continue
+        unit = by_unit[units[name]]
+        unit["cells"] += 1
+        unit["power"] += power
+        if part == "Flops":
+            unit["flops"] += 1
+            unit["flop_power"] += power
+    return by_part, by_combinational, by_unit
+
+
+def report(instances, parts, units, output):
+    by_part, by_combinational, by_unit = breakdown(instances, parts, units)
+    standard = [part for part in PARTS if part not in ("SRAMs", "Fill and tap cells")]
+    print("PART", file=output)
+    print(f"{'part':44s} {'cells':>7s} {'mW':>8s}", file=output)
+    for part in PARTS:
+        cells, power = by_part.get(part, [0, 0.0])
+        print(f"{part:44s} {cells:7d} {milliwatts(power)}", file=output)
+        if part == "Combinational logic and repair buffers":
+            for unit in sorted(by_combinational, key=lambda unit: -by_combinational[unit][1]):
+                cells, power = by_combinational[unit]
+                print(f"  {unit:42s} {cells:7d} {milliwatts(power)}", file=output)
+    cells = sum(by_part[part][0] for part in standard)
+    power = sum(by_part[part][1] for part in standard)
+    print(f"{'Standard cells in all':44s} {cells:7d} {milliwatts(power)}", file=output)
+    print(f"{'All instances':44s} {len(parts):7d} {milliwatts(sum(row['total'] for row in instances.values()))}",
+          file=output)
+    print("", file=output)
+    print("UNIT", file=output)
+    print(f"{'unit':20s} {'cells':>7s} {'flops':>7s} {'mW':>8s} {'flops mW':>8s} {'SRAM mW':>8s}", file=output)
+    for unit in sorted(by_unit, key=lambda unit: -by_unit[unit]["power"]):
+        figures = by_unit[unit]
+        print(f"{unit:20s} {int(figures['cells']):7d} {int(figures['flops']):7d} {milliwatts(figures['power'])} "
+              f"{milliwatts(figures['flop_power'])} {milliwatts(figures['sram'])}", file=output)
+
+
+def load(arguments):
+    instances = read_instances(arguments.instances)
+    directions = read_lef_directions(arguments.lef)
+    components, nets = read_def(arguments.def_file)
+    netlist = Netlist(components, nets, directions)
+    clock = trace_clock(netlist, arguments.clock)
+    parts, units = classify(instances, netlist, clock)
+    return instances, netlist, clock, parts, units
+
+
+def add_arguments(parser):
+    parser.add_argument("--instances", required=True, help="per-instance power table (tsv)")
+    parser.add_argument("--def", dest="def_file", required=True, help="routed DEF of the same layout")
+    parser.add_argument("--lef", action="append", required=True, help="LEF files of the cells and macros")
+    parser.add_argument("--clock", default="clk", help="clock port")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    add_arguments(parser)
+    parser.add_argument("--parts", help="write each instance's part and unit to this file")
+    arguments = parser.parse_args()
+    try:
+        instances, netlist, clock, parts, units = load(arguments)
+    except (InputError, OSError) as error:
+        print(f"FAIL power breakdown: {error}")
+        return 1
+    report(instances, parts, units, sys.stdout)
+    if arguments.parts:
+        with open(arguments.parts, "w") as listing:
+            for name in sorted(parts):
+                listing.write(f"{name}\t{parts[name]}\t{units.get(name) or '-'}\n")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
