@@ -10,6 +10,7 @@ module asrc_config
 (
   input  logic                            clk,
   input  logic                            reset,
+  input  logic                            scan_en,
 
   input  logic                            cfg_valid,
   input  logic                            cfg_write,
@@ -86,8 +87,18 @@ module asrc_config
   assign write_take = cfg_valid && cfg_write && cfg_ready;
   assign read_take = cfg_valid && !cfg_write && cfg_ready;
 
+  // Registers that change only on a request or a counted event share one gate
+  logic control_clk;
+
+  asrc_clock_gate u_control_gate (
+    .clk(clk),
+    .enable(reset || write_take || read_take || read_stage || reserved_event),
+    .test_enable(scan_en),
+    .gated_clk(control_clk)
+  );
+
   // Configuration registers
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (reset) begin
       group_enable <= '0;
     end else if (write_take && is_group_enable) begin
@@ -96,9 +107,20 @@ module asrc_config
   end
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_group_registers
-    assign seed_written[g] = write_take && is_seed && cfg_group == 4'(g);
+    logic group_write;
+    logic group_clk;
 
-    always_ff @(posedge clk) begin
+    assign seed_written[g] = write_take && is_seed && cfg_group == 4'(g);
+    assign group_write = write_take && (is_seed || is_bandwidth) && cfg_group == 4'(g);
+
+    asrc_clock_gate u_group_gate (
+      .clk(clk),
+      .enable(reset || group_write),
+      .test_enable(scan_en),
+      .gated_clk(group_clk)
+    );
+
+    always_ff @(posedge group_clk) begin
       if (reset) begin
         ratio_seed[g] <= SEED_RESET;
         loop_bandwidth[g] <= BANDWIDTH_RESET;
@@ -139,7 +161,7 @@ module asrc_config
   assign coef_load_data = cfg_data;
 
   // Counters
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (reset) begin
       reserved_count <= 16'd0;
       address_error_count <= 16'd0;
@@ -195,7 +217,7 @@ module asrc_config
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (reset) begin
       status_response_group <= 4'd0;
       status_response_address <= 16'd0;

@@ -11,6 +11,7 @@ module asrc_framer
 (
   input  logic                          clk,
   input  logic                          reset,
+  input  logic                          scan_en,
   input  logic                          port_quiet,
 
   input  logic                          in_valid,
@@ -109,6 +110,19 @@ module asrc_framer
         head_data <= in_data;
       end
     end
+  end
+
+  // The skid entry loads only on a transfer; its gate enable starts at in_valid
+  logic skid_clk;
+
+  asrc_clock_gate u_skid_gate (
+    .clk(clk),
+    .enable(reset || transfer),
+    .test_enable(scan_en),
+    .gated_clk(skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
     if (transfer) begin
       skid_kind <= in_kind;
       skid_group <= in_group;
@@ -161,11 +175,26 @@ module asrc_framer
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (push) begin
-        entry_group_high[write_pointer] <= head_group[3:1];
-        entry_slot[write_pointer] <= group_write_count[head_group];
-        entry_data[write_pointer] <= head_data;
+    // One gate per entry, open in the cycle that writes it
+    for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_entry
+      logic entry_write;
+      logic entry_clk;
+
+      assign entry_write = push && write_pointer == 2'(entry);
+
+      asrc_clock_gate u_entry_gate (
+        .clk(clk),
+        .enable(reset || entry_write),
+        .test_enable(scan_en),
+        .gated_clk(entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        if (entry_write) begin
+          entry_group_high[entry] <= head_group[3:1];
+          entry_slot[entry] <= group_write_count[head_group];
+          entry_data[entry] <= head_data;
+        end
       end
     end
 
@@ -182,10 +211,22 @@ module asrc_framer
   // Sample state per group
   for (genvar g = 0; g < GROUPS; g++) begin : g_group_state
     logic accept_here;
+    logic state_change;
+    logic state_clk;
 
     assign accept_here = sample_accept && head_group == 4'(g);
 
-    always_ff @(posedge clk) begin
+    // The state changes only on an acceptance, a snapshot or the clear of a disabled group
+    assign state_change = accept_here || snapshot_take || (!group_enable[g] && fill[g] != 7'd0);
+
+    asrc_clock_gate u_state_gate (
+      .clk(clk),
+      .enable(reset || state_change),
+      .test_enable(scan_en),
+      .gated_clk(state_clk)
+    );
+
+    always_ff @(posedge state_clk) begin
       if (reset) begin
         group_write_count[g] <= 6'd0;
         fill[g] <= 7'd0;

@@ -10,6 +10,7 @@ module asrc_history_write
 (
   input  logic                clk,
   input  logic                reset,
+  input  logic                scan_en,
 
   input  logic [1:0]          bank_beat_valid,
   input  logic [1:0][3:0]     bank_beat_group,
@@ -140,8 +141,18 @@ module asrc_history_write
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int bank = 0; bank < 2; bank++) begin
+  // Write data of a bank, gated by its write start
+  for (genvar bank = 0; bank < 2; bank++) begin : g_write_data
+    logic write_clk;
+
+    asrc_clock_gate u_write_gate (
+      .clk(clk),
+      .enable(reset | write_start[bank]),
+      .test_enable(scan_en),
+      .gated_clk(write_clk)
+    );
+
+    always_ff @(posedge write_clk) begin
       if (write_start[bank]) begin
         bank_write_half[bank] <= bank_beat_slot[bank][0];
         bank_write_samples[bank] <= bank_beat_data[bank];
@@ -150,7 +161,16 @@ module asrc_history_write
   end
 
   // Result metadata, held from the last tap of a group to its result
-  always_ff @(posedge clk) begin
+  logic meta_clk;
+
+  asrc_clock_gate u_meta_gate (
+    .clk(clk),
+    .enable(reset | (tap_valid & tap_last)),
+    .test_enable(scan_en),
+    .gated_clk(meta_clk)
+  );
+
+  always_ff @(posedge meta_clk) begin
     if (tap_valid & tap_last) begin
       result_meta_group <= tap_group;
       result_meta_slice <= tap_slice;

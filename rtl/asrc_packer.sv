@@ -9,6 +9,7 @@ module asrc_packer
 (
   input  logic                                         clk,
   input  logic                                         reset,
+  input  logic                                         scan_en,
   input  logic                                         port_quiet,
 
   input  logic                                         result_meta_valid,
@@ -85,18 +86,44 @@ module asrc_packer
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int entry = 0; entry < DEPTH; entry++) begin
-      if (entry_write[entry]) begin
-        entry_group[entry] <= result_meta_group;
-        entry_time[entry] <= result_meta_time;
-        entry_data[entry] <= sample_data;
-      end else if (sample_pop && (entry < DEPTH - 1)) begin
-        entry_group[entry] <= entry_group[entry + 1];
-        entry_time[entry] <= entry_time[entry + 1];
-        entry_data[entry] <= entry_data[entry + 1];
+  // One gate per entry, open when the entry is written or the FIFO shifts. The shift
+  // comes from out_ready, so these enables start at the port.
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry_store
+    logic entry_load;
+    logic entry_clk;
+
+    if (entry < DEPTH - 1) begin : g_shifted
+      assign entry_load = entry_write[entry] | sample_pop;
+
+      always_ff @(posedge entry_clk) begin
+        if (entry_write[entry]) begin
+          entry_group[entry] <= result_meta_group;
+          entry_time[entry] <= result_meta_time;
+          entry_data[entry] <= sample_data;
+        end else if (sample_pop) begin
+          entry_group[entry] <= entry_group[entry + 1];
+          entry_time[entry] <= entry_time[entry + 1];
+          entry_data[entry] <= entry_data[entry + 1];
+        end
+      end
+    end else begin : g_tail
+      assign entry_load = entry_write[entry];
+
+      always_ff @(posedge entry_clk) begin
+        if (entry_write[entry]) begin
+          entry_group[entry] <= result_meta_group;
+          entry_time[entry] <= result_meta_time;
+          entry_data[entry] <= sample_data;
+        end
       end
     end
+
+    asrc_clock_gate u_entry_gate (
+      .clk(clk),
+      .enable(reset | entry_load),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk)
+    );
   end
 
   // Status response register
@@ -117,7 +144,16 @@ module asrc_packer
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic status_clk;
+
+  asrc_clock_gate u_status_gate (
+    .clk(clk),
+    .enable(reset | status_load),
+    .test_enable(scan_en),
+    .gated_clk(status_clk)
+  );
+
+  always_ff @(posedge status_clk) begin
     if (status_load) begin
       status_group_held <= status_response_group;
       status_address_held <= status_response_address;

@@ -10,6 +10,7 @@ module asrc_sequencer
 (
   input  logic                clk,
   input  logic                reset,
+  input  logic                scan_en,
 
   input  logic                instant_strobe,
   input  logic [15:0]         instant_time,
@@ -119,7 +120,17 @@ module asrc_sequencer
   assign snapshot_take = strobe && (!pending_valid || instant_start);
   assign overrun = strobe && pending_valid && !instant_start;
 
-  always_ff @(posedge clk) begin
+  // Instant state changes only at a strobe, an instant's start or its last issue
+  logic instant_clk;
+
+  asrc_clock_gate u_instant_gate (
+    .clk(clk),
+    .enable(reset || strobe || instant_start || (advance && last_slot)),
+    .test_enable(scan_en),
+    .gated_clk(instant_clk)
+  );
+
+  always_ff @(posedge instant_clk) begin
     if (reset) begin
       pending_valid <= 1'b0;
       pending_time <= 16'd0;
@@ -135,7 +146,7 @@ module asrc_sequencer
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge instant_clk) begin
     if (reset) begin
       running <= 1'b0;
       running_time <= 16'd0;
@@ -151,7 +162,7 @@ module asrc_sequencer
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge instant_clk) begin
     if (reset) begin
       overrun_count <= 16'd0;
       instant_count <= 16'd0;
@@ -215,7 +226,16 @@ module asrc_sequencer
   assign first_index = issue_phase[PHASE_W-1:FRAC_W] - WINDOW_OFFSET;
   assign distance_base = issue_write_count + WINDOW_OFFSET - 6'd1 - issue_phase[PHASE_W-1:FRAC_W];
 
-  always_ff @(posedge clk) begin
+  logic group_clk;
+
+  asrc_clock_gate u_group_gate (
+    .clk(clk),
+    .enable(reset || group_begin),
+    .test_enable(scan_en),
+    .gated_clk(group_clk)
+  );
+
+  always_ff @(posedge group_clk) begin
     if (reset) begin
       group_first_index <= 6'd0;
       group_distance_base <= 6'd0;
@@ -223,7 +243,8 @@ module asrc_sequencer
       group_segment <= 3'd0;
       group_x <= 12'd0;
       group_locked <= 1'b0;
-    end else if (group_begin) begin
+    end else begin
+      // The gate opens for these registers only at a group's begin
       group_first_index <= first_index;
       group_distance_base <= distance_base;
       group_fill <= issue_fill;

@@ -165,6 +165,7 @@ module asrc_slice
   asrc_framer u_framer (
     .clk(clk),
     .reset(reset),
+    .scan_en(scan_en),
     .port_quiet(port_quiet),
     .in_valid(in_valid),
     .in_ready(in_ready),
@@ -195,6 +196,7 @@ module asrc_slice
   asrc_config u_config (
     .clk(clk),
     .reset(reset),
+    .scan_en(scan_en),
     .cfg_valid(cfg_valid),
     .cfg_write(cfg_write),
     .cfg_address(cfg_address),
@@ -261,6 +263,7 @@ module asrc_slice
   asrc_sequencer u_sequencer (
     .clk(clk),
     .reset(reset),
+    .scan_en(scan_en),
     .instant_strobe(instant_strobe),
     .instant_time(instant_time),
     .group_enable(group_enable),
@@ -315,6 +318,7 @@ module asrc_slice
   asrc_history_write u_history_write (
     .clk(clk),
     .reset(reset),
+    .scan_en(scan_en),
     .bank_beat_valid(bank_beat_valid),
     .bank_beat_group(bank_beat_group),
     .bank_beat_slot(bank_beat_slot),
@@ -374,6 +378,7 @@ module asrc_slice
   asrc_packer u_packer (
     .clk(clk),
     .reset(reset),
+    .scan_en(scan_en),
     .port_quiet(port_quiet),
     .result_meta_valid(result_meta_valid),
     .result_meta_group(result_meta_group),
