@@ -138,4 +138,26 @@ if {$sdc_mode eq "flow"} {
   # the synchronizer's bypass. Those paths exist only in shift mode, at its own period, so
   # the layout does not repair their setup at 980 ps. Their hold stays, to be repaired.
   set_false_path -setup -from [get_ports {rst_n scan_mode}]
+
+  # scan_en reaches the test enable of every clock gate and the SE pin of every scan
+  # flop. Sign-off holds it at 0 in func and at 1 in shift, so these paths are never
+  # timed at the functional period, and the layout does not repair their setup. Their
+  # hold stays, for the scan paths. The pins are found by library cell, so that new
+  # gates are covered without being named.
+  set gate_test_enables [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ ICG*"] \
+    -filter "lib_pin_name == SE"]
+  if {![llength $gate_test_enables]} {
+    error "asrc_slice.sdc: no clock gate test enable (ICG*/SE) found"
+  }
+  set_false_path -setup -from [get_ports scan_en] -to $gate_test_enables
+
+  # Up to the scan swap the registers are synthesis's plain DFFHQN flops, which have
+  # no SE pin. Once they are gone, the scan flops must be found.
+  set flop_scan_enables [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ SDFH*"] \
+    -filter "lib_pin_name == SE"]
+  if {[llength $flop_scan_enables]} {
+    set_false_path -setup -from [get_ports scan_en] -to $flop_scan_enables
+  } elseif {![llength [get_cells -quiet -filter "ref_name =~ DFFHQN*"]]} {
+    error "asrc_slice.sdc: no scan flop enable (SDFH*/SE) found"
+  }
 }

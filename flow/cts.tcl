@@ -204,6 +204,10 @@ repair_hold 15
 # Hold buffers on the shared SRAM address nets drive macros in several lanes, so
 # their slew is repaired afterwards
 repair_design
+
+# The slew repair may size a hold cell back to a plain buffer, which takes the padding
+# off its path (seen on a port path at FF), so hold is repaired once more
+repair_hold 15
 detailed_placement
 check_placement -verbose -report_file_name $cts_dir/check_placement.rpt
 

@@ -74,10 +74,25 @@ proc read_constraints {} {
 # after it, so that reports and later stages time the ports as written.
 set port_hold_room 15.0
 
+# The kit's hold cells (HB1xp67 to HB4xp67, every flavour) fall under the stages'
+# *xp* bar. Hold repair alone may use them: they are freed for that call and barred
+# again afterwards, also when it fails, so that setup repair, sizing and the tree
+# never pick them.
+set hold_cell_patterns {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}
+
 proc repair_hold {margin} {
-  global outside port_hold_room
+  global outside port_hold_room hold_cell_patterns
+  set hold_cells [get_lib_cells -quiet $hold_cell_patterns]
+  if {![llength $hold_cells]} {
+    error "repair_hold: no hold cells match $hold_cell_patterns"
+  }
   set_input_delay {*}$outside -min [expr {-$port_hold_room}] [all_inputs -no_clocks]
-  repair_timing -hold -hold_margin $margin
+  unset_dont_use $hold_cells
+  try {
+    repair_timing -hold -hold_margin $margin
+  } finally {
+    set_dont_use $hold_cells
+  }
   read_constraints
 }
 
