@@ -187,8 +187,18 @@ foreach kind {added removed resized swapped moved} {
 close $report
 puts "ECO $round: [touched $this_round] cells touched, [touched $running] of $base_count since the base"
 
-# Routing of the changed nets
-if {[dict size $rerouted]} {
+# Routing of the changed nets. The incremental session also takes the wires off nets
+# whose pins changed and changed back within the repair (seen: 12 nets in a round of
+# two threshold swaps), so every signal net left without wires is routed too.
+set unwired 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+  if {[$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
+    incr unwired
+  }
+}
+puts "ECO $round: [dict size $rerouted] nets of touched cells and $unwired nets without wires to route"
+if {[dict size $rerouted] || $unwired} {
   detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $eco_dir/drc.rpt -verbose 1
 }
 check_antennas -report_file $eco_dir/antenna.rpt
