@@ -46,7 +46,7 @@ $(FLOW_DIR)/place/inputs.sha: $(FLOW_DIR)/pdn/asrc_slice.odb always
 	@$(STAMP) $@ flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON) $<
 
 $(FLOW_DIR)/cts/inputs.sha: $(FLOW_DIR)/place/asrc_slice.odb always
-	@$(STAMP) $@ flow/cts.tcl $(FLOW_COMMON) $<
+	@$(STAMP) $@ flow/cts.tcl tools/tools.mk $(FLOW_COMMON) $<
 
 $(FLOW_DIR)/route/inputs.sha: $(FLOW_DIR)/cts/asrc_slice.odb always
 	@$(STAMP) $@ flow/route.tcl $(FLOW_COMMON) $<
@@ -76,9 +76,14 @@ $(FLOW_DIR)/place/asrc_slice.odb: $(FLOW_DIR)/place/inputs.sha
 
 # laypnr's tree builder trades skew between registers for slack unless -max_skew
 # bounds it. With 20 ps the registers stay within a few ps of each other before routing.
+# With the gated banks, a non-default rule on every level of the tree (-apply_ndr full,
+# not the default half) left 31.4 ps of skew between registers after extraction,
+# against 34.3 ps with half and 33.0 with none.
+CTS_ARGS := -max_skew 20 -apply_ndr full
+
 $(FLOW_DIR)/cts/asrc_slice.odb: $(FLOW_DIR)/cts/inputs.sha
 	mkdir -p $(@D)
-	CTS_ARGS="-max_skew 20" $(LAYOUT) flow/cts.tcl > $(@D)/cts.log 2>&1 || (tail -20 $(@D)/cts.log; exit 1)
+	CTS_ARGS="$(CTS_ARGS)" $(LAYOUT) flow/cts.tcl > $(@D)/cts.log 2>&1 || (tail -20 $(@D)/cts.log; exit 1)
 
 $(FLOW_DIR)/route/asrc_slice.odb: $(FLOW_DIR)/route/inputs.sha
 	mkdir -p $(@D)
