@@ -196,3 +196,52 @@ the budgets and the run records. It gave rows E1 to E5.
      - Placement stays frozen with the touched start cells as named
        exceptions, and the power-only layers V7 to M9 are frozen too.
      - sign-off's frozen check of the last round (run eco-4)
+
+The power change of release 1.1, which gates the clocks of the register banks
+that hold on most cycles, was read against the whole plan and the requirements,
+with the workload, reset, shift and the 940 ps budgets worked through it. It
+gave rows P1 to P3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 33 32 22
+
+   * - Row
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - P1
+     - high
+     - The 10% aim could not be reached under the first rules. With no enable
+       allowed to start at a port and every register that reaches a port left
+       free-running, the packer (all of its entries reach ``out_*`` through
+       the read select), the sequencer's counters and the framer's queues
+       (loaded from the input pins) drop out. About 2.4 of the 5.2 mW that
+       the five banks hold would remain, which is 29.2 mW or 7.5% less.
+     - An enable may start at a port where the flow shows that it meets the
+       gate's setup at 940 ps, and a gated register at a port keeps its port
+       budget and the skew check at port registers. The gateable flops and
+       the tree buffers behind them were counted bank by bank before any gate
+       was added, and the aim (at most 28.3 mW, or the estimate where the
+       count shows less) stands in the specification.
+     - count and estimate (run power-1); sign-off's power on the workload
+       before and after (release record, run signoff-10)
+   * - P2
+     - medium
+     - The flow's mode leaves ``scan_en`` and ``scan_mode`` free, so each new
+       gate brings two paths from ports that sign-off never times that way:
+       ``scan_en`` at the test enable and ``rst_n`` through the shift bypass
+       into the reset term, both at the functional period. Repair would spend
+       cells and SLVT on the scan enable and reset trees for them.
+     - In the flow's mode, setup from ``scan_en`` to the gates' and flops'
+       test enables is taken out of repair with a written reason, as it
+       already was for ``rst_n`` and ``scan_mode``. Hold stays, so the scan
+       paths keep their hold repair.
+     - flow timing at placement and after the tree (run hold-1); sign-off of
+       both modes (run signoff-10)
+   * - P3
+     - minor
+     - The first aim of 28.4 mW is 9.8% below 31.5 mW, not 10%.
+     - The aim is at most 28.3 mW.
+     - as P1

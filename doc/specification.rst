@@ -107,6 +107,78 @@ kernel B is then the shadow. History contents are ignored after a reset
 because every fill count is zero. What happens to beats around a reset is
 given in the interface description, section Reset.
 
+Clock gating
+~~~~~~~~~~~~
+
+Register banks that hold on most cycles run from a gated clock. Every gate is an
+``asrc_clock_gate`` (the kit's ICGx2, latch open while the clock is low). Its enable
+is the bank's load condition or the synchronous ``reset``, so gated registers take
+their reset values like the others, and its test enable is ``scan_en``, so shift runs
+every register. An enable is always a superset of the register's own load condition,
+which keeps the registers' contents cycle for cycle the same as with a free-running
+clock. The pass-through and the SRAM clocks are never gated. The pass-through loads
+on every cycle, and the SRAM model's power does not follow its enable.
+
+================================ ===== ===== ===================================================
+Bank                             Gates Flops Enable besides ``reset``
+================================ ===== ===== ===================================================
+Lane MAC registers               8     1,480 a tap between its operand stage and its result
+Tracker loop state               1     3,103 a group update or snapshot in progress
+Framer skid entry                1     150   ``in_valid`` and ``in_ready`` (starts at the port)
+Framer queue entries             8     1,096 a push into that entry
+Framer group state               16    480   an accepted beat of the group, a snapshot, or the
+                                             clear of a disabled group's fill
+Configuration, per group         16    768   a seed or bandwidth write to the group
+Configuration control            1     124   any accepted write or read, its response stage, or
+                                             a reserved beat
+Packer FIFO entries              4     592   a write into the entry or, for entries 0 to 2, a
+                                             shift (``out_ready``, starts at the port)
+Packer status register           1     148   a status response taken
+History write data               2     258   a write start in the bank
+Result metadata                  1     22    the last tap of a group
+Sequencer instant registers      1     88    a strobe, an instant start or the last issue
+Sequencer group operands         1     35    a group begin
+================================ ===== ===== ===================================================
+
+The new gates (release 1.1) were chosen from a count on release 1.0 before any was
+added (run power-1). A monitor bound into the RTL counted, for each bank, the edges
+of the workload's sustained window (9,216 edges) at which its enable is true, and
+the saving was estimated from sign-off's per-instance power of release 1.0 at TT: a
+bank saves its flops' clock power for the share of edges at which its gate is closed,
+less the gate and one leaf buffer per 21 flops while it is open. The banks left
+free-running load on nearly every cycle (the framer's head register, the delay lines,
+the issue bundle and its counters).
+
+============================ ===== ============== ============ =================
+Bank                         Flops Loads per gate Closed share Saving, mW (est.)
+============================ ===== ============== ============ =================
+Framer skid entry            150   282            0.969        0.162
+Framer queue entries         1,096 35 to 36       0.996        1.217
+Framer group state           480   35 to 36       0.996        0.510
+Configuration, per group     768   0              1            0.910
+Configuration control        124   0              1            0.151
+Packer FIFO entries          592   0 to 576       0.94 to 1    0.697
+Packer status register       148   0              1            0.189
+History write data           258   140 to 142     0.985        0.282
+Result metadata              22    288            0.969        0.022
+Sequencer, both banks        121   36 to 288      0.97 to 1    0.137
+All                          3,759                             4.279
+============================ ===== ============== ============ =================
+
+Release 1.0 spends 31.53 mW in its standard cells at TT on the workload. The estimate
+for the gated design is 27.25 mW, and the aim is at most 28.3 mW, which is 10% below
+release 1.0. The estimate leaves out the tree that the gates bring with them. Because
+a bank's bits sit next to their consumers, one gate's registers spread over up to
+100 um, and the tree builds a small tree behind each gate, so a gate leads its
+registers by 60 to 130 ps rather than by its own delay. Those trees stop with their
+gates, but the free-running tree above them grows. The measured figure is in the
+release record.
+
+Two enables start at input ports: the framer's skid and queue enables at ``in_valid``
+and the packer's shift at ``out_ready``. The gates' own clocks arrive earlier than the
+registers' mean, which the port budgets count from, so these paths have less time
+than a port-to-register path. Sign-off times them at 940 ps like every other path.
+
 Input beats and sample state
 ----------------------------
 
