@@ -67,6 +67,27 @@ def broken_netlist(arguments):
     print(f"{arguments.output}: pass_in_data[5] skips its first stage, {flop} has SE low")
 
 
+# Register `target` of a flat netlist loads the D input of register `source`
+def borrow_data(text, target, source):
+    instance = r"\\{}\$\S*\s+\((?:[^;])*?\.D\("
+    found = re.search(instance.format(re.escape(source)) + r"([^)]*)\)", text)
+    if not found:
+        sys.exit(f"broken_inputs.py: register {source} not found")
+    return replace_once(text, "(" + instance.format(re.escape(target)) + r")([^)]*)(\))",
+                        lambda match: match.group(1) + found.group(1) + match.group(3), f"register {target}")
+
+
+# Final netlist: the pass-through's bit 5 skips its first stage, and the sequencer's
+# gated group_x[3] loads group_x[4]'s data. Alone, the gated fault ends undecided in the
+# paired proof, so the ungated one gives the counterexample.
+def broken_registers(arguments):
+    text = pathlib.Path(arguments.input).read_text()
+    text = borrow_data(text, "u_pass_through.second_data[5]", "u_pass_through.first_data[5]")
+    text = borrow_data(text, "u_sequencer.group_x[3]", "u_sequencer.group_x[4]")
+    pathlib.Path(arguments.output).write_text(text)
+    print(f"{arguments.output}: pass_in_data[5] skips its first stage, u_sequencer.group_x[3] loads group_x[4]'s data")
+
+
 # Floorplan DEF without its top tenth of rows, which shrinks the core
 def broken_floorplan(arguments):
     text = pathlib.Path(arguments.input).read_text()
@@ -104,13 +125,13 @@ def broken_rtl(arguments):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("kind", choices=["def", "floorplan", "flow", "flavours", "netlist", "rtl"])
+    parser.add_argument("kind", choices=["def", "floorplan", "flow", "flavours", "netlist", "registers", "rtl"])
     parser.add_argument("--input", required=True)
     parser.add_argument("--output", required=True)
     parser.add_argument("--chains", help="scan chain listing of the flow")
     arguments = parser.parse_args()
     makers = {"def": broken_def, "floorplan": broken_floorplan, "flow": broken_flow, "flavours": broken_flavours,
-              "netlist": broken_netlist, "rtl": broken_rtl}
+              "netlist": broken_netlist, "registers": broken_registers, "rtl": broken_rtl}
     makers[arguments.kind](arguments)
 
 
