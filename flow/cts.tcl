@@ -110,33 +110,6 @@ set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 
-proc clock_arrival {pin_name} {
-  return [get_property [get_pins $pin_name] arrival_max_rise]
-}
-
-proc partner_span {inst_name} {
-  set clocks {}
-  set inputs [get_pins -quiet [list $inst_name/addr_in* $inst_name/wd_in* $inst_name/we_in $inst_name/ce_in]]
-  set outputs [get_pins -quiet $inst_name/rd_out*]
-  if {![llength $inputs] || ![llength $outputs]} {
-    error "cts.tcl: $inst_name has no address or read data pins"
-  }
-  set cells [concat [get_fanin -to $inputs -startpoints_only -only_cells] [get_fanout -from $outputs -endpoints_only -only_cells]]
-  foreach cell $cells {
-    set owner [get_full_name $cell]
-    foreach cell_pin [get_pins -quiet -of_objects $cell] {
-      if {[get_property $cell_pin name] eq "CLK"} {
-        dict set clocks $owner [get_property $cell_pin arrival_max_rise]
-      }
-    }
-  }
-  if {![dict size $clocks]} {
-    error "cts.tcl: no register exchanges data with $inst_name"
-  }
-  set values [lsort -real [dict values $clocks]]
-  return [list [lindex $values 0] [lindex $values end] [dict size $clocks]]
-}
-
 # One to three levels up, with the BUFx4 beside the SRAM, on the way, or beside the
 # higher net's driver, where a long wire would otherwise slow the higher net
 proc search_feed {inst_name first feed middle} {

@@ -11,6 +11,25 @@ set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_constraints
 
+# Threshold swaps of the clock tuning stage (flow/clock_tune.tcl)
+set block [ord::get_db_block]
+set tune_file $build_dir/tune/swaps.txt
+set tune [open $tune_file]
+set swapped 0
+foreach line [split [read $tune] "\n"] {
+  if {$line eq ""} continue
+  lassign $line name master_name
+  set inst [$block findInst $name]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$inst eq "NULL" || $master eq "NULL"} {
+    error "$tune_file: no instance $name or cell $master_name"
+  }
+  $inst swapMaster $master
+  incr swapped
+}
+close $tune
+puts "final: $swapped clock tree cells swapped as the tuning stage found"
+
 # Fill every gap in the rows. The fillers carry only the rails, and each gap takes
 # the flavour of its neighbours' implant.
 filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

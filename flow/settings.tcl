@@ -170,3 +170,32 @@ proc report_slacks {file} {
   }
   close $report
 }
+
+# Clock arrival of a pin at the slow corner, and the span of the registers that
+# exchange data with an SRAM (its inputs' fan-in and its read data's fan-out)
+proc clock_arrival {pin_name} {
+  return [get_property [get_pins $pin_name] arrival_max_rise]
+}
+
+proc partner_span {inst_name} {
+  set clocks {}
+  set inputs [get_pins -quiet [list $inst_name/addr_in* $inst_name/wd_in* $inst_name/we_in $inst_name/ce_in]]
+  set outputs [get_pins -quiet $inst_name/rd_out*]
+  if {![llength $inputs] || ![llength $outputs]} {
+    error "cts.tcl: $inst_name has no address or read data pins"
+  }
+  set cells [concat [get_fanin -to $inputs -startpoints_only -only_cells] [get_fanout -from $outputs -endpoints_only -only_cells]]
+  foreach cell $cells {
+    set owner [get_full_name $cell]
+    foreach cell_pin [get_pins -quiet -of_objects $cell] {
+      if {[get_property $cell_pin name] eq "CLK"} {
+        dict set clocks $owner [get_property $cell_pin arrival_max_rise]
+      }
+    }
+  }
+  if {![dict size $clocks]} {
+    error "cts.tcl: no register exchanges data with $inst_name"
+  }
+  set values [lsort -real [dict values $clocks]]
+  return [list [lindex $values 0] [lindex $values end] [dict size $clocks]]
+}

@@ -1,0 +1,152 @@
+# Clock tuning on the routed layout: threshold swaps in the trees behind the clock gates
+
+source flow/settings.tcl
+
+open_stage route
+set_thread_count 8
+set tune_dir [stage_dir tune]
+set block [ord::get_db_block]
+
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+read_constraints
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+
+# The tree builder balances the branches behind the gates from placed wires. From
+# there to extraction they shift by 7 to 17 ps, the configuration banks least and the
+# lanes and packer most, which left 31.4 ps between registers against the timing
+# budget's 30. Each gate whose registers' mean arrival stands more than 3 ps from the
+# mean of all registers has its gate and then the buffers behind it swapped to the
+# next faster or slower threshold, cell by cell while that brings it nearer. A swap
+# keeps the cell's footprint and pins, so the routing stands.
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [clock_arrival $pin]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+# Registers and tree cells behind one gate
+proc gate_branch {gate} {
+  set registers {}
+  set cells [list $gate]
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set load [$iterm getInst]
+      set master [[$load getMaster] getName]
+      if {[string match SDFH* $master]} {
+        lappend registers "[$load getName]/CLK"
+      } elseif {[string match BUF* $master]} {
+        lappend cells $load
+        lappend nets [[$load findITerm Y] getNet]
+      }
+    }
+  }
+  return [list $registers $cells]
+}
+
+set db [ord::get_db]
+proc flavoured {master flavour} {
+  global db
+  set name [regsub {_ASAP7_75t_(L|R|SL)$} [$master getName] "_ASAP7_75t_$flavour"]
+  foreach library [$db getLibs] {
+    set found [$library findMaster $name]
+    if {$found ne "NULL"} {
+      return $found
+    }
+  }
+  return NULL
+}
+
+set registers {}
+set gates {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match SDFH* $master]} {
+    lappend registers "[$inst getName]/CLK"
+  } elseif {[string match ICG* $master]} {
+    lappend gates $inst
+  }
+}
+set register_mean [mean_arrival $registers]
+
+set faster {R L L SL}
+set slower {SL L L R}
+set swaps [open $tune_dir/swaps.txt w]
+set report [open $tune_dir/tune.rpt w]
+puts $report [format "mean arrival of all %d registers %.1f ps at SS, extracted" [llength $registers] $register_mean]
+foreach gate $gates {
+  lassign [gate_branch $gate] pins cells
+  if {![llength $pins]} continue
+  set start [mean_arrival $pins]
+  set arrival $start
+  set swapped 0
+
+  # The gate first, then the buffers from the top of the branch down, one threshold
+  # step each, kept where it brings the registers nearer the mean
+  foreach cell $cells {
+    if {abs($arrival - $register_mean) <= 3.0} break
+    set order [expr {$arrival > $register_mean ? $faster : $slower}]
+    set master [$cell getMaster]
+    if {![regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> flavour] || ![dict exists $order $flavour]} continue
+    set other [flavoured $master [dict get $order $flavour]]
+    if {$other eq "NULL"} continue
+    $cell swapMaster $other
+    set moved [mean_arrival $pins]
+    if {abs($moved - $register_mean) < abs($arrival - $register_mean)} {
+      set arrival $moved
+      incr swapped
+      puts $swaps "[$cell getName] [$other getName]"
+    } else {
+      $cell swapMaster $master
+    }
+  }
+  puts $report [format "%-58s %4d registers %6.1f -> %6.1f ps, %d cell(s) swapped" [$gate getName] [llength $pins] $start $arrival $swapped]
+}
+
+# Each SRAM's clock buffers, placed by the tree stage, get the same treatment
+# against the middle of the registers that it exchanges data with
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set name [$inst getName]
+  lassign [partner_span $name] earliest latest partners
+  set middle [expr {($earliest + $latest) / 2.0}]
+  set cells {}
+  set driver [[[$inst findITerm clk] getNet] getFirstOutput]
+  while {$driver ne "NULL" && [string match clkbuf_sram_* [[$driver getInst] getName]]} {
+    lappend cells [$driver getInst]
+    set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+  }
+  set start [clock_arrival $name/clk]
+  set arrival $start
+  set swapped 0
+  foreach step {1 2} {
+    foreach cell $cells {
+      if {abs($arrival - $middle) <= 3.0} break
+      set order [expr {$arrival > $middle ? $faster : $slower}]
+      set master [$cell getMaster]
+      if {![regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> flavour] || ![dict exists $order $flavour]} continue
+      set other [flavoured $master [dict get $order $flavour]]
+      if {$other eq "NULL"} continue
+      $cell swapMaster $other
+      set moved [clock_arrival $name/clk]
+      if {abs($moved - $middle) < abs($arrival - $middle)} {
+        set arrival $moved
+        incr swapped
+        puts $swaps "[$cell getName] [$other getName]"
+      } else {
+        $cell swapMaster $master
+      }
+    }
+  }
+  puts $report [format "%-58s registers %.1f to %.1f ps, SRAM %6.1f -> %6.1f ps, %d swap(s)" $name $earliest $latest \
+    $start $arrival $swapped]
+}
+
+close $swaps
+close $report
