@@ -33,3 +33,4 @@ eco-5,trial ECO round 2 for 10 ps of hold (not kept; 751 of 52395 touched in all
 signoff-9,release 1.0 signed off again from its tag (record matched),SS TT FF,+29.5 / +4.9,0,+8.7,20,0,52395 / 52398,16706 / 16707,58,13.1 / 13.0,82.3,4.6 / 4.7,runs/signoff-9.rst
 power-1,power of release 1.0 on the workload at TT (sign-off per instance) and per-bank gating estimate,TT,+29.5,0,+8.7,,0,52395,16706,58,13.1,82.3,4.6,runs/power-1.rst
 hold-1,final (hold cells in hold repair; from release 1.0 placement),SS FF extracted,+23.9,0,+10.3,18,0,52076,16639,57,13.2,82.2,4.6,runs/hold-1.rst
+cts-3,final (gated banks; tree with full non-default rule and clock tuning),SS FF extracted,+36.8,0,+11.8,,0,55306,16884,58,13.7,81.6,4.7,runs/cts-3.rst
