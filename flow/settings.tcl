@@ -87,11 +87,19 @@ proc repair_hold {margin} {
     error "repair_hold: no hold cells match $hold_cell_patterns"
   }
   set_input_delay {*}$outside -min [expr {-$port_hold_room}] [all_inputs -no_clocks]
-  unset_dont_use $hold_cells
-  try {
-    repair_timing -hold -hold_margin $margin
-  } finally {
-    set_dont_use $hold_cells
+
+  # The hold cells drive weakly, and on a long scan link one came to 293 ps of slew
+  # in the flow and 355 ps in sign-off, over the 320 ps limit. Slew is therefore
+  # repaired after them with a fifth of the limit in hand, which sizes some of them
+  # back to plain buffers, and hold is repaired once more.
+  foreach pass {1 2} {
+    unset_dont_use $hold_cells
+    try {
+      repair_timing -hold -hold_margin $margin
+    } finally {
+      set_dont_use $hold_cells
+    }
+    repair_design -slew_margin 20
   }
   read_constraints
 }
