@@ -109,6 +109,41 @@ foreach gate $gates {
   puts $report [format "%-58s %4d registers %6.1f -> %6.1f ps, %d cell(s) swapped" [$gate getName] [llength $pins] $start $arrival $swapped]
 }
 
+# Then each leaf buffer, behind a gate or not, whose registers' mean stands more than
+# 4 ps from the mean of all registers, one threshold step where that brings it nearer
+set leaves 0
+set leaf_swaps 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![string match BUF* [$master getName]]} continue
+  set output [$inst findITerm Y]
+  if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} continue
+  set pins {}
+  foreach iterm [[$output getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    if {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+      lappend pins "[[$iterm getInst] getName]/CLK"
+    }
+  }
+  if {![llength $pins]} continue
+  incr leaves
+  set arrival [mean_arrival $pins]
+  if {abs($arrival - $register_mean) <= 4.0} continue
+  set order [expr {$arrival > $register_mean ? $faster : $slower}]
+  if {![regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> flavour] || ![dict exists $order $flavour]} continue
+  set other [flavoured $master [dict get $order $flavour]]
+  if {$other eq "NULL"} continue
+  $inst swapMaster $other
+  set moved [mean_arrival $pins]
+  if {abs($moved - $register_mean) < abs($arrival - $register_mean)} {
+    incr leaf_swaps
+    puts $swaps "[$inst getName] [$other getName]"
+  } else {
+    $inst swapMaster $master
+  }
+}
+puts $report [format "leaf buffers: %d swapped of %d" $leaf_swaps $leaves]
+
 # Each SRAM's clock buffers, placed by the tree stage, get the same treatment
 # against the middle of the registers that it exchanges data with
 foreach inst [$block getInsts] {
