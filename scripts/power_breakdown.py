@@ -47,8 +47,12 @@ def read_instances(path):
                 internal, switching, leakage, total = (float(value) for value in fields[2:])
             except ValueError:
                 raise InputError(f"{path}:{number}: a power figure is not a number")
-            if not all(math.isfinite(value) and value >= 0 for value in (internal, switching, leakage, total)):
-                raise InputError(f"{path}:{number}: negative or non-finite power")
+            # Liberty's internal power tables may go below zero, so a cell's internal
+            # power may be slightly negative (seen: -5.7e-13 W on an AND4x2)
+            if not all(math.isfinite(value) for value in (internal, switching, leakage, total)):
+                raise InputError(f"{path}:{number}: non-finite power")
+            if min(switching, leakage) < 0 or total < -1e-9:
+                raise InputError(f"{path}:{number}: negative power")
             if abs(internal + switching + leakage - total) > 1e-9 + 1e-6 * total:
                 raise InputError(f"{path}:{number}: total_w is not the sum of its parts")
             if name in rows:
