@@ -226,7 +226,7 @@ gave rows P1 to P3.
        was added, and the aim (at most 28.3 mW, or the estimate where the
        count shows less) stands in the specification.
      - count and estimate (run power-1); sign-off's power on the workload
-       before and after (release record, run signoff-10)
+       before and after (runs signoff-11 and release-1.1)
    * - P2
      - medium
      - The flow's mode leaves ``scan_en`` and ``scan_mode`` free, so each new
@@ -239,7 +239,7 @@ gave rows P1 to P3.
        already was for ``rst_n`` and ``scan_mode``. Hold stays, so the scan
        paths keep their hold repair.
      - flow timing at placement and after the tree (run hold-1); sign-off of
-       both modes (run signoff-10)
+       both modes (run signoff-11)
    * - P3
      - minor
      - The first aim of 28.4 mW is 9.8% below 31.5 mW, not 10%.

@@ -81,9 +81,12 @@ revision's netlists, GDS and parasitics, and they change its leakage and switchi
 power, so the revision's power and static drop come from its own sign-off run and
 not from the base's. The outline, the pins, the power grid and the clock tree are
 the same in both revisions, and so is the abstract. The chip's floorplan and its
-supply connections on M8 and M9 therefore serve either revision. In release 1.0 the
-ECO revision comes from one round, which swapped the threshold flavour of 68 cells
-on the lane, tracker and Horner paths and added 3 hold buffers (run eco-4).
+supply connections on M8 and M9 therefore serve either revision. In release 1.1 the
+gated base already meets 940 ps, so the ECO round changed no cell and the two
+revisions' netlists, GDS and parasitics are the same (run eco-6); they differ only
+in the clock period of their constraints and models, and in power. In release 1.0
+the round swapped the threshold flavour of 68 cells and added 3 hold buffers (run
+eco-4).
 
 ``make views`` checks each folder once it is written, and fails unless:
 
@@ -114,21 +117,38 @@ lane field.
 Clock and timing
 ----------------
 
-The clock pin feeds one tree with a mean register arrival of about 234 ps at SS and
-140 ps at FF (sign-off, run signoff-8), the same in both revisions. Port budgets
-count from that mean arrival, so the chip-level tree must deliver ``clk`` to the
-block pin early by the same amount relative to the sinks that talk to the slice. The
-budgets are those of the specification: 40% of the period for the input stream and
-the strobe, 50% for the output stream in both directions and 45% for the
+The clock pin feeds one tree with a mean register arrival of about 237 ps at SS
+and 143 ps at FF (sign-off, run signoff-11), the same in both revisions. Port
+budgets count from that mean arrival, so the chip-level tree must deliver ``clk`` to
+the block pin early by the same amount relative to the sinks that talk to the slice.
+The budgets are those of the specification: 40% of the period for the input stream
+and the strobe, 50% for the output stream in both directions and 45% for the
 pass-through in each direction, with no minimum delay allowed below 0.
 
+Release 1.1 gates the clocks of the register banks that hold on most cycles (the
+specification's clock gating section): 61 clock gates in all, 52 of them new. A gate
+sits above a small tree of its own, because a bank's bits are placed next to the
+logic that reads them, and it leads its registers by 48 to 136 ps. The gated and
+free-running registers are balanced to the same arrival, so the insertion delay at
+the register and SRAM clock pins is 219 to 255 ps at SS without derates (219 to 250
+ps in release 1.0), and the skew between registers that exchange data is 22.6 ps
+against the budget's 30 ps (run cts-3). Registers that capture from or launch to the
+ports are gated too: the framer's skid entry loads from the input stream, and the
+packer's FIFO entries drive the output stream. They keep the same budgets, and
+sign-off's check of the clock skew at port registers passes (at most 9.1 ps from the
+mean, against 49 ps, in run signoff-11). Two gate
+enables start at input ports, ``in_valid`` at the framer's skid and queue gates and
+``out_ready`` at the packer's shift, and are timed by sign-off at the revision's
+period like any other path. For the chip this changes nothing at the pins; the
+block's clock power falls, as the next section gives.
+
 Hold at the inputs counts from a minimum input delay of 0 ps. The layout's hold
-repair held 15 ps of room at every data input; in the extracted timing of the final
-stage (run final-4) the least hold slack from an input is +15.5 ps at FF, at the
-pass-through's first stage, whose registers sit next to their pins. The ECO round
-changed no cell on those paths. A driver outside the block may therefore let its data
-change up to about 15 ps before the mean register clock edge, that is with a minimum
-input delay down to about -15 ps.
+repair holds 15 ps of room at every data input; in the extracted timing of the
+release's final stage (the layout of run signoff-11) the least hold slack from an
+input is +23.2 ps at FF, at the pass-through's first stage, whose registers sit next
+to their pins. A driver outside the block may therefore let its data change up to
+about 20 ps before the mean register clock edge, that is with a minimum input delay
+down to about -20 ps.
 
 Reset and scan
 --------------
@@ -144,9 +164,11 @@ listing that the flow writes.
 Power
 -----
 
-The block's static drop at the workload's power is 1.62% on VDD and 1.39% on VSS in
-the base (125.4 mW at TT, 93.8 mW of it in the SRAMs, an estimate from their
-typical-only views) and 1.68% and 1.44% in the ECO revision (128.8 mW at its faster
-clock), measured with ideal supplies on the block's M9 pins (run signoff-8). The
+The block's static drop at the workload's power is 1.53% on VDD and 1.39% on VSS in
+the base (118.8 mW at TT, 93.8 mW of it in the SRAMs, an estimate from their
+typical-only views) and 1.58% and 1.45% in the ECO revision (122.0 mW at its faster
+clock), measured with ideal supplies on the block's M9 pins (run signoff-11). The
 limit of 3% is shared with the chip's grid above the block, so the chip has about
-1.3% of the supply left for its own grid at the slice's pins.
+1.4% of the supply left for its own grid at the slice's pins. The standard cells take
+25.0 mW of the base's power, against 31.5 mW in release 1.0, because of the clock
+gates (run release-1.1).

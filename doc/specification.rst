@@ -562,7 +562,10 @@ repair sizes and buffers before it swaps thresholds, so that low-threshold cells
 stay on the paths that sizing cannot close, and the slack left above the margin
 is then given back to power. The ECO revision takes about 40 ps from every path
 (38.8 ps of period less uncertainty) by timing-ECO rounds on the frozen base,
-which may touch at most 4% of the standard cells.
+which may touch at most 4% of the standard cells. With the gated banks of release
+1.1 the power recovery left 29 ps at the tree stage and the worst slack rose by
+another 12.8 ps up to extraction, so the base came out about 40 ps inside 980 ps
+and already meets 940 ps without an edit (run eco-6).
 
 Synthesis reads LVT first and
 takes the less leaky RVT wherever a path has time, which makes RVT the main

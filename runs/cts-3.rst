@@ -4,7 +4,7 @@ cts-3: the clock tree with the gated banks
 Release 1.1 puts 52 new clock gates on the held register banks (commit 28281d9 and
 the specification's clock gating section). This record covers what that did to the
 clock tree and what the flow does about it, from the first tree over the gated
-netlist to the layout that the release was built from (commit a15c1e5). Each trial
+netlist to the layout that the release was built from (commit d5ce3a1). Each trial
 started from the same placement, went through the tree, routing and final stages,
 and was measured with the flow's own clock report (``scripts/clock_report.tcl``,
 skew between registers that exchange data, without derates, against the timing
@@ -32,8 +32,8 @@ The switched capacitance weighs each clock net by how often it toggles: nets beh
 the new gates at 2% (their banks load on 0 to 6% of the workload's edges, run
 power-1), the lane gates at 100% and the tracker's at 60%. The trees behind the gates
 double the wire, but they stand still while their gates are closed, so the tree
-switches about a third less than release 1.0's. With gate copies
-(``-clone_clock_gates``) each copy sat next to its registers and led them by about
+switches about a third less than release 1.0's. With gate copies (the tree builder
+may copy clock gates where asked to) each copy sat next to its registers and led them by about
 30 ps, but the free-running tree then reaches every leaf again and switches 27% more
 than without copies, for 326 more gates of 1 to 8 registers each. The copies are not
 used. A second try made no copies at all, because the tree builder copies gates
@@ -81,7 +81,8 @@ full             31.4 ps         25.7 ps        0
 ================ =============== ============== ================
 
 Full was kept (commit 2ae6315). The rest is closed by a clock tuning stage between
-routing and the final stage (``flow/clock_tune.tcl``, commits 90c7cf8 and a15c1e5).
+routing and the final stage (``flow/clock_tune.tcl``, commits 90c7cf8, a15c1e5 and
+d5ce3a1).
 It extracts the routed layout and, for every gate whose registers' mean arrival
 stands more than 3 ps from the mean of all registers, swaps the gate and then the
 buffers behind it to the next faster or slower threshold, cell by cell, keeping a
@@ -90,7 +91,7 @@ against the middle of their registers. A swap keeps the footprint and pins, so t
 routing stands, and the final stage applies the swaps before the fill.
 
 ================================== ================ ================
-Routed base, extracted, SS         Before tuning    After tuning
+Routed base, extracted, SS         Before tuning    Gates and SRAMs
 ================================== ================ ================
 Gate branches' mean arrival        248.2 to 266.1   252.1 to 257.6
 All registers' mean                254.9 ps         254.7 ps
@@ -102,9 +103,26 @@ Setup / hold at SS (flow)          +36.8 / +29.8    +36.8 / +26.7
 Hold at FF (flow)                  +12.3 ps         +11.8 ps
 ================================== ================ ================
 
-The worst pair is now inside the framer, from the head register (free-running) to a
-queue entry, where the queue entry's own branch spans 30 ps from its earliest to its
-latest register.
+The worst pair was then inside the framer, from the head register (free-running) to
+a queue entry, whose own branch spans 30 ps from its earliest to its latest register.
+The tuning therefore also swaps single leaf buffers, behind a gate or not, whose
+registers' mean stands more than 4 ps from the mean of all (commit d5ce3a1): 141 of
+759 leaf buffers, 212 swaps in all with the gates and SRAMs, and the skew between
+registers came to 20.7 ps for setup and 22.6 ps for hold on the layout that the
+release was built from.
+
+Slew of the hold cells
+----------------------
+
+The first whole sign-off of the tuned layout (commit a15c1e5) failed one check,
+``electrical``: a hold cell (HB1xp67) on the scan link into
+``u_pass_through.first_data[213]`` drove a long wire with 355 ps of slew at SS, over
+the 320 ps limit, where the flow read 293 ps. The hold cells all drive at the
+smallest size. Hold repair is now followed by a slew repair with a fifth of the limit
+in hand, twice over (commit d2d9171), and no pin of the flow's final stage is above
+260 ps. ``--only slack,electrical`` then passed, with setup +46.2 ps and FF hold
++7.3 ps. The worst FF hold is now the write data of kernel SRAM A, from the framer's
+head register, with the SRAM's 50 ps hold.
 
 Sign-off on the first gated layout
 ----------------------------------

@@ -34,3 +34,7 @@ signoff-9,release 1.0 signed off again from its tag (record matched),SS TT FF,+2
 power-1,power of release 1.0 on the workload at TT (sign-off per instance) and per-bank gating estimate,TT,+29.5,0,+8.7,,0,52395,16706,58,13.1,82.3,4.6,runs/power-1.rst
 hold-1,final (hold cells in hold repair; from release 1.0 placement),SS FF extracted,+23.9,0,+10.3,18,0,52076,16639,57,13.2,82.2,4.6,runs/hold-1.rst
 cts-3,final (gated banks; tree with full non-default rule and clock tuning),SS FF extracted,+36.8,0,+11.8,,0,55306,16884,58,13.7,81.6,4.7,runs/cts-3.rst
+signoff-10,release candidate: whole sign-off of the gated base (failed on slew; ECO revision not reached),SS TT FF,+46.1,0,+11.7,,0,,16884,58,,,,runs/signoff-10.rst
+signoff-11,release 1.1: whole sign-off of both revisions (980 / 940 ps) from a clean checkout of d5ce3a1,SS TT FF,+46.2 / +12.6,0,+7.3,,0,55409 / 55409,16890 / 16890,58,13.3,81.7,5.0,runs/signoff-11.rst
+eco-6,ECO round 1 on the gated base (no failing end at 940 ps; 0 of 55409 touched),SS FF extracted,+1.9,0,+9.6,,0,55409,16890,58,13.3,81.7,5.0,runs/eco-6.rst
+release-1.1,release 1.0 against 1.1: power by part and unit and the figures of both revisions,TT,+46.2 / +12.6,0,+7.3,,0,55409,16890,58,13.3,81.7,5.0,runs/release-1.1.rst
