@@ -20,17 +20,17 @@ and south edges, and the lane datapaths fill the band between the rows.
 
 ## Release 1.1
 
-Release 1.1 is commit RELEASE_COMMIT. It gates the clocks of the register banks that
-hold on most cycles, which takes the standard cells' power on the workload from
-31.5 mW to 25.0 mW, and both revisions are signed off again. Its figures come from
-one `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit d5ce3a1 (run
-signoff-11, `runs/signoff-11.rst`), which rebuilt both revisions from the sources, ran
-the whole sign-off of each and the own checks, and renewed the recorded figures. The
-release commit adds to d5ce3a1 only records, documents and a fix to the power
-breakdown script's reading of its input. Release 1.0 is commit
-96b2536; its figures stay in its run records (signoff-8, power-1). Paths through the
-SRAMs and the SRAM power rest on the macros' typical-only views, so those figures are
-estimates.
+Release 1.1 is commit 29cd5eb. It gates the clocks of the register banks that hold on
+most cycles, which takes the standard cells' power on the workload from 31.5 mW to
+25.0 mW, and both revisions are signed off again. Its figures come from one `make
+signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit d5ce3a1 (run
+signoff-11, `runs/signoff-11.rst`), which rebuilt both revisions from the sources,
+ran the whole sign-off of each and the own checks, and renewed the recorded figures.
+The release commit adds to d5ce3a1 only records, documents and a fix to the power
+breakdown script's reading of its input. Release 1.0 is commit 96b2536; its figures
+stay in its run records (signoff-8, power-1). Later commits change only the README.
+Paths through the SRAMs and the SRAM power rest on the macros' typical-only views, so
+those figures are estimates.
 
 ## Targets and results
 
