@@ -177,7 +177,9 @@ release record.
 Two enables start at input ports: the framer's skid and queue enables at ``in_valid``
 and the packer's shift at ``out_ready``. The gates' own clocks arrive earlier than the
 registers' mean, which the port budgets count from, so these paths have less time
-than a port-to-register path. Sign-off times them at 940 ps like every other path.
+than a port-to-register path. In the flow's extracted timing of the release layout at
+940 ps they meet with +83 ps (``in_valid``) and +39 ps (``out_ready``), and sign-off
+times them like every other path (run release-1.1).
 
 Input beats and sample state
 ----------------------------

@@ -99,6 +99,18 @@ Notes on the table
   because a bank's bits spread over up to 100 um and each gate drives a small tree
   (run cts-3).
 
+Enables that start at ports
+---------------------------
+
+Two gate enables start at input ports. In the flow's extracted timing of the release
+layout, read with the ECO revision's constraints at 940 ps (functional mode, SS),
+``in_valid`` reaches the framer's skid gate with +83.1 ps and ``out_ready`` the
+packer's entry gates with +39.3 ps. The gates' clocks arrive 48 to 167 ps before the
+registers' mean that the port budgets count from (the skid gate's at 47.8 ps after
+the edge, against the reference register's 255.4 ps), and the gate's own setup is
+54.5 ps, which these figures include. Sign-off timed the same paths and passed at
+940 ps (run signoff-11).
+
 Equivalence with release 1.0
 ----------------------------
 

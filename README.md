@@ -28,7 +28,7 @@ signoff-11, `runs/signoff-11.rst`), which rebuilt both revisions from the source
 ran the whole sign-off of each and the own checks, and renewed the recorded figures.
 The release commit adds to d5ce3a1 only records, documents and a fix to the power
 breakdown script's reading of its input. Release 1.0 is commit 96b2536; its figures
-stay in its run records (signoff-8, power-1). Later commits change only the README.
+stay in its run records (signoff-8, power-1). Later commits change only records and documents.
 Paths through the SRAMs and the SRAM power rest on the macros' typical-only views, so
 those figures are estimates.
 
