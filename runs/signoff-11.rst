@@ -62,5 +62,5 @@ final DEFs of both revisions. On them ``make views`` wrote and checked both fold
 equal to release 1.0's with registers paired and the gates read as enables (exit 0,
 9 s), and ``make power-breakdown`` split this run's per-instance power by part and
 unit (run release-1.1). Continuous integration (``make ci``) passed on a clean clone
-of commit a15c1e5 with an empty HOME in 8 minutes 46 seconds; the commits after it
-change the flow's later stages, which continuous integration does not run.
+of commit a15c1e5 with an empty HOME in 8 minutes 46 seconds, and again on commit
+eaf1758, which holds this run's records, in 9 minutes 52 seconds.
