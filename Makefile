@@ -20,6 +20,7 @@ include scripts/checks.mk
 include tools/checks.mk
 include tools/views.mk
 include tools/eco.mk
+include tools/grade.mk
 include tools/release.mk
 include scripts/power.mk
 

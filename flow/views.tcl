@@ -18,6 +18,9 @@ set timing_corners [expr {$step in {ss tt ff} ? $step : "ss"}]
 source flow/settings.tcl
 set views_dir $::env(VIEWS_DIR)
 set ::ASRC_REVISION $::env(ASRC_REVISION)
+if {[info exists ::env(VIEWS_SDC)] && $::env(VIEWS_SDC) ne ""} {
+  set sdc_file $::env(VIEWS_SDC)
+}
 set SIGNOFF_MODE func
 file mkdir $views_dir
 

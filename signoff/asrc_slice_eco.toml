@@ -22,6 +22,12 @@ modes = ["func"]
 period_ns = 0.94
 uncertainty_ns = [0.008, 0.0282]
 
+# The limits' 0.98 ns is only an upper bound, so the revision's period is also held
+# by a goal
+[[goal]]
+figure = "period_ns"
+max = 0.94
+
 [[mode]]
 name = "func"
 sdc = ["constraints/asrc_slice.sdc"]
