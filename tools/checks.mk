@@ -11,10 +11,12 @@ SLOW_LIBRARIES := $(foreach flavour,LVT RVT SLVT,$(foreach group,AO_%_SS_nldm_21
   $(CHECKS_KIT)/lib/NLDM/asap7sc7p5t_$(subst %,$(flavour),$(group))))
 MACRO_LIBRARIES := $(CHECKS_KIT)/lib/NLDM/fakeram7_256x32.lib $(CHECKS_KIT)/lib/NLDM/fakeram_256x128.lib
 
-.PHONY: scan-shift xcheck equivalence checks checks-broken scan-shift-broken xcheck-broken equivalence-broken
+.PHONY: scan-shift xcheck equivalence checks checks-broken scan-shift-broken xcheck-broken equivalence-broken \
+  xcheck-netlist xcheck-netlist-broken
 
 checks: check-floorplan scan-shift xcheck check-targets equivalence
-checks-broken: check-floorplan-broken scan-shift-broken xcheck-broken check-targets-broken equivalence-broken
+checks-broken: check-floorplan-broken scan-shift-broken xcheck-broken xcheck-netlist-broken check-targets-broken \
+  equivalence-broken
 
 # Netlist and clock report of a layout stage
 $(CHECKS_DIR)/netlist/%.v: $(FLOW_DIR)/%/asrc_slice.odb scripts/write_netlist.tcl
@@ -73,6 +75,27 @@ xcheck-broken: $(BROKEN_DIR)/rtl/asrc_packer.sv tb/asrc_slice_xcheck_tb.sv
 	@$(EXPECT_FAILURE) $(BROKEN_DIR)/xcheck.log '^FAIL control outputs' '^XCHECK FAIL' -- \
 	  $(POPPY) --top asrc_slice_xcheck_tb --seed 1 $(patsubst rtl/%,$(BROKEN_DIR)/rtl/%,$(CHECK_RTL)) \
 	  $(wildcard tb/models/*.sv) tb/asrc_slice_xcheck_tb.sv
+
+# The same on a routed netlist, with the cell and SRAM models of the scan shift. The
+# netlist has no package, so the bench's own comes from the RTL.
+XCHECK_NETLIST_SOURCES = $(SCAN_SOURCES) rtl/asrc_pkg.sv
+
+xcheck-netlist: $(SCAN_DIR)/models/stamp $(CHECK_NETLIST) rtl/asrc_pkg.sv tb/asrc_slice_xcheck_tb.sv
+	mkdir -p $(XCHECK_DIR)
+	$(POPPY) --top asrc_slice_xcheck_tb --seed 1 -nospecify +netlist $(XCHECK_NETLIST_SOURCES) $(CHECK_NETLIST) \
+	  tb/asrc_slice_xcheck_tb.sv > $(XCHECK_DIR)/$(CHECK_STAGE).log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL|NOTE|XCHECK)' $(XCHECK_DIR)/$(CHECK_STAGE).log; \
+	  test $$status -eq 0 && grep -q '^XCHECK PASS' $(XCHECK_DIR)/$(CHECK_STAGE).log
+
+$(BROKEN_DIR)/xcheck/$(CHECK_STAGE).v: scripts/broken_inputs.py $(CHECK_NETLIST)
+	mkdir -p $(@D)
+	python3 scripts/broken_inputs.py reset --input $(CHECK_NETLIST) --output $@
+
+xcheck-netlist-broken: $(SCAN_DIR)/models/stamp $(BROKEN_DIR)/xcheck/$(CHECK_STAGE).v rtl/asrc_pkg.sv \
+  tb/asrc_slice_xcheck_tb.sv
+	@$(EXPECT_FAILURE) $(BROKEN_DIR)/xcheck/xcheck_$(CHECK_STAGE).log '^FAIL control outputs' '^XCHECK FAIL' -- \
+	  $(POPPY) --top asrc_slice_xcheck_tb --seed 1 -nospecify +netlist $(XCHECK_NETLIST_SOURCES) \
+	  $(BROKEN_DIR)/xcheck/$(CHECK_STAGE).v tb/asrc_slice_xcheck_tb.sv
 
 # Equivalence of the stitched netlist and the RTL, scan held off and its outputs taken
 # away on both sides. eqcheck refuses linked paths and inputs in its own folder, so it

@@ -12,7 +12,7 @@ GRADE_SDC := $(GRADE_DIR)/asrc_slice.sdc
 GRADE_CONFIG := signoff/asrc_slice_grade.toml
 
 .PHONY: grade grade-start grade-round0 grade-frozen grade-frozen-check grade-frozen-broken grade-equivalence \
-  grade-stage grade-checks
+  grade-stage grade-checks grade-checks-broken
 
 grade: $(GRADE_FINAL_DIR)/asrc_slice.gds $(GRADE_DIR)/design.json $(GRADE_SDC) $(ECO_DIR)/start.odb
 
@@ -114,4 +114,9 @@ grade-stage: $(GRADE_FINAL_DIR)/asrc_slice.odb
 	ln -sfn ../../grade/$(GRADE_LAST)/asrc_slice.def $(FLOW_DIR)/grade/asrc_slice.def
 
 grade-checks: grade-stage
-	$(MAKE) -k check-floorplan scan-shift check-targets equivalence CHECK_STAGE=grade CLOCK_STAGE=grade
+	$(MAKE) -k check-floorplan scan-shift xcheck-netlist check-targets equivalence CHECK_STAGE=grade CLOCK_STAGE=grade
+
+# The grade's own checks on broken inputs: a clock buffer among the exceptions, a
+# changed supply rail and via, and a netlist whose packer ignores the reset
+grade-checks-broken: grade-frozen-broken grade-stage
+	$(MAKE) -k supply-check-broken xcheck-netlist-broken CHECK_STAGE=grade
