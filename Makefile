@@ -9,7 +9,8 @@
 #   make eco-equivalence  the last ECO round's netlist against the base's
 #   make views       hand-off views of the routed block (GDS, LEF, Liberty, netlists, SPEF, SDC)
 #   make eco         the 940 ps ECO rounds on copies of the frozen base database
-#   make signoff     both revisions rebuilt and signed off, with the own checks
+#   make grade       the 1.1 GHz grade's rounds (909 ps), continuing from the 940 ps revision's
+#   make signoff     the three revisions rebuilt and signed off, with the own checks
 
 SHELL := /bin/bash
 CONFIG := signoff/asrc_slice.toml
@@ -23,6 +24,10 @@ include tools/eco.mk
 include tools/grade.mk
 include tools/release.mk
 include scripts/power.mk
+
+# Supply wiring of every round of both ECO revisions against the base
+SUPPLY_ROUND_DIRS := $(addprefix $(ECO_DIR)/,$(ECO_ROUNDS)) $(addprefix $(GRADE_DIR)/,$(GRADE_ROUNDS))
+include scripts/supply.mk
 
 .PHONY: ci model-check cases cases-check bench bench-lanes4 function early check-floorplan signoff
 
@@ -93,12 +98,17 @@ early: $(FLOW_DIR)/place/asrc_slice.odb
 
 ci: model-check cases-check bench-lanes4 function place check-floorplan equivalence early
 
-# Both revisions rebuilt, the whole sign-off of each, then the own checks on the
-# final stage. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# The three revisions rebuilt, the whole sign-off of each, then the own checks on the
+# base's final stage and on the grade's last round. SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
-signoff: final eco
+signoff: final eco grade grade-start
 	signoff run $(CONFIG) -j 8 $(SIGNOFF_FLAGS)
-	python3 scripts/eco_frozen.py --base $(ECO_BASE_CELLS) --cells $(ECO_FINAL_DIR)/cells.txt --config signoff/asrc_slice_eco.toml --check
+	python3 scripts/eco_frozen.py --base $(ECO_BASE_CELLS) --cells $(ECO_FINAL_DIR)/cells.txt --config signoff/asrc_slice_eco.toml \
+	  --clock-cells $(GRADE_DIR)/start/clock_cells.txt --check
 	signoff run signoff/asrc_slice_eco.toml -D round=$(ECO_LAST) -j 8 --out $(SIGNOFF_OUT)/asrc_slice-eco $(SIGNOFF_FLAGS)
-	$(MAKE) -k checks eco-equivalence CHECK_STAGE=final CLOCK_STAGE=final
+	$(GRADE_FROZEN) --config $(GRADE_CONFIG) --check
+	signoff run $(GRADE_CONFIG) -D round=$(GRADE_LAST) -j 8 --out $(SIGNOFF_OUT)/asrc_slice-grade $(SIGNOFF_FLAGS)
+	$(MAKE) -k checks eco-equivalence supply-check CHECK_STAGE=final CLOCK_STAGE=final
+	$(MAKE) -k grade-checks grade-equivalence

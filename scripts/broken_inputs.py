@@ -2,6 +2,7 @@
 """Copies of the layout's outputs with one known fault each, on which the checks must fail."""
 
 import argparse
+import collections
 import pathlib
 import re
 import sys
@@ -88,6 +89,86 @@ def broken_registers(arguments):
     print(f"{arguments.output}: pass_in_data[5] skips its first stage, u_sequencer.group_x[3] loads group_x[4]'s data")
 
 
+# Netlist whose packer's presenting flag ignores the reset. Synthesis folds the synchronous
+# reset into the gates before the flop, and some of them also feed other registers, so
+# the gates between the reset tree and its D input are copied with their reset pins at
+# the idle level, and only the flop takes the copy.
+def broken_reset(arguments):
+    text = pathlib.Path(arguments.input).read_text()
+    outputs = {"Y", "CON", "SN"}
+    cells = {}
+    driver = {}
+    loads = collections.defaultdict(list)
+    for found in re.finditer(r"^ (\w+) (\\\S+ |\w+) ?\(([^;]*)\);", text, re.M):
+        cell, name, body = found.group(1), found.group(2).strip(), found.group(3)
+        pins = {pin: net.strip() for pin, net in re.findall(r"\.(\w+)\(([^)]*)\)", body)}
+        cells[name] = (cell, pins)
+        for pin, net in pins.items():
+            if pin in outputs or pin in ("Q", "QN", "GCLK") or pin.startswith("rd_out"):
+                driver[net] = (name, pin)
+            else:
+                loads[net].append(name)
+
+    # Reset tree from the synchronizer, with the level each net takes in reset
+    roots = [net for net, (name, pin) in driver.items() if name == "\\u_reset_sync.u_bypass"]
+    if len(roots) != 1:
+        sys.exit("broken_inputs.py: reset synchronizer output not found")
+    asserted = {roots[0]: 1}
+    pending = [roots[0]]
+    while pending:
+        net = pending.pop()
+        for name in loads[net]:
+            cell, pins = cells[name]
+            if re.match(r"(BUF|INV|HB)", cell) and pins["Y"] not in asserted:
+                asserted[pins["Y"]] = asserted[net] ^ cell.startswith("INV")
+                pending.append(pins["Y"])
+
+    # Gates of the flop's data cone that the reset reaches
+    flops = [name for name in cells if name.startswith("\\u_packer.presenting$")]
+    if len(flops) != 1:
+        sys.exit("broken_inputs.py: register u_packer.presenting not found")
+    flop = flops[0]
+    reached = {}
+    def reaches(net):
+        if net in asserted:
+            return True
+        if net not in reached:
+            reached[net] = False
+            name, pin = driver.get(net, (None, None))
+            if pin in outputs:
+                cell, pins = cells[name]
+                reached[net] = any([reaches(source) for source_pin, source in pins.items() if source_pin not in outputs])
+        return reached[net]
+    data = cells[flop][1]["D"]
+    if data in asserted or not reaches(data):
+        sys.exit("broken_inputs.py: no gate between the reset tree and u_packer.presenting")
+    gates = sorted({driver[net][0] for net, hit in reached.items() if hit})
+
+    # Copies, each reached net replaced by its copy and each reset net by its idle level
+    copy = {name: f"unreset_{index}" for index, name in enumerate(gates)}
+    def connection(net):
+        if net in asserted:
+            return "1'b0" if asserted[net] else "1'b1"
+        if net in reached and reached[net]:
+            name, pin = driver[net]
+            return f"{copy[name]}_{pin}"
+        return net + " " if net.startswith("\\") else net
+    lines = []
+    tied = 0
+    for name in gates:
+        cell, pins = cells[name]
+        lines += [f" wire {copy[name]}_{pin};" for pin in pins if pin in outputs]
+        tied += sum(1 for pin, net in pins.items() if pin not in outputs and net in asserted)
+        ports = ",\n    ".join(f".{pin}({copy[name] + '_' + pin if pin in outputs else connection(net)})"
+                               for pin, net in pins.items())
+        lines.append(f" {cell} {copy[name]} ({ports});")
+    text = replace_once(text, r"(" + re.escape(flop) + r"\s+\((?:[^;])*?\.D\()([^)]*)(\))",
+                        lambda found: found.group(1) + connection(data) + found.group(3), "data input of presenting")
+    text = replace_once(text, r"^(?= \w+ (?:\\\S+ |\w+) ?\()", "\n".join(lines) + "\n", "first cell of the netlist")
+    pathlib.Path(arguments.output).write_text(text)
+    print(f"{arguments.output}: u_packer.presenting ignores the reset ({len(gates)} gates copied, {tied} reset pins tied off)")
+
+
 # Floorplan DEF without its top tenth of rows, which shrinks the core
 def broken_floorplan(arguments):
     text = pathlib.Path(arguments.input).read_text()
@@ -125,13 +206,13 @@ def broken_rtl(arguments):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("kind", choices=["def", "floorplan", "flow", "flavours", "netlist", "registers", "rtl"])
+    parser.add_argument("kind", choices=["def", "floorplan", "flow", "flavours", "netlist", "registers", "reset", "rtl"])
     parser.add_argument("--input", required=True)
     parser.add_argument("--output", required=True)
     parser.add_argument("--chains", help="scan chain listing of the flow")
     arguments = parser.parse_args()
     makers = {"def": broken_def, "floorplan": broken_floorplan, "flow": broken_flow, "flavours": broken_flavours,
-              "netlist": broken_netlist, "registers": broken_registers, "rtl": broken_rtl}
+              "netlist": broken_netlist, "registers": broken_registers, "reset": broken_reset, "rtl": broken_rtl}
     makers[arguments.kind](arguments)
 
 
