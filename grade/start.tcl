@@ -226,10 +226,15 @@ foreach {key count} [lsort -stride 2 -index 1 -integer -decreasing $units] {
 }
 close $report
 
-# Plan A, the bound: every swappable cell of every failing path to SLVT. The ends it
-# leaves short are out of a swap's reach; the FF hold ends that it takes below zero
-# are those whose slack is smaller than the speed-up of the swaps.
+# Plan A, the bound: every swappable cell of every failing path to SLVT, again on the
+# new worst paths until none is left to swap. The ends it leaves short are out of a
+# swap's reach; the FF hold ends that it takes below zero are those whose slack is
+# smaller than the speed-up of the swaps.
 set start_wns [worst_slack -max -corner ss]
+set masters_start [dict create]
+foreach inst [$block getInsts] {
+  dict set masters_start [$inst getName] [[$inst getMaster] getName]
+}
 set hold_before [hold_ends 0.080]
 set swapped {}
 dict for {name count} $counts {
@@ -239,6 +244,7 @@ dict for {name count} $counts {
     $inst swapMaster [slvt_master [[$inst getMaster] getName]]
   }
 }
+set more_a [path_swaps $clock_cells $dont_use]
 set left_a [failing_paths]
 set hold_a [hold_ends 0.005]
 
@@ -258,7 +264,7 @@ puts $report "Base at 909 ps (flow extraction): [llength $paths] failing setup e
 puts $report "Hold ends at FF below 0 ps before any edit: [dict size [dict filter $hold_before script {pin slack} {expr {$slack < 0}}]]"
 puts $report ""
 puts $report "Plan A, every swappable cell of every failing path to SLVT"
-puts $report "  cells swapped                  [llength $swapped]"
+puts $report "  cells swapped                  [llength $swapped] on the start's worst paths, $more_a more on the new worst paths"
 puts $report "  setup ends still failing       [llength $left_a], WNS [format %.1f [worst_slack -max -corner ss]] ps"
 puts $report "  FF hold ends taken below 0     [llength $risk_a]"
 puts $report "  FF hold ends below the rounds' 5 ps margin  [dict size [dict filter $hold_a script {pin slack} {expr {$slack < 0.005}}]]"
@@ -273,13 +279,15 @@ foreach path $left_a {
 }
 flush $report
 
-foreach item $swapped {
-  lassign $item inst master
-  $inst swapMaster $master
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters_start $name] && [dict get $masters_start $name] ne [[$inst getMaster] getName]} {
+    $inst swapMaster [$db findMaster [dict get $masters_start $name]]
+  }
 }
 
-# Plan B, shared cells first, then the repair's own threshold swaps for the ends
-# still short
+# Plan B, the round's: shared cells first, then the repair's own threshold swaps for
+# the ends still short, then whole paths for those it leaves
 set masters_before [dict create]
 foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
@@ -287,6 +295,7 @@ foreach inst [$block getInsts] {
 set shared_b [shared_swaps $clock_cells $dont_use]
 set left_shared [llength [failing_paths]]
 repair_timing -setup -setup_margin 0 -sequence vt_swap -few_cells -skip_last_gasp
+set path_b [path_swaps $clock_cells $dont_use]
 set left_b [failing_paths]
 set hold_b [hold_ends 0.0]
 set risk_b [hold_risk $hold_before $hold_b]
@@ -301,8 +310,9 @@ foreach inst [$block getInsts] {
   }
 }
 puts $report ""
-puts $report "Plan B, shared cells first, then the repair's threshold swaps per path"
+puts $report "Plan B, shared cells first, then the repair's threshold swaps per path, then whole paths"
 puts $report "  cells swapped on shared paths   $shared_b, leaving [format %d $left_shared] failing ends"
+puts $report "  cells swapped on whole paths    $path_b"
 puts $report "  cells swapped in all            $changed (cells added: $added)"
 puts $report "  setup ends still failing        [llength $left_b], WNS [format %.1f [worst_slack -max -corner ss]] ps"
 puts $report "  FF hold ends taken below 0      [llength $risk_b]"
