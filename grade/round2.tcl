@@ -4,6 +4,8 @@
 set shared [shared_swaps $clock_cells $dont_use]
 puts "ECO $round: $shared cells swapped on shared paths"
 
+# The repair also pads scan links whose launch flops are now SLVT (four in this
+# round, none missing hold), and the running count takes them in
 repair_timing -setup -setup_margin 0 -sequence vt_swap -few_cells -skip_last_gasp
 
 # The repair's swaps leave some full adders alone, so the ends still short get every
