@@ -77,24 +77,32 @@ xcheck-broken: $(BROKEN_DIR)/rtl/asrc_packer.sv tb/asrc_slice_xcheck_tb.sv
 	  $(wildcard tb/models/*.sv) tb/asrc_slice_xcheck_tb.sv
 
 # The same on a routed netlist, with the cell and SRAM models of the scan shift. The
-# netlist has no package, so the bench's own comes from the RTL.
-XCHECK_NETLIST_SOURCES = $(SCAN_SOURCES) rtl/asrc_pkg.sv
+# netlist is renamed and wrapped under the RTL's name (tb/asrc_slice_routed_wrapper.sv),
+# and the bench's package comes from the RTL.
+XCHECK_NETLIST_SOURCES = $(SCAN_SOURCES) rtl/asrc_pkg.sv tb/asrc_slice_routed_wrapper.sv
+routed_module = sed 's/^module asrc_slice (/module asrc_slice_routed (/' $(1) > $(2).part && \
+  grep -q '^module asrc_slice_routed (' $(2).part && mv $(2).part $(2)
 
-xcheck-netlist: $(SCAN_DIR)/models/stamp $(CHECK_NETLIST) rtl/asrc_pkg.sv tb/asrc_slice_xcheck_tb.sv
-	mkdir -p $(XCHECK_DIR)
-	$(POPPY) --top asrc_slice_xcheck_tb --seed 1 -nospecify +netlist $(XCHECK_NETLIST_SOURCES) $(CHECK_NETLIST) \
+$(XCHECK_DIR)/$(CHECK_STAGE).v: $(CHECK_NETLIST)
+	mkdir -p $(@D)
+	$(call routed_module,$<,$@)
+
+xcheck-netlist: $(SCAN_DIR)/models/stamp $(XCHECK_DIR)/$(CHECK_STAGE).v rtl/asrc_pkg.sv tb/asrc_slice_routed_wrapper.sv \
+  tb/asrc_slice_xcheck_tb.sv
+	$(POPPY) --top asrc_slice_xcheck_tb --seed 1 -nospecify $(XCHECK_NETLIST_SOURCES) $(XCHECK_DIR)/$(CHECK_STAGE).v \
 	  tb/asrc_slice_xcheck_tb.sv > $(XCHECK_DIR)/$(CHECK_STAGE).log 2>&1; status=$$?; \
-	  grep -E '^(PASS|FAIL|NOTE|XCHECK)' $(XCHECK_DIR)/$(CHECK_STAGE).log; \
+	  grep -E '^(PASS|FAIL|XCHECK)' $(XCHECK_DIR)/$(CHECK_STAGE).log; \
 	  test $$status -eq 0 && grep -q '^XCHECK PASS' $(XCHECK_DIR)/$(CHECK_STAGE).log
 
 $(BROKEN_DIR)/xcheck/$(CHECK_STAGE).v: scripts/broken_inputs.py $(CHECK_NETLIST)
 	mkdir -p $(@D)
-	python3 scripts/broken_inputs.py reset --input $(CHECK_NETLIST) --output $@
+	python3 scripts/broken_inputs.py reset --input $(CHECK_NETLIST) --output $@.broken
+	$(call routed_module,$@.broken,$@)
 
 xcheck-netlist-broken: $(SCAN_DIR)/models/stamp $(BROKEN_DIR)/xcheck/$(CHECK_STAGE).v rtl/asrc_pkg.sv \
-  tb/asrc_slice_xcheck_tb.sv
+  tb/asrc_slice_routed_wrapper.sv tb/asrc_slice_xcheck_tb.sv
 	@$(EXPECT_FAILURE) $(BROKEN_DIR)/xcheck/xcheck_$(CHECK_STAGE).log '^FAIL control outputs' '^XCHECK FAIL' -- \
-	  $(POPPY) --top asrc_slice_xcheck_tb --seed 1 -nospecify +netlist $(XCHECK_NETLIST_SOURCES) \
+	  $(POPPY) --top asrc_slice_xcheck_tb --seed 1 -nospecify $(XCHECK_NETLIST_SOURCES) \
 	  $(BROKEN_DIR)/xcheck/$(CHECK_STAGE).v tb/asrc_slice_xcheck_tb.sv
 
 # Equivalence of the stitched netlist and the RTL, scan held off and its outputs taken
