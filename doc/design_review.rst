@@ -245,3 +245,74 @@ gave rows P1 to P3.
      - The first aim of 28.4 mW is 9.8% below 31.5 mW, not 10%.
      - The aim is at most 28.3 mW.
      - as P1
+
+The plan of release 1.2, a 1.1 GHz speed grade at 909 ps made by timing ECO
+rounds on the frozen release 1.1 base, was read against the requirements and
+the sign-off's rules for frozen layouts and timing targets. It gave rows S1
+to S5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 33 32 22
+
+   * - Row
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - S1
+     - high
+     - A swap estimate made against the whole limit of 2,216 cells leaves no
+       room for hold. A threshold swap also speeds the short paths through
+       the same cell, and a swapped flop speeds its scan link to the next
+       flop, the shortest paths in the block. If the swaps push a few dozen
+       ends under FF hold at two hold cells each, a round estimated just
+       under the limit ends over it, on a base that already carries 4,984
+       hold buffers.
+     - Before the first round the ends whose FF hold slack (functional and
+       shift paths, both timed in the flow's mode) is smaller than the
+       planned swaps' speed-up are counted, and that many cells, with room
+       for sizing, are kept out of the swap estimate. Hold buffers count in
+       the running total, and a round that would pass the limit stops before
+       it writes its database.
+     - the grade's start record (run grade-1) and the round's touched report
+       (run eco-7)
+   * - S2
+     - high
+     - Sign-off's exceptions to the frozen table are one list of cell names
+       for every item. A resized cell next to a leaf clock buffer can shift
+       the buffer in legalization, the cell table then lists the buffer as
+       moved, it is named as an exception, and it escapes the clock tree
+       item as well.
+     - Every clock-network cell (tree buffers, clock gates and SRAM clock
+       feeds, found from the clock port) is locked and marked do-not-touch in
+       each round. A round whose cell table shows one changed stops, and the
+       exception generator refuses a list that holds one.
+     - ``make grade-frozen-broken`` (a clock buffer moved by one site is
+       refused); the grade's frozen check in sign-off (run signoff-12)
+   * - S3
+     - medium
+     - The frozen layers V7 to M9 leave out the grid's M1 and M2 rails, the
+       M5 and M6 straps and the macros' joins on M5. Those layers also carry
+       signal wires (the pass-through runs on M6), so they cannot be frozen
+       whole, and a round that changed a strap would pass.
+     - An own check compares every supply wire, via and via definition of
+       the base with each round of both ECO revisions, layer by layer.
+     - ``make supply-check`` in ``make signoff`` and ``make
+       supply-check-broken`` (a moved M2 rail and a deleted M5 to M6 via
+       fail it)
+   * - S4
+     - medium
+     - The limits' entry for ``clk`` binds first, and its 980 ps is only an
+       upper bound, so a grade timed at 940 ps by mistake would pass every
+       timing item.
+     - The grade's design description sets 909 ps, its bench runs at 909 ps,
+       and its configuration holds ``period_ns`` at 0.909 ns at most with a
+       goal. The 940 ps revision gets the same goal at 0.94 ns.
+     - the goals of both ECO revisions in sign-off (run signoff-12)
+   * - S5
+     - minor
+     - 45% of 909 ps is 409.05 ps, and a typed 409 ps would fail the port
+       budget check.
+     - Port delays are set as shares of the period in the constraints.
+     - the grade's port budget items in sign-off (run signoff-12)

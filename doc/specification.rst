@@ -76,7 +76,7 @@ Clocking and reset
 ------------------
 
 There is one clock, ``clk``, with a period of 980 ps (940 ps in the ECO
-revision) and 10 ns in scan shift. Configuration arrives in band, so there is
+revision, 909 ps in the 1.1 GHz grade) and 10 ns in scan shift. Configuration arrives in band, so there is
 no second clock.
 
 ``rst_n`` is asynchronous at the pin. It passes a two-flop synchronizer
@@ -179,7 +179,8 @@ and the packer's shift at ``out_ready``. The gates' own clocks arrive earlier th
 registers' mean, which the port budgets count from, so these paths have less time
 than a port-to-register path. In the flow's extracted timing of the release layout at
 940 ps they meet with +83 ps (``in_valid``) and +39 ps (``out_ready``), and sign-off
-times them like every other path (run release-1.1).
+times them like every other path (run release-1.1). At 909 ps the flow reads +64.5
+and +23.8 ps, sign-off +65.8 and +27.0 ps (run grade-1).
 
 Input beats and sample state
 ----------------------------
@@ -523,31 +524,41 @@ enable on ``scan_en``. The SRAMs stay on the free-running clock.
 Timing budget
 -------------
 
-Setup is closed at 980 ps at SS (0.63 V, 100 C) with 5% OCV, and the ECO
-revision at 940 ps. Hold is closed at SS and FF with 8 ps of uncertainty.
+Setup is closed at 980 ps at SS (0.63 V, 100 C) with 5% OCV, the ECO
+revision at 940 ps and the 1.1 GHz grade at 909 ps. Hold is closed at SS and FF
+with 8 ps of uncertainty.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 46 18 18 18
 
    * - Flop to flop
      - 980 ps
      - 940 ps
+     - 909 ps
    * - Setup uncertainty, 3% of the period
      - 29.4 ps
      - 28.2 ps
+     - 27.3 ps
    * - OCV, 5% of a path that fills the cycle
      - about 45 ps
      - about 43 ps
+     - about 42 ps
    * - Clock-to-output and setup of a flop at SS
+     - about 100 ps
      - about 100 ps
      - about 100 ps
    * - Clock skew
      - 30 ps
      - 30 ps
+     - 30 ps
    * - Left for logic and wire
      - about 775 ps
      - about 739 ps
+     - about 710 ps
+
+The locked limits give ``clk`` 29.4 ps of setup uncertainty in every revision, so
+the two faster ones are timed with it, more than their 3%.
 
 An SRAM read launches from the macro clock instead of a flop. Its 218 ps
 clock-to-output with the 10% derate is 240 ps, so 980 - 29.4 - 240 - 45 (OCV)
@@ -569,6 +580,17 @@ which may touch at most 4% of the standard cells. With the gated banks of releas
 another 12.8 ps up to extraction, so the base came out about 40 ps inside 980 ps
 and already meets 940 ps without an edit (run eco-6).
 
+The 1.1 GHz grade, 909 ps, is a later stepping of the ECO revision. Its rounds
+continue from the ECO revision's last one on the same frozen base, count every
+touched cell against the base, hold cells included, and stay within the same 4%
+(2,216 of 55,409 cells). At 909 ps every path loses 31 ps against 940 ps, which
+left the base 29 ps short in the flow's extracted timing and 18 ps short in
+sign-off's, on carry chains in the lanes, the Horner stages and the tracker (run
+grade-1). Threshold swaps come first, on the cells that the most failing paths
+share, and sizing or buffers only where a swap leaves an end short. Hold is
+repaired only at ends that miss, with the kit's hold cells. The clock network
+(tree buffers, clock gates and SRAM clock feeds) is never changed by a round.
+
 Synthesis reads LVT first and
 takes the less leaky RVT wherever a path has time, which makes RVT the main
 flavour (about four fifths of the cells), where the plan named LVT. A build with
@@ -583,36 +605,42 @@ arrival:
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 15 15 15 15
+   :widths: 36 12 13 13 13 13
 
    * - Port
      - Budget
      - 980 ps
      - 940 ps
+     - 909 ps
      - Left inside
    * - Input stream, ``instant_*``: input delay
      - 40%
      - 392 ps
      - 376 ps
+     - 363.6 ps
      - 559 ps
-   * - Output stream: output delay
+   * - Output stream: output delay, and ``out_ready``'s input delay
      - 50%
      - 490 ps
      - 470 ps
+     - 454.5 ps
      - 461 ps
    * - Pass-through: input and output delay
      - 45%
      - 441 ps
      - 423 ps
+     - 409.05 ps
      - 510 ps
    * - Every port in shift mode
      - 40%
      - 4 ns of 10 ns
      -
      -
+     -
 
 The last column is what the base period leaves inside the block after the
-budget and the setup uncertainty. The output stream gets 461 ps, so every
+budget and the setup uncertainty. The constraints set each delay as a share of the
+period, never as a rounded figure, so that 45% of 909 ps stays 409.05 ps. The output stream gets 461 ps, so every
 ``out_*`` leaves from a register with at most a 2:1 select after it. Ports are
 driven by BUFx4_ASAP7_75t_R and loaded with 10 fF.
 
