@@ -5,7 +5,7 @@
 # Included by the Makefile after tools/eco.mk.
 
 GRADE_DIR := build/grade
-GRADE_ROUNDS := round2
+GRADE_ROUNDS := round2 round3
 GRADE_LAST := $(lastword $(GRADE_ROUNDS))
 GRADE_FINAL_DIR := $(GRADE_DIR)/$(GRADE_LAST)
 GRADE_SDC := $(GRADE_DIR)/asrc_slice.sdc
