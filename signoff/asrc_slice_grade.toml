@@ -7,7 +7,7 @@ patience = 3
 
 # The grade's last kept round; round0 is the base's final layout as the grade finds it
 [vars]
-round = "round2"
+round = "round3"
 
 [files]
 synth = "build/flow/synth/asrc_slice.v"
