@@ -118,5 +118,35 @@ grade-checks: grade-stage
 
 # The grade's own checks on broken inputs: a clock buffer among the exceptions, a
 # changed supply rail and via, and a netlist whose packer ignores the reset
-grade-checks-broken: grade-frozen-broken grade-stage
+grade-checks-broken: grade-frozen-broken grade-round-broken grade-stage
 	$(MAKE) -k supply-check-broken xcheck-netlist-broken CHECK_STAGE=grade
+
+# The round script on faulty inputs, in a scratch tree that links the real scripts:
+# an edit that swaps a clock buffer must be rejected, and round 2's edits against a
+# base table in which every cell outside the clock network has another master must
+# stop over the 4% limit, neither writing a database
+GRADE_ROUND_BROKEN := $(CHECKS_DIR)/grade-round-broken
+GRADE_BROKEN_ROUND = cd $(GRADE_ROUND_BROKEN)/$(1) && GRADE_ROUND=round2 GRADE_START=$(abspath $(ECO_FINAL_DIR)) \
+  GRADE_DIR=out ECO_BASE_CELLS=$(2) $(LAYOUT) grade/round.tcl
+
+.PHONY: grade-round-broken
+
+grade-round-broken: $(ECO_FINAL_DIR)/asrc_slice.odb $(GRADE_SDC) $(GRADE_DIR)/start/estimate.rpt \
+  tests/cases/layout/grade_clock_swap.tcl
+	rm -rf $(GRADE_ROUND_BROKEN)
+	for case in clock limit; do \
+	  mkdir -p $(GRADE_ROUND_BROKEN)/$$case/grade $(GRADE_ROUND_BROKEN)/$$case/build/grade; \
+	  ln -s $(CURDIR)/flow $(CURDIR)/eco $(GRADE_ROUND_BROKEN)/$$case/; \
+	  ln -s $(CURDIR)/grade/round.tcl $(CURDIR)/grade/common.tcl $(GRADE_ROUND_BROKEN)/$$case/grade/; \
+	  ln -s $(abspath $(GRADE_SDC)) $(GRADE_ROUND_BROKEN)/$$case/build/grade/asrc_slice.sdc; \
+	done
+	ln -s $(CURDIR)/tests/cases/layout/grade_clock_swap.tcl $(GRADE_ROUND_BROKEN)/clock/grade/round2.tcl
+	ln -s $(CURDIR)/grade/round2.tcl $(GRADE_ROUND_BROKEN)/limit/grade/round2.tcl
+	awk 'NR == FNR {clock[$$1]; next} !($$1 in clock) {$$2 = "OTHER_" $$2} {print}' $(GRADE_DIR)/start/clock_cells.txt \
+	  $(ECO_BASE_CELLS) > $(GRADE_ROUND_BROKEN)/limit/base_cells.txt
+	@$(EXPECT_FAILURE) $(GRADE_ROUND_BROKEN)/clock.log 'clock-network cells changed, round rejected: swapped clkbuf_' -- \
+	  bash -c '$(call GRADE_BROKEN_ROUND,clock,$(abspath $(ECO_BASE_CELLS)))'
+	test ! -e $(GRADE_ROUND_BROKEN)/clock/out/round2/asrc_slice.odb
+	@$(EXPECT_FAILURE) $(GRADE_ROUND_BROKEN)/limit.log 'cells touched since the base, over the limit of 2216; no database written' -- \
+	  bash -c '$(call GRADE_BROKEN_ROUND,limit,base_cells.txt)'
+	test ! -e $(GRADE_ROUND_BROKEN)/limit/out/round2/asrc_slice.odb
