@@ -38,11 +38,12 @@ model-check:
 cases:
 	python3 tests/gen_cases.py
 
-# The committed cases must be what the model gives today
+# The committed cases must be what the model gives today. tests/cases/layout holds
+# inputs of the layout scripts' checks, which the model does not write.
 cases-check:
 	rm -rf build/cases-check
 	python3 tests/gen_cases.py --out build/cases-check
-	diff -r -q tests/cases build/cases-check
+	diff -r -q -x layout tests/cases build/cases-check
 
 # Testbench in Verilator, outside the sign-off
 BENCH_DIR := build/bench
