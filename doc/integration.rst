@@ -1,18 +1,19 @@
 asrc_slice integration notes
 ============================
 
-The slice is handed over as a hard block in two revisions, the base at 980 ps and
-the ECO revision at 940 ps. Both have the same outline, pins, power grid and clock
-tree, so the chip's floorplan does not depend on which one is used. ``make views``
+The slice is handed over as a hard block in three revisions: the base at 980 ps,
+the ECO revision at 940 ps and the 1.1 GHz grade at 909 ps. All three have the same
+outline, pins, power grid and clock tree, so the chip's floorplan does not depend on
+which one is used. ``make views``
 writes the views that integration reads into ``build/views``.
 
 Views
 -----
 
 ``make views`` writes one folder of views for each revision, with the same file
-names in both, so a chip flow changes revision by changing the folder. The base's
-views are made from the final stage's database and GDS, and the ECO revision's from
-those of its last kept round.
+names in each, so a chip flow changes revision by changing the folder. The base's
+views are made from the final stage's database and GDS, and those of the ECO
+revision and the grade from their last kept rounds.
 
 .. list-table::
    :header-rows: 1
@@ -30,6 +31,10 @@ those of its last kept round.
      - ``build/views/eco``
      - the last kept ECO round (``asrc_slice.odb`` and ``.gds``)
      - 940 ps
+   * - 1.1 GHz grade
+     - ``build/views/grade``
+     - the grade's last kept round, round 3
+     - 909 ps
 
 Every folder holds the files below.
 
@@ -68,25 +73,38 @@ because with several corners loaded the fast model would take the slow corner's
 clock-to-output and hide hold misses at the top. The ECO revision's models and
 constraints are written with the revision set to ``eco``, so that the functional
 clock is 940 ps and every port budget is a share of 940 ps (the input stream's 40%
-is 376 ps, against 392 ps in the base). A Liberty model carries no clock period
-itself. Its arcs follow the cells and wires on the port paths, so the two
-revisions' models differ only where a round changed a cell on such a path. The
+is 376 ps, against 392 ps in the base). The grade's are written with the revision
+set to ``grade`` and its own constraints, the base's with the clock at 909 ps
+(363.6 ps for the input stream, 454.5 ps for the output stream and 409.05 ps for
+the pass-through). A Liberty model carries no clock period
+itself. Its arcs follow the cells and wires on the port paths, so the revisions'
+models differ only where a round changed a cell on such a path. The
 period and slacks at which each model was timed are written next to it, in
 ``asrc_slice_{ss,tt,ff}.rpt``. The shift mode runs at the scan clock's 10 ns in
-both revisions.
+every revision.
 
 The ECO rounds resize cells, swap their threshold flavour and add buffers, within
 the specification's limit of 4% of the standard cells. Those cells appear in the ECO
-revision's netlists, GDS and parasitics, and they change its leakage and switching
-power, so the revision's power and static drop come from its own sign-off run and
+revisions' netlists, GDS and parasitics, and they change their leakage and switching
+power, so each revision's power and static drop come from its own sign-off run and
 not from the base's. The outline, the pins, the power grid and the clock tree are
-the same in both revisions, and so is the abstract. The chip's floorplan and its
-supply connections on M8 and M9 therefore serve either revision. In release 1.1 the
+the same in every revision, and so is the abstract. The chip's floorplan and its
+supply connections on M8 and M9 therefore serve any of them. In release 1.1 the
 gated base already meets 940 ps, so the ECO round changed no cell and the two
 revisions' netlists, GDS and parasitics are the same (run eco-6); they differ only
 in the clock period of their constraints and models, and in power. In release 1.0
 the round swapped the threshold flavour of 68 cells and added 3 hold buffers (run
 eco-4).
+
+The grade continues from the ECO revision's last round. Its rounds swapped 415
+cells to another threshold flavour (396 to SLVT), added 4 buffers and resized 3 hold
+cells, 422 of the base's 55,409 cells, and moved none (runs eco-7 and eco-8). So
+against the other two revisions its netlist, GDS and parasitics differ in those
+cells and their nets, and its models in the port paths through them: the skid
+register's input path from ``in_valid`` is one. Its setup at 909 ps holds +8.0 ps
+at SS and its FF hold +7.3 ps, the same worst hold end as the other revisions (run
+signoff-12). Its power and static drop are its own: the SLVT cells leak more, and
+every cell switches 3% more often than at 940 ps.
 
 ``make views`` checks each folder once it is written, and fails unless:
 
@@ -96,9 +114,10 @@ eco-4).
 - each mode's constraints set the clock to the revision's period and hold
   ``scan_mode`` and ``scan_en`` at 0 in the functional mode and at 1 in the shift mode,
 - every Liberty model was timed at the revision's period,
-- the ECO revision's abstract has the base's outline and every pin shape of it.
+- the abstracts of the ECO revision and the grade have the base's outline and every
+  pin shape of it.
 
-``make check-views-broken`` runs the check on broken copies of both folders and
+``make check-views-broken`` runs the check on broken copies of the three folders and
 passes only when each breakage is reported.
 
 The Liberty models and every figure that involves the SRAMs rest on the macros'
@@ -118,7 +137,7 @@ Clock and timing
 ----------------
 
 The clock pin feeds one tree with a mean register arrival of about 237 ps at SS
-and 143 ps at FF (sign-off, run signoff-11), the same in both revisions. Port
+and 143 ps at FF (sign-off, run signoff-11), the same in every revision. Port
 budgets count from that mean arrival, so the chip-level tree must deliver ``clk`` to
 the block pin early by the same amount relative to the sinks that talk to the slice.
 The budgets are those of the specification: 40% of the period for the input stream
@@ -166,9 +185,10 @@ Power
 
 The block's static drop at the workload's power is 1.53% on VDD and 1.39% on VSS in
 the base (118.8 mW at TT, 93.8 mW of it in the SRAMs, an estimate from their
-typical-only views) and 1.58% and 1.45% in the ECO revision (122.0 mW at its faster
-clock), measured with ideal supplies on the block's M9 pins (run signoff-11). The
+typical-only views), 1.58% and 1.45% in the ECO revision (122.0 mW at its faster
+clock) and 1.63% and 1.49% in the 1.1 GHz grade (124.6 mW), measured with ideal
+supplies on the block's M9 pins (run signoff-12). The
 limit of 3% is shared with the chip's grid above the block, so the chip has about
 1.4% of the supply left for its own grid at the slice's pins. The standard cells take
 25.0 mW of the base's power, against 31.5 mW in release 1.0, because of the clock
-gates (run release-1.1).
+gates (run release-1.1), and 27.0 mW of the grade's (run release-1.2).

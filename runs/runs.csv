@@ -38,3 +38,8 @@ signoff-10,release candidate: whole sign-off of the gated base (failed on slew; 
 signoff-11,release 1.1: whole sign-off of both revisions (980 / 940 ps) from a clean checkout of d5ce3a1,SS TT FF,+46.2 / +12.6,0,+7.3,,0,55409 / 55409,16890 / 16890,58,13.3,81.7,5.0,runs/signoff-11.rst
 eco-6,ECO round 1 on the gated base (no failing end at 940 ps; 0 of 55409 touched),SS FF extracted,+1.9,0,+9.6,,0,55409,16890,58,13.3,81.7,5.0,runs/eco-6.rst
 release-1.1,release 1.0 against 1.1: power by part and unit and the figures of both revisions,TT,+46.2 / +12.6,0,+7.3,,0,55409,16890,58,13.3,81.7,5.0,runs/release-1.1.rst
+grade-1,grade start: the frozen base at 909 ps before any edit (124 failing ends in the flow; 71 in sign-off),SS FF extracted,-29.1 / -18.4,-1288.3 / -487.6,+9.6 / +7.3,,0,55409,16890,58,13.3,81.7,5.0,runs/grade-1.rst
+eco-7,grade round 2 at 909 ps: shared-cell threshold swaps (415 swapped and 4 added; 419 of 2216 touched),SS FF extracted,+0.3 / +2.4,0,+9.6 / +7.3,,0,55413,16890,58,12.7,81.6,5.7,runs/eco-7.rst
+eco-8,grade round 3 at 909 ps: three hold cells on the in_valid path to the skid register resized (422 of 2216 touched),SS FF extracted,+0.3 / +8.0,0,+9.6 / +7.3,,0,55413,16890,58,12.7,81.6,5.7,runs/eco-8.rst
+signoff-12,release 1.2: whole sign-off of the three revisions (980 / 940 / 909 ps) from a clean checkout of 3118767,SS TT FF,+46.2 / +12.6 / +8.0,0,+7.3,,0,55409 / 55409 / 55413,16890 / 16890 / 16890,58,12.7,81.6,5.7,runs/signoff-12.rst
+release-1.2,the 940 ps revision against the 1.1 GHz grade: timing; power; thresholds; ports; touched cells,TT,+12.6 / +8.0,0,+7.3,,0,55409 / 55413,16890,58,12.7,81.6,5.7,runs/release-1.2.rst

@@ -31,3 +31,19 @@ asrc_slice-eco,setup_slack_ns,0.012646
 asrc_slice-eco,synth_cells,44465
 asrc_slice-eco,timed_endpoints,42995
 asrc_slice-eco,wire_length_um,498018
+asrc_slice-grade,bench_instant_cycles,512
+asrc_slice-grade,bench_workload_end_ns,9794
+asrc_slice-grade,bench_workload_start_ns,1416
+asrc_slice-grade,cell_area_um2,8229.62
+asrc_slice-grade,core_area_um2,28956.1
+asrc_slice-grade,die_area_um2,30562
+asrc_slice-grade,excepted_endpoints,4
+asrc_slice-grade,exceptions,6
+asrc_slice-grade,hold_slack_ns,0.007329
+asrc_slice-grade,max_delays_ns,0.909
+asrc_slice-grade,period_ns,0.909
+asrc_slice-grade,power_mw,124.626
+asrc_slice-grade,setup_slack_ns,0.007958
+asrc_slice-grade,synth_cells,44465
+asrc_slice-grade,timed_endpoints,42995
+asrc_slice-grade,wire_length_um,498008
