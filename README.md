@@ -21,20 +21,20 @@ and south edges, and the lane datapaths fill the band between the rows.
 
 ## Release 1.2
 
-Release 1.2 is the commit that adds the records of run signoff-12 to commit 3118767.
-It adds the 1.1 GHz grade, a third revision at 909 ps made by two scripted ECO rounds
-on the frozen release 1.1 base that continue from the 940 ps revision's round 1:
-threshold swaps on the cells that most failing paths share, and hold cells resized on
-a port path, 422 of the 2,216 cells that the specification's 4% allows. Its figures
-come from one `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit
-3118767 (run signoff-12, `runs/signoff-12.rst`), which rebuilt the three revisions
-from the sources, ran the whole sign-off of each and the own checks, and renewed the
-recorded figures. The base and the 940 ps revision came out with release 1.1's content
-stamps and final DEFs. The release commit adds to 3118767 only records, documents and
-the checks of the round script on faulty inputs. Release 1.1 (commit 29cd5eb) and 1.0
-(96b2536) are described in their records, `runs/release-1.1.rst` and run signoff-8.
-Paths through the SRAMs and the SRAM power rest on the macros' typical-only views, so
-those figures are estimates.
+Release 1.2 is commit f677780, which adds the records of run signoff-12 to commit
+3118767. It adds the 1.1 GHz grade, a third revision at 909 ps made by two scripted
+ECO rounds on the frozen release 1.1 base that continue from the 940 ps revision's
+round 1: threshold swaps on the cells that most failing paths share, and hold cells
+resized on a port path, 422 of the 2,216 cells that the specification's 4% allows. Its
+figures come from one `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of
+commit 3118767 (run signoff-12, `runs/signoff-12.rst`), which rebuilt the three
+revisions from the sources, ran the whole sign-off of each and the own checks, and
+renewed the recorded figures. The base and the 940 ps revision came out with release
+1.1's content stamps and final DEFs. The release commit adds to 3118767 only records,
+documents and the checks of the round script on faulty inputs. Release 1.1 (commit
+29cd5eb) and 1.0 (96b2536) are described in their records, `runs/release-1.1.rst` and
+run signoff-8. Paths through the SRAMs and the SRAM power rest on the macros' typical-
+only views, so those figures are estimates.
 
 ## Targets and results
 
