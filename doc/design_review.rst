@@ -289,7 +289,9 @@ to S5.
        each round. A round whose cell table shows one changed stops, and the
        exception generator refuses a list that holds one.
      - ``make grade-frozen-broken`` (a clock buffer moved by one site is
-       refused); the grade's frozen check in sign-off (run signoff-12)
+       refused) and ``make grade-round-broken`` (a round whose edit swaps a
+       clock buffer stops); the grade's frozen check in sign-off (run
+       signoff-12)
    * - S3
      - medium
      - The frozen layers V7 to M9 leave out the grid's M1 and M2 rails, the
