@@ -81,4 +81,5 @@ ignores the reset), and ``make grade-round-broken`` (a round edit that swaps a c
 buffer is rejected, and a round over the 4% limit stops, neither writing a database).
 ``make power-breakdown`` split this run's per-instance power of the 940 ps revision
 and the grade by part (run release-1.2). Continuous integration (``make ci``) passed
-on a clean clone of commit e260a05 with an empty HOME in 8 minutes 10 seconds.
+on a clean clone of commit e260a05 with an empty HOME in 8 minutes 10 seconds, and
+again on commit 6d4aa36, whose README names the release, in 6 minutes 59 seconds.
