@@ -6,6 +6,7 @@
 #   make cases       regenerate the testbench cases from the reference model
 #   make place       synthesis through placement (stages in build/flow)
 #   make checks      the project's own checks (floorplan, scan shift, four-state, targets, equivalence)
+#   make hold-buffers  hold buffers by kind in every revision, the base held to its targets
 #   make eco-equivalence  the last ECO round's netlist against the base's
 #   make views       hand-off views of the routed block (GDS, LEF, Liberty, netlists, SPEF, SDC)
 #   make eco         the 940 ps ECO rounds on copies of the frozen base database
@@ -100,8 +101,9 @@ early: $(FLOW_DIR)/place/asrc_slice.odb
 ci: model-check cases-check bench-lanes4 function place check-floorplan equivalence early
 
 # The three revisions rebuilt, the whole sign-off of each, then the own checks on the
-# base's final stage and on the grade's last round. SIGNOFF_FLAGS=--record renews
-# runs/signoff.csv.
+# base's final stage and on each ECO revision's last round, the hold buffers of all
+# three held to the base's targets, and the base against release 1.2's.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
 signoff: final eco grade grade-start
@@ -112,4 +114,6 @@ signoff: final eco grade grade-start
 	$(GRADE_FROZEN) --config $(GRADE_CONFIG) --check
 	signoff run $(GRADE_CONFIG) -D round=$(GRADE_LAST) -j 8 --out $(SIGNOFF_OUT)/asrc_slice-grade $(SIGNOFF_FLAGS)
 	$(MAKE) -k checks eco-equivalence supply-check CHECK_STAGE=final CLOCK_STAGE=final
+	$(MAKE) -k eco-checks
 	$(MAKE) -k grade-checks grade-equivalence
+	$(MAKE) -k hold-buffers release-1.2-equivalence

@@ -515,9 +515,9 @@ join through M5 over their M4 supply pins. The static drop limit is 3% per rail
 at TT with 42 mW of SRAM power (2 mW per history macro, 5 mW per kernel macro).
 
 There is one clock tree from the north pin. The SRAM clock pins join the
-register tree, each through a buffer of its own, fed one or two levels above
-the leaves so that its clock lands within the span of the registers that it
-exchanges data with. There are nine clock gates (``asrc_clock_gate``), one per lane
+register tree, each through a buffer of its own fed one to five levels above the
+leaves, so that its clock lands a planned offset ahead of the mean arrival of the
+registers that it exchanges data with (section Hold). There are nine clock gates (``asrc_clock_gate``), one per lane
 on the MAC pipeline and one on the tracker's loop state, each with its test
 enable on ``scan_en``. The SRAMs stay on the free-running clock.
 
@@ -644,13 +644,70 @@ period, never as a rounded figure, so that 45% of 909 ps stays 409.05 ps. The ou
 ``out_*`` leaves from a register with at most a 2:1 select after it. Ports are
 driven by BUFx4_ASAP7_75t_R and loaded with 10 fF.
 
+Hold
+~~~~
+
+Hold is repaired in the base's flow with 15 ps in hand at both corners, and the
+limits' minimum input delay of 0% makes the pass-through's first stage take hold
+buffers at the west edge. The base holds these targets, in ``make signoff``.
+
+======================================================== =========== =================
+Figure of the base                                       Release 1.2 Target
+======================================================== =========== =================
+Hold buffers, all                                        4,984       at most 2,430
+Hold buffers on scan links                               2,890       at most 500
+Hold buffers at SRAM input pins                          991         at most 495
+Worst FF hold in sign-off, both modes                    +7.3 ps     at least +7.3 ps
+Standard-cell power at TT, workload                      25.0 mW     at most 25.0 mW
+======================================================== =========== =================
+
+Two causes took most of release 1.2's buffers. Its scan chains were stitched by
+location, so most links joined flops behind different gates. Such a link shares only
+the tree above the two gates, and the 5% derates on the rest come off its hold on top
+of the skew. The chains are now stitched by gate group (section Scan). The SRAMs need
+50 ps of hold at every input pin, and their clock pins stood at the registers' mean
+arrival. Each SRAM's clock now comes earlier than the mean arrival of the registers
+that it exchanges data with, by a planned offset of its kind, which gives its inputs
+that much more hold. It takes the same from the setup of the paths into the macro,
+and the read paths out gain it.
+
+============================ ======= ======================================================
+Macro                        Offset  From the paths at 909 ps in release 1.2 (run hold-2)
+============================ ======= ======================================================
+fakeram7_256x32 (history)    35 ps   write data had 71.7 ps of setup, and 30 ps must stay
+fakeram_256x128 (kernel)     60 ps   address and enables had 128 to 137 ps of setup
+============================ ======= ======================================================
+
+The offsets are at SS, where a tree level is about 20 ps. At FF the same cells give
+about 0.6 of it. The tree stage feeds each SRAM's buffer from the tree net that brings
+it nearest its aim, and the clock tuning stage after routing steps its feed buffers
+one threshold at a time towards the same aim. The skew budget of 30 ps is between
+registers; the SRAMs' planned against measured arrivals are reported apart from it.
+
+Because the tuning swaps move clocks after the last hold repair, the final stage
+times FF hold again on the extracted layout and stops below 5 ps. The flow reads FF
+hold about 2 ps above sign-off. Two kinds of end can only be changed in the base, since
+no ECO round may touch the clock network: the gate enables that start at ``in_valid``
+and ``out_ready``, and the paths into the SRAMs, whose clock is early. The base's
+route and final stages therefore also time them at 909 ps with the grade's
+constraints and stop below 10 ps for the enables and 30 ps for the SRAM inputs.
+
 Scan
 ----
 
 The slice is full scan with SDFH flops in eight chains (``scan_in[7:0]``,
-``scan_out[7:0]``), stitched by location after the first global placement,
-balanced to within one flop, and with no chain ending on a synchronizer's first
-stage. ``scan_out`` is tied low in the RTL until stitching. In shift mode
+``scan_out[7:0]``), stitched after the first global placement, balanced to within
+one flop, and with no chain ending on a synchronizer's first stage. The chains are
+stitched gate group by gate group. All flops behind one clock gate follow each other
+in one chain, and a group is split only at a chain's end. The chains are cut across
+x, and each runs as a serpentine through its strip in bands of 5.4 um, with every
+group at the place of its centre and its own flops in a serpentine of their own. The
+free-running flops are ordered by location, and the reset synchronizer's pair stays
+together. A link between two flops of one group shares their clock path down to the
+gate, so its hold rests on the small tree behind the gate. A link from one clock group
+to another (a gate's flops, or the free-running ones) is a crossing, and there may be
+at most 100 crossings in all, against 61 gates. Release 1.2 stitched by location
+alone and had 3,607, which took 2,750 hold buffers. ``scan_out`` is tied low in the RTL until stitching. In shift mode
 (``scan_mode`` = 1, ``scan_en`` = 1) the reset comes straight from ``rst_n`` and
 every clock gate is forced on by ``scan_en``. The flow's constraints leave
 ``scan_en`` and ``scan_mode`` free, so the timer sees the gated clocks and hold

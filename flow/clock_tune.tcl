@@ -144,13 +144,14 @@ foreach inst [$block getInsts] {
 }
 puts $report [format "leaf buffers: %d swapped of %d" $leaf_swaps $leaves]
 
-# Each SRAM's clock buffers, placed by the tree stage, get the same treatment
-# against the middle of the registers that it exchanges data with
+# Each SRAM's clock buffers, placed by the tree stage, get the same treatment against
+# the tree stage's aim: the mean of the registers that it exchanges data with, less
+# the planned offset of its kind
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set name [$inst getName]
-  lassign [partner_span $name] earliest latest partners
-  set middle [expr {($earliest + $latest) / 2.0}]
+  lassign [partner_span $name] earliest latest partners mean
+  set aim [expr {$mean - [sram_clock_offset $name]}]
   set cells {}
   set driver [[[$inst findITerm clk] getNet] getFirstOutput]
   while {$driver ne "NULL" && [string match clkbuf_sram_* [[$driver getInst] getName]]} {
@@ -162,15 +163,15 @@ foreach inst [$block getInsts] {
   set swapped 0
   foreach step {1 2} {
     foreach cell $cells {
-      if {abs($arrival - $middle) <= 3.0} break
-      set order [expr {$arrival > $middle ? $faster : $slower}]
+      if {abs($arrival - $aim) <= 3.0} break
+      set order [expr {$arrival > $aim ? $faster : $slower}]
       set master [$cell getMaster]
       if {![regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> flavour] || ![dict exists $order $flavour]} continue
       set other [flavoured $master [dict get $order $flavour]]
       if {$other eq "NULL"} continue
       $cell swapMaster $other
       set moved [clock_arrival $name/clk]
-      if {abs($moved - $middle) < abs($arrival - $middle)} {
+      if {abs($moved - $aim) < abs($arrival - $aim)} {
         set arrival $moved
         incr swapped
         puts $swaps "[$cell getName] [$other getName]"
@@ -179,8 +180,8 @@ foreach inst [$block getInsts] {
       }
     }
   }
-  puts $report [format "%-58s registers %.1f to %.1f ps, SRAM %6.1f -> %6.1f ps, %d swap(s)" $name $earliest $latest \
-    $start $arrival $swapped]
+  puts $report [format "%-58s registers %.1f to %.1f ps, mean %.1f, aim %.1f, SRAM %6.1f -> %6.1f ps, %d swap(s)" \
+    $name $earliest $latest $mean $aim $start $arrival $swapped]
 }
 
 close $swaps

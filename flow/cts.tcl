@@ -97,31 +97,30 @@ foreach pin $sram_clock_pins {
     [expr {double($x) / $dbu + 2 * $outward}] [expr {double($y) / $dbu}]]
 }
 
-# The SRAM pins still came 30 ps after the earliest registers that they exchange data
-# with, which is all the skew that the timing budget allows. Each SRAM's clock is
-# weighed against those registers, from placed wires at the slow corner. Where it stands
-# nearer their latest than their earliest clock, its buffer is fed through a BUFx4 from a
-# higher net of the tree, at the level and place that bring it nearest the
-# middle of their span. The registers are those in the fan-in of the SRAM's inputs and
-# the fan-out of its read data. One level up from the nearest leaf buffer, with the new
-# buffer beside the SRAM, left some SRAMs 15 ps after their latest register.
+# Each SRAM's clock is aimed at the mean clock arrival of the registers that it
+# exchanges data with (the fan-in of its inputs and the fan-out of its read data), less
+# the planned offset of its kind (sram_clock_offsets), from placed wires at the slow
+# corner. The offset gives the input pins that much hold, in place of hold buffers.
+# Where the SRAM stands later than its aim, its buffer is fed through a BUFx4 from a
+# higher net of the tree, at the level and place that bring it nearest.
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 
-# One to three levels up, with the BUFx4 beside the SRAM, on the way, or beside the
+# One to five levels up, with the BUFx4 beside the SRAM, on the way, or beside the
 # higher net's driver, where a long wire would otherwise slow the higher net
-proc search_feed {inst_name first feed middle} {
+proc search_feed {inst_name first feed aim} {
   lassign [$first getLocation] near_x near_y
   set best {}
   set upper_feed $feed
-  for {set level 1} {$level <= 3} {incr level} {
+  for {set level 1} {$level <= 5} {incr level} {
     set upper_output [$upper_feed getFirstOutput]
     if {$upper_output eq "NULL"} break
     set upper_input [[$upper_output getInst] findITerm A]
     if {$upper_input eq "NULL" || [$upper_input getNet] eq "NULL"} break
     set upper_feed [$upper_input getNet]
+    if {[$upper_feed getFirstOutput] eq "NULL"} break
     lassign [[$upper_feed getFirstOutput] getAvgXY] found driver_x driver_y
     [$first findITerm A] disconnect
     [$first findITerm A] connect $upper_feed
@@ -130,7 +129,7 @@ proc search_feed {inst_name first feed middle} {
         [expr {round($near_y + $share * ($driver_y - $near_y))}]
       estimate_parasitics -placement
       set raised [clock_arrival $inst_name/clk]
-      if {![llength $best] || abs($raised - $middle) < abs([lindex $best 0] - $middle)} {
+      if {![llength $best] || abs($raised - $aim) < abs([lindex $best 0] - $aim)} {
         set best [list $raised $upper_feed $level $share [$first getLocation]]
       }
     }
@@ -143,20 +142,20 @@ proc search_feed {inst_name first feed middle} {
 set firsts {}
 dict for {inst_name feed_info} $sram_feeds {
   lassign $feed_info name sram_buffer feed leaf_buffer distance first_x first_y
-  lassign [partner_span $inst_name] earliest latest partners
-  set middle [expr {($earliest + $latest) / 2.0}]
+  lassign [partner_span $inst_name] earliest latest partners mean
+  set aim [expr {$mean - [sram_clock_offset $inst_name]}]
   set arrival [clock_arrival $inst_name/clk]
   set how "ahead of [$leaf_buffer getName], [format %.1f [expr {double($distance) / $dbu}]] um away"
-  if {$arrival > $middle} {
+  if {$arrival > $aim} {
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [list [$sram_buffer getName]/A] \
       -location [list $first_x $first_y] -buffer_name clkbuf_sram_first_$name -net_name clknet_sram_first_$name
     set first_net [[$sram_buffer findITerm A] getNet]
     set first [[$first_net getFirstOutput] getInst]
-    lassign [search_feed $inst_name $first $feed $middle] raised upper_feed level share location
-    if {abs($raised - $middle) < abs($arrival - $middle)} {
+    lassign [search_feed $inst_name $first $feed $aim] raised upper_feed level share location
+    if {abs($raised - $aim) < abs($arrival - $aim)} {
       [$first findITerm A] connect $upper_feed
       $first setLocation {*}$location
-      dict set firsts $inst_name [list $first $feed $middle $arrival]
+      dict set firsts $inst_name [list $first $feed $aim $arrival]
       set how "through [$first getName] from [$upper_feed getName], $level level(s) up, [expr {round(100 * $share)}]% of the way to its driver; [format %.1f $arrival] ps from [$feed getName]"
       set feed $upper_feed
     } else {
@@ -169,26 +168,26 @@ dict for {inst_name feed_info} $sram_feeds {
     }
     estimate_parasitics -placement
   }
-  dict set sram_feeds $inst_name [list $feed $how $partners $earliest $latest]
+  dict set sram_feeds $inst_name [list $feed $how $partners $earliest $latest $mean $aim]
 }
 
 # Neighbours share the higher nets, so each choice is made once more with the others in place
 dict for {inst_name first_info} $firsts {
-  lassign $first_info first feed middle
-  lassign [search_feed $inst_name $first $feed $middle] raised upper_feed level share location
+  lassign $first_info first feed aim
+  lassign [search_feed $inst_name $first $feed $aim] raised upper_feed level share location
   [$first findITerm A] connect $upper_feed
   $first setLocation {*}$location
   estimate_parasitics -placement
-  lassign [dict get $sram_feeds $inst_name] old_feed how partners earliest latest
+  lassign [dict get $sram_feeds $inst_name] old_feed how partners earliest latest mean
   set how "through [$first getName] from [$upper_feed getName], $level level(s) up, [expr {round(100 * $share)}]% of the way to its driver; [format %.1f [lindex $first_info 3]] ps from [$feed getName]"
-  dict set sram_feeds $inst_name [list $upper_feed $how $partners $earliest $latest]
+  dict set sram_feeds $inst_name [list $upper_feed $how $partners $earliest $latest $mean $aim]
 }
 
 set joined [open $cts_dir/sram_clocks.rpt w]
 dict for {inst_name feed_info} $sram_feeds {
-  lassign $feed_info feed how partners earliest latest
-  puts $joined [format "%s fed from %s (%s): %.1f ps, its %d registers %.1f to %.1f ps" $inst_name [$feed getName] $how \
-    [clock_arrival $inst_name/clk] $partners $earliest $latest]
+  lassign $feed_info feed how partners earliest latest mean aim
+  puts $joined [format "%s fed from %s (%s): %.1f ps, aim %.1f ps, its %d registers %.1f to %.1f ps, mean %.1f ps" \
+    $inst_name [$feed getName] $how [clock_arrival $inst_name/clk] $aim $partners $earliest $latest $mean]
 }
 close $joined
 

@@ -46,6 +46,18 @@ foreach corner $timing_corners {
   read_spef -corner $corner $final_dir/$design.spef
 }
 report_slacks $final_dir/slack.rpt
+
+# The tuning swaps move SRAM clocks after the last hold repair, so FF hold is timed
+# again here. The flow reads FF hold about 2 ps above sign-off, and 5 ps keeps sign-off
+# clear of a miss.
+set hold_floor 5.0
+set ff_hold [worst_slack -min -corner ff]
+if {$ff_hold < $hold_floor} {
+  report_checks -path_delay min -scenes ff -group_path_count 10 -format full_clock_expanded -digits 1 \
+    > $final_dir/hold_missed.rpt
+  error "FF hold [format %.1f $ff_hold] ps after the clock tuning swaps, below $hold_floor ps (see $final_dir/hold_missed.rpt)"
+}
+check_grade_floors $final_dir/grade_floors.rpt
 file delete $final_dir/clock.rpt
 foreach corner $timing_corners {
   report_clock_skew -setup -scenes $corner -digits 1 >> $final_dir/clock.rpt

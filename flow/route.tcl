@@ -50,4 +50,6 @@ save_stage route
 estimate_parasitics -global_routing
 report_slacks $route_dir/slack.rpt
 report_design_area > $route_dir/area.rpt
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+check_grade_floors $route_dir/grade_floors.rpt
 report_flavours $route_dir/cells.rpt

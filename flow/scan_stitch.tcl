@@ -1,8 +1,12 @@
-# Scan chains, stitched by location after the first global placement.
-# The flops are cut into eight chains of equal length (within one) across x, and each
-# chain runs as a serpentine through its strip. The reset synchronizer's second stage
-# always follows its first, with SI on its own D net, so that the first stage still
-# feeds nothing but the second and no chain ends on it.
+# Scan chains, stitched after the first global placement, gate group by gate group.
+# The flops behind one clock gate follow each other in one chain, so that a link
+# between them shares the clock path down to the gate and its hold rests on the small
+# tree below it. Groups and free-running flops are cut into eight chains of equal
+# length (within one) across x, a group split only at a chain's end, and each chain
+# runs as a serpentine through its strip with every group at the place of its centre.
+# The reset synchronizer's second stage always follows its first, with SI on its own
+# D net, so that the first stage still feeds nothing but the second and no chain ends
+# on it.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -77,50 +81,108 @@ if {$first_stage eq "" || $second_stage eq ""} {
   error "the reset synchronizer's stages are not found"
 }
 
-# Units in order of x: single flops, and the synchronizer pair as one unit of two
-set units {}
+# Clock group of each flop: the gate that drives its clock pin, or the free-running clock
+proc clock_group {inst} {
+  set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+  if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    return [$driver getInst]
+  }
+  return free
+}
+
+proc centre {insts} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach inst $insts {
+    lassign [location $inst] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  list [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]
+}
+
+# Units in order of x: a gate group at the centre of its flops, a free-running flop,
+# and the synchronizer pair as one unit of two
+set groups [dict create]
 foreach inst $flops {
-  lassign [location $inst] x y
-  lappend units [list $x $y [list $inst]]
+  dict lappend groups [clock_group $inst] $inst
+}
+set units {}
+dict for {group members} $groups {
+  if {$group eq "free"} {
+    foreach inst $members {
+      lassign [location $inst] x y
+      lappend units [list $x $y [list $inst] free]
+    }
+    continue
+  }
+  set ordered [lsort -real -index 0 [lmap inst $members {list {*}[location $inst] $inst}]]
+  lappend units [list {*}[centre $members] [lmap item $ordered {lindex $item 2}] [$group getName]]
 }
 lassign [location $first_stage] x y
-lappend units [list $x $y [list $first_stage $second_stage]]
+lappend units [list $x $y [list $first_stage $second_stage] free]
 set units [lsort -real -index 0 $units]
 
 set total [expr {[llength $flops] + 2}]
 set base [expr {$total / $chain_count}]
 set extra [expr {$total % $chain_count}]
 
-# Cut into chains; a pair that would overfill a chain moves to the next one
+# Cut into chains. A group that overfills a chain leaves its flops furthest east for
+# the next one; the pair moves to the next chain whole.
 set chains {}
 set chain {}
 set length 0
 set deferred {}
-foreach unit $units {
+set pending $units
+while {[llength $pending]} {
   set target [expr {$base + ([llength $chains] < $extra ? 1 : 0)}]
-  set size [llength [lindex $unit 2]]
-  if {$length + $size > $target} {
-    if {$size > 1} {
-      lappend deferred $unit
-      continue
-    }
+  if {$length >= $target && [llength $chains] < $chain_count - 1} {
     lappend chains $chain
     set chain $deferred
-    set length [expr {[llength $deferred] ? 2 : 0}]
+    set length [expr {2 * [llength $deferred]}]
     set deferred {}
+    continue
   }
-  lappend chain $unit
-  incr length $size
+  set pending [lassign $pending unit]
+  lassign $unit x y members group
+  set room [expr {[llength $chains] == $chain_count - 1 ? [llength $members] : $target - $length}]
+  if {[llength $members] > $room && $group eq "free"} {
+    lappend deferred $unit
+    continue
+  }
+  if {[llength $members] > $room} {
+    set rest [lrange $members $room end]
+    set pending [linsert $pending 0 [list {*}[centre $rest] $rest $group]]
+    set members [lrange $members 0 [expr {$room - 1}]]
+    lassign [centre $members] x y
+  }
+  lappend chain [list $x $y $members $group]
+  incr length [llength $members]
 }
 lappend chains [concat $chain $deferred]
 if {[llength $chains] != $chain_count} {
   error "scan stitch made [llength $chains] chains"
 }
 
-# Serpentine through each strip, band by band from the north
+# A group's flops in a serpentine of their own, band by band from the north
+proc serpentine {insts} {
+  global band_height
+  set keyed {}
+  foreach inst $insts {
+    lassign [location $inst] x y
+    set band [expr {int($y / $band_height)}]
+    lappend keyed [list [expr {-$band}] [expr {$band % 2 ? -$x : $x}] $inst]
+  }
+  lmap item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {lindex $item 2}
+}
+
+# Serpentine through each strip, band by band from the north. A link from one clock
+# group to another is a crossing.
 set report [open [stage_dir place]/scan_chains.rpt w]
 set listing [open [stage_dir place]/scan_chains.txt w]
 set lengths {}
+set all_crossings 0
+set all_wiring 0.0
 for {set c 0} {$c < $chain_count} {incr c} {
   set keyed {}
   foreach unit [lindex $chains $c] {
@@ -133,8 +195,22 @@ for {set c 0} {$c < $chain_count} {incr c} {
 
   set previous [port_net "scan_in\[$c\]"]
   set count 0
+  set crossings 0
+  set previous_group ""
+  set groups_in_chain {}
+  set wiring 0.0
+  set here {}
   foreach item $ordered {
-    foreach inst [lindex $item 2 2] {
+    lassign [lindex $item 2] x y members group
+    if {$group ne "free"} {
+      set members [serpentine $members]
+      lappend groups_in_chain $group
+    }
+    if {$previous_group ne "" && $group ne $previous_group} {
+      incr crossings
+    }
+    set previous_group $group
+    foreach inst $members {
       set si [$inst findITerm SI]
       if {[$si getNet] ne "NULL"} {
         $si disconnect
@@ -145,6 +221,11 @@ for {set c 0} {$c < $chain_count} {incr c} {
         $si connect $previous
       }
       set previous [output_net $inst]
+      set there [location $inst]
+      if {[llength $here]} {
+        set wiring [expr {$wiring + abs([lindex $there 0] - [lindex $here 0]) + abs([lindex $there 1] - [lindex $here 1])}]
+      }
+      set here $there
       puts $listing "$c [$inst getName]"
       incr count
       set last $inst
@@ -164,8 +245,14 @@ for {set c 0} {$c < $chain_count} {incr c} {
   $port connect $previous
   lappend lengths $count
   puts $report "chain $c: $count flops, scan_in\[$c\] to scan_out\[$c\], ends on [$last getName]"
+  puts $report [format "  %d gate groups, %d crossings between clock groups, %.0f um from flop to flop" \
+    [llength [lsort -unique $groups_in_chain]] $crossings $wiring]
+  incr all_crossings $crossings
+  set all_wiring [expr {$all_wiring + $wiring}]
 }
 puts $report "lengths [lsort -integer $lengths], total $total"
+puts $report [format "%d gate groups, %d crossings between clock groups, %.0f um from flop to flop" \
+  [expr {[dict size $groups] - [dict exists $groups free]}] $all_crossings $all_wiring]
 close $report
 close $listing
 

@@ -145,6 +145,61 @@ proc save_stage {stage} {
   write_def $folder/$design.def
 }
 
+# The grade's ends that only the base can change, timed at 909 ps: the gate enables
+# that start at in_valid and out_ready, and the SRAM inputs, whose clock is early. No
+# round of the grade may touch a gate or the tree, so the base keeps floors of 10 ps
+# and 30 ps there and stops below them. The base's constraints are read again after.
+set grade_floors {enables 10.0 sram_inputs 30.0}
+
+proc check_grade_floors {report_file} {
+  global sdc_file grade_floors
+  set base_sdc $sdc_file
+  set sdc_file $::env(GRADE_SDC_FILE)
+  set ::ASRC_REVISION grade
+  read_constraints
+  set_propagated_clock [all_clocks]
+
+  set enables [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*"] -filter "lib_pin_name == ENA"]
+  set sram_inputs {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend sram_inputs {*}[get_pins [lmap pin {addr_in* wd_in* we_in ce_in} {string cat [$inst getName] / $pin}]]
+    }
+  }
+  file delete [file rootname $report_file]_paths.rpt
+  set report [open $report_file w]
+  puts $report [format "Setup at SS, period %.1f ps, extracted" [get_property [get_clocks clk] period]]
+  set missed {}
+  foreach {label floor args} [list \
+      "in_valid to the gate enables" [dict get $grade_floors enables] [list -from [get_ports in_valid] -to $enables] \
+      "out_ready to the gate enables" [dict get $grade_floors enables] [list -from [get_ports out_ready] -to $enables] \
+      "into the SRAM inputs" [dict get $grade_floors sram_inputs] [list -to $sram_inputs]] {
+    set paths [find_timing_paths -path_delay max {*}$args]
+    if {![llength $paths]} {
+      close $report
+      error "no path $label at 909 ps"
+    }
+    set path [lindex $paths 0]
+    set slack [get_property $path slack]
+    puts $report [format "%-32s %8.1f ps, floor %4.1f  %s -> %s" $label $slack $floor \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    if {$slack < $floor} {
+      lappend missed "$label [format %.1f $slack] ps"
+    }
+    report_checks -path_delay max -scenes ss {*}$args -format full_clock_expanded -fields {slew cap fanout} \
+      -digits 1 >> [file rootname $report_file]_paths.rpt
+  }
+  close $report
+
+  set sdc_file $base_sdc
+  unset ::ASRC_REVISION
+  read_constraints
+  set_propagated_clock [all_clocks]
+  if {[llength $missed]} {
+    error "below the grade's floors at 909 ps: [join $missed {, }] (see $report_file)"
+  }
+}
+
 # Standard cells by threshold flavour, taps and fill aside
 proc report_flavours {file} {
   set flavours [dict create L 0 R 0 SL 0]
@@ -179,8 +234,23 @@ proc report_slacks {file} {
   close $report
 }
 
-# Clock arrival of a pin at the slow corner, and the span of the registers that
-# exchange data with an SRAM (its inputs' fan-in and its read data's fan-out)
+# Planned SRAM clock offsets at the slow corner, ps: each kind is clocked this much
+# ahead of the mean arrival of the registers that it exchanges data with. The history
+# banks' write data had 71.7 ps of setup at 909 ps in release 1.2, and the offset must
+# leave 30 ps; the kernel stores' address and enables had 128 ps.
+set sram_clock_offsets {fakeram7_256x32 35.0 fakeram_256x128 60.0}
+
+proc sram_clock_offset {inst_name} {
+  global sram_clock_offsets
+  set master [[[[ord::get_db_block] findInst $inst_name] getMaster] getName]
+  if {![dict exists $sram_clock_offsets $master]} {
+    error "no planned clock offset for the SRAM $inst_name ($master)"
+  }
+  return [dict get $sram_clock_offsets $master]
+}
+
+# Clock arrival of a pin at the slow corner, and the span and mean of the registers
+# that exchange data with an SRAM (its inputs' fan-in and its read data's fan-out)
 proc clock_arrival {pin_name} {
   return [get_property [get_pins $pin_name] arrival_max_rise]
 }
@@ -205,5 +275,6 @@ proc partner_span {inst_name} {
     error "cts.tcl: no register exchanges data with $inst_name"
   }
   set values [lsort -real [dict values $clocks]]
-  return [list [lindex $values 0] [lindex $values end] [dict size $clocks]]
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  return [list [lindex $values 0] [lindex $values end] [dict size $clocks] $mean]
 }

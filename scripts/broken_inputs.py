@@ -3,6 +3,7 @@
 
 import argparse
 import collections
+import json
 import pathlib
 import re
 import sys
@@ -36,6 +37,39 @@ def broken_def(arguments):
                         lambda found: found.group(1) + str(int(found.group(2)) + 64), "pin pass_out_data[7]")
     pathlib.Path(arguments.output).write_text(text)
     print(f"{arguments.output}: lane 2's odd bank MY, chain 3 cut at {cut}, pass_out_data[7] 0.064 um high")
+
+
+# Chain listing whose chains alternate between their first and second halves, so that
+# the gate groups interleave
+
+def broken_chains(arguments):
+    chains = {}
+    for line in pathlib.Path(arguments.input).read_text().splitlines():
+        if line.strip():
+            chain, name = line.split(None, 1)
+            chains.setdefault(chain, []).append(name)
+    with open(arguments.output, "w") as listing:
+        for chain, names in chains.items():
+            half = (len(names) + 1) // 2
+            mixed = [name for pair in zip(names[:half], names[half:]) for name in pair]
+            if len(names) % 2:
+                mixed.append(names[half - 1])
+            if sorted(mixed) != sorted(names):
+                sys.exit(f"broken_inputs.py: chain {chain} lost flops")
+            for name in mixed:
+                print(chain, name, file=listing)
+    print(f"{arguments.output}: {len(chains)} chains with their halves interleaved")
+
+
+# Sign-off report of the base with 1 mW more power and 5.1 ps of FF hold in shift mode
+
+def broken_signoff_report(arguments):
+    report = json.loads(pathlib.Path(arguments.input).read_text())
+    figures = report["figures"]
+    figures["power_mw"] += 1.0
+    figures["hold_slack_shift_FF_ns"] = 0.0051
+    pathlib.Path(arguments.output).write_text(json.dumps(report, indent=1))
+    print(f"{arguments.output}: power {figures['power_mw']:.2f} mW, shift-mode FF hold 5.1 ps")
 
 
 # DEF with 30% of the standard cells moved from RVT to SLVT
@@ -204,15 +238,32 @@ def broken_rtl(arguments):
     print(f"{output}: the packer's presenting flag has no reset")
 
 
+# Hold buffer table with 600 more buffers on scan links, over any bound that the base
+# may have, and without its SRAM pin rows
+def broken_hold_table(arguments):
+    lines = pathlib.Path(arguments.input).read_text().splitlines()
+    scan_rows = [index for index, line in enumerate(lines) if line.startswith("scan_link,")]
+    if not scan_rows or not any(line.startswith("sram_pin,") for line in lines):
+        sys.exit(f"broken_inputs.py: no scan_link or sram_pin row in {arguments.input}")
+    kind, unit, buffers = lines[scan_rows[0]].split(",")
+    lines[scan_rows[0]] = f"{kind},{unit},{int(buffers) + 600}"
+    kept = [line for line in lines if not line.startswith("sram_pin,")]
+    pathlib.Path(arguments.output).write_text("\n".join(kept) + "\n")
+    print(f"{arguments.output}: 600 more scan-link buffers in {unit}, no sram_pin row")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("kind", choices=["def", "floorplan", "flow", "flavours", "netlist", "registers", "reset", "rtl"])
+    parser.add_argument("kind", choices=["chains", "def", "floorplan", "flow", "flavours", "hold-csv", "netlist", "registers",
+                                         "reset", "rtl", "signoff-report"])
     parser.add_argument("--input", required=True)
     parser.add_argument("--output", required=True)
     parser.add_argument("--chains", help="scan chain listing of the flow")
     arguments = parser.parse_args()
-    makers = {"def": broken_def, "floorplan": broken_floorplan, "flow": broken_flow, "flavours": broken_flavours,
-              "netlist": broken_netlist, "registers": broken_registers, "reset": broken_reset, "rtl": broken_rtl}
+    makers = {"chains": broken_chains, "def": broken_def, "floorplan": broken_floorplan, "flow": broken_flow, "flavours": broken_flavours,
+              "hold-csv": broken_hold_table, "netlist": broken_netlist, "registers": broken_registers,
+              "reset": broken_reset, "rtl": broken_rtl,
+              "signoff-report": broken_signoff_report}
     makers[arguments.kind](arguments)
 
 

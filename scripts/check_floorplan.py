@@ -14,6 +14,8 @@ ASPECT = 2.2
 # The core height is rounded to 2.16 um steps, about 1% of it
 ASPECT_TOLERANCE = 0.01
 CHAINS = 8
+# Links from one clock group to another (a gate's flops, or the free-running ones)
+MAX_CROSSINGS = 100
 MIN_CHANNEL = 10.0 - 0.054
 SIGNAL_LAYERS = ("M2", "M7")
 POWER_LAYERS = ("M8", "M9")
@@ -369,6 +371,63 @@ def check_scan(design, listing_path):
     same = all(listing.get(chain) == order for chain, (order, _) in enumerate(chains))
     report("scan chain listing", same and len(listing) == CHAINS,
            f"{listing_path} {'lists' if same else 'differs from'} the chains of the DEF")
+
+    # Crossings between clock groups along the listed chains
+    drivers = {}
+    for net, members in design.nets.items():
+        for inst, pin in members:
+            if inst != "PIN" and pin in OUTPUT_PINS:
+                drivers[net] = inst
+
+    def clock_group(flop):
+        net = connections.get((flop, "CLK"))
+        for _ in range(64):
+            inst = drivers.get(net)
+            if inst is None:
+                return "free"
+            master = masters.get(inst, "")
+            if master.startswith("ICG"):
+                return inst
+            if not re.match(r"(BUF|INV|CKINV)", master):
+                return f"unknown clock source {inst}"
+            net = connections.get((inst, "A"))
+        return "unknown clock source: loop"
+
+    # Hold buffers ahead of each scan input, and the distance from flop to flop
+    def hold_buffers(flop):
+        count = 0
+        inst = drivers.get(connections.get((flop, "SI")))
+        while inst is not None and inst.startswith("hold"):
+            count += 1
+            inst = drivers.get(connections.get((inst, "A")))
+        return count
+
+    groups = {flop: clock_group(flop) for flop in flops}
+    unknown = sorted({group for group in groups.values() if group.startswith("unknown")})
+    per_chain = []
+    per_chain_padding = []
+    padding = {"crossing": 0, "within a group": 0}
+    wiring = 0.0
+    for chain in range(CHAINS):
+        names = [name for name in listing.get(chain, []) if name in groups]
+        crossings = 0
+        chain_padding = 0
+        for a, b in zip(names, names[1:]):
+            kind = "crossing" if groups[a] != groups[b] else "within a group"
+            crossings += kind == "crossing"
+            padding[kind] += hold_buffers(b)
+            chain_padding += hold_buffers(b) if kind == "crossing" else 0
+            first, second = design.components[a], design.components[b]
+            wiring += (abs(first.x - second.x) + abs(first.y - second.y)) / design.units
+        per_chain.append(crossings)
+        per_chain_padding.append(chain_padding)
+    crossings = sum(per_chain)
+    gate_count = len({group for group in groups.values() if group != "free"})
+    report("scan crossings", crossings <= MAX_CROSSINGS and not unknown,
+           f"{crossings} links between clock groups ({gate_count} gates and the free-running clock), "
+           f"at most {MAX_CROSSINGS}; by chain {per_chain}" + (f"; {unknown[:3]}" if unknown else ""))
+    print(f"  hold buffers on scan links: {padding['crossing']} on crossings (by chain {per_chain_padding}), "
+          f"{padding['within a group']} within a group; {wiring:.0f} um from flop to flop")
 
 
 # Routing layers of the flow scripts and the DEF

@@ -13,6 +13,7 @@ SLVT_AIM = 0.30
 PLANNED_CELLS = 48000
 ASPECT = 2.2
 ASPECT_TOLERANCE = 0.01
+SRAMS = 18
 # The timing budget leaves 30 ps of skew, apart from on-chip variation
 SKEW_LIMIT_PS = 30.0
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "rd_out"}
@@ -211,6 +212,20 @@ def check_clock(report_path):
            f"{plain_latency[0]:.1f} to {plain_latency[1]:.1f} ps at the register and macro clock pins without derates, "
            f"{derated_latency[0]:.1f} to {derated_latency[1]:.1f} ps with them" if plain_latency and derated_latency
            else "no latency in the report")
+
+    # The SRAMs' planned offsets ahead of their registers, apart from the skew budget
+    rows = re.findall(r"^sram (\S+) (-?[\d.]+) (-?[\d.]+) (-?[\d.]+) (-?[\d.]+) (-?[\d.]+)$",
+                      sections.get("sram arrivals", ""), re.M)
+    if len(rows) != SRAMS:
+        report("SRAM clock offsets", False, f"the report gives {len(rows)} SRAMs, not {SRAMS}")
+    else:
+        planned = [float(row[2]) for row in rows]
+        measured = [float(row[5]) for row in rows]
+        misses = [measure - plan for plan, measure in zip(planned, measured)]
+        report("SRAM clock offsets", min(measured) >= 0.0,
+               f"{SRAMS} SRAMs ahead of their registers' mean by {min(measured):.1f} to {max(measured):.1f} ps "
+               f"without derates, planned {min(planned):.0f} to {max(planned):.0f} ps, "
+               f"{min(misses):+.1f} to {max(misses):+.1f} ps from the plan")
 
 
 def main():

@@ -60,11 +60,19 @@ $(BROKEN_DIR)/asrc_slice.v: scripts/broken_inputs.py $(CHECK_NETLIST)
 $(BROKEN_DIR)/rtl/asrc_packer.sv: scripts/broken_inputs.py $(CHECK_RTL)
 	python3 scripts/broken_inputs.py rtl --input rtl --output $(@D)
 
-check-floorplan-broken: $(BROKEN_DIR)/asrc_slice.def $(BROKEN_DIR)/floorplan.def $(BROKEN_DIR)/flow/place.tcl
+$(BROKEN_DIR)/scan_chains.txt: scripts/broken_inputs.py $(SCAN_LISTING)
+	mkdir -p $(@D)
+	python3 scripts/broken_inputs.py chains --input $(SCAN_LISTING) --output $@
+
+check-floorplan-broken: $(BROKEN_DIR)/asrc_slice.def $(BROKEN_DIR)/floorplan.def $(BROKEN_DIR)/flow/place.tcl \
+  $(BROKEN_DIR)/scan_chains.txt
 	@$(EXPECT_FAILURE) $(BROKEN_DIR)/check_floorplan.log '^FAIL utilization' '^FAIL outline' '^FAIL lane macros' \
 	  '^FAIL pass-through pins' '^FAIL scan chain 3' '^FAIL routing layers' -- \
 	  python3 scripts/check_floorplan.py --def $(BROKEN_DIR)/asrc_slice.def --floorplan-def $(BROKEN_DIR)/floorplan.def \
 	  --chains $(SCAN_LISTING) --flow $(BROKEN_DIR)/flow $(addprefix --lef ,$(CHECKS_LEF))
+	@$(EXPECT_FAILURE) $(BROKEN_DIR)/check_crossings.log '^FAIL scan crossings' -- \
+	  python3 scripts/check_floorplan.py --def $(CHECK_DEF) --floorplan-def $(FLOORPLAN_DEF) \
+	  --chains $(BROKEN_DIR)/scan_chains.txt --flow flow $(addprefix --lef ,$(CHECKS_LEF))
 
 # The placed database has no clock tree, so its clock report stands for a bad one
 check-targets-broken: $(BROKEN_DIR)/flavours.def $(BROKEN_DIR)/floorplan.def $(BROKEN_DIR)/asrc_slice.v \

@@ -44,9 +44,20 @@ note "section latency with derates"
 report_clock_latency -digits 1 >> $report_file
 
 # Skew between registers alone. A clock gate's clock pin sits a level above the
-# registers it feeds, so its enable check would stand for the whole tree's skew.
+# registers it feeds, so its enable check would stand for the whole tree's skew, and
+# the SRAMs are clocked early by plan, which the SRAM section gives apart.
 set_disable_timing -from CLK -to ENA [get_lib_cells */ICG*]
 set_disable_timing -from CLK -to SE [get_lib_cells */ICG*]
+set sram_arcs {}
+foreach sram_cell [get_lib_cells */fakeram*] {
+  foreach lib_pin [get_lib_pins -of_objects $sram_cell] {
+    set pin_name [get_property $lib_pin name]
+    if {$pin_name ne "clk"} {
+      lappend sram_arcs [list $sram_cell $pin_name]
+      set_disable_timing -from clk -to $pin_name $sram_cell
+    }
+  }
+}
 note "section skew with derates"
 report_clock_skew -setup -digits 1 >> $report_file
 report_clock_skew -hold -digits 1 >> $report_file
@@ -56,5 +67,22 @@ unset_timing_derate
 note "section skew without derates"
 report_clock_skew -setup -digits 1 >> $report_file
 report_clock_skew -hold -digits 1 >> $report_file
+foreach arc $sram_arcs {
+  lassign $arc sram_cell pin_name
+  unset_disable_timing -from clk -to $pin_name $sram_cell
+}
 note "section latency without derates"
 report_clock_latency -digits 1 >> $report_file
+
+# Each SRAM's clock against the mean of the registers that it exchanges data with
+note "section sram arrivals"
+note "macro, registers' mean, planned offset, aim, arrival, measured offset, ps at SS without derates"
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set name [$inst getName]
+  lassign [partner_span $name] earliest latest partners mean
+  set offset [sram_clock_offset $name]
+  set arrival [clock_arrival $name/clk]
+  note [format "sram %s %.1f %.1f %.1f %.1f %.1f" [string map {\\ {}} $name] $mean $offset [expr {$mean - $offset}] \
+    $arrival [expr {$mean - $arrival}]]
+}
