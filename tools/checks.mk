@@ -135,3 +135,51 @@ equivalence-broken: $(BROKEN_DIR)/asrc_slice.v $(CHECK_RTL) tools/equivalence_jo
 	@cd $$(realpath $(BROKEN_DIR)/equivalence) && $(CURDIR)/$(EXPECT_FAILURE) equivalence.log \
 	  'Verdict: NOT-EQUIVALENT' 'difference for PO: pass_out_data\[5\]' -- \
 	  eqcheck --config job.yaml
+
+# Hold buffers of the three revisions by the kind of end they pad, the base held to its
+# targets. The ECO revisions' folders are set in files read after this one, so each
+# report depends on a stamp of its inputs, which the recipe writes.
+HOLD_DIR := $(CHECKS_DIR)/hold_buffers
+HOLD_BASE ?= $(FLOW_DIR)/final
+HOLD_ECO ?= $(ECO_FINAL_DIR)
+HOLD_GRADE ?= $(GRADE_FINAL_DIR)
+HOLD_TARGETS := --total-max 2430 --scan-max 500 --sram-max 495 --hold-min 7.3 --cell-power-max 25.0
+HOLD_SIGNOFF_REPORT ?= $(SIGNOFF_OUT)/asrc_slice/report.json
+HOLD_CHECK := python3 scripts/check_hold_buffers.py $(HOLD_TARGETS)
+
+define hold_report
+$(HOLD_DIR)/$(1).sha: always
+	@$$(STAMP) $$@ scripts/hold_buffers.tcl grade/common.tcl $$(FLOW_COMMON) $$($(2))/asrc_slice.odb \
+	  $$($(2))/asrc_slice.spef
+
+$(HOLD_DIR)/$(1).csv: $(HOLD_DIR)/$(1).sha
+	rm -f $$@ $(HOLD_DIR)/$(1).rpt
+	HOLD_DATABASE=$$($(2))/asrc_slice.odb HOLD_SPEF=$$($(2))/asrc_slice.spef HOLD_REPORT=$(HOLD_DIR)/$(1).rpt \
+	  HOLD_TABLE=$$@.part $$(LAYOUT_REPORT) scripts/hold_buffers.tcl > $(HOLD_DIR)/$(1).log 2>&1 \
+	  || (tail -20 $(HOLD_DIR)/$(1).log; exit 1)
+	mv $$@.part $$@
+endef
+
+$(eval $(call hold_report,base,HOLD_BASE))
+$(eval $(call hold_report,eco,HOLD_ECO))
+$(eval $(call hold_report,grade,HOLD_GRADE))
+
+.PHONY: hold-buffers hold-buffers-broken
+
+hold-buffers: $(HOLD_DIR)/base.csv $(HOLD_DIR)/eco.csv $(HOLD_DIR)/grade.csv scripts/check_hold_buffers.py
+	$(HOLD_CHECK) --base $(HOLD_DIR)/base.csv --revision eco=$(HOLD_DIR)/eco.csv --revision grade=$(HOLD_DIR)/grade.csv \
+	  --signoff-report $(HOLD_SIGNOFF_REPORT)
+
+$(BROKEN_DIR)/hold_buffers.csv: scripts/broken_inputs.py $(HOLD_DIR)/base.csv
+	mkdir -p $(@D)
+	python3 scripts/broken_inputs.py hold-csv --input $(HOLD_DIR)/base.csv --output $@
+
+$(BROKEN_DIR)/signoff_report.json: scripts/broken_inputs.py $(HOLD_SIGNOFF_REPORT)
+	mkdir -p $(@D)
+	python3 scripts/broken_inputs.py signoff-report --input $(HOLD_SIGNOFF_REPORT) --output $@
+
+hold-buffers-broken: $(BROKEN_DIR)/hold_buffers.csv $(BROKEN_DIR)/signoff_report.json scripts/check_hold_buffers.py
+	@$(EXPECT_FAILURE) $(BROKEN_DIR)/check_hold_buffers.log '^FAIL base scan_link' \
+	  '^FAIL base table: no row of kind sram_pin' '^FAIL base FF hold' '^FAIL base standard-cell power' \
+	  '^HOLD BUFFERS FAIL' -- \
+	  $(HOLD_CHECK) --base $(BROKEN_DIR)/hold_buffers.csv --signoff-report $(BROKEN_DIR)/signoff_report.json

@@ -87,3 +87,15 @@ eco-equivalence-broken: scripts/broken_inputs.py $(CHECKS_DIR)/netlist/final.v $
 	  --output $(ECO_EQUIVALENCE_DIR)-broken/in/eco.v
 	@cd $$(realpath $(ECO_EQUIVALENCE_DIR)-broken) && $(CURDIR)/$(EXPECT_FAILURE) equivalence.log \
 	  'NOT-EQUIVALENT' -- $(ECO_EQCHECK)
+
+# The last round as a stage of the flow folder, so that the own checks run on it with
+# CHECK_STAGE=eco and CLOCK_STAGE=eco
+.PHONY: eco-stage eco-checks
+
+eco-stage: $(ECO_FINAL_DIR)/asrc_slice.odb
+	mkdir -p $(FLOW_DIR)/eco
+	ln -sfn ../../eco/$(ECO_LAST)/asrc_slice.odb $(FLOW_DIR)/eco/asrc_slice.odb
+	ln -sfn ../../eco/$(ECO_LAST)/asrc_slice.def $(FLOW_DIR)/eco/asrc_slice.def
+
+eco-checks: eco-stage
+	$(MAKE) -k check-floorplan scan-shift xcheck-netlist check-targets equivalence CHECK_STAGE=eco CLOCK_STAGE=eco

@@ -147,6 +147,6 @@ grade-round-broken: $(ECO_FINAL_DIR)/asrc_slice.odb $(GRADE_SDC) $(GRADE_DIR)/st
 	@$(EXPECT_FAILURE) $(GRADE_ROUND_BROKEN)/clock.log 'clock-network cells changed, round rejected: swapped clkbuf_' -- \
 	  bash -c '$(call GRADE_BROKEN_ROUND,clock,$(abspath $(ECO_BASE_CELLS)))'
 	test ! -e $(GRADE_ROUND_BROKEN)/clock/out/round2/asrc_slice.odb
-	@$(EXPECT_FAILURE) $(GRADE_ROUND_BROKEN)/limit.log 'cells touched since the base, over the limit of 2216; no database written' -- \
+	@$(EXPECT_FAILURE) $(GRADE_ROUND_BROKEN)/limit.log 'cells touched since the base, over the limit of [0-9]+; no database written' -- \
 	  bash -c '$(call GRADE_BROKEN_ROUND,limit,base_cells.txt)'
 	test ! -e $(GRADE_ROUND_BROKEN)/limit/out/round2/asrc_slice.odb

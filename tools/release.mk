@@ -1,4 +1,4 @@
-# Release 1.1's final netlist against release 1.0's, registers paired by name, scan
+# Final netlists of a release against the one before, registers paired by name, scan
 # held off. Included by the Makefile after eco.mk.
 
 RELEASE_10_DIR ?= build/release-1.0
@@ -60,4 +60,89 @@ release-equivalence-broken: $(RELEASE_EQUIVALENCE_DIR)/netlist/release-1.0.v \
 	$(call release_inputs,$(RELEASE_EQUIVALENCE_DIR)-broken/run,$(RELEASE_EQUIVALENCE_DIR)-broken/release-1.1.v)
 	@cd $$(realpath $(RELEASE_EQUIVALENCE_DIR)-broken/run) && $(CURDIR)/$(EXPECT_FAILURE) equivalence.log \
 	  'Verdict: NOT-EQUIVALENT' 'difference for PO: pass_out_data\[5\]' 'points that differ.*u_sequencer\.group_x\[3\]' -- \
+	  eqcheck --config job.yaml
+
+# Release 1.2's base, rebuilt from its own commit
+# f677780 names release 1.2 but adds only records, so its build inputs are those of 3118767.
+RELEASE_12_COMMIT := 3118767
+RELEASE_12_DIR := build/release-1.2
+RELEASE_12_DATABASE := $(RELEASE_12_DIR)/src/build/flow/final/asrc_slice.odb
+
+.PHONY: release-1.2-base release-1.2-equivalence release-1.2-equivalence-broken
+
+# The old tree's synthesis and layout scripts write to build/flow of their own tree
+# whatever FLOW_DIR says, so the sub-make is given that folder. Naming it also overrides
+# a FLOW_DIR on this command line, which would otherwise point the old flow at ours.
+$(RELEASE_12_DATABASE): always
+	@if [ "$$(cat $(RELEASE_12_DIR)/commit 2>/dev/null)" != $(RELEASE_12_COMMIT) ]; then \
+	  git cat-file -e $(RELEASE_12_COMMIT)^{commit} || { echo "release 1.2: commit $(RELEASE_12_COMMIT) is not in this clone"; exit 1; }; \
+	  echo "release 1.2: sources of $(RELEASE_12_COMMIT) in $(RELEASE_12_DIR)/src"; \
+	  rm -rf $(RELEASE_12_DIR) && mkdir -p $(RELEASE_12_DIR)/src \
+	  && git archive -o $(RELEASE_12_DIR)/src.tar $(RELEASE_12_COMMIT) \
+	  && tar -xf $(RELEASE_12_DIR)/src.tar -C $(RELEASE_12_DIR)/src && rm $(RELEASE_12_DIR)/src.tar \
+	  && echo $(RELEASE_12_COMMIT) > $(RELEASE_12_DIR)/commit; \
+	fi
+	$(MAKE) -C $(RELEASE_12_DIR)/src final FLOW_DIR=build/flow
+
+release-1.2-base: $(RELEASE_12_DATABASE)
+
+# Release 1.3's base against release 1.2's
+RELEASE_13_DATABASE ?= $(FLOW_DIR)/final/asrc_slice.odb
+RELEASE_12_EQUIVALENCE_DIR := $(CHECKS_DIR)/release_12_equivalence
+RELEASE_12_EQUIVALENCE_BUDGET := 600
+
+$(RELEASE_12_EQUIVALENCE_DIR)/netlist/release-1.2.v: $(RELEASE_12_DATABASE) scripts/write_netlist.tcl
+	mkdir -p $(@D)
+	NETLIST_DATABASE=$< NETLIST_OUT=$@.part $(LAYOUT_REPORT) scripts/write_netlist.tcl > $(@D)/release-1.2.log 2>&1 \
+	  || (tail -20 $(@D)/release-1.2.log; exit 1)
+	mv $@.part $@
+
+# The candidate may be named on the command line, so its netlist follows a stamp of
+# the database's name and content rather than its date.
+$(RELEASE_12_EQUIVALENCE_DIR)/netlist/release-1.3.sha: always
+	@$(STAMP) $@ $(RELEASE_13_DATABASE)
+
+$(RELEASE_12_EQUIVALENCE_DIR)/netlist/release-1.3.v: $(RELEASE_12_EQUIVALENCE_DIR)/netlist/release-1.3.sha \
+  scripts/write_netlist.tcl
+	mkdir -p $(@D)
+	NETLIST_DATABASE=$(RELEASE_13_DATABASE) NETLIST_OUT=$@.part $(LAYOUT_REPORT) scripts/write_netlist.tcl \
+	  > $(@D)/release-1.3.log 2>&1 || (tail -20 $(@D)/release-1.3.log; exit 1)
+	mv $@.part $@
+
+# Both bases have the same 61 clock gates under the same names (release 1.1's 52 among
+# them), so the gates are paired as cells like the flops (clock_gates: as_cells). That
+# also proves each flop behind the same gate, which reading the gates as enables does
+# not. The chains are stitched differently, so scan_out is taken off both netlists and
+# scan_en is held at 0.
+define release_12_inputs
+	rm -rf $(1)
+	mkdir -p $(1)/in
+	python3 scripts/drop_outputs.py $(RELEASE_12_EQUIVALENCE_DIR)/netlist/release-1.2.v $(1)/in/release-1.2.v --port scan_out
+	python3 scripts/drop_outputs.py $(2) $(1)/in/release-1.3.v --port scan_out
+	python3 tools/release_job.py --out $(1)/job.yaml --golden in/release-1.2.v --candidate in/release-1.3.v \
+	  --budget $(RELEASE_12_EQUIVALENCE_BUDGET) --threads $(CHECK_THREADS) --clock-gates as_cells \
+	  $(addprefix --lib ,$(SLOW_LIBRARIES) $(MACRO_LIBRARIES))
+endef
+
+release-1.2-equivalence: $(RELEASE_12_EQUIVALENCE_DIR)/netlist/release-1.2.v $(RELEASE_12_EQUIVALENCE_DIR)/netlist/release-1.3.v \
+  scripts/drop_outputs.py tools/release_job.py
+	$(call release_12_inputs,$(RELEASE_12_EQUIVALENCE_DIR)/run,$(RELEASE_12_EQUIVALENCE_DIR)/netlist/release-1.3.v)
+	@cd $$(realpath $(RELEASE_12_EQUIVALENCE_DIR)/run) && start=$$(date +%s) && { eqcheck --config job.yaml > run.log 2>&1; \
+	  status=$$?; grep -h 'Verdict' eqcheck.log || tail -5 run.log; \
+	  echo "equivalence of release 1.3's base with release 1.2's: exit $$status after $$(( $$(date +%s) - start )) s"; \
+	  test $$status -eq 0 && grep -q 'Verdict: EQUIVALENT' eqcheck.log; }
+
+# A copy of the candidate's netlist with the two faults of release 1.1's broken case:
+# the second pass-through stage of bit 5 and the sequencer's gated group_x[3]. With the
+# gates paired as cells, the gated fault is decided too and must be named.
+release-1.2-equivalence-broken: $(RELEASE_12_EQUIVALENCE_DIR)/netlist/release-1.2.v \
+  $(RELEASE_12_EQUIVALENCE_DIR)/netlist/release-1.3.v scripts/broken_inputs.py scripts/drop_outputs.py tools/release_job.py
+	rm -rf $(RELEASE_12_EQUIVALENCE_DIR)-broken
+	mkdir -p $(RELEASE_12_EQUIVALENCE_DIR)-broken
+	python3 scripts/broken_inputs.py registers --input $(RELEASE_12_EQUIVALENCE_DIR)/netlist/release-1.3.v \
+	  --output $(RELEASE_12_EQUIVALENCE_DIR)-broken/release-1.3.v
+	$(call release_12_inputs,$(RELEASE_12_EQUIVALENCE_DIR)-broken/run,$(RELEASE_12_EQUIVALENCE_DIR)-broken/release-1.3.v)
+	@cd $$(realpath $(RELEASE_12_EQUIVALENCE_DIR)-broken/run) && $(CURDIR)/$(EXPECT_FAILURE) release-1.2-equivalence.log \
+	  'Verdict: NOT-EQUIVALENT' 'difference for PO: u_pass_through\.second_data\[5\]' \
+	  'difference for PO: u_sequencer\.group_x\[3\]' -- \
 	  eqcheck --config job.yaml

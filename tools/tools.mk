@@ -26,6 +26,14 @@ final: $(FLOW_DIR)/final/asrc_slice.odb gds $(FLOW_DIR)/final/layout.png
 
 STAMP := python3 scripts/stamp.py
 
+# The route and final stages also time the grade's constraints, a patch of the base's
+FLOW_GRADE_SDC := $(FLOW_DIR)/grade_constraints.sdc
+
+$(FLOW_GRADE_SDC): constraints/asrc_slice.sdc grade/asrc_slice.sdc.patch
+	mkdir -p $(@D)
+	patch -s -o - constraints/asrc_slice.sdc grade/asrc_slice.sdc.patch > $@.part
+	mv $@.part $@
+
 .PHONY: always
 always:
 
@@ -48,13 +56,13 @@ $(FLOW_DIR)/place/inputs.sha: $(FLOW_DIR)/pdn/asrc_slice.odb always
 $(FLOW_DIR)/cts/inputs.sha: $(FLOW_DIR)/place/asrc_slice.odb always
 	@$(STAMP) $@ flow/cts.tcl tools/tools.mk $(FLOW_COMMON) $<
 
-$(FLOW_DIR)/route/inputs.sha: $(FLOW_DIR)/cts/asrc_slice.odb always
-	@$(STAMP) $@ flow/route.tcl $(FLOW_COMMON) $<
+$(FLOW_DIR)/route/inputs.sha: $(FLOW_DIR)/cts/asrc_slice.odb $(FLOW_GRADE_SDC) always
+	@$(STAMP) $@ flow/route.tcl $(FLOW_COMMON) $(filter-out always,$^)
 
 $(FLOW_DIR)/tune/inputs.sha: $(FLOW_DIR)/route/asrc_slice.odb always
 	@$(STAMP) $@ flow/clock_tune.tcl $(FLOW_COMMON) $<
 
-$(FLOW_DIR)/final/inputs.sha: $(FLOW_DIR)/route/asrc_slice.odb $(FLOW_DIR)/tune/swaps.txt always
+$(FLOW_DIR)/final/inputs.sha: $(FLOW_DIR)/route/asrc_slice.odb $(FLOW_DIR)/tune/swaps.txt $(FLOW_GRADE_SDC) always
 	@$(STAMP) $@ flow/final.tcl $(FLOW_COMMON) $(filter-out always,$^)
 
 $(FLOW_DIR)/synth/asrc_slice.v: $(FLOW_DIR)/synth/inputs.sha
@@ -90,7 +98,7 @@ $(FLOW_DIR)/cts/asrc_slice.odb: $(FLOW_DIR)/cts/inputs.sha
 
 $(FLOW_DIR)/route/asrc_slice.odb: $(FLOW_DIR)/route/inputs.sha
 	mkdir -p $(@D)
-	$(LAYOUT) flow/route.tcl > $(@D)/route.log 2>&1 || (tail -20 $(@D)/route.log; exit 1)
+	GRADE_SDC_FILE=$(FLOW_GRADE_SDC) $(LAYOUT) flow/route.tcl > $(@D)/route.log 2>&1 || (tail -20 $(@D)/route.log; exit 1)
 
 $(FLOW_DIR)/tune/swaps.txt: $(FLOW_DIR)/tune/inputs.sha
 	mkdir -p $(@D)
@@ -98,7 +106,7 @@ $(FLOW_DIR)/tune/swaps.txt: $(FLOW_DIR)/tune/inputs.sha
 
 $(FLOW_DIR)/final/asrc_slice.odb: $(FLOW_DIR)/final/inputs.sha
 	mkdir -p $(@D)
-	$(LAYOUT) flow/final.tcl > $(@D)/final.log 2>&1 || (tail -20 $(@D)/final.log; exit 1)
+	GRADE_SDC_FILE=$(FLOW_GRADE_SDC) $(LAYOUT) flow/final.tcl > $(@D)/final.log 2>&1 || (tail -20 $(@D)/final.log; exit 1)
 
 # GDS merge and the picture of the routed block, by the open tools
 $(FLOW_DIR)/final/asrc_slice.gds: flow/gds.py $(FLOW_DIR)/final/asrc_slice.odb
