@@ -146,3 +146,28 @@ release-1.2-equivalence-broken: $(RELEASE_12_EQUIVALENCE_DIR)/netlist/release-1.
 	  'Verdict: NOT-EQUIVALENT' 'difference for PO: u_pass_through\.second_data\[5\]' \
 	  'difference for PO: u_sequencer\.group_x\[3\]' -- \
 	  eqcheck --config job.yaml
+
+# Start record of release 1.3, on release 1.2's base: the paths into and out of the
+# SRAMs at 909 ps (laypnr), the scan crossings and the hold buffers on them (the
+# floorplan check, which fails on release 1.2's crossings and is read here for its
+# figures), and the hold buffers by kind
+RELEASE_12_START_DIR := $(CHECKS_DIR)/release_12_start
+RELEASE_12_FLOW := $(RELEASE_12_DIR)/src/build/flow
+
+.PHONY: release-1.2-start
+
+release-1.2-start: $(RELEASE_12_DATABASE) $(GRADE_SDC) scripts/sram_paths.tcl scripts/hold_buffers.tcl
+	mkdir -p $(RELEASE_12_START_DIR)
+	SRAM_DATABASE=$(RELEASE_12_DATABASE) SRAM_REVISION=grade SRAM_SDC=$(GRADE_SDC) \
+	  SRAM_REPORT=$(RELEASE_12_START_DIR)/sram_paths.rpt $(LAYOUT_REPORT) scripts/sram_paths.tcl \
+	  > $(RELEASE_12_START_DIR)/sram_paths.log 2>&1 || (tail -20 $(RELEASE_12_START_DIR)/sram_paths.log; exit 1)
+	HOLD_DATABASE=$(RELEASE_12_DATABASE) HOLD_SPEF=$(RELEASE_12_FLOW)/final/asrc_slice.spef \
+	  HOLD_REPORT=$(RELEASE_12_START_DIR)/hold_buffers.rpt HOLD_TABLE=$(RELEASE_12_START_DIR)/hold_buffers.csv \
+	  $(LAYOUT_REPORT) scripts/hold_buffers.tcl > $(RELEASE_12_START_DIR)/hold_buffers.log 2>&1 \
+	  || (tail -20 $(RELEASE_12_START_DIR)/hold_buffers.log; exit 1)
+	python3 scripts/check_floorplan.py --def $(RELEASE_12_FLOW)/final/asrc_slice.def \
+	  --floorplan-def $(RELEASE_12_FLOW)/floorplan/asrc_slice.def --chains $(RELEASE_12_FLOW)/place/scan_chains.txt \
+	  --flow $(RELEASE_12_DIR)/src/flow $(addprefix --lef ,$(CHECKS_LEF)) > $(RELEASE_12_START_DIR)/scan.txt 2>&1; \
+	  grep -A1 -E '^(PASS|FAIL) scan crossings' $(RELEASE_12_START_DIR)/scan.txt
+	grep -q 'hold buffers on scan links' $(RELEASE_12_START_DIR)/scan.txt
+	cat $(RELEASE_12_START_DIR)/sram_paths.rpt
