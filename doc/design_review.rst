@@ -318,3 +318,67 @@ to S5.
        budget check.
      - Port delays are set as shares of the period in the constraints.
      - the grade's port budget items in sign-off (run signoff-12)
+
+The plan of release 1.3, which takes the base's hold buffers back to their causes
+(scan chains stitched by gate group, SRAM clocks ahead of their registers), was read
+against the requirements and against the base's flow from the tree stage to the
+final stage. It gave rows H1 to H4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 33 32 22
+
+   * - Row
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - H1
+     - medium
+     - The clock tuning stage steps each SRAM's feed one threshold at a time
+       towards a target after the last hold repair. An SRAM that lands early
+       on its aim has its feed swapped to a slower threshold, its clock comes
+       later, and an input pin that the repair left unpadded because of the
+       early clock loses that margin where no repair follows. Release 1.2's
+       FF hold already fell from 15 ps at the repair to +7.3 ps in sign-off.
+     - The tuning stage aims each SRAM at its registers' mean less the
+       planned offset, the same aim as the tree stage, and the final stage
+       times FF hold again on the extracted layout after the tuning swaps and
+       stops below 5 ps.
+     - The SRAM section of the clock report (planned against measured
+       arrival, checked by ``make checks``), the final stage's FF hold
+       (run hold-3), and FF hold in sign-off (run signoff-13)
+   * - H2
+     - medium
+     - The rebuilt base is placed and its tree built anew, and its flow holds
+       setup only at 980 ps. The gate enables from ``out_ready`` had +23.8 ps
+       at 909 ps in release 1.2, so a small shift of the gate's lead passes
+       the base and fails the grade, and no round may touch a gate. A path
+       into an SRAM with a few ps at 980 ps fails 909 ps once the SRAM's
+       clock is early.
+     - The base's route and final stages time both port-started enables and
+       the SRAM inputs at 909 ps with the grade's constraints on extracted
+       parasitics, and stop below 10 ps and 30 ps. The offsets were planned
+       from release 1.2's paths and confirmed on the new base's layout.
+     - ``grade_floors.rpt`` of the route and final stages, the grade's start
+       record (runs hold-3 and grade-2)
+   * - H3
+     - minor
+     - The targets by kind do not add up without the SRAM offset: 500 on scan
+       links, 991 at SRAM pins, 661 on the pass-through and 442 elsewhere come
+       to 2,594, above the total of 2,430.
+     - The total binds, and the scan-link bound falls where the SRAM pins
+       keep more than half of their buffers.
+     - ``make hold-buffers`` in ``make signoff``, and ``make
+       hold-buffers-broken``
+   * - H4
+     - minor
+     - A scan link reversed on the tree stage's arrivals can come out the
+       other way after extraction, since branches shift by 7 to 17 ps by kind
+       between the two, and is padded again.
+     - A link is reversed only where the two groups' arrivals differ by more
+       than about 10 ps on the tuned, extracted layout. No link needed it: the
+       crossings carry 8 hold buffers in all on the new base, so none was
+       reversed.
+     - The crossing count of ``make check-floorplan`` and the scan-link
+       buffers of ``make hold-buffers`` (run hold-3)
