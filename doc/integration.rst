@@ -89,22 +89,18 @@ revisions' netlists, GDS and parasitics, and they change their leakage and switc
 power, so each revision's power and static drop come from its own sign-off run and
 not from the base's. The outline, the pins, the power grid and the clock tree are
 the same in every revision, and so is the abstract. The chip's floorplan and its
-supply connections on M8 and M9 therefore serve any of them. In release 1.1 the
-gated base already meets 940 ps, so the ECO round changed no cell and the two
-revisions' netlists, GDS and parasitics are the same (run eco-6); they differ only
-in the clock period of their constraints and models, and in power. In release 1.0
-the round swapped the threshold flavour of 68 cells and added 3 hold buffers (run
-eco-4).
+supply connections on M8 and M9 therefore serve any of them. In release 1.3 the
+940 ps revision's round swapped 100 cells to a faster threshold flavour and added or
+moved none (run eco-9), so against the base its netlist, GDS and parasitics differ in
+those cells, and its models only where one of them sits on a port path.
 
-The grade continues from the ECO revision's last round. Its rounds swapped 415
-cells to another threshold flavour (396 to SLVT), added 4 buffers and resized 3 hold
-cells, 422 of the base's 55,409 cells, and moved none (runs eco-7 and eco-8). So
-against the other two revisions its netlist, GDS and parasitics differ in those
-cells and their nets, and its models in the port paths through them: the skid
-register's input path from ``in_valid`` is one. Its setup at 909 ps holds +8.0 ps
-at SS and its FF hold +7.3 ps, the same worst hold end as the other revisions (run
-signoff-12). Its power and static drop are its own: the SLVT cells leak more, and
-every cell switches 3% more often than at 940 ps.
+The grade continues from the ECO revision's last round. Its rounds swapped 948 cells
+to another threshold flavour and resized 9 hold cells, 1,054 of the base's 51,215
+cells with round 1's, and added or moved none (run eco-10). So against the other two
+revisions its netlist, GDS and parasitics differ in those cells and their nets, and
+its models in the port paths through them. Its setup at 909 ps holds +6.1 ps at SS
+and its FF hold +10.2 ps (run signoff-13). Its power and static drop are its own: the
+SLVT cells leak more, and every cell switches 3% more often than at 940 ps.
 
 ``make views`` checks each folder once it is written, and fails unless:
 
@@ -136,8 +132,8 @@ lane field.
 Clock and timing
 ----------------
 
-The clock pin feeds one tree with a mean register arrival of about 237 ps at SS
-and 143 ps at FF (sign-off, run signoff-11), the same in every revision. Port
+The clock pin feeds one tree with a mean register arrival of about 251 ps at SS
+and 152 ps at FF (sign-off, run signoff-13), the same in every revision. Port
 budgets count from that mean arrival, so the chip-level tree must deliver ``clk`` to
 the block pin early by the same amount relative to the sinks that talk to the slice.
 The budgets are those of the specification: 40% of the period for the input stream
@@ -148,26 +144,29 @@ Release 1.1 gates the clocks of the register banks that hold on most cycles (the
 specification's clock gating section): 61 clock gates in all, 52 of them new. A gate
 sits above a small tree of its own, because a bank's bits are placed next to the
 logic that reads them, and it leads its registers by 48 to 136 ps. The gated and
-free-running registers are balanced to the same arrival, so the insertion delay at
-the register and SRAM clock pins is 219 to 255 ps at SS without derates (219 to 250
-ps in release 1.0), and the skew between registers that exchange data is 22.6 ps
-against the budget's 30 ps (run cts-3). Registers that capture from or launch to the
+free-running registers are balanced to the same arrival, and the skew between
+registers is 23.1 ps against the budget's 30 ps. The SRAMs are clocked ahead of the
+registers that they exchange data with, by 35 ps (history) and 60 ps (kernel) as
+planned, 30.8 to 60.2 ps as built, which gives their inputs hold in place of hold
+buffers; the insertion delay at the register and SRAM clock pins is therefore 192.9
+to 266.3 ps at SS without derates (run signoff-13, own clock report). Registers that capture from or launch to the
 ports are gated too: the framer's skid entry loads from the input stream, and the
 packer's FIFO entries drive the output stream. They keep the same budgets, and
-sign-off's check of the clock skew at port registers passes (at most 9.1 ps from the
-mean, against 49 ps, in run signoff-11). Two gate
+sign-off's check of the clock skew at port registers passes (at most 8.3 ps from the
+mean, against 49 ps, in run signoff-13). Two gate
 enables start at input ports, ``in_valid`` at the framer's skid and queue gates and
 ``out_ready`` at the packer's shift, and are timed by sign-off at the revision's
 period like any other path. For the chip this changes nothing at the pins; the
 block's clock power falls, as the next section gives.
 
 Hold at the inputs counts from a minimum input delay of 0 ps. The layout's hold
-repair holds 15 ps of room at every data input; in the extracted timing of the
-release's final stage (the layout of run signoff-11) the least hold slack from an
-input is +23.2 ps at FF, at the pass-through's first stage, whose registers sit next
-to their pins. A driver outside the block may therefore let its data change up to
-about 20 ps before the mean register clock edge, that is with a minimum input delay
-down to about -20 ps.
+repair holds 15 ps of room at every data input, and the 636 hold buffers on the
+pass-through's first stage, whose registers sit next to their pins, come from that
+(run hold-3). In sign-off's timing the least hold slack from an input is +15.1 ps
+at FF, at ``pass_in_data[125]`` into the first stage (run signoff-13; +18.8 ps in
+release 1.2). A driver outside the block may therefore let its data change up to
+about 15 ps before the mean register clock edge, that is with a minimum input delay
+down to about -15 ps.
 
 Reset and scan
 --------------
@@ -177,18 +176,21 @@ specification gives the exact entry and exit latencies, during which ``in_ready`
 ``out_valid`` are held low. In scan mode (``scan_mode`` high) the pin drives the
 internal reset directly. Eight scan chains run from ``scan_in[i]`` to
 ``scan_out[i]``, 1,254 or 1,255 flops each. The scan flops have only an inverted
-output, so the chains invert. The tester must take the inversion from the chain
-listing that the flow writes.
+output, so the chains invert. The tester must take the order and the inversion from
+the chain listing that the flow writes (``build/flow/place/scan_chains.txt``). From
+release 1.3 the chains are stitched gate group by gate group, so their order differs
+from release 1.2's and patterns must be generated again.
 
 Power
 -----
 
-The block's static drop at the workload's power is 1.53% on VDD and 1.39% on VSS in
-the base (118.8 mW at TT, 93.8 mW of it in the SRAMs, an estimate from their
-typical-only views), 1.58% and 1.45% in the ECO revision (122.0 mW at its faster
-clock) and 1.63% and 1.49% in the 1.1 GHz grade (124.6 mW), measured with ideal
-supplies on the block's M9 pins (run signoff-12). The
+The block's static drop at the workload's power is 1.47% on VDD and 1.43% on VSS in
+the base (118.5 mW at TT, 93.8 mW of it in the SRAMs, an estimate from their
+typical-only views), 1.53% and 1.49% in the ECO revision (121.6 mW at its faster
+clock) and 1.58% and 1.53% in the 1.1 GHz grade (124.3 mW), measured with ideal
+supplies on the block's M9 pins (run signoff-13). The
 limit of 3% is shared with the chip's grid above the block, so the chip has about
 1.4% of the supply left for its own grid at the slice's pins. The standard cells take
-25.0 mW of the base's power, against 31.5 mW in release 1.0, because of the clock
-gates (run release-1.1), and 27.0 mW of the grade's (run release-1.2).
+24.6 mW of the base's power, against 31.5 mW in release 1.0, because of the clock
+gates (run release-1.1) and the fewer hold buffers of release 1.3, and 26.6 mW of the
+grade's (run release-1.3).

@@ -577,16 +577,18 @@ is then given back to power. The ECO revision takes about 40 ps from every path
 (38.8 ps of period less uncertainty) by timing-ECO rounds on the frozen base,
 which may touch at most 4% of the standard cells. With the gated banks of release
 1.1 the power recovery left 29 ps at the tree stage and the worst slack rose by
-another 12.8 ps up to extraction, so the base came out about 40 ps inside 980 ps
-and already meets 940 ps without an edit (run eco-6).
+another 12.8 ps up to extraction, so that base came out about 40 ps inside 980 ps
+and met 940 ps without an edit (run eco-6). The release 1.3 base, with its chains by
+gate group, came out 22 ps inside in the flow and 32 ps in sign-off, and its 940 ps
+round swaps 100 cells (run eco-9).
 
 The 1.1 GHz grade, 909 ps, is a later stepping of the ECO revision. Its rounds
 continue from the ECO revision's last one on the same frozen base, count every
 touched cell against the base, hold cells included, and stay within the same 4%
-(2,216 of 55,409 cells). At 909 ps every path loses 31 ps against 940 ps, which
-left the base 29 ps short in the flow's extracted timing and 18 ps short in
-sign-off's, on carry chains in the lanes, the Horner stages and the tracker (run
-grade-1). Threshold swaps come first, on the cells that the most failing paths
+(2,048 of the release 1.3 base's 51,215 cells). At 909 ps every path loses 31 ps
+against 940 ps, which leaves the release 1.3 base 31 ps short in the flow's extracted
+timing on 287 ends, on carry chains in the lanes, the Horner stages and the tracker
+(run grade-2; release 1.2's base was 29 ps short on 124 ends, run grade-1). Threshold swaps come first, on the cells that the most failing paths
 share, and sizing or buffers only where a swap leaves an end short. Hold is
 repaired only at ends that miss, with the kit's hold cells. The clock network
 (tree buffers, clock gates and SRAM clock feeds) is never changed by a round.

@@ -62,3 +62,94 @@ at its 40%, because round 3 took the port's input hold cell down to HB1.
 Not covered: the grade's rounds moved no start cell, so sign-off's frozen exceptions
 for moved cells still have not been read on this base, and the views of the grade were
 checked in the same clone as the run, after it, not inside ``make signoff``.
+
+Release notes
+-------------
+
+The README's section on the release and its status, as they stood at release 1.2:
+
+Release 1.2 is commit f677780, which adds the records of run signoff-12 to commit
+3118767. It adds the 1.1 GHz grade, a third revision at 909 ps made by two scripted
+ECO rounds on the frozen release 1.1 base that continue from the 940 ps revision's
+round 1: threshold swaps on the cells that most failing paths share, and hold cells
+resized on a port path, 422 of the 2,216 cells that the specification's 4% allows. Its
+figures come from one ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of
+commit 3118767 (run signoff-12, ``runs/signoff-12.rst``), which rebuilt the three
+revisions from the sources, ran the whole sign-off of each and the own checks, and
+renewed the recorded figures. The base and the 940 ps revision came out with release
+1.1's content stamps and final DEFs. The release commit adds to 3118767 only records,
+documents and the checks of the round script on faulty inputs. Release 1.1 (commit
+29cd5eb) and 1.0 (96b2536) are described in their records, ``runs/release-1.1.rst`` and
+run signoff-8. Paths through the SRAMs and the SRAM power rest on the macros' typical-
+only views, so those figures are estimates.
+
+Closed: the three revisions give SIGNOFF PASS in signoff-12, and every own check
+passes. The grade's start was recorded before any edit (run grade-1): 124 failing ends
+and -29.1 ps in the flow's extracted timing, 71 ends and -18.4 ps in sign-off's, all
+logic in the lanes' carry chains, the Horner stages and the tracker's adders, with no
+end that a swap could not reach and no FF hold end that the planned swaps would push
+under the margin. Round 2 swapped 415 cells (396 to SLVT), first the ones that most
+failing paths share, and the repair padded four scan links whose launch flops it left
+SLVT (run eco-7). Round 3 resized three hold cells on the ``in_valid`` path to the skid register,
+the worst sign-off end after round 2, from +2.4 to +110.0 ps (run eco-8). The grade
+touched 422 of the base's 55,409 cells and moved none. Every clock-network cell is
+locked and marked do-not-touch in each round, a round that changes one stops, and so
+does a round past the 4% limit, before it writes its database (``make
+grade-round-broken``); the exception generator refuses a clock-network cell (``make
+grade-frozen-broken``). Each round is proven
+equivalent to the base's netlist with registers paired, and its supply wiring
+compared with the base's on every layer (``make supply-check``, which fails on a moved
+rail and a deleted via in ``make supply-check-broken``). ``make views`` writes and checks
+the hand-off views of the three revisions (41 of 41, 42 of 42 and 42 of 42 items of
+the views check).
+
+RTL freeze was declared at commit 6fe0425. The clock gates of release 1.1 are an RTL
+change after the freeze, with the power record (run power-1) as its reason; function,
+ports, outline, macro placement and power grid are as released. The outline is die
+257.256 x 118.800 um (30,562 um2), core 252.936 x 114.480 um (28,956 um2).
+
+Open items and known weaknesses, the first also listed in ``signoff/pending``:
+
+- Both ECO revisions are timed with the base's 29.4 ps of setup uncertainty, which
+  the specification's limits hold for ``clk`` in every revision, where 3% of the
+  period would be 28.2 ps at 940 ps and 27.3 ps at 909 ps. It is the stricter
+  figure, and it is met.
+- The grade's setup holds +8.0 ps in sign-off, and its worst end in the flow's
+  extracted timing, which the rounds judged by, +0.3 ps. On the unedited base the flow
+  read 11 ps less than sign-off; on the swapped lane paths the two come within a few
+  ps of each other, so the grade has less in hand than its sign-off figure suggests.
+- FF hold is thin in every revision: +7.3 ps on the write data of kernel SRAM A,
+  whose model asks for 50 ps. No swap can help there, and the clock tuning of the
+  base does not weigh hold.
+- The base carries 4,984 hold buffers, twice release 1.0's. 2,870 of them pad scan
+  links, and 2,735 of those links join flops behind different clock gates, because
+  the chains are stitched by location across the gated banks (run grade-1). The
+  grade adds 4. This count is the input to the next area job.
+- The repair's swap step in round 2 padded four scan links that did not miss hold in
+  the flow (BUFx2 cells, now 24.7 to 29.7 ps at FF); they count among the touched
+  cells.
+- No ECO round has moved a start cell, so sign-off's reading of the exceptions for
+  moved cells, which the generator would write, has not run on this base.
+- The four-state reset check of a routed netlist judges ``scan_out`` at the RTL's
+  constant in functional mode: there each pin follows the last flop of a chain, a
+  register without reset, and is unknown until data reaches it.
+- The gates lead their registers by 48 to 136 ps, not by tens of ps as the plan has
+  it, because a bank's bits spread over up to 100 um and each gate drives a small
+  tree of its own (run cts-3).
+- The equivalence of release 1.1 with release 1.0 holds only with the clock gates
+  read as enables; as plain cells the proof ends undecided.
+- The maximum delay from ``rst_n`` is tighter than its written reason reads, and the
+  flow's own mode keeps that path out of its view; only sign-off times it.
+- At ``LANES`` = 4 the workload is bit-exact against the model with 1,024 cycles per
+  instant (run bench-3, in ``make ci``), but the tracker scales the write position for
+  512-cycle instants, so the 4-lane option's loop error grows to about one sample.
+- RVT is the main threshold flavour (82% of cells), where the plan names LVT (run
+  vt-1).
+- Mutant 101 of the sign-off's default draw survives (run bench-2); a formal proof
+  that no output reads it did not finish. One control mutant is caught only by the
+  extra run ``long``.
+- The sign-off's RTL check settles 582 of 31,483 compare points (lane partial products)
+  on random cycles; the own equivalence check proves the whole netlist, with ``scan_en``
+  at 0 and the scan outputs left out.
+
+The design is flat, one level, so flat timing across a hierarchy does not apply.

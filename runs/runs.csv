@@ -43,3 +43,10 @@ eco-7,grade round 2 at 909 ps: shared-cell threshold swaps (415 swapped and 4 ad
 eco-8,grade round 3 at 909 ps: three hold cells on the in_valid path to the skid register resized (422 of 2216 touched),SS FF extracted,+0.3 / +8.0,0,+9.6 / +7.3,,0,55413,16890,58,12.7,81.6,5.7,runs/eco-8.rst
 signoff-12,release 1.2: whole sign-off of the three revisions (980 / 940 / 909 ps) from a clean checkout of 3118767,SS TT FF,+46.2 / +12.6 / +8.0,0,+7.3,,0,55409 / 55409 / 55413,16890 / 16890 / 16890,58,12.7,81.6,5.7,runs/signoff-12.rst
 release-1.2,the 940 ps revision against the 1.1 GHz grade: timing; power; thresholds; ports; touched cells,TT,+12.6 / +8.0,0,+7.3,,0,55409 / 55413,16890,58,12.7,81.6,5.7,runs/release-1.2.rst
+hold-2,start of release 1.3: release 1.2's base read for the causes of its 4984 hold buffers (3607 scan crossings carry 2750; SRAM paths at 909 ps),SS FF extracted,,,+9.6,,0,55409,16890,58,13.3,81.7,5.0,runs/hold-2.rst
+hold-3,release 1.3 base: chains by gate group and SRAM clocks 35 / 60 ps early (1290 hold buffers; 82 crossings; three attempts),SS FF extracted,+22.0,0,+12.8,1,0,51215,16577,57,11.4,84.8,3.8,runs/hold-3.rst
+grade-2,grade start on the release 1.3 base at 909 ps before any edit (287 failing ends),SS FF extracted,-31.0,-4084.9,+12.8,,0,51215,16577,57,11.4,84.7,3.9,runs/grade-2.rst
+eco-9,940 ps round 1 on the release 1.3 base: 100 threshold swaps (100 of 2048 touched),SS FF extracted,-0.0,0,+12.8,,0,51215,16577,57,11.4,84.7,3.9,runs/eco-9.rst
+eco-10,grade rounds 2 and 3 on the release 1.3 base: 948 swaps and 9 hold cells resized (1054 of 2048 touched),SS FF extracted,-0.0,0,+10.3,,0,51215,16577,57,10.3,84.2,5.6,runs/eco-10.rst
+signoff-13,release 1.3: whole sign-off of the three revisions (980 / 940 / 909 ps) from a clean checkout of 18d108e,SS TT FF,+32.4 / +6.7 / +6.1,0,+11.9 / +11.9 / +10.2,,0,51215 / 51215 / 51215,16577 / 16577 / 16577,57,11.4 / 11.4 / 10.3,84.8 / 84.7 / 84.2,3.8 / 3.9 / 5.6,runs/signoff-13.rst
+release-1.3,release 1.2 against release 1.3 for each revision: hold buffers; crossings; SRAM offsets; timing; power; touched cells,SS TT FF,+32.4 / +6.7 / +6.1,0,+11.9 / +11.9 / +10.2,,0,51215 / 51215 / 51215,16577,57,11.4,84.8,3.8,runs/release-1.3.rst

@@ -19,87 +19,97 @@ The routed block is 257.3 x 118.8 um. The two kernel stores stand in the west ne
 the framer and tracker, the eight lane tiles of two history banks each line the north
 and south edges, and the lane datapaths fill the band between the rows.
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is commit f677780, which adds the records of run signoff-12 to commit
-3118767. It adds the 1.1 GHz grade, a third revision at 909 ps made by two scripted
-ECO rounds on the frozen release 1.1 base that continue from the 940 ps revision's
-round 1: threshold swaps on the cells that most failing paths share, and hold cells
-resized on a port path, 422 of the 2,216 cells that the specification's 4% allows. Its
-figures come from one `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of
-commit 3118767 (run signoff-12, `runs/signoff-12.rst`), which rebuilt the three
-revisions from the sources, ran the whole sign-off of each and the own checks, and
-renewed the recorded figures. The base and the 940 ps revision came out with release
-1.1's content stamps and final DEFs. The release commit adds to 3118767 only records,
-documents and the checks of the round script on faulty inputs. Release 1.1 (commit
-29cd5eb) and 1.0 (96b2536) are described in their records, `runs/release-1.1.rst` and
-run signoff-8. Paths through the SRAMs and the SRAM power rest on the macros' typical-
-only views, so those figures are estimates.
+Release 1.3 is commit RELEASE_COMMIT, which adds the records of run signoff-13 to commit
+18d108e. It rebuilds the base with its hold buffers taken back to their causes: the
+scan chains are stitched gate group by gate group, so that few links cross from one
+clock gate's flops to another's, and each SRAM's clock comes a planned offset ahead
+of the registers that it exchanges data with, 35 ps for the history banks and 60 ps
+for the kernel stores, which gives their input pins the hold that buffers gave
+before. The base needs 1,290 hold buffers instead of 4,984. The RTL, constraints,
+limits, outline, pins, macro placement and power grid are release 1.2's, and the new
+base is proven equivalent to release 1.2's with flops and clock gates paired. The
+940 ps revision and the 1.1 GHz grade are made again by their unchanged round
+scripts on the new base. The figures come from one `make signoff
+SIGNOFF_FLAGS=--record` on a clean checkout of commit 18d108e (run signoff-13,
+`runs/signoff-13.rst`), which rebuilt the three revisions from the sources, ran the
+whole sign-off of each and the own checks, and renewed the recorded figures. The
+release commit adds to 18d108e only records and documents. Release 1.2 against 1.3,
+revision by revision, is in `runs/release-1.3.rst`.
+
+Release 1.2 (commit f677780) is rebuilt, with its sign-off, by `make signoff` on a
+checkout of commit 3118767, whose build inputs it has; `make release-1.2-base`
+rebuilds its base alone from this checkout into `build/release-1.2`. Releases 1.2,
+1.1 (29cd5eb) and 1.0 (96b2536) are described in their records,
+`runs/release-1.2.rst`, `runs/release-1.1.rst` and run signoff-8. Paths through the
+SRAMs and the SRAM power rest on the macros' typical-only views, so those figures
+are estimates.
 
 ## Targets and results
 
-All figures are from run signoff-12, the three revisions side by side.
+All figures are from run signoff-13, the three revisions side by side.
 
 | Target | Specification | Base, 980 ps | ECO revision, 940 ps | 1.1 GHz grade, 909 ps |
 |---|---|---|---|---|
 | Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
-| Setup at SS with 5% OCV | met | +46.2 ps | +12.6 ps | +8.0 ps |
-| Hold at SS and FF | met | +24.7 ps SS, +7.3 ps FF | +24.7 ps SS, +7.3 ps FF | +24.8 ps SS, +7.3 ps FF |
-| Shift mode (10 ns) setup, hold at FF | met | +1,251 ps, +7.3 ps | +1,251 ps, +7.3 ps | +1,251 ps, +7.3 ps |
+| Setup at SS with 5% OCV | met | +32.4 ps | +6.7 ps | +6.1 ps |
+| Hold at SS and FF | met | +32.0 ps SS, +11.9 ps FF | +32.0 ps SS, +11.9 ps FF | +28.1 ps SS, +10.2 ps FF |
+| Worst FF hold of the base | at least +7.3 ps | +11.9 ps | | |
+| Shift mode (10 ns) setup, hold at FF | met | +1,156 ps, +11.9 ps | +1,156 ps, +11.9 ps | +1,156 ps, +10.2 ps |
 | Input stream and strobe inputs | 40% of the period | met, 392 ps | met, 376 ps | met, 363.6 ps |
 | Output stream | 50% | met, 490 ps | met, 470 ps | met, 454.5 ps |
 | Pass-through in and out | 45% each | met, 441 ps | met, 423 ps | met, 409.05 ps |
 | Cycles per output instant (bench) | at most 512 | 512 at 0.98 ns | 512 at 0.94 ns | 512 at 0.909 ns |
 | Period goal | at most the revision's | | 0.94 ns | 0.909 ns |
-| Standard cells placed | planned 48,000 logic cells | 55,409 (44,367 logic) | 55,409 | 55,413 |
-| SLVT share of cells | at most 35% (base aim 30%) | 5.0% | 5.0% | 5.7% |
-| ECO cells touched, from the base | at most 4% (2,216) | | 0 (no end failed at 940 ps) | 422 (round 2: 419, round 3: 3) |
-| Static IR drop, worst rail | at most 3% | VDD 1.53%, VSS 1.39% | VDD 1.58%, VSS 1.45% | VDD 1.63%, VSS 1.49% |
-| Power at TT, workload | recorded | 118.8 mW (SRAMs 93.8 mW, estimate) | 122.0 mW (SRAMs 95.9 mW) | 124.6 mW (SRAMs 97.7 mW) |
-| Standard-cell power at TT, workload | at most 28.3 mW (10% below release 1.0) | 25.0 mW | 26.1 mW | 27.0 mW |
-| Utilization at the floorplan | 52% | 51.7% | same outline | same outline |
+| Standard cells placed | planned 48,000 logic cells | 51,215 (44,367 logic) | 51,215 | 51,215 |
+| Hold buffers, all | at most 2,430 in the base | 1,290 | 1,290 | 1,290 |
+| Hold buffers on scan links, at SRAM pins | at most 500, at most 495 | 164, 92 | 164, 92 | 164, 92 |
+| Scan links between clock groups | at most 100 | 82 (release 1.2: 3,607) | same chains | same chains |
+| SLVT share of cells | at most 35% (base aim 30%) | 3.8% | 3.9% | 5.6% |
+| ECO cells touched, from the base | at most 4% (2,048) | | 100 (round 1) | 1,054 (round 1: 100, round 2: 948, round 3: 9) |
+| Static IR drop, worst rail | at most 3% | VDD 1.47%, VSS 1.43% | VDD 1.53%, VSS 1.49% | VDD 1.58%, VSS 1.53% |
+| Power at TT, workload | recorded | 118.5 mW (SRAMs 93.8 mW, estimate) | 121.6 mW (SRAMs 95.9 mW) | 124.3 mW (SRAMs 97.7 mW) |
+| Standard-cell power at TT, workload | at most 25.0 mW in the base | 24.6 mW | 25.7 mW | 26.6 mW |
+| Utilization at the floorplan | 52% | 51.8% | same outline | same outline |
 | Outline | 2.2 : 1, east-west | die 257.256 x 118.800 um | same | same |
-| Clock skew (timing budget) | 30 ps | 22.6 ps without derates | same tree | same tree |
-| Clock insertion delay | recorded | 221.4 to 250.5 ps without derates | same tree | same tree |
+| Clock skew between registers (timing budget) | 30 ps | 23.1 ps without derates | same tree | same tree |
+| SRAM clocks ahead of their registers' mean | 35 ps history, 60 ps kernel, planned | 30.8 to 60.2 ps without derates | same tree | same tree |
+| Clock insertion delay | recorded | 192.9 to 266.3 ps without derates, SRAMs included | same tree | same tree |
 | Pass-through stages | exactly two | two, all 257 bits | same | two, all 257 bits |
 | Supply wiring against the base | unchanged | | 67,983 shapes the same | 67,983 shapes the same |
 | DRC, LVS, router violations | clean | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 |
-| Equivalence | proved | final netlist and RTL, `scan_en` at 0 | round 1 and the base's netlist, registers paired | rounds 2 and 3 and the base's netlist, registers paired; round 3 and RTL |
+| Equivalence | proved | final netlist and RTL, `scan_en` at 0; and release 1.2's base, flops and gates paired | round 1 and the base's netlist, registers paired; round 1 and RTL | rounds 2 and 3 and the base's netlist, registers paired; round 3 and RTL |
 | Coverage, lines and branches | 90% | 100%, 100% | 100%, 100% | 100%, 100% |
 | Mutants, all and control | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 |
 
-The own checks ran on the same layouts in the same run: on the base, floorplan, scan
-shift of all eight chains, four-state reset, SLVT share, cell count, pass-through
-stages, outline, clock skew and insertion delay, and the equivalence of the final
-netlist with the RTL and of the 940 ps revision's round with the base; on the grade's
-last round, the same checks with the four-state reset simulated on its routed
-netlist, and each round's equivalence with the base; and for every round of both ECO
-revisions, the supply wiring against the base. Sign-off's DRC deck ran on 63 of the
-die's 312 windows, as it draws them. The 940 ps revision against the grade, with
-power, thresholds, port paths and touched cells round by round, is in
-`runs/release-1.2.rst`.
+The own checks ran on the same layouts in the same run: on the base and on the last
+round of each ECO revision, floorplan and scan targets with the crossings, scan shift
+of all eight chains, four-state reset (on the RTL for the base, on the routed netlist
+for each round), SLVT share, cell count, pass-through stages, outline, clock skew,
+insertion delay and the SRAMs' offsets, and the equivalence with the RTL; each round's
+equivalence with the base, registers paired, and its supply wiring against the base;
+the hold buffers of every revision by kind, with the base held to the targets above
+(`make hold-buffers`); and the base against release 1.2's. Sign-off's DRC deck ran on
+63 of the die's 312 windows, as it draws them.
 
 ## Status
 
-Closed: the three revisions give SIGNOFF PASS in signoff-12, and every own check
-passes. The grade's start was recorded before any edit (run grade-1): 124 failing ends
-and -29.1 ps in the flow's extracted timing, 71 ends and -18.4 ps in sign-off's, all
-logic in the lanes' carry chains, the Horner stages and the tracker's adders, with no
-end that a swap could not reach and no FF hold end that the planned swaps would push
-under the margin. Round 2 swapped 415 cells (396 to SLVT), first the ones that most
-failing paths share, and the repair padded four scan links whose launch flops it left
-SLVT (run eco-7). Round 3 resized three hold cells on the `in_valid` path to the skid register,
-the worst sign-off end after round 2, from +2.4 to +110.0 ps (run eco-8). The grade
-touched 422 of the base's 55,409 cells and moved none. Every clock-network cell is
-locked and marked do-not-touch in each round, a round that changes one stops, and so
-does a round past the 4% limit, before it writes its database (`make
-grade-round-broken`); the exception generator refuses a clock-network cell (`make
-grade-frozen-broken`). Each round is proven
-equivalent to the base's netlist with registers paired, and its supply wiring
-compared with the base's on every layer (`make supply-check`, which fails on a moved
-rail and a deleted via in `make supply-check-broken`). `make views` writes and checks
-the hand-off views of the three revisions (41 of 41, 42 of 42 and 42 of 42 items of
-the views check).
+Closed: the three revisions give SIGNOFF PASS in signoff-13, every own check passes,
+and the base meets every hold target. The start record on release 1.2 (run hold-2)
+traced its 4,984 hold buffers: 2,887 on scan links, 2,750 of them on the 3,607 links
+that crossed from one clock group to another, and 991 at SRAM pins whose clocks stood
+at their registers' mean. It gave the SRAM offsets from the paths at 909 ps: the
+history banks' write data had 71.7 ps of setup and must keep 30 ps. On the new base
+(run hold-3) the chains cross 82 times and those links carry 8 buffers; the kernel
+stores need no hold buffer and the history banks 92. The base's route and final
+stages time the `in_valid` and `out_ready` gate enables and the SRAM inputs at 909 ps
+and stop below 10 and 30 ps (+85.3, +24.3 and +87.8 ps at the final stage), and the
+final stage times FF hold again after the clock tuning swaps. The 940 ps revision now
+needs a round (100 threshold swaps, run eco-9) and the grade touches 1,054 of the
+2,048 cells that its 4% allows (run eco-10, start in run grade-2). No link needed to be
+reversed after the tree. `make views` writes and checks the hand-off views of the
+three revisions.
 
 RTL freeze was declared at commit 6fe0425. The clock gates of release 1.1 are an RTL
 change after the freeze, with the power record (run power-1) as its reason; function,
@@ -112,28 +122,34 @@ Open items and known weaknesses, the first also listed in `signoff/pending`:
   the specification's limits hold for `clk` in every revision, where 3% of the
   period would be 28.2 ps at 940 ps and 27.3 ps at 909 ps. It is the stricter
   figure, and it is met.
-- The grade's setup holds +8.0 ps in sign-off, and its worst end in the flow's
-  extracted timing, which the rounds judged by, +0.3 ps. On the unedited base the flow
-  read 11 ps less than sign-off; on the swapped lane paths the two come within a few
-  ps of each other, so the grade has less in hand than its sign-off figure suggests.
-- FF hold is thin in every revision: +7.3 ps on the write data of kernel SRAM A,
-  whose model asks for 50 ps. No swap can help there, and the clock tuning of the
-  base does not weigh hold.
-- The base carries 4,984 hold buffers, twice release 1.0's. 2,870 of them pad scan
-  links, and 2,735 of those links join flops behind different clock gates, because
-  the chains are stitched by location across the gated banks (run grade-1). The
-  grade adds 4. This count is the input to the next area job.
-- The repair's swap step in round 2 padded four scan links that did not miss hold in
-  the flow (BUFx2 cells, now 24.7 to 29.7 ps at FF); they count among the touched
-  cells.
+- The new base holds setup at 980 ps with +32.4 ps in sign-off, against +46.2 ps in
+  release 1.2, so both ECO revisions have less in hand: +6.7 ps at 940 ps and +6.1 ps
+  at 909 ps, where the rounds close every end to about 0 ps in the flow's extracted
+  timing. The group chains pull each gate's flops together in the second placement,
+  which read -181 ps at placement with ideal clocks; the tree stage's repair
+  recovered it. Stitching after that placement was tried and kept less setup (run
+  hold-3).
+- The group chains are longer: 45.9 mm from flop to flop against 31.8 mm, and the
+  shift mode keeps 94 ps less at 10 ns (still +1,156 ps).
+- 636 hold buffers remain on the pass-through's first stage, which follow from the
+  limits' minimum input delay of 0%, and 398 at other functional ends. The worst FF
+  hold is a scan link in the framer, +11.9 ps in the base and +10.2 ps in the grade.
+- The SRAMs land 7.1 ps short of to 2.9 ps beyond their planned offsets; the tree
+  stage reaches them by choosing among tree nets up to five levels above the leaves.
+- The final stage stops on FF hold below 5 ps in the flow's own timing, which reads
+  FF hold about 2 ps above sign-off; the sign-off target of +7.3 ps is checked after
+  sign-off by `make hold-buffers`.
+- The grade's new start was taken in the flow only (run grade-2); release 1.2's also
+  had sign-off's timing of the unedited base at 909 ps (run grade-1).
 - No ECO round has moved a start cell, so sign-off's reading of the exceptions for
   moved cells, which the generator would write, has not run on this base.
 - The four-state reset check of a routed netlist judges `scan_out` at the RTL's
   constant in functional mode: there each pin follows the last flop of a chain, a
   register without reset, and is unknown until data reaches it.
-- The gates lead their registers by 48 to 136 ps, not by tens of ps as the plan has
-  it, because a bank's bits spread over up to 100 um and each gate drives a small
-  tree of its own (run cts-3).
+- The gates lead their registers by 48 to 136 ps in release 1.1's measure (run
+  cts-3), not by tens of ps as the plan has it, because a bank's bits spread over up
+  to 100 um and each gate drives a small tree of its own. The new tree was not
+  measured again for it.
 - The equivalence of release 1.1 with release 1.0 holds only with the clock gates
   read as enables; as plain cells the proof ends undecided.
 - The maximum delay from `rst_n` is tighter than its written reason reads, and the
@@ -141,7 +157,7 @@ Open items and known weaknesses, the first also listed in `signoff/pending`:
 - At `LANES` = 4 the workload is bit-exact against the model with 1,024 cycles per
   instant (run bench-3, in `make ci`), but the tracker scales the write position for
   512-cycle instants, so the 4-lane option's loop error grows to about one sample.
-- RVT is the main threshold flavour (82% of cells), where the plan names LVT (run
+- RVT is the main threshold flavour (85% of cells), where the plan names LVT (run
   vt-1).
 - Mutant 101 of the sign-off's default draw survives (run bench-2); a formal proof
   that no output reads it did not finish. One control mutant is caught only by the
@@ -179,6 +195,9 @@ equal to the RTL and runs the early sign-off on the placed layout.
 | `make grade-round0` | the base's final layout as round0, for sign-off's timing at 909 ps |
 | `make grade-equivalence`, `make grade-checks` | each grade round's netlist against the base's, registers paired, and the own checks on its last round |
 | `make supply-check` | the supply wiring of every ECO round against the base's, layer by layer |
+| `make hold-buffers` | hold buffers by kind and unit in every revision, the base held to its targets (after a sign-off run) |
+| `make eco-checks` | the own checks on the 940 ps revision's last round |
+| `make release-1.2-base`, `make release-1.2-equivalence`, `make release-1.2-start` | release 1.2's base rebuilt from its commit, the new base proven equivalent to it, and the start record on it |
 | `make views` | the hand-off views of the three revisions in `build/views/base`, `eco` and `grade` |
 | `make release-equivalence` | this release's final netlist against release 1.0's, registers paired (`RELEASE_10_DIR` names a rebuild of release 1.0) |
 | `make power-breakdown`, `make load-count` | power by part and unit from a sign-off run's per-instance table, and the count of the gated banks' loads (`POWER_INPUTS` names the run) |
