@@ -21,7 +21,7 @@ and south edges, and the lane datapaths fill the band between the rows.
 
 ## Release 1.3
 
-Release 1.3 is commit RELEASE_COMMIT, which adds the records of run signoff-13 to commit
+Release 1.3 is commit 0077dc8, which adds the records of run signoff-13 to commit
 18d108e. It rebuilds the base with its hold buffers taken back to their causes: the
 scan chains are stitched gate group by gate group, so that few links cross from one
 clock gate's flops to another's, and each SRAM's clock comes a planned offset ahead
