@@ -99,3 +99,4 @@ eco-stage: $(ECO_FINAL_DIR)/asrc_slice.odb
 
 eco-checks: eco-stage
 	$(MAKE) -k check-floorplan scan-shift xcheck-netlist check-targets equivalence CHECK_STAGE=eco CLOCK_STAGE=eco
+	$(MAKE) eco-clock-check

@@ -150,3 +150,24 @@ grade-round-broken: $(ECO_FINAL_DIR)/asrc_slice.odb $(GRADE_SDC) $(GRADE_DIR)/st
 	@$(EXPECT_FAILURE) $(GRADE_ROUND_BROKEN)/limit.log 'cells touched since the base, over the limit of [0-9]+; no database written' -- \
 	  bash -c '$(call GRADE_BROKEN_ROUND,limit,base_cells.txt)'
 	test ! -e $(GRADE_ROUND_BROKEN)/limit/out/round2/asrc_slice.odb
+
+# The 940 ps revision's round script does not lock the clock network, as the grade's
+# does, so its last round's clock-network cells (the grade start's list) are compared
+# with the base's, master and place
+ECO_CLOCK_CELLS := $(GRADE_DIR)/start/clock_cells.txt
+ECO_CLOCK_CHECK = awk 'NR == FNR {clock[$$1]; next} FILENAME == ARGV[2] && ($$1 in clock) {base[$$1] = $$0; next} \
+  ($$1 in clock) {seen++; if (base[$$1] != $$0) {changed++; print "changed: " base[$$1] " -> " $$0}} \
+  END {print seen " clock-network cells of " length(clock) " compared, " changed + 0 " changed"; exit (changed || seen != length(clock))}'
+
+.PHONY: eco-clock-check eco-clock-check-broken
+
+eco-clock-check: $(ECO_FINAL_DIR)/asrc_slice.odb $(GRADE_DIR)/start/estimate.rpt
+	$(ECO_CLOCK_CHECK) $(ECO_CLOCK_CELLS) $(ECO_BASE_CELLS) $(ECO_FINAL_DIR)/cells.txt
+
+# A copy of the round's cell table with one clock buffer swapped to another flavour
+eco-clock-check-broken: $(ECO_FINAL_DIR)/asrc_slice.odb $(GRADE_DIR)/start/estimate.rpt
+	mkdir -p $(CHECKS_DIR)/eco-clock-broken
+	awk '!done && $$1 ~ /^clkbuf_/ {sub(/_L$$/, "_SL", $$2); done = 1} {print}' $(ECO_FINAL_DIR)/cells.txt \
+	  > $(CHECKS_DIR)/eco-clock-broken/cells.txt
+	@$(EXPECT_FAILURE) $(CHECKS_DIR)/eco-clock-broken/check.log '^changed: clkbuf_' ' 1 changed$$' -- \
+	  $(ECO_CLOCK_CHECK) $(ECO_CLOCK_CELLS) $(ECO_BASE_CELLS) $(CHECKS_DIR)/eco-clock-broken/cells.txt
