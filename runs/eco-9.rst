@@ -21,6 +21,13 @@ missed hold, so no hold cell was added, and no cell moved or was added::
   threshold swapped                 100      100
   touched                           100      100  0.20% of the base
 
+The round script is release 1.0's and does not lock the clock network, as the grade's
+round script does. Its 668 clock-network cells (the grade start's list) were compared
+with the base's after the round, master and place, with ``make eco-clock-check``, added
+after run signoff-13 and run in the working clone on layouts built from the same
+inputs: 668 compared, 0 changed. ``make eco-clock-check-broken`` (one clock buffer
+swapped to SLVT in a copy of the cell table) fails it.
+
 The round's netlist is proven equivalent to the base's with registers paired
 (``make eco-equivalence``), its supply wiring matches the base's (``make
 supply-check``), and the own checks pass on it (``make eco-checks``: floorplan and

@@ -141,6 +141,10 @@ Open items and known weaknesses, the first also listed in `signoff/pending`:
   sign-off by `make hold-buffers`.
 - The grade's new start was taken in the flow only (run grade-2); release 1.2's also
   had sign-off's timing of the unedited base at 909 ps (run grade-1).
+- The 940 ps revision's round script does not lock the clock network, as the grade's
+  does. Its round changed none of the 668 clock-network cells (`make
+  eco-clock-check`, added to `make eco-checks` after run signoff-13 and run beside
+  it on the same layouts), and sign-off's exception check refuses a moved one.
 - No ECO round has moved a start cell, so sign-off's reading of the exceptions for
   moved cells, which the generator would write, has not run on this base.
 - The four-state reset check of a routed netlist judges `scan_out` at the RTL's
@@ -196,7 +200,7 @@ equal to the RTL and runs the early sign-off on the placed layout.
 | `make grade-equivalence`, `make grade-checks` | each grade round's netlist against the base's, registers paired, and the own checks on its last round |
 | `make supply-check` | the supply wiring of every ECO round against the base's, layer by layer |
 | `make hold-buffers` | hold buffers by kind and unit in every revision, the base held to its targets (after a sign-off run) |
-| `make eco-checks` | the own checks on the 940 ps revision's last round |
+| `make eco-checks` | the own checks on the 940 ps revision's last round, and its clock-network cells against the base's |
 | `make release-1.2-base`, `make release-1.2-equivalence`, `make release-1.2-start` | release 1.2's base rebuilt from its commit, the new base proven equivalent to it, and the start record on it |
 | `make views` | the hand-off views of the three revisions in `build/views/base`, `eco` and `grade` |
 | `make release-equivalence` | this release's final netlist against release 1.0's, registers paired (`RELEASE_10_DIR` names a rebuild of release 1.0) |
