@@ -144,7 +144,8 @@ Open items and known weaknesses, the first also listed in `signoff/pending`:
 - The 940 ps revision's round script does not lock the clock network, as the grade's
   does. Its round changed none of the 668 clock-network cells (`make
   eco-clock-check`, added to `make eco-checks` after run signoff-13 and run beside
-  it on the same layouts), and sign-off's exception check refuses a moved one.
+  it on the same layouts), and the exception check in `make signoff` refuses a moved
+  or removed one.
 - No ECO round has moved a start cell, so sign-off's reading of the exceptions for
   moved cells, which the generator would write, has not run on this base.
 - The four-state reset check of a routed netlist judges `scan_out` at the RTL's
