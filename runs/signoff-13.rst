@@ -93,7 +93,7 @@ Beside it
 ---------
 
 In the same clone after the run, ``make views`` wrote and checked the three folders
-(see the README). In the working clone, on layouts built from the same inputs, the
+(41 of 41, 42 of 42 and 42 of 42 items). In the working clone, on layouts built from the same inputs, the
 broken-input checks each failed as they should: ``make checks-broken`` (with the
 interleaved chain list, which gives 6,848 crossings), ``make hold-buffers-broken``
 (a table over the scan-link bound without its SRAM rows, and a sign-off report with
@@ -102,3 +102,6 @@ interleaved chain list, which gives 6,848 crossings), ``make hold-buffers-broken
 limit), ``make grade-checks-broken`` and ``make eco-equivalence-broken``.
 ``make power-breakdown`` split this run's per-instance power by part (run
 release-1.3).
+Continuous integration (``.ci/run``, which runs ``make ci``) passed on a clean clone
+of commit abc6d77, whose README names the release, with an empty HOME in 10 minutes
+25 seconds, including the crossing check on the placed layout (82 of at most 100).

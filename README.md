@@ -109,7 +109,8 @@ final stage times FF hold again after the clock tuning swaps. The 940 ps revisio
 needs a round (100 threshold swaps, run eco-9) and the grade touches 1,054 of the
 2,048 cells that its 4% allows (run eco-10, start in run grade-2). No link needed to be
 reversed after the tree. `make views` writes and checks the hand-off views of the
-three revisions.
+three revisions (41 of 41, 42 of 42 and 42 of 42 items, in the clone of run
+signoff-13).
 
 RTL freeze was declared at commit 6fe0425. The clock gates of release 1.1 are an RTL
 change after the freeze, with the power record (run power-1) as its reason; function,
