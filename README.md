@@ -35,8 +35,10 @@ scripts on the new base. The figures come from one `make signoff
 SIGNOFF_FLAGS=--record` on a clean checkout of commit 18d108e (run signoff-13,
 `runs/signoff-13.rst`), which rebuilt the three revisions from the sources, ran the
 whole sign-off of each and the own checks, and renewed the recorded figures. The
-release commit adds to 18d108e only records and documents. Release 1.2 against 1.3,
-revision by revision, is in `runs/release-1.3.rst`.
+release commit adds to 18d108e only records and documents, and later commits add
+records, documents and the comparison of the 940 ps round's clock-network cells with
+the base's (`make eco-clock-check`). Release 1.2 against 1.3, revision by revision,
+is in `runs/release-1.3.rst`.
 
 Release 1.2 (commit f677780) is rebuilt, with its sign-off, by `make signoff` on a
 checkout of commit 3118767, whose build inputs it has; `make release-1.2-base`
