@@ -104,5 +104,6 @@ limit), ``make grade-checks-broken`` and ``make eco-equivalence-broken``.
 release-1.3).
 Continuous integration (``.ci/run``, which runs ``make ci``) passed on a clean clone
 of commit abc6d77, whose README names the release, with an empty HOME in 10 minutes
-25 seconds, including the crossing check on the placed layout (82 of at most 100). It passed again on commit 425ae95, after the rule of ``make eco-clock-check``
-was added, in 8 minutes 27 seconds.
+25 seconds, including the crossing check on the placed layout (82 of at most 100). It
+passed again on commit 425ae95, after the rule of ``make eco-clock-check`` was added,
+in 8 minutes 27 seconds.
