@@ -82,3 +82,17 @@ check-targets-broken: $(BROKEN_DIR)/flavours.def $(BROKEN_DIR)/floorplan.def $(B
 	  python3 scripts/check_targets.py --def $(BROKEN_DIR)/flavours.def --floorplan-def $(BROKEN_DIR)/floorplan.def \
 	  --synth $(SYNTH_NETLIST) --netlist $(BROKEN_DIR)/asrc_slice.v --clock-report $(CHECKS_DIR)/clock/place.rpt \
 	  $(addprefix --lef ,$(CHECKS_LEF))
+
+# The three databases against release 1.3's stage stamps and final DEFs
+DATABASE_TABLE := runs/databases-1.3.txt
+
+.PHONY: databases-check databases-check-broken
+
+databases-check: scripts/database_digest.py $(DATABASE_TABLE)
+	python3 scripts/database_digest.py --build build --check $(DATABASE_TABLE)
+
+databases-check-broken: scripts/database_digest.py $(DATABASE_TABLE)
+	mkdir -p $(BROKEN_DIR)
+	sed '/eco\/round1\/asrc_slice.def/s/^./0/' $(DATABASE_TABLE) > $(BROKEN_DIR)/databases.txt
+	@$(EXPECT_FAILURE) $(BROKEN_DIR)/databases_check.log '^FAIL differs: eco/round1/asrc_slice.def' '^DATABASES FAIL' -- \
+	  python3 scripts/database_digest.py --build build --check $(BROKEN_DIR)/databases.txt
