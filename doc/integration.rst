@@ -176,10 +176,19 @@ specification gives the exact entry and exit latencies, during which ``in_ready`
 ``out_valid`` are held low. In scan mode (``scan_mode`` high) the pin drives the
 internal reset directly. Eight scan chains run from ``scan_in[i]`` to
 ``scan_out[i]``, 1,254 or 1,255 flops each. The scan flops have only an inverted
-output, so the chains invert. The tester must take the order and the inversion from
-the chain listing that the flow writes (``build/flow/place/scan_chains.txt``). From
-release 1.3 the chains are stitched gate group by gate group, so their order differs
-from release 1.2's and patterns must be generated again.
+output, so the chains invert.
+
+The block's stuck-at patterns come as a STIL file (IEEE 1450) in each revision's
+folder, with the chains (ports, length, inversion and cells in order), the timing,
+the load, unload and capture procedures and the patterns. The tester takes the
+chains from that file. The patterns are generated on the base and simulated on the
+routed netlists of all three revisions, so one file serves every revision. The test
+runs with ``scan_mode`` at 1 and a 10 ns period: every input changes 3 ns after the
+rising edge of ``clk``, outputs are strobed 8 ns after it, and ``rst_n`` stays high
+during load and unload. ``scan_en`` and ``rst_n`` must keep those times at the block's
+pins, since the test-mode timing of the SE and TE pins and of the reset bypass was
+checked with them. The specification's section Scan gives the procedures. The
+SRAMs have no memory test in the block.
 
 Power
 -----

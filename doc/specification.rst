@@ -716,6 +716,45 @@ every clock gate is forced on by ``scan_en``. The flow's constraints leave
 behind the gates is repaired for shift. The sign-off modes hold them by case
 analysis.
 
+Test protocol
+~~~~~~~~~~~~~
+
+The block's stuck-at test runs with ``scan_mode`` at 1 throughout, at a 10 ns period
+in every vector. Within a vector every input changes at 0 ns, the outputs are
+strobed at 5 ns, and ``clk``, when pulsed, rises at 7 ns and falls at 9 ns. Seen from
+the rising edge, the inputs change 3 ns after it, inside the shift mode's input
+delay of 40%, and the outputs are strobed 8 ns after it and 2 ns before the next
+edge. The latest clock reaches a flop or a gate about 0.3 ns after the pin, so
+neither ``scan_en`` nor ``rst_n`` can move while an SE pin, a gate's test enable or
+a reset term is still sampling the previous edge (review row T1).
+
+================= ========================================================================
+Procedure         Vectors
+================= ========================================================================
+Load and unload   ``scan_en`` = 1, ``rst_n`` = 1, other inputs 0. One vector a shift, 1,255
+                  in all: ``scan_in`` applied, ``scan_out`` strobed, one pulse. The unload of
+                  a pattern overlaps the load of the next.
+Capture           One vector: ``scan_en`` = 0, the pattern's values on every other input,
+                  ``rst_n`` included, the outputs strobed, one pulse. The gates follow their
+                  functional enables, and ``rst_n`` at 0 sets the internal reset through the
+                  scan-mode bypass.
+================= ========================================================================
+
+Pattern 0 is the chain test, a load of 0011 repeated that is unloaded without a
+capture. The SRAMs are black boxes. Their read data is unknown in every capture, so
+the flops that capture it unload as don't-care, and their input pins are not
+observed. The chains, the timing, the procedures and the patterns are written in
+STIL (IEEE 1450), and that file, not the flow's chain listing, describes the chains
+to the tester. Scan data strings are in shift order, as pin values. A chain of 1,254
+flops is loaded with one leading pad bit and unloaded with one trailing don't-care.
+
+The test-mode timing of the SE and TE pins, and of ``rst_n`` through the bypass into
+every reset term and gate enable, is checked on each revision's layout at SS and FF
+from the STIL's times, because sign-off holds ``scan_en`` constant and the functional
+mode cuts the bypass. All other capture paths are functional paths, timed for setup at
+the revision's period and for hold in the functional mode with a minimum input
+delay of 0.
+
 Size
 ----
 
