@@ -8,6 +8,7 @@
 #   make checks      the project's own checks (floorplan, scan shift, four-state, targets, equivalence)
 #   make hold-buffers  hold buffers by kind in every revision, the base held to its targets
 #   make eco-equivalence  the last ECO round's netlist against the base's
+#   make test-timing  scan_en and rst_n in test mode, from the patterns' waveforms, on the three revisions
 #   make views       hand-off views of the routed block (GDS, LEF, Liberty, netlists, SPEF, SDC)
 #   make eco         the 940 ps ECO rounds on copies of the frozen base database
 #   make grade       the 1.1 GHz grade's rounds (909 ps), continuing from the 940 ps revision's
@@ -29,6 +30,7 @@ include scripts/power.mk
 # Supply wiring of every round of both ECO revisions against the base
 SUPPLY_ROUND_DIRS := $(addprefix $(ECO_DIR)/,$(ECO_ROUNDS)) $(addprefix $(GRADE_DIR)/,$(GRADE_ROUNDS))
 include scripts/supply.mk
+include tools/test_timing.mk
 
 .PHONY: ci model-check cases cases-check bench bench-lanes4 function early check-floorplan signoff
 
@@ -39,12 +41,13 @@ model-check:
 cases:
 	python3 tests/gen_cases.py
 
-# The committed cases must be what the model gives today. tests/cases/layout holds
-# inputs of the layout scripts' checks, which the model does not write.
+# The committed cases must be what the model gives today. tests/cases/layout and
+# tests/cases/stil hold inputs of the layout and test-mode timing checks, which the
+# model does not write.
 cases-check:
 	rm -rf build/cases-check
 	python3 tests/gen_cases.py --out build/cases-check
-	diff -r -q -x layout tests/cases build/cases-check
+	diff -r -q -x layout -x stil tests/cases build/cases-check
 
 # Testbench in Verilator, outside the sign-off
 BENCH_DIR := build/bench
