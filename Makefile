@@ -41,9 +41,9 @@ model-check:
 cases:
 	python3 tests/gen_cases.py
 
-# The committed cases must be what the model gives today. tests/cases/layout and
-# tests/cases/stil hold inputs of the layout and test-mode timing checks, which the
-# model does not write.
+# The committed cases must be what the model gives today. tests/cases/layout holds
+# inputs of the layout scripts' checks and tests/cases/stil the pattern file's, which
+# the model does not write.
 cases-check:
 	rm -rf build/cases-check
 	python3 tests/gen_cases.py --out build/cases-check
