@@ -162,23 +162,24 @@ module asrc_pattern_tb;
   endfunction
 
   // One compare at the strobe; X expects nothing
-  function automatic void compare(logic actual, byte expected, int owner, string place);
-    logic wanted;
+  function automatic bit differs(logic actual, byte expected, int owner);
     if (expected == "X") begin
-      return;
+      return 1'b0;
     end
-    wanted = expected == "H";
     compared++;
-    if (actual !== wanted) begin
-      mismatches++;
-      if (first_failing < 0 || owner < first_failing) begin
-        first_failing = owner;
-      end
-      if (mismatches <= REPORTED_MISMATCHES) begin
-        $display("MISMATCH pattern %0d %s: expected %s, simulated %b", owner, place, expected == "H" ? "1" : "0",
-                 actual);
-      end
+    if (actual === (expected == "H")) begin
+      return 1'b0;
     end
+    mismatches++;
+    if (first_failing < 0 || owner < first_failing) begin
+      first_failing = owner;
+    end
+    return mismatches <= REPORTED_MISMATCHES;
+  endfunction
+
+  function automatic void report(int owner, string place, byte expected, logic actual);
+    $display("MISMATCH pattern %0d %s: expected %s, simulated %b", owner, place, expected == "H" ? "1" : "0",
+             actual);
   endfunction
 
   task automatic wait_until(int offset_ps);
@@ -204,8 +205,9 @@ module asrc_pattern_tb;
   task automatic compare_outputs(string expected, int owner);
     wait_until(strobe_ps);
     for (int bit_number = 0; bit_number < OUTPUT_BITS; bit_number++) begin
-      compare(outputs[output_index[bit_number]], expected[bit_number], owner,
-              $sformatf("output %s", output_label[bit_number]));
+      if (differs(outputs[output_index[bit_number]], expected[bit_number], owner)) begin
+        report(owner, {"output ", output_label[bit_number]}, expected[bit_number], outputs[output_index[bit_number]]);
+      end
     end
   endtask
 
@@ -323,10 +325,10 @@ module asrc_pattern_tb;
       if (owner >= 0) begin
         wait_until(strobe_ps);
         for (int chain = 0; chain < chains; chain++) begin
-          if (unload_data[chain][strobe] != "X") begin
-            compare(outputs[scan_out_index[chain]], unload_data[chain][strobe], owner,
-                    $sformatf("chain %0d %s shift %0d cell %s", chain, scan_out_label[chain], strobe,
-                              cell_name[chain][strobe]));
+          if (differs(outputs[scan_out_index[chain]], unload_data[chain][strobe], owner)) begin
+            report(owner, $sformatf("chain %0d %s shift %0d cell %s", chain, scan_out_label[chain], strobe,
+                                    cell_name[chain][strobe]), unload_data[chain][strobe],
+                   outputs[scan_out_index[chain]]);
           end
         end
       end
