@@ -26,8 +26,8 @@ read_db $database
 read_spef $parasitics
 
 # STIL reading
-# Only the part before the patterns is read, since a pattern file runs to hundreds of MB
-# and the order of its blocks is fixed.
+# Only the part up to the patterns is read, because the blocks come in a fixed order
+# and the patterns make up nearly all of a large file.
 proc stil_head {path} {
   set channel [open $path]
   set text ""
