@@ -20,6 +20,7 @@ SIGNOFF_OUT := build/signoff
 
 include tools/tools.mk
 include scripts/checks.mk
+include dft/dft.mk
 include tools/checks.mk
 include tools/views.mk
 include tools/eco.mk

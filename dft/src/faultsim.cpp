@@ -1,0 +1,480 @@
+// Three-valued, bit-parallel fault simulation of the full-scan block.
+// A value is a pair of 64-bit words: bit k of v0 (v1) is set when pattern or fault k
+// is known to be 0 (1); neither bit set means unknown.
+
+#include <algorithm>
+#include <atomic>
+#include <cstdint>
+#include <cstring>
+#include <thread>
+#include <vector>
+
+namespace {
+
+typedef uint64_t word;
+const word ALL = ~word(0);
+
+struct Model {
+    int nodes = 0;
+    int gates = 0;
+    std::vector<int> gate_node, gate_func, input_start, inputs, node_gate, gate_level;
+    int levels = 0;
+    std::vector<int> function_inputs, on_start, off_start;
+    std::vector<uint32_t> prime_ones, prime_zeros;
+    std::vector<int> fanout_start, fanout;
+    std::vector<char> observed;
+    std::vector<int> fault_stem, branch_start, branch_gate, branch_pos;
+    std::vector<char> fault_value;
+    std::vector<word> good0, good1;
+    int threads = 1;
+};
+
+inline void evaluate(const Model &m, int function, const word *in0, const word *in1, word &out0, word &out1) {
+    word one = 0, zero = 0;
+    for (int p = m.on_start[function]; p < m.on_start[function + 1]; ++p) {
+        word term = ALL;
+        uint32_t ones = m.prime_ones[p], zeros = m.prime_zeros[p];
+        while (ones) {
+            int k = __builtin_ctz(ones);
+            ones &= ones - 1;
+            term &= in1[k];
+        }
+        while (zeros) {
+            int k = __builtin_ctz(zeros);
+            zeros &= zeros - 1;
+            term &= in0[k];
+        }
+        one |= term;
+    }
+    for (int p = m.off_start[function]; p < m.off_start[function + 1]; ++p) {
+        word term = ALL;
+        uint32_t ones = m.prime_ones[p], zeros = m.prime_zeros[p];
+        while (ones) {
+            int k = __builtin_ctz(ones);
+            ones &= ones - 1;
+            term &= in1[k];
+        }
+        while (zeros) {
+            int k = __builtin_ctz(zeros);
+            zeros &= zeros - 1;
+            term &= in0[k];
+        }
+        zero |= term;
+    }
+    out0 = zero;
+    out1 = one;
+}
+
+inline void force(word &v0, word &v1, word mask, int value) {
+    if (value) {
+        v1 |= mask;
+        v0 &= ~mask;
+    } else {
+        v0 |= mask;
+        v1 &= ~mask;
+    }
+}
+
+// Good machine over every gate in order
+void good_simulation(Model &m) {
+    word in0[32], in1[32];
+    for (int g = 0; g < m.gates; ++g) {
+        int count = m.input_start[g + 1] - m.input_start[g];
+        const int *ins = &m.inputs[m.input_start[g]];
+        for (int k = 0; k < count; ++k) {
+            in0[k] = m.good0[ins[k]];
+            in1[k] = m.good1[ins[k]];
+        }
+        int node = m.gate_node[g];
+        evaluate(m, m.gate_func[g], in0, in1, m.good0[node], m.good1[node]);
+    }
+}
+
+// One worker's scratch space for event-driven propagation of single faults
+struct Worker {
+    std::vector<word> f0, f1;
+    std::vector<unsigned> stamp, scheduled;
+    std::vector<std::vector<int>> bucket;
+    unsigned current = 0;
+
+    explicit Worker(const Model &m)
+        : f0(m.nodes), f1(m.nodes), stamp(m.nodes, 0), scheduled(m.gates, 0), bucket(m.levels + 1) {}
+
+    inline word value0(const Model &m, int n) const { return stamp[n] == current ? f0[n] : m.good0[n]; }
+    inline word value1(const Model &m, int n) const { return stamp[n] == current ? f1[n] : m.good1[n]; }
+
+    void schedule_fanout(const Model &m, int node, int &low, int &high) {
+        for (int i = m.fanout_start[node]; i < m.fanout_start[node + 1]; ++i) {
+            int g = m.fanout[i];
+            if (scheduled[g] != current) {
+                scheduled[g] = current;
+                int level = m.gate_level[g];
+                bucket[level].push_back(g);
+                low = std::min(low, level);
+                high = std::max(high, level);
+            }
+        }
+    }
+
+    // Returns the mask of patterns in which the fault is seen at an observed node
+    word run(const Model &m, int fault, word valid) {
+        ++current;
+        int value = m.fault_value[fault];
+        int stem = m.fault_stem[fault];
+        word detected = 0;
+        int low = m.levels + 1, high = -1;
+        if (stem >= 0) {
+            word g0 = m.good0[stem], g1 = m.good1[stem];
+            word active = value ? (g0 & valid) : (g1 & valid);
+            word unknown = ~(g0 | g1) & valid;
+            if (!(active | unknown))
+                return 0;
+            word n0 = value ? 0 : ALL, n1 = value ? ALL : 0;
+            f0[stem] = n0;
+            f1[stem] = n1;
+            stamp[stem] = current;
+            if (m.observed[stem])
+                detected |= ((g1 & n0) | (g0 & n1));
+            schedule_fanout(m, stem, low, high);
+        } else {
+            for (int b = m.branch_start[fault]; b < m.branch_start[fault + 1]; ++b) {
+                int g = m.branch_gate[b];
+                if (scheduled[g] != current) {
+                    scheduled[g] = current;
+                    int level = m.gate_level[g];
+                    bucket[level].push_back(g);
+                    low = std::min(low, level);
+                    high = std::max(high, level);
+                }
+            }
+        }
+        word in0[32], in1[32];
+        for (int level = low; level <= high; ++level) {
+            std::vector<int> &list = bucket[level];
+            for (size_t i = 0; i < list.size(); ++i) {
+                int g = list[i];
+                int count = m.input_start[g + 1] - m.input_start[g];
+                const int *ins = &m.inputs[m.input_start[g]];
+                for (int k = 0; k < count; ++k) {
+                    in0[k] = value0(m, ins[k]);
+                    in1[k] = value1(m, ins[k]);
+                }
+                if (stem < 0) {
+                    for (int b = m.branch_start[fault]; b < m.branch_start[fault + 1]; ++b)
+                        if (m.branch_gate[b] == g)
+                            force(in0[m.branch_pos[b]], in1[m.branch_pos[b]], ALL, value);
+                }
+                int node = m.gate_node[g];
+                word o0, o1;
+                evaluate(m, m.gate_func[g], in0, in1, o0, o1);
+                if (o0 != m.good0[node] || o1 != m.good1[node]) {
+                    f0[node] = o0;
+                    f1[node] = o1;
+                    stamp[node] = current;
+                    if (m.observed[node])
+                        detected |= ((m.good1[node] & o0) | (m.good0[node] & o1));
+                    schedule_fanout(m, node, low, high);
+                }
+            }
+            list.clear();
+        }
+        return detected & valid;
+    }
+};
+
+}  // namespace
+
+extern "C" {
+
+void *fs_create(int nodes, int gates, const int *gate_node, const int *gate_func, const int *input_start,
+                const int *inputs, int functions, const int *function_inputs, const int *on_start,
+                const int *off_start, const uint32_t *prime_ones, const uint32_t *prime_zeros, int observed_count,
+                const int *observed, int faults, const int *fault_stem, const int *branch_start,
+                const int *branch_gate, const int *branch_pos, const char *fault_value) {
+    Model *m = new Model;
+    m->nodes = nodes;
+    m->gates = gates;
+    m->gate_node.assign(gate_node, gate_node + gates);
+    m->gate_func.assign(gate_func, gate_func + gates);
+    m->input_start.assign(input_start, input_start + gates + 1);
+    m->inputs.assign(inputs, inputs + input_start[gates]);
+    m->function_inputs.assign(function_inputs, function_inputs + functions);
+    m->on_start.assign(on_start, on_start + functions + 1);
+    m->off_start.assign(off_start, off_start + functions + 1);
+    int primes = std::max(on_start[functions], off_start[functions]);
+    m->prime_ones.assign(prime_ones, prime_ones + primes);
+    m->prime_zeros.assign(prime_zeros, prime_zeros + primes);
+    m->node_gate.assign(nodes, -1);
+    for (int g = 0; g < gates; ++g)
+        m->node_gate[gate_node[g]] = g;
+    // levels: gates come in topological order
+    std::vector<int> node_level(nodes, 0);
+    m->gate_level.assign(gates, 0);
+    for (int g = 0; g < gates; ++g) {
+        int level = 0;
+        for (int i = input_start[g]; i < input_start[g + 1]; ++i)
+            level = std::max(level, node_level[inputs[i]]);
+        m->gate_level[g] = level;
+        node_level[gate_node[g]] = level + 1;
+        m->levels = std::max(m->levels, level + 1);
+    }
+    std::vector<int> count(nodes + 1, 0);
+    for (int i = 0; i < input_start[gates]; ++i)
+        count[inputs[i] + 1]++;
+    for (int n = 0; n < nodes; ++n)
+        count[n + 1] += count[n];
+    m->fanout_start = count;
+    m->fanout.assign(input_start[gates], 0);
+    std::vector<int> fill(count.begin(), count.end() - 1);
+    for (int g = 0; g < gates; ++g)
+        for (int i = input_start[g]; i < input_start[g + 1]; ++i)
+            m->fanout[fill[inputs[i]]++] = g;
+    m->observed.assign(nodes, 0);
+    for (int i = 0; i < observed_count; ++i)
+        m->observed[observed[i]] = 1;
+    m->fault_stem.assign(fault_stem, fault_stem + faults);
+    m->branch_start.assign(branch_start, branch_start + faults + 1);
+    m->branch_gate.assign(branch_gate, branch_gate + branch_start[faults]);
+    m->branch_pos.assign(branch_pos, branch_pos + branch_start[faults]);
+    m->fault_value.assign(fault_value, fault_value + faults);
+    m->good0.assign(nodes, 0);
+    m->good1.assign(nodes, 0);
+    return m;
+}
+
+void fs_destroy(void *handle) { delete static_cast<Model *>(handle); }
+
+int fs_levels(void *handle) { return static_cast<Model *>(handle)->levels; }
+
+// Good machine for up to 64 patterns: sources get their words, every other node is computed
+void fs_good(void *handle, int sources, const int *source_node, const word *source0, const word *source1) {
+    Model &m = *static_cast<Model *>(handle);
+    std::fill(m.good0.begin(), m.good0.end(), 0);
+    std::fill(m.good1.begin(), m.good1.end(), 0);
+    for (int i = 0; i < sources; ++i) {
+        m.good0[source_node[i]] = source0[i];
+        m.good1[source_node[i]] = source1[i];
+    }
+    good_simulation(m);
+}
+
+void fs_values(void *handle, int count, const int *node, word *value0, word *value1) {
+    Model &m = *static_cast<Model *>(handle);
+    for (int i = 0; i < count; ++i) {
+        value0[i] = m.good0[node[i]];
+        value1[i] = m.good1[node[i]];
+    }
+}
+
+// Capture fault simulation of the listed faults against the current good machine
+void fs_faults(void *handle, int count, const int *fault, word valid, word *detected, int threads) {
+    Model &m = *static_cast<Model *>(handle);
+    std::atomic<int> next(0);
+    auto work = [&]() {
+        Worker worker(m);
+        while (true) {
+            int start = next.fetch_add(64);
+            if (start >= count)
+                break;
+            int end = std::min(count, start + 64);
+            for (int i = start; i < end; ++i)
+                detected[i] = worker.run(m, fault[i], valid);
+        }
+    };
+    threads = std::max(1, threads);
+    if (threads == 1 || count < 256) {
+        work();
+        return;
+    }
+    std::vector<std::thread> pool;
+    for (int t = 0; t < threads; ++t)
+        pool.emplace_back(work);
+    for (auto &thread : pool)
+        thread.join();
+}
+
+// Sequential simulation of the shift, 64 faults to a word. Nodes that no listed gate drives
+// stay unknown, so a flop whose SE is 1 never needs its D logic.
+//   pi_value[cycle * pis + i]: 0, 1 or 2 (unknown) for source pi_node[i]
+//   strobe_value[cycle * outs + o]: expected value of out_node[o], 0, 1 or 2 (not compared)
+//   always: gates evaluated for every word; extra_node: per fault, nodes whose logic must be
+//   evaluated too (extra_start indexes it)
+// Writes the first cycle at which each fault is seen (or -1).
+void fs_shift(void *handle, int cycles, int pis, const int *pi_node, const char *pi_value, int flops,
+              const int *flop_node, const int *next_node, int outs, const int *out_node,
+              const char *strobe_value, int always_count, const int *always, int count, const int *fault,
+              const int *extra_start, const int *extra_node, int *first, int threads) {
+    Model &m = *static_cast<Model *>(handle);
+    std::vector<char> base_mark(m.gates, 0);
+    for (int i = 0; i < always_count; ++i)
+        base_mark[always[i]] = 1;
+    std::atomic<int> next(0);
+    int words = (count + 63) / 64;
+    auto work = [&]() {
+        std::vector<word> v0(m.nodes), v1(m.nodes), s0(flops), s1(flops);
+        std::vector<char> mark;
+        std::vector<int> stack, list;
+        word in0[32], in1[32];
+        while (true) {
+            int w = next.fetch_add(1);
+            if (w >= words)
+                break;
+            int start = w * 64, end = std::min(count, start + 64);
+            mark = base_mark;
+            // logic cones that these faults need
+            for (int i = start; i < end; ++i) {
+                for (int e = extra_start[i]; e < extra_start[i + 1]; ++e)
+                    stack.push_back(extra_node[e]);
+                while (!stack.empty()) {
+                    int n = stack.back();
+                    stack.pop_back();
+                    int g = m.node_gate[n];
+                    if (g < 0 || mark[g] == 2)
+                        continue;
+                    mark[g] = 2;
+                    for (int k = m.input_start[g]; k < m.input_start[g + 1]; ++k)
+                        stack.push_back(m.inputs[k]);
+                }
+            }
+            list.clear();
+            for (int g = 0; g < m.gates; ++g)
+                if (mark[g])
+                    list.push_back(g);
+            // injections
+            std::vector<std::vector<std::pair<int, int>>> at_gate;   // gate -> (bit, fault)
+            std::vector<int> stems;                                 // faults on source nodes
+            std::vector<int> gate_slot(m.gates, -1);
+            auto slot = [&](int g) {
+                if (gate_slot[g] < 0) {
+                    gate_slot[g] = at_gate.size();
+                    at_gate.emplace_back();
+                }
+                return gate_slot[g];
+            };
+            for (int i = start; i < end; ++i) {
+                int f = fault[i];
+                if (m.fault_stem[f] >= 0) {
+                    int g = m.node_gate[m.fault_stem[f]];
+                    if (g < 0)
+                        stems.push_back(i);
+                    else
+                        at_gate[slot(g)].push_back({i - start, f});
+                } else {
+                    for (int b = m.branch_start[f]; b < m.branch_start[f + 1]; ++b)
+                        at_gate[slot(m.branch_gate[b])].push_back({i - start, f});
+                }
+            }
+            std::fill(v0.begin(), v0.end(), 0);
+            std::fill(v1.begin(), v1.end(), 0);
+            std::fill(s0.begin(), s0.end(), 0);
+            std::fill(s1.begin(), s1.end(), 0);
+            word pending = (end - start == 64) ? ALL : ((word(1) << (end - start)) - 1);
+            for (int i = start; i < end; ++i)
+                first[i] = -1;
+            for (int cycle = 0; cycle < cycles && pending; ++cycle) {
+                for (int i = 0; i < pis; ++i) {
+                    char value = pi_value[(size_t)cycle * pis + i];
+                    v0[pi_node[i]] = value == 0 ? ALL : 0;
+                    v1[pi_node[i]] = value == 1 ? ALL : 0;
+                }
+                // the flop's node is its QN
+                for (int f = 0; f < flops; ++f) {
+                    v0[flop_node[f]] = s1[f];
+                    v1[flop_node[f]] = s0[f];
+                }
+                for (int i : stems) {
+                    int f = fault[i];
+                    int n = m.fault_stem[f];
+                    force(v0[n], v1[n], word(1) << (i - start), m.fault_value[f]);
+                }
+                for (int g : list) {
+                    int k0 = m.input_start[g];
+                    int n_in = m.input_start[g + 1] - k0;
+                    for (int k = 0; k < n_in; ++k) {
+                        in0[k] = v0[m.inputs[k0 + k]];
+                        in1[k] = v1[m.inputs[k0 + k]];
+                    }
+                    int node = m.gate_node[g];
+                    const std::vector<std::pair<int, int>> *inject = gate_slot[g] >= 0 ? &at_gate[gate_slot[g]] : nullptr;
+                    if (inject) {
+                        for (auto &item : *inject) {
+                            int f = item.second;
+                            if (m.fault_stem[f] >= 0)
+                                continue;
+                            for (int b = m.branch_start[f]; b < m.branch_start[f + 1]; ++b)
+                                if (m.branch_gate[b] == g)
+                                    force(in0[m.branch_pos[b]], in1[m.branch_pos[b]], word(1) << item.first,
+                                          m.fault_value[f]);
+                        }
+                    }
+                    evaluate(m, m.gate_func[g], in0, in1, v0[node], v1[node]);
+                    if (inject) {
+                        for (auto &item : *inject)
+                            if (m.fault_stem[item.second] == node)
+                                force(v0[node], v1[node], word(1) << item.first, m.fault_value[item.second]);
+                    }
+                }
+                for (int o = 0; o < outs; ++o) {
+                    char expected = strobe_value[(size_t)cycle * outs + o];
+                    if (expected == 2)
+                        continue;
+                    word seen = expected ? v0[out_node[o]] : v1[out_node[o]];
+                    seen &= pending;
+                    while (seen) {
+                        int bit = __builtin_ctzll(seen);
+                        seen &= seen - 1;
+                        first[start + bit] = cycle;
+                        pending &= ~(word(1) << bit);
+                    }
+                }
+                for (int f = 0; f < flops; ++f) {
+                    s0[f] = v0[next_node[f]];
+                    s1[f] = v1[next_node[f]];
+                }
+            }
+        }
+    };
+    threads = std::max(1, threads);
+    std::vector<std::thread> pool;
+    for (int t = 0; t < threads; ++t)
+        pool.emplace_back(work);
+    for (auto &thread : pool)
+        thread.join();
+}
+
+// Values of chosen nodes at every cycle of a fault-free shift (for the expected unload)
+void fs_shift_good(void *handle, int cycles, int pis, const int *pi_node, const char *pi_value, int flops,
+                   const int *flop_node, const int *next_node, int outs, const int *out_node, char *out_value) {
+    Model &m = *static_cast<Model *>(handle);
+    std::vector<word> v0(m.nodes, 0), v1(m.nodes, 0), s0(flops, 0), s1(flops, 0);
+    word in0[32], in1[32];
+    for (int cycle = 0; cycle < cycles; ++cycle) {
+        for (int i = 0; i < pis; ++i) {
+            char value = pi_value[(size_t)cycle * pis + i];
+            v0[pi_node[i]] = value == 0 ? ALL : 0;
+            v1[pi_node[i]] = value == 1 ? ALL : 0;
+        }
+        for (int f = 0; f < flops; ++f) {
+            v0[flop_node[f]] = s1[f];
+            v1[flop_node[f]] = s0[f];
+        }
+        for (int g = 0; g < m.gates; ++g) {
+            int k0 = m.input_start[g];
+            int n_in = m.input_start[g + 1] - k0;
+            for (int k = 0; k < n_in; ++k) {
+                in0[k] = v0[m.inputs[k0 + k]];
+                in1[k] = v1[m.inputs[k0 + k]];
+            }
+            int node = m.gate_node[g];
+            evaluate(m, m.gate_func[g], in0, in1, v0[node], v1[node]);
+        }
+        for (int o = 0; o < outs; ++o)
+            out_value[(size_t)cycle * outs + o] = (v1[out_node[o]] & 1) ? 1 : (v0[out_node[o]] & 1) ? 0 : 2;
+        for (int f = 0; f < flops; ++f) {
+            s0[f] = v0[next_node[f]];
+            s1[f] = v1[next_node[f]];
+        }
+    }
+}
+
+}  // extern "C"
