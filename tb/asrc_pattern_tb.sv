@@ -427,6 +427,9 @@ module asrc_pattern_tb;
       $display("PATTERNS PASS: %0d patterns, %0d bits compared%s", patterns_seen, compared,
                stop_after >= 0 ? " (stopped early by +last_pattern)" : "");
     end else begin
+      if (mismatches > REPORTED_MISMATCHES) begin
+        $display("%0d further mismatches were counted but not printed", mismatches - REPORTED_MISMATCHES);
+      end
       if (compared == 0) begin
         $display("PATTERNS FAIL: no bit compared");
       end else begin
