@@ -63,3 +63,23 @@ stil-reader-broken: scripts/stil_read.py
 	  $(EXPECT_FAILURE) $(PATTERNS_DIR)/reader/$$name.log "^STIL ERROR .*$$(sed -n '1s|^// expect: ||p' $$case)" -- \
 	    $(PATTERNS_READ) $$case --out $(PATTERNS_DIR)/reader/$$name.stimulus || exit 1; \
 	done
+
+# Two expected bits flipped in a copy of the STIL file: an output strobed in pattern 2's
+# capture and a bit of pattern 3's unload. The run stops after pattern 3's unload.
+PATTERNS_FLIPPED := $(PATTERNS_DIR)/flipped
+
+$(PATTERNS_FLIPPED)/asrc_slice.stil: $(PATTERNS_STIL) scripts/stil_flip.py
+	mkdir -p $(@D)
+	python3 scripts/stil_flip.py $< --out $@.outputs --pattern 2 --where outputs --skip 3
+	python3 scripts/stil_flip.py $@.outputs --out $@ --pattern 3 --where unload --skip 40
+	rm $@.outputs
+
+$(PATTERNS_FLIPPED)/flipped.stimulus: $(PATTERNS_FLIPPED)/asrc_slice.stil scripts/stil_read.py
+	$(PATTERNS_READ) $< --out $@
+
+patterns-flipped-broken: $(SCAN_DIR)/models/stamp $(PATTERNS_FLIPPED)/flipped.stimulus tb/asrc_pattern_tb.sv \
+  $(PATTERNS_BASE_NETLIST)
+	@$(EXPECT_FAILURE) $(PATTERNS_FLIPPED)/flipped.log '^MISMATCH pattern 2 output ' '^MISMATCH pattern 3 chain ' \
+	  '^PATTERNS FAIL: first failing pattern 2, 2 mismatches' -- \
+	  $(PATTERNS_SIM) $(SCAN_SOURCES) $(PATTERNS_BASE_NETLIST) tb/asrc_pattern_tb.sv \
+	  +stimulus=$(PATTERNS_FLIPPED)/flipped.stimulus +last_pattern=3
