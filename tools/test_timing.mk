@@ -1,8 +1,9 @@
 # Test-mode timing of scan_en and rst_n on the three revisions' layouts, by laypnr's timer.
-# Included after eco.mk and grade.mk, whose folders name the revisions' last rounds.
+# Included after dft.mk, eco.mk and grade.mk, which name the pattern file and the
+# revisions' last rounds.
 
 TEST_TIMING_DIR ?= build/dft/timing
-TEST_TIMING_STIL ?= tests/cases/stil/asrc_slice_timing.stil
+TEST_TIMING_STIL ?= $(DFT_OUT)/base/asrc_slice.stil
 TEST_TIMING_TIMER := laypnr -exit
 
 # Databases, and sign-off's parasitics of each revision (one SPEF a corner)
