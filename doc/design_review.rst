@@ -382,3 +382,66 @@ final stage. It gave rows H1 to H4.
        reversed.
      - The crossing count of ``make check-floorplan`` and the scan-link
        buffers of ``make hold-buffers`` (run hold-3)
+
+The plan of release 1.4, which adds the block's stuck-at test (patterns, coverage,
+protocol and chains for the tester), was read against the requirements, the scan
+structure of the released layouts and the fault accounting. It gave rows T1 to T4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 33 32 22
+
+   * - Row
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - T1
+     - high
+     - Inputs could change right at the edge. ``scan_en`` raised at the
+       capture edge reaches a flop's SE pin through a tree that no mode times
+       (sign-off holds it constant and the flow spends no repair on it) before
+       the flop's clock, which arrives 221 to 276 ps after the pin, so the flop
+       takes SI in capture. Dropped after the last shift edge, it reaches a gate
+       whose latch is still open with its enable at 0, and the group loses its
+       last shift pulse. ``rst_n`` through the bypass has the same race, and the
+       functional mode cuts that path, so it is timed nowhere.
+     - Every input changes 3 ns after the rising edge, inside the shift mode's
+       40%. The test-mode timing times the SE and TE pins, and ``rst_n``
+       through the bypass into every reset term and gate enable, at SS and FF
+       with ``scan_mode`` at 1 and ``scan_en`` free, from the STIL's times, on
+       each revision's layout, and a negative slack fails. With the inputs at
+       the edge it fails on hold at the SE pins (-126.4 ps at SS).
+     - ``make test-timing`` and ``make test-timing-broken`` (runs test-1 and
+       signoff-14)
+   * - T2
+     - high
+     - The chain-test class stood apart from the detected ones. SE stuck-at-0
+       on the 10,036 flops has no effect in capture, so it would be classed tied
+       as well as found by the chain test, counted above the line and taken out
+       below it (in an example of 370,000 faults, 98.6% read where 95.9% is
+       true). Kept out of the detected ones, the 20,072 SI faults cap the
+       coverage near 96%.
+     - Every fault gets exactly one class, in a stated order. The chain-test
+       class counts as detected, and the class counts add up to the total.
+     - The class table of the test record (runs test-1 and signoff-14)
+   * - T3
+     - medium
+     - The 768 SRAM read-data pins feed flops whose D is unknown in every
+       capture. D stuck-at on those flops and their SE stuck-at-1, about 2,300
+       faults, give no known difference and fit no class, so they would fall in
+       "not resolved", which alone breaks the 0.1% aim.
+     - A class for faults that only an SRAM's read data can control, counted
+       against the test coverage and listed by unit. "Not resolved" keeps only
+       solver aborts and faults without a cause.
+     - The class table of the test record (runs test-1 and signoff-14)
+   * - T4
+     - medium
+     - A trace that every link carries both values would credit TE stuck-at-0
+       on a gate, which is masked while ``rst_n`` is low in shift (the reset
+       opens every gate), and SE stuck-at-1, which the chain test never finds.
+     - The trace credits only faults on the links themselves. The scan-enable
+       network, the gates' test enables and the clock network count only from
+       fault simulation. ``rst_n`` is high during load and unload.
+     - The chain test's fault simulation in the test record (runs test-1 and
+       signoff-14)

@@ -755,6 +755,56 @@ mode cuts the bypass. All other capture paths are functional paths, timed for se
 the revision's period and for hold in the functional mode with a minimum input
 delay of 0.
 
+Fault model and coverage
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The patterns target single stuck-at-0 and stuck-at-1 faults on every pin of every
+standard cell of the routed netlist. The clock tree, the clock gates and the hold
+buffers are included, and fill, tap and decap cells are left out. Faults are
+collapsed for generation only. A net with one load makes its driver pin and that
+load pin equivalent, and an input stuck at a value that sets a single-output cell's
+output is equivalent to that output stuck at the value it sets (a buffer or an
+inverter passes both). Flops, gates and two-output cells are never collapsed through.
+Every figure counts the uncollapsed faults, each taking the result of its class.
+
+A fault is detected only where a three-valued fault simulation of a pattern, with the
+SRAMs' read data unknown, gives a known difference at a scan cell or at an observed
+output. The chain test is fault simulated over its load and unload like any other
+pattern. A flop whose clock is stuck keeps an unknown but constant value, and the
+cells behind it on the chain fill with that value, so a chain whose good unload
+strobes both 0 and 1 shows the fault whatever the value is. A trace that every link
+carries both values would credit only the links themselves (the SI pins, the wire from
+each flop to the next SI and the buffers on it). The scan-enable network, the gates'
+test enables and the clock network are credited only by fault simulation.
+
+Each fault gets exactly one class, the first that applies in this order:
+
+================== ==================================================================
+Class              Meaning
+================== ==================================================================
+Capture            Detected by a capture pattern
+Chain              Detected by the chain test
+Tied               Held at its stuck value by a tie cell or a test-mode control
+                   (``scan_mode`` at 1, ``scan_en`` at 0 in capture)
+Blocked            No path to a scan cell or an output past the test-mode constants
+Redundant          No test exists. The solver proves it with the SRAMs' read data free
+                   and their input pins observed
+SRAM control       A test exists only with an SRAM's read data set
+SRAM observe       A test exists only where an SRAM's input pins are observed
+Not resolved       The solver gave up, or no cause was found
+================== ==================================================================
+
+Test coverage is the two detected classes over all faults less the tied, blocked and
+redundant ones, and must be at least 98% for the base with the ports controlled and
+observed. Fault coverage is the detected classes over all faults. The coverage with
+the ports unknown and unobserved is the same pattern set simulated with every
+functional input at X and no functional output strobed, as at chip level without
+wrapper cells. ``clk``, ``rst_n``, ``scan_mode``, ``scan_en`` and the scan ports stay
+controlled and observed there. Faults not resolved must stay at or below 0.1% of all
+faults. The patterns are generated on the base's routed netlist and applied unchanged
+to both ECO revisions, whose logic is the base's with other thresholds and sizes and
+more hold buffers.
+
 Size
 ----
 
