@@ -32,6 +32,8 @@ include scripts/power.mk
 SUPPLY_ROUND_DIRS := $(addprefix $(ECO_DIR)/,$(ECO_ROUNDS)) $(addprefix $(GRADE_DIR)/,$(GRADE_ROUNDS))
 include scripts/supply.mk
 include tools/test_timing.mk
+include tools/patterns_sim.mk
+include scripts/test.mk
 
 .PHONY: ci model-check cases cases-check bench bench-lanes4 function early check-floorplan signoff
 
@@ -43,12 +45,12 @@ cases:
 	python3 tests/gen_cases.py
 
 # The committed cases must be what the model gives today. tests/cases/layout holds
-# inputs of the layout scripts' checks and tests/cases/stil the pattern file's, which
-# the model does not write.
+# inputs of the layout scripts' checks, tests/cases/stil the pattern file's and
+# tests/cases/dft the pattern generator's, which the model does not write.
 cases-check:
 	rm -rf build/cases-check
 	python3 tests/gen_cases.py --out build/cases-check
-	diff -r -q -x layout -x stil tests/cases build/cases-check
+	diff -r -q -x layout -x stil -x dft tests/cases build/cases-check
 
 # Testbench in Verilator, outside the sign-off
 BENCH_DIR := build/bench

@@ -2,6 +2,7 @@
 """Hand-off views of one revision against each other, the netlist and the base's abstract."""
 
 import argparse
+import hashlib
 import pathlib
 import re
 import sys
@@ -164,6 +165,8 @@ def main():
     for corner in arguments.corners:
         files[f"liberty {corner}"] = views / f"{design}_{corner}.lib"
         files[f"spef {corner}"] = views / f"{design}_{corner}.spef"
+    files["stil"] = views / f"{design}.stil"
+    files["test record"] = views / f"{design}_test.rpt"
 
     # Every view present and not empty, and of its format
     heads = {
@@ -173,6 +176,8 @@ def main():
         "sdc": lambda data: b"create_clock" in data,
         "liberty": lambda data: re.search(rb"\bcell\s*\(\s*\"?" + design.encode() + rb"\"?\s*\)", data),
         "spef": lambda data: re.search(rb'^\*DESIGN "' + design.encode() + rb'"', data, re.M),
+        "stil": lambda data: data.startswith(b"STIL 1.0"),
+        "test": lambda data: data.startswith(b"Stuck-at test record"),
     }
     print(f"views of {design} in {views}")
     present = {}
@@ -189,6 +194,29 @@ def main():
             report(f"{item} view", right, f"{path.name}, {path.stat().st_size} bytes" if right
                    else f"{path.name} does not read as {kind}")
             present[item] = right
+    report("views", all(present.get(item) for item in files),
+           f"{sum(1 for item in files if present.get(item))} of {len(files)} present and readable")
+
+    # Test record: the revision's period, the pattern file beside it, and both of its checks passed
+    if present.get("stil") and present.get("test record"):
+        stil = files["stil"].read_bytes()
+        record = files["test record"].read_text()
+        labels = re.findall(rb'^\s*"pattern (\d+)":', stil, re.M)
+        found = re.search(r"^Stuck-at test record, revision \S+ \((\d+) ps\)$", record, re.M)
+        report("test record period", bool(found) and int(found.group(1)) == periods["func"],
+               f"{found.group(1)} ps" if found else "no period line")
+        digest = hashlib.sha256(stil).hexdigest()[:16]
+        found = re.search(r"^pattern file\s+\S+, sha256 (\w+)$", record, re.M)
+        report("test record pattern file", bool(found) and found.group(1) == digest,
+               f"sha256 {found.group(1) if found else 'missing'}, the STIL view's is {digest}")
+        found = re.search(r"^patterns\s+(\d+) ", record, re.M)
+        report("test record patterns", bool(found) and int(found.group(1)) == len(labels),
+               f"{found.group(1) if found else 'no'} in the record, {len(labels)} in the STIL view")
+        found = re.search(r"^pattern simulation\s+(\d+) patterns, (\d+) bits compared, every one matching", record, re.M)
+        report("test record simulation", bool(found) and int(found.group(1)) == len(labels),
+               f"{found.group(1)} patterns, {found.group(2)} bits matching" if found else "no passed simulation")
+        report("test record timing", re.search(r"^TEST TIMING PASS$", record, re.M) is not None,
+               "test-mode timing passed" if "TEST TIMING PASS" in record else "no passed test-mode timing")
 
     # Constraints of each mode: the clock at the revision's period, and the scan
     # controls held as the mode sets them

@@ -1,0 +1,34 @@
+# Stuck-at test of the three revisions: the base's patterns, their simulation on each
+# revision's routed netlist, the planted faults, the test-mode timing, and the record
+# that each revision's views carry. Included last, after every file that names these targets.
+
+TEST_STIL := $(DFT_OUT)/base/asrc_slice.stil
+TEST_SUMMARY := $(DFT_OUT)/base/summary.json
+TEST_RECORD := python3 scripts/test_record.py
+
+# Own checks of the stuck-at test, run by make signoff after the three sign-offs
+TEST_CHECKS := patterns patterns-planted patterns-flipped-broken test-timing test-timing-broken \
+  stil-reader-check stil-reader-broken atpg-selftest atpg-selftest-broken sat-selftest sat-selftest-broken
+
+.PHONY: test-checks
+
+test-checks:
+	$(MAKE) atpg
+	$(MAKE) -k $(TEST_CHECKS)
+
+# Views: the base's pattern file in every revision's folder, and the revision's record
+define test_views
+$(VIEWS_DIR)/$(1)/asrc_slice.stil: $(TEST_STIL)
+	mkdir -p $$(@D)
+	cp $$< $$@.part
+	mv $$@.part $$@
+
+$(VIEWS_DIR)/$(1)/asrc_slice_test.rpt: scripts/test_record.py $(TEST_STIL) $(TEST_SUMMARY) \
+  $(TEST_TIMING_DIR)/summary.txt $(PATTERNS_DIR)/$(1).log
+	mkdir -p $$(@D)
+	$(TEST_RECORD) --revision $(1) --stil $(TEST_STIL) --summary $(TEST_SUMMARY) \
+	  --timing $(TEST_TIMING_DIR)/summary.txt --patterns $(PATTERNS_DIR)/$(1).log --out $$@.part
+	mv $$@.part $$@
+endef
+
+$(foreach revision,$(VIEWS_REVISIONS),$(eval $(call test_views,$(revision))))
