@@ -26,7 +26,10 @@ VIEWS_NAMES := $(addprefix asrc_slice,.gds .lef .v _physical.v $(foreach mode,$(
   $(foreach corner,$(VIEWS_CORNERS),_$(corner).lib _$(corner).spef))
 VIEWS_RECORDS := $(foreach corner,$(VIEWS_CORNERS),asrc_slice_$(corner).rpt)
 VIEWS_SCRIPTS := flow/views.tcl $(FLOW_COMMON)
-$(foreach revision,$(VIEWS_REVISIONS),$(eval VIEWS_$(revision) := $(addprefix $(VIEWS_DIR)/$(revision)/,$(VIEWS_NAMES) $(VIEWS_RECORDS))))
+
+# The base's stuck-at patterns and each revision's test record, made by scripts/test.mk
+VIEWS_TEST_NAMES := asrc_slice.stil asrc_slice_test.rpt
+$(foreach revision,$(VIEWS_REVISIONS),$(eval VIEWS_$(revision) := $(addprefix $(VIEWS_DIR)/$(revision)/,$(VIEWS_NAMES) $(VIEWS_RECORDS) $(VIEWS_TEST_NAMES))))
 
 # The slice sends only sample beats and status responses, so synthesis ties bit 0 of
 # out_kind low and no Liberty arc reaches it. The ECO revisions keep the base's
@@ -94,10 +97,10 @@ endef
 $(foreach revision,$(VIEWS_REVISIONS),$(eval $(call revision_views,$(revision))))
 
 # Broken copies. Base: a LEF without the pin in_data[5], an SS Liberty without the pin
-# in_valid, an FF Liberty whose out_valid has no arcs, an empty TT SPEF, and the two
-# modes' constraints swapped. ECO revision: the base's
-# functional constraints and TT timing record (980 ps), and a LEF whose in_data[5]
-# sits one M4 track (48 nm) higher. Grade: the 940 ps revision's functional
+# in_valid, an FF Liberty whose out_valid has no arcs, an empty TT SPEF, the two
+# modes' constraints swapped, and a test record whose pattern count has a 1 in front.
+# ECO revision: the base's functional constraints and TT timing record (980 ps), a LEF
+# whose in_data[5] sits one M4 track (48 nm) higher, and no pattern file. Grade: the 940 ps revision's functional
 # constraints and SS timing record.
 VIEWS_BROKEN := $(VIEWS_DIR)/broken
 
@@ -105,7 +108,7 @@ check-views-broken: $(VIEWS_base) $(VIEWS_eco) $(VIEWS_grade) scripts/check_view
 	rm -rf $(VIEWS_BROKEN)
 	for revision in $(VIEWS_REVISIONS); do \
 	  mkdir -p $(VIEWS_BROKEN)/$$revision; \
-	  for view in $(VIEWS_NAMES) $(VIEWS_RECORDS); do ln -s ../../$$revision/$$view $(VIEWS_BROKEN)/$$revision/$$view; done; \
+	  for view in $(VIEWS_NAMES) $(VIEWS_RECORDS) $(VIEWS_TEST_NAMES); do ln -s ../../$$revision/$$view $(VIEWS_BROKEN)/$$revision/$$view; done; \
 	done
 	cd $(VIEWS_BROKEN)/base && rm asrc_slice.lef asrc_slice_ss.lib asrc_slice_ff.lib asrc_slice_tt.spef asrc_slice_*.sdc
 	sed '/^  PIN in_data\[5\]$$/,/^  END in_data\[5\]$$/d' $(VIEWS_DIR)/base/asrc_slice.lef > $(VIEWS_BROKEN)/base/asrc_slice.lef
@@ -113,6 +116,9 @@ check-views-broken: $(VIEWS_base) $(VIEWS_eco) $(VIEWS_grade) scripts/check_view
 	sed '/^    pin("out_valid") {$$/,/^    }$$/{/^      timing() {$$/,/^      }$$/d}' $(VIEWS_DIR)/base/asrc_slice_ff.lib \
 	  > $(VIEWS_BROKEN)/base/asrc_slice_ff.lib
 	touch $(VIEWS_BROKEN)/base/asrc_slice_tt.spef
+	cd $(VIEWS_BROKEN)/base && rm asrc_slice_test.rpt
+	sed 's/^patterns  *\([0-9]*\) /patterns              1\1 /' $(VIEWS_DIR)/base/asrc_slice_test.rpt > $(VIEWS_BROKEN)/base/asrc_slice_test.rpt
+	rm $(VIEWS_BROKEN)/eco/asrc_slice.stil
 	cp $(VIEWS_DIR)/base/asrc_slice_func.sdc $(VIEWS_BROKEN)/base/asrc_slice_shift.sdc
 	cp $(VIEWS_DIR)/base/asrc_slice_shift.sdc $(VIEWS_BROKEN)/base/asrc_slice_func.sdc
 	cd $(VIEWS_BROKEN)/eco && rm asrc_slice.lef asrc_slice_func.sdc asrc_slice_tt.rpt
@@ -126,9 +132,11 @@ check-views-broken: $(VIEWS_base) $(VIEWS_eco) $(VIEWS_grade) scripts/check_view
 	  '^FAIL spef tt view: .* is empty' '^FAIL sdc func clock: clk at 10000 ps, not 980' \
 	  '^FAIL sdc func case analysis: scan_mode at 1, scan_en at 1, not 0' \
 	  '^FAIL sdc shift clock: clk at 980 ps, not 10000' '^FAIL sdc shift case analysis: scan_mode at 0, scan_en at 0, not 1' \
+	  '^FAIL test record patterns: 1[0-9]* in the record' \
 	  -- $(call VIEWS_CHECK,base,$(VIEWS_BROKEN)/base) || status=1; \
 	scripts/expect_failure.sh $(VIEWS_BROKEN)/check_views_eco.log '^FAIL sdc func clock: clk at 980 ps, not 940' \
 	  '^FAIL liberty tt period: 980 ps .*, not 940' '^FAIL lef against base: .*differ: in_data\[5\]$$' \
+	  '^FAIL stil view: .*asrc_slice.stil is missing' '^FAIL views: 13 of 14 present' \
 	  -- $(call VIEWS_CHECK,eco,$(VIEWS_BROKEN)/eco) || status=1; \
 	scripts/expect_failure.sh $(VIEWS_BROKEN)/check_views_grade.log '^FAIL sdc func clock: clk at 940 ps, not 909' \
 	  '^FAIL liberty ss period: 940 ps .*, not 909' \
