@@ -13,8 +13,8 @@ PATTERNS_SIM := poppy sim --threads $(PATTERNS_THREADS) --build-threads $(PATTER
 PATTERNS_READ := python3 scripts/stil_read.py
 PATTERNS_PLANT := python3 scripts/plant_fault.py --models $(KIT_RVT_MODELS)
 
-.PHONY: patterns patterns-base patterns-eco patterns-grade patterns-ci patterns-broken patterns-ci-broken \
-  stil-reader-check stil-reader-broken
+.PHONY: patterns patterns-base patterns-eco patterns-grade patterns-ci stil-reader-check stil-reader-broken \
+  patterns-flipped-broken
 
 patterns: patterns-base patterns-eco patterns-grade
 
@@ -47,6 +47,111 @@ patterns-eco: $(PATTERNS_INPUTS) $(PATTERNS_ECO_NETLIST)
 
 patterns-grade: $(PATTERNS_INPUTS) $(PATTERNS_GRADE_NETLIST)
 	@$(call patterns_run,grade,$(PATTERNS_GRADE_NETLIST),$(PATTERNS_DIR)/base.stimulus)
+
+# Short form for continuous integration: the placed netlist and the generator's short pattern set for it
+patterns-ci: $(SCAN_DIR)/models/stamp $(PATTERNS_DIR)/ci.stimulus tb/asrc_pattern_tb.sv $(PATTERNS_CI_NETLIST)
+	@$(call patterns_run,ci,$(PATTERNS_CI_NETLIST),$(PATTERNS_DIR)/ci.stimulus)
+
+# Planted faults, each stuck in a copy of a netlist. The generator's detect query names the
+# pattern that must fail first, and the run stops after that pattern's unload, since no later
+# pattern can change the verdict.
+PATTERNS_FAULTS ?= $(dir $(PATTERNS_STIL))faults.tsv
+PATTERNS_CI_FAULTS ?= $(dir $(PATTERNS_CI_STIL))faults.tsv
+PATTERNS_DETECT := python3 -m dft.atpg detect
+PLANTED_CASES := tests/cases/stil/planted_faults.txt
+PLANTED_CI_CASES := tests/cases/stil/planted_faults_ci.txt
+PLANTED_DIR := $(PATTERNS_DIR)/planted
+PLANTED_CI_DIR := $(PATTERNS_DIR)/planted-ci
+
+# Fields of a case: $(1) cases, $(2) name, $(3) column (2 pin, 3 value, 4 test)
+planted_names = $(shell awk '!/^\#/ && NF {print $$1}' $(1))
+planted_field = $(shell awk '$$1 == "$(2)" {print $$$(3)}' $(1))
+
+# Named pattern of the case $* from $(1) cases and $(2) faults.tsv. A chain test fault must be
+# named pattern 0 and a capture fault a later one.
+define planted_pattern
+@mkdir -p $(@D)
+@$(PATTERNS_DETECT) --faults $(2) --pin '$(call planted_field,$(1),$*,2)' --value $(call planted_field,$(1),$*,3) \
+  > $@.query; status=$$?; \
+  pattern=$$(sed -n 's/^DETECTED \([0-9][0-9]*\)$$/\1/p' $@.query); \
+  echo "planted $*: $$(cat $@.query)"; \
+  if [ $$status -ne 0 ] || [ -z "$$pattern" ]; then echo "PLANTED FAIL $*: $(2) names no detecting pattern"; exit 1; fi; \
+  case "$(call planted_field,$(1),$*,4):$$pattern" in \
+    chain:0 | capture:[1-9]*) echo $$pattern > $@ ;; \
+    *) echo "PLANTED FAIL $*: a $(call planted_field,$(1),$*,4) fault named pattern $$pattern"; exit 1 ;; \
+  esac
+endef
+
+# Copy of $(2) netlist with the case $* from $(1) cases planted
+define planted_netlist
+@mkdir -p $(@D)
+@$(PATTERNS_PLANT) --netlist $(2) --out $@.part --pin '$(call planted_field,$(1),$*,2)' \
+  --value $(call planted_field,$(1),$*,3)
+@mv $@.part $@
+endef
+
+# One planted run: $(1) log, $(2) netlist, $(3) stimulus, $(4) named pattern. It passes on a failed
+# simulation whose first failing pattern is the named one.
+planted_run = start=$$(date +%s); pattern=$(4); \
+  $(PATTERNS_SIM) $(SCAN_SOURCES) $(2) tb/asrc_pattern_tb.sv +stimulus=$(3) +last_pattern=$$pattern > $(1) 2>&1; \
+  status=$$?; grep -m 3 '^MISMATCH' $(1); grep '^PATTERNS' $(1); \
+  echo "planted run $(notdir $(1)): exit $$status after $$(( $$(date +%s) - start )) s"; \
+  if [ $$status -ne 0 ] && grep -q "^PATTERNS FAIL: first failing pattern $$pattern," $(1); then \
+    echo "PLANTED PASS $(basename $(notdir $(1))): first failing pattern $$pattern, as named"; \
+  else echo "PLANTED FAIL $(basename $(notdir $(1))): pattern $$pattern named, see $(1)"; exit 1; fi
+
+PLANTED_NAMES := $(call planted_names,$(PLANTED_CASES))
+PLANTED_CI_NAMES := $(call planted_names,$(PLANTED_CI_CASES))
+
+.PHONY: patterns-planted patterns-ci-planted patterns-planted-broken
+
+# Kept between runs, since each takes a query or a netlist copy
+.PRECIOUS: $(PLANTED_DIR)/%.pattern $(PLANTED_DIR)/%.v $(PLANTED_CI_DIR)/%.pattern $(PLANTED_CI_DIR)/%.v
+
+patterns-planted: $(addprefix patterns-planted-,$(PLANTED_NAMES))
+
+patterns-ci-planted: $(addprefix patterns-ci-planted-,$(PLANTED_CI_NAMES))
+
+$(PLANTED_DIR)/%.pattern: $(PATTERNS_FAULTS) $(PLANTED_CASES)
+	$(call planted_pattern,$(PLANTED_CASES),$(PATTERNS_FAULTS))
+
+$(PLANTED_DIR)/%.v: $(PATTERNS_BASE_NETLIST) $(PLANTED_CASES) scripts/plant_fault.py
+	$(call planted_netlist,$(PLANTED_CASES),$(PATTERNS_BASE_NETLIST))
+
+patterns-planted-%: $(PLANTED_DIR)/%.pattern $(PLANTED_DIR)/%.v $(PATTERNS_INPUTS)
+	@$(call planted_run,$(PLANTED_DIR)/$*.log,$(PLANTED_DIR)/$*.v,$(PATTERNS_DIR)/base.stimulus,$$(cat $<))
+
+$(PLANTED_CI_DIR)/%.pattern: $(PATTERNS_CI_FAULTS) $(PLANTED_CI_CASES)
+	$(call planted_pattern,$(PLANTED_CI_CASES),$(PATTERNS_CI_FAULTS))
+
+$(PLANTED_CI_DIR)/%.v: $(PATTERNS_CI_NETLIST) $(PLANTED_CI_CASES) scripts/plant_fault.py
+	$(call planted_netlist,$(PLANTED_CI_CASES),$(PATTERNS_CI_NETLIST))
+
+patterns-ci-planted-%: $(PLANTED_CI_DIR)/%.pattern $(PLANTED_CI_DIR)/%.v $(SCAN_DIR)/models/stamp \
+  $(PATTERNS_DIR)/ci.stimulus tb/asrc_pattern_tb.sv
+	@$(call planted_run,$(PLANTED_CI_DIR)/$*.log,$(PLANTED_CI_DIR)/$*.v,$(PATTERNS_DIR)/ci.stimulus,$$(cat $<))
+
+# The first base case named one pattern late, and its pattern run on the netlist without a fault
+PLANTED_BROKEN := $(firstword $(PLANTED_NAMES))
+
+$(PLANTED_DIR)/broken_late.pattern: $(PLANTED_DIR)/$(PLANTED_BROKEN).pattern
+	echo $$(( $$(cat $<) + 1 )) > $@
+
+$(PLANTED_DIR)/broken_late.v: $(PLANTED_DIR)/$(PLANTED_BROKEN).v
+	ln -sf $(notdir $<) $@
+
+$(PLANTED_DIR)/broken_unplanted.pattern: $(PLANTED_DIR)/$(PLANTED_BROKEN).pattern
+	cp $< $@
+
+$(PLANTED_DIR)/broken_unplanted.v: $(PATTERNS_BASE_NETLIST)
+	mkdir -p $(@D)
+	ln -sf $(abspath $<) $@
+
+patterns-planted-broken: $(addprefix $(PLANTED_DIR)/broken_,late.pattern late.v unplanted.pattern unplanted.v)
+	@$(EXPECT_FAILURE) $(PLANTED_DIR)/broken_late.check '^PATTERNS FAIL: first failing pattern' \
+	  '^PLANTED FAIL broken_late: pattern [0-9]+ named' -- $(MAKE) --no-print-directory patterns-planted-broken_late
+	@$(EXPECT_FAILURE) $(PLANTED_DIR)/broken_unplanted.check '^PATTERNS PASS' '^PLANTED FAIL broken_unplanted: ' -- \
+	  $(MAKE) --no-print-directory patterns-planted-broken_unplanted
 
 # STIL reader on its own cases: the stimulus of the good one, and a refusal of each broken one
 STIL_READER_CASES := tests/cases/stil/reader
