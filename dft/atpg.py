@@ -1,6 +1,7 @@
 """Stuck-at pattern generator for the full-scan block."""
 
 import argparse
+import collections
 import glob
 import json
 import os
@@ -9,9 +10,10 @@ import time
 
 import numpy as np
 
+from . import capture, chain, liberty, netlist, report, stil
 from . import design as design_module
-from . import liberty, netlist, stil
-from .model import Model
+from . import faults as fault_module
+from .model import Model, Simulator
 from .patterns import PatternSet, Sources, responses
 
 CHAIN_TEST_WORD = "0011"
@@ -33,21 +35,6 @@ def load_design(args):
     gates = netlist.Netlist(args.netlist)
     order = netlist.read_port_order(args.ports_from, gates.module) if args.ports_from else None
     return design_module.Design(gates, library, args.macros, order)
-
-
-def random_patterns(model, flops, count, seed, reset_weight):
-    """Uniform random inputs and loads, with the test-mode controls held and rst_n mostly high."""
-    rng = np.random.default_rng(seed)
-    names = list(model.input_nodes)
-    patterns = PatternSet(names, len(flops))
-    inputs = rng.integers(0, 2, size=(count, len(names)), dtype=np.int8)
-    column = {name: k for k, name in enumerate(names)}
-    inputs[:, column["scan_mode"]] = 1
-    inputs[:, column["scan_en"]] = 0
-    inputs[:, column["rst_n"]] = (rng.random(count) < reset_weight).astype(np.int8)
-    loads = rng.integers(0, 2, size=(count, len(flops)), dtype=np.int8)
-    patterns.add(inputs, loads)
-    return patterns
 
 
 def chain_test_loads(design):
@@ -101,8 +88,45 @@ def annotations_for(design, patterns):
     ]
 
 
+FUNCTIONAL_CONTROLS = ("clk", "rst_n", "scan_mode", "scan_en")
+SOLVER_CLASSES = {
+    "redundant": ("redundant", "no test with the SRAMs' read data free and their input pins observed"),
+    "controllable only through an SRAM": ("sram_control", "a test needs an SRAM's read data"),
+    "observable only through an SRAM": ("sram_observe", "seen only at an SRAM's input pins"),
+    "not resolved": ("not_resolved", "the solver gave up"),
+}
+
+
+def functional_ports(design):
+    inputs = [bit for bit in design.inputs
+              if bit not in FUNCTIONAL_CONTROLS and not bit.startswith("scan_in[")]
+    outputs = [bit for bit in design.outputs if not bit.startswith("scan_out[")]
+    return inputs, outputs
+
+
+def static_classes(model, simulator, faults):
+    """Tied and blocked faults, each with the constant that makes it so."""
+    steps = [({}, "a tie cell or an unconnected pin"), ({"scan_mode": 1}, "scan_mode = 1"),
+             (capture.TEST_CONTROLS, "scan_en = 0 in capture")]
+    result = {}
+    for constants, cause in steps:
+        constant = fault_module.constant_values(model, simulator, constants)
+        observable, sensitizable = fault_module.observable_nodes(model, constant)
+        for fault, name in fault_module.tied_and_blocked(faults, constant, observable, sensitizable).items():
+            result.setdefault(fault, (name, cause))
+    return result
+
+
 def command_generate(args):
     started = time.time()
+    seconds = {}
+    stage = [started]
+
+    def lap(name):
+        now = time.time()
+        seconds[name] = round(now - stage[0], 1)
+        stage[0] = now
+
     os.makedirs(args.out, exist_ok=True)
     design = load_design(args)
     log(f"netlist {args.netlist}: {len(design.netlist.instances)} cells, {len(design.flops)} flops, "
@@ -115,15 +139,163 @@ def command_generate(args):
             return 1
         log(f"chains agree with {args.chains}")
     model = Model(design)
-    from .model import Simulator
-    simulator = Simulator(model, [], args.library, args.threads)
-    patterns = random_patterns(model, design.flops, args.random, args.seed, args.reset_weight)
-    patterns.save(os.path.join(args.out, "patterns.npz"))
+    faults = fault_module.FaultList(design, model)
+    sites, sim_index = faults.simulator_sites()
+    simulator = Simulator(model, sites, args.library, args.threads)
+    units = design_module.assign_units(design)
+    log(f"faults: {faults.count} uncollapsed, {len(faults.collapsed)} collapsed")
+    lap("read")
+
+    # test-mode constants
+    static = static_classes(model, simulator, faults)
+    lap("constants")
+
+    # chain test, with the functional inputs unknown during the shift
+    functional_inputs, functional_outputs = functional_ports(design)
+    chain_loads = chain_test_loads(design)
+    chain_result = chain.simulate(design, model, simulator, faults, sim_index, chain_loads, None,
+                                  functional_inputs)
+    chain_found = sum(1 for cycle, _ in chain_result.values() if cycle >= 0)
+    log(f"chain test: {chain_found} of {len(chain_result)} collapsed faults seen")
+    lap("chain test")
+
+    # capture targets
+    targets = [int(f) for f in faults.collapsed
+               if faults.category[f] == fault_module.CAPTURE and int(f) not in static]
+    target_sites = np.array([sim_index[f] for f in targets], dtype=np.int32)
+    site_fault = {sim_index[f]: f for f in targets}
+    source = capture.RandomSource(model.input_nodes, len(design.flops), args.seed, args.reset_weight)
+    sources = Sources(model, design.flops)
+    kept, alive = capture.random_phase(simulator, sources, target_sites, source, args.random,
+                                       args.quiet_batches, log)
+    lap("random")
+
+    solver_classes = {}
+    patterns = kept
+    statistics = {}
+    if args.solver and len(alive):
+        site_map = {int(k): sites[int(k)] for k in alive}
+        solved, solver_classes, statistics = capture.solver_phase(
+            model, simulator, sources, site_map, alive, source, args.budget, args.threads, args.seed, log)
+        patterns = PatternSet(kept.input_names, len(design.flops))
+        patterns.add(kept.inputs, kept.loads)
+        patterns.add(solved.inputs, solved.loads)
+        lap("solver")
+        before = len(patterns)
+        patterns = capture.reverse_compaction(simulator, sources, patterns, target_sites)
+        log(f"compaction: {before} patterns to {len(patterns)}")
+        lap("compaction")
+
+    # first detection of every target by the final set, then with the ports unknown
+    first = capture.first_detections(simulator, sources, patterns, target_sites, start_number=1)
+    capture_pattern = {f: int(p) for f, p in zip(targets, first) if p >= 0}
+    observed = sorted(set(model.next_node.values()) |
+                      {model.output_nodes[bit] for bit in design.outputs if bit not in functional_outputs})
+    simulator.observe(observed)
+    blind = Sources(model, design.flops, functional_inputs)
+    first_blind = capture.first_detections(simulator, blind, patterns, target_sites, start_number=1)
+    simulator.observe(model.observed)
+    blind_found = {f for f, p in zip(targets, first_blind) if p >= 0}
+    lap("final simulation")
+
+    # one class per collapsed fault
+    result = {}
+    for fault in faults.collapsed:
+        fault = int(fault)
+        if fault in capture_pattern:
+            result[fault] = ("capture", capture_pattern[fault], "")
+        elif fault in chain_result and chain_result[fault][0] >= 0:
+            result[fault] = ("chain", 0, "")
+        elif fault in static:
+            result[fault] = (static[fault][0], None, static[fault][1])
+        elif fault in chain_result:
+            how = chain_result[fault][1]
+            if how == "sram clock":
+                result[fault] = ("sram_observe", None, "clock of an SRAM only")
+            else:
+                result[fault] = ("not_resolved", None, "no certain difference in the chain test")
+        else:
+            site = sim_index.get(fault)
+            if site in solver_classes:
+                name, cause = SOLVER_CLASSES[solver_classes[site]]
+                if solver_classes[site] == "not resolved" and statistics.get("unconfirmed_faults") and \
+                        site in statistics["unconfirmed_faults"]:
+                    cause = "the solver's test was not confirmed by fault simulation"
+                result[fault] = (name, None, cause)
+            else:
+                result[fault] = ("not_resolved", None, "not targeted by the solver")
+
+    records = []
+    blind_counts = collections.Counter()
+    for fault in range(faults.count):
+        representative = int(faults.representative[fault])
+        name, pattern, cause = result[representative]
+        pin = faults.pin_of(fault)
+        records.append({"instance": pin.cell.name, "pin": pin.name, "value": fault % 2, "class": name,
+                        "pattern": pattern, "unit": units.get(pin.cell.index, "unassigned"), "cause": cause})
+        if name == "capture":
+            blind_counts["capture" if representative in blind_found else "not seen"] += 1
+        else:
+            blind_counts[name] += 1
+    counts = collections.Counter(record["class"] for record in records)
+    test_coverage, fault_coverage = report.coverage(counts)
+    blind_coverage, _ = report.coverage(blind_counts)
+    blind_testable = faults.count - sum(counts[key] for key in report.DENOMINATOR_OUT)
+    blind_coverage = 100.0 * (blind_counts["capture"] + blind_counts["chain"]) / blind_testable
+
+    # pattern file and reports
     path = os.path.join(args.out, "asrc_slice.stil")
+    patterns.save(os.path.join(args.out, "patterns.npz"))
     write_stil(path, design, model, simulator, patterns, os.path.basename(args.netlist),
                annotations_for(design, patterns))
-    log(f"wrote {path} ({len(patterns) + 1} patterns) in {time.time() - started:.1f} s")
+    lap("pattern file")
+    report.write_faults(os.path.join(args.out, "faults.tsv"), records)
+    report.write_classes(os.path.join(args.out, "classes.rpt"), os.path.basename(args.netlist), records,
+                         faults.count, len(faults.collapsed), blind_coverage)
+    longest = max(len(c.cells) for c in design.chains)
+    vectors = 1 + longest * (len(patterns) + 2) + len(patterns)
+    unit_counts = collections.defaultdict(collections.Counter)
+    for record in records:
+        unit_counts[record["unit"]][record["class"]] += 1
+    figures = {
+        "netlist": os.path.basename(args.netlist),
+        "faults": {"uncollapsed": faults.count, "collapsed": int(len(faults.collapsed))},
+        "classes": {name: counts.get(name, 0) for name in report.CLASSES},
+        "units": {unit: {name: unit_counts[unit].get(name, 0) for name in report.CLASSES}
+                  for unit in sorted(unit_counts)},
+        "test_coverage": round(test_coverage, 3),
+        "fault_coverage": round(fault_coverage, 3),
+        "test_coverage_ports_unknown": round(blind_coverage, 3),
+        "not_resolved": {unit: unit_counts[unit]["not_resolved"] for unit in sorted(unit_counts)
+                         if unit_counts[unit]["not_resolved"]},
+        "patterns": {"chain_test": 1, "capture": len(patterns), "total": len(patterns) + 1},
+        "vectors": vectors,
+        "test_time_us": round(vectors * stil.PERIOD_NS / 1000.0, 2),
+        "seed": args.seed,
+        "solver": {key: value for key, value in statistics.items() if key != "unconfirmed_faults"},
+        "seconds": seconds,
+    }
+    seconds["total"] = round(time.time() - started, 1)
+    report.write_summary(os.path.join(args.out, "summary.json"), figures)
+    log("classes: " + ", ".join(f"{name} {counts.get(name, 0)}" for name in report.CLASSES))
+    log(f"test coverage {test_coverage:.3f}%, fault coverage {fault_coverage:.3f}%, "
+        f"ports unknown {blind_coverage:.3f}%, {len(patterns) + 1} patterns")
+    log(f"wrote {args.out} in {seconds['total']:.0f} s")
     return 0
+
+
+def command_detect(args):
+    pin = args.pin
+    instance, _, name = pin.rpartition("/")
+    for fields in report.read_faults(args.faults):
+        if fields[0] == instance and fields[1] == name and fields[2] == str(args.value):
+            if fields[4] != "-":
+                print(f"DETECTED {fields[4]}")
+                return 0
+            print(fields[3])
+            return 1
+    print(f"no fault {pin} stuck-at-{args.value} in {args.faults}")
+    return 2
 
 
 def common_arguments(parser):
@@ -146,9 +318,19 @@ def main(argv=None):
     generate.add_argument("--seed", type=int, default=1)
     generate.add_argument("--reset-weight", type=float, default=0.875,
                           help="share of random patterns with rst_n high")
+    generate.add_argument("--quiet-batches", type=int, default=4,
+                          help="random batches in a row with few new detections before the solver takes over")
+    generate.add_argument("--no-solver", dest="solver", action="store_false")
+    generate.add_argument("--budget", type=int, default=20000, help="solver conflicts per run")
+    detect = commands.add_parser("detect")
+    detect.add_argument("--faults", required=True)
+    detect.add_argument("--pin", required=True, help="INSTANCE/PIN")
+    detect.add_argument("--value", type=int, choices=(0, 1), required=True)
     args = parser.parse_args(argv)
     if args.command == "generate":
         return command_generate(args)
+    if args.command == "detect":
+        return command_detect(args)
     return 2
 
 

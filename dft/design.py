@@ -371,3 +371,53 @@ def unit_of_name(name):
     first = name.split(".")[0]
     first = re.sub(r"\[\d+\]$", "", first)
     return {"g_lane": "lane"}.get(first, first)
+
+
+def assign_units(design):
+    """Unit of every standard cell: the first level of its name, or for a cell that the flow
+    or synthesis named, "clock tree" on the clock network and otherwise the unit that most of
+    the cells it drives belong to (output ports count as "ports")."""
+    instances = design.netlist.instances
+    unit = {}
+    for cell in instances:
+        named = unit_of_name(cell.name)
+        if named:
+            unit[cell.index] = named
+        elif cell.index in design.clock_cells:
+            unit[cell.index] = "clock tree"
+    # cells driven before their drivers: walk outputs forward until every load has a unit
+    pending = [cell for cell in instances if cell.index not in unit]
+    for _ in range(64):
+        if not pending:
+            break
+        still = []
+        for cell in pending:
+            votes = collections.Counter()
+            waiting = False
+            for pin in design.cell_pins.get(cell.index, {}).values():
+                if not pin.output or pin.net is None:
+                    continue
+                for load in design.loads.get(pin.net, []):
+                    if load == "port":
+                        votes["ports"] += 1
+                    elif isinstance(load, tuple):
+                        votes[unit_of_name(load[1].name) or "ports"] += 1
+                    elif load.cell.index in unit:
+                        votes[unit[load.cell.index]] += 1
+                    else:
+                        waiting = True
+            if votes and not waiting:
+                unit[cell.index] = sorted(votes.items(), key=lambda item: (-item[1], item[0]))[0][0]
+            elif not votes and not waiting:
+                unit[cell.index] = "unconnected"
+            else:
+                still.append(cell)
+        if len(still) == len(pending):
+            # loops through unnamed cells only: take whatever vote there is
+            for cell in still:
+                unit[cell.index] = "unassigned"
+            still = []
+        pending = still
+    for cell in pending:
+        unit[cell.index] = "unassigned"
+    return unit

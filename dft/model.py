@@ -7,9 +7,8 @@ import os
 import numpy as np
 
 from .design import FLOP_PREFIX, GATE_PREFIX
-from .liberty import CellFunction, prime_cover
+from .liberty import prime_cover
 
-FREE = 2   # a node with no value: an SRAM output, a floating input
 
 
 class Function:
@@ -17,6 +16,9 @@ class Function:
         self.name = name
         self.inputs = inputs
         self.table = table
+        self.kind = {(1, 0b10): 1, (1, 0b01): 2, (2, 0b1110): 4}.get((inputs, table), 0)
+        if name == ("next state",):
+            self.kind = 3
         self.on = prime_cover(table, inputs)
         full = (1 << (1 << inputs)) - 1
         self.off = prime_cover(full & ~table, inputs)
@@ -279,6 +281,7 @@ class Simulator:
             off_start[f + 1] = len(ones)
         on_start[len(functions)] = base
         self._keep = []
+        lib.fs_kind.argtypes = [ctypes.c_void_p, ctypes.c_int]
 
         def array(values, dtype=np.int32):
             result = np.ascontiguousarray(np.array(values, dtype=dtype))
@@ -300,8 +303,12 @@ class Simulator:
             ptr(array(model.gate_function)), ptr(array(input_start)), ptr(array(flat or [0])),
             ctypes.c_int(len(functions)), ptr(array([f.inputs for f in functions])), ptr(array(on_start)),
             ptr(array(off_start)), ptr(array(ones or [0], np.uint32)), ptr(array(zeros or [0], np.uint32)),
-            ctypes.c_int(len(model.observed)), ptr(array(model.observed)), ctypes.c_int(len(sites)), ptr(stems),
+            ptr(array([f.kind for f in functions])), ctypes.c_int(len(model.observed)), ptr(array(model.observed)), ctypes.c_int(len(sites)), ptr(stems),
             ptr(array(branch_start)), ptr(array(branch_gate or [0])), ptr(array(branch_pos or [0])), ptr(values))
+        demoted = [f.name for k, f in enumerate(functions)
+                   if f.kind and lib.fs_kind(ctypes.c_void_p(self.handle), ctypes.c_int(k)) != f.kind]
+        if demoted:
+            raise ValueError(f"direct evaluation disagrees with the prime cover for {demoted}")
 
     def good(self, source_nodes, value0, value1):
         nodes = np.ascontiguousarray(source_nodes, dtype=np.int32)
@@ -316,6 +323,10 @@ class Simulator:
         self.lib.fs_values(ctypes.c_void_p(self.handle), ctypes.c_int(len(nodes)), ptr(nodes), ptr(v0), ptr(v1))
         return v0, v1
 
+    def observe(self, nodes):
+        nodes = np.ascontiguousarray(nodes, dtype=np.int32)
+        self.lib.fs_observe(ctypes.c_void_p(self.handle), ctypes.c_int(len(nodes)), ptr(nodes))
+
     def faults(self, faults, valid):
         faults = np.ascontiguousarray(faults, dtype=np.int32)
         detected = np.zeros(len(faults), dtype=np.uint64)
@@ -324,7 +335,8 @@ class Simulator:
                                ctypes.c_uint64(valid), ptr(detected), ctypes.c_int(self.threads))
         return detected
 
-    def shift(self, pi_nodes, pi_values, flop_nodes, next_nodes, out_nodes, strobes, always, faults, extras):
+    def shift(self, pi_nodes, pi_values, flop_nodes, next_nodes, out_nodes, strobes, always, faults, extras,
+              named=None):
         cycles = pi_values.shape[0]
         pi_nodes = np.ascontiguousarray(pi_nodes, dtype=np.int32)
         pi_values = np.ascontiguousarray(pi_values, dtype=np.int8)
@@ -340,13 +352,14 @@ class Simulator:
             flat.extend(nodes)
             extra_start[i + 1] = len(flat)
         extra = np.ascontiguousarray(np.array(flat or [0], dtype=np.int32))
+        named = np.ascontiguousarray(np.full(len(faults), -1) if named is None else named, dtype=np.int32)
         first = np.full(len(faults), -1, dtype=np.int32)
         if len(faults):
             self.lib.fs_shift(ctypes.c_void_p(self.handle), ctypes.c_int(cycles), ctypes.c_int(len(pi_nodes)),
                               ptr(pi_nodes), ptr(pi_values), ctypes.c_int(len(flop_nodes)), ptr(flop_nodes),
                               ptr(next_nodes), ctypes.c_int(len(out_nodes)), ptr(out_nodes), ptr(strobes),
                               ctypes.c_int(len(always)), ptr(always), ctypes.c_int(len(faults)), ptr(faults),
-                              ptr(extra_start), ptr(extra), ptr(first), ctypes.c_int(self.threads))
+                              ptr(extra_start), ptr(extra), ptr(named), ptr(first), ctypes.c_int(self.threads))
         return first
 
     def shift_good(self, pi_nodes, pi_values, flop_nodes, next_nodes, out_nodes):

@@ -19,7 +19,7 @@ struct Model {
     int gates = 0;
     std::vector<int> gate_node, gate_func, input_start, inputs, node_gate, gate_level;
     int levels = 0;
-    std::vector<int> function_inputs, on_start, off_start;
+    std::vector<int> function_inputs, on_start, off_start, function_kind;
     std::vector<uint32_t> prime_ones, prime_zeros;
     std::vector<int> fanout_start, fanout;
     std::vector<char> observed;
@@ -29,7 +29,9 @@ struct Model {
     int threads = 1;
 };
 
-inline void evaluate(const Model &m, int function, const word *in0, const word *in1, word &out0, word &out1) {
+enum Kind { GENERIC = 0, BUFFER = 1, INVERTER = 2, NEXT_STATE = 3, OR2 = 4 };
+
+inline void evaluate_cover(const Model &m, int function, const word *in0, const word *in1, word &out0, word &out1) {
     word one = 0, zero = 0;
     for (int p = m.on_start[function]; p < m.on_start[function + 1]; ++p) {
         word term = ALL;
@@ -63,6 +65,43 @@ inline void evaluate(const Model &m, int function, const word *in0, const word *
     }
     out0 = zero;
     out1 = one;
+}
+
+// Direct forms of the most frequent functions; fs_create checks each against its cover
+inline void evaluate_kind(int kind, const word *in0, const word *in1, word &out0, word &out1) {
+    switch (kind) {
+    case BUFFER:
+        out0 = in0[0];
+        out1 = in1[0];
+        return;
+    case INVERTER:
+        out0 = in1[0];
+        out1 = in0[0];
+        return;
+    case NEXT_STATE: {
+        // inputs D, SI, SE, EN, QN: EN ? (SE ? SI : D) : !QN
+        word select1 = (in1[2] & in1[1]) | (in0[2] & in1[0]) | (in1[1] & in1[0]);
+        word select0 = (in1[2] & in0[1]) | (in0[2] & in0[0]) | (in0[1] & in0[0]);
+        word hold1 = in0[4], hold0 = in1[4];
+        out1 = (in1[3] & select1) | (in0[3] & hold1) | (select1 & hold1);
+        out0 = (in1[3] & select0) | (in0[3] & hold0) | (select0 & hold0);
+        return;
+    }
+    case OR2:
+        out1 = in1[0] | in1[1];
+        out0 = in0[0] & in0[1];
+        return;
+    default:
+        out0 = out1 = 0;
+    }
+}
+
+inline void evaluate(const Model &m, int function, const word *in0, const word *in1, word &out0, word &out1) {
+    int kind = m.function_kind[function];
+    if (kind == GENERIC)
+        evaluate_cover(m, function, in0, in1, out0, out1);
+    else
+        evaluate_kind(kind, in0, in1, out0, out1);
 }
 
 inline void force(word &v0, word &v1, word mask, int value) {
@@ -188,7 +227,8 @@ extern "C" {
 
 void *fs_create(int nodes, int gates, const int *gate_node, const int *gate_func, const int *input_start,
                 const int *inputs, int functions, const int *function_inputs, const int *on_start,
-                const int *off_start, const uint32_t *prime_ones, const uint32_t *prime_zeros, int observed_count,
+                const int *off_start, const uint32_t *prime_ones, const uint32_t *prime_zeros,
+                const int *function_kind, int observed_count,
                 const int *observed, int faults, const int *fault_stem, const int *branch_start,
                 const int *branch_gate, const int *branch_pos, const char *fault_value) {
     Model *m = new Model;
@@ -204,6 +244,33 @@ void *fs_create(int nodes, int gates, const int *gate_node, const int *gate_func
     int primes = std::max(on_start[functions], off_start[functions]);
     m->prime_ones.assign(prime_ones, prime_ones + primes);
     m->prime_zeros.assign(prime_zeros, prime_zeros + primes);
+    m->function_kind.assign(function_kind, function_kind + functions);
+    // every direct form must give what the prime cover gives, on all three-valued inputs
+    for (int f = 0; f < functions; ++f) {
+        if (m->function_kind[f] == GENERIC)
+            continue;
+        int n = m->function_inputs[f];
+        int combinations = 1;
+        for (int k = 0; k < n; ++k)
+            combinations *= 3;
+        for (int c = 0; c < combinations; ++c) {
+            word in0[32], in1[32];
+            int rest = c;
+            for (int k = 0; k < n; ++k) {
+                int value = rest % 3;
+                rest /= 3;
+                in0[k] = value == 0 ? ALL : 0;
+                in1[k] = value == 1 ? ALL : 0;
+            }
+            word a0, a1, b0, b1;
+            evaluate_cover(*m, f, in0, in1, a0, a1);
+            evaluate_kind(m->function_kind[f], in0, in1, b0, b1);
+            if (a0 != b0 || a1 != b1) {
+                m->function_kind[f] = GENERIC;
+                break;
+            }
+        }
+    }
     m->node_gate.assign(nodes, -1);
     for (int g = 0; g < gates; ++g)
         m->node_gate[gate_node[g]] = g;
@@ -245,6 +312,15 @@ void *fs_create(int nodes, int gates, const int *gate_node, const int *gate_func
 void fs_destroy(void *handle) { delete static_cast<Model *>(handle); }
 
 int fs_levels(void *handle) { return static_cast<Model *>(handle)->levels; }
+
+int fs_kind(void *handle, int function) { return static_cast<Model *>(handle)->function_kind[function]; }
+
+void fs_observe(void *handle, int count, const int *observed) {
+    Model &m = *static_cast<Model *>(handle);
+    std::fill(m.observed.begin(), m.observed.end(), 0);
+    for (int i = 0; i < count; ++i)
+        m.observed[observed[i]] = 1;
+}
 
 // Good machine for up to 64 patterns: sources get their words, every other node is computed
 void fs_good(void *handle, int sources, const int *source_node, const word *source0, const word *source1) {
@@ -299,11 +375,16 @@ void fs_faults(void *handle, int count, const int *fault, word valid, word *dete
 //   strobe_value[cycle * outs + o]: expected value of out_node[o], 0, 1 or 2 (not compared)
 //   always: gates evaluated for every word; extra_node: per fault, nodes whose logic must be
 //   evaluated too (extra_start indexes it)
+//   named[i]: the flop (index into flop_node) whose unknown value fault i names, or -1
+// A named flop carries one unknown bit s: the word is simulated twice, with s = 0 and s = 1.
+// When its next value is unknown in either, it gets a fresh s and every state bit that
+// depended on the old one becomes unknown. A fault counts as seen when, for the same s,
+// both simulations have shown a known difference (at the same strobe or at two strobes).
 // Writes the first cycle at which each fault is seen (or -1).
 void fs_shift(void *handle, int cycles, int pis, const int *pi_node, const char *pi_value, int flops,
               const int *flop_node, const int *next_node, int outs, const int *out_node,
               const char *strobe_value, int always_count, const int *always, int count, const int *fault,
-              const int *extra_start, const int *extra_node, int *first, int threads) {
+              const int *extra_start, const int *extra_node, const int *named, int *first, int threads) {
     Model &m = *static_cast<Model *>(handle);
     std::vector<char> base_mark(m.gates, 0);
     for (int i = 0; i < always_count; ++i)
@@ -311,9 +392,15 @@ void fs_shift(void *handle, int cycles, int pis, const int *pi_node, const char 
     std::atomic<int> next(0);
     int words = (count + 63) / 64;
     auto work = [&]() {
-        std::vector<word> v0(m.nodes), v1(m.nodes), s0(flops), s1(flops);
+        std::vector<word> v0[2], v1[2], s0[2], s1[2];
+        for (int w = 0; w < 2; ++w) {
+            v0[w].assign(m.nodes, 0);
+            v1[w].assign(m.nodes, 0);
+            s0[w].assign(flops, 0);
+            s1[w].assign(flops, 0);
+        }
         std::vector<char> mark;
-        std::vector<int> stack, list;
+        std::vector<int> stack, list, gate_slot(m.gates, -1), touched;
         word in0[32], in1[32];
         while (true) {
             int w = next.fetch_add(1);
@@ -321,7 +408,6 @@ void fs_shift(void *handle, int cycles, int pis, const int *pi_node, const char 
                 break;
             int start = w * 64, end = std::min(count, start + 64);
             mark = base_mark;
-            // logic cones that these faults need
             for (int i = start; i < end; ++i) {
                 for (int e = extra_start[i]; e < extra_start[i + 1]; ++e)
                     stack.push_back(extra_node[e]);
@@ -340,19 +426,25 @@ void fs_shift(void *handle, int cycles, int pis, const int *pi_node, const char 
             for (int g = 0; g < m.gates; ++g)
                 if (mark[g])
                     list.push_back(g);
-            // injections
-            std::vector<std::vector<std::pair<int, int>>> at_gate;   // gate -> (bit, fault)
-            std::vector<int> stems;                                 // faults on source nodes
-            std::vector<int> gate_slot(m.gates, -1);
+            // injections: per gate, (bit, fault)
+            std::vector<std::vector<std::pair<int, int>>> at_gate;
+            std::vector<int> stems;
+            for (int g : touched)
+                gate_slot[g] = -1;
+            touched.clear();
             auto slot = [&](int g) {
                 if (gate_slot[g] < 0) {
                     gate_slot[g] = at_gate.size();
                     at_gate.emplace_back();
+                    touched.push_back(g);
                 }
                 return gate_slot[g];
             };
+            std::vector<std::pair<int, int>> named_bits;   // (bit, flop)
             for (int i = start; i < end; ++i) {
                 int f = fault[i];
+                if (named[i] >= 0)
+                    named_bits.push_back({i - start, named[i]});
                 if (m.fault_stem[f] >= 0) {
                     int g = m.node_gate[m.fault_stem[f]];
                     if (g < 0)
@@ -364,72 +456,120 @@ void fs_shift(void *handle, int cycles, int pis, const int *pi_node, const char 
                         at_gate[slot(m.branch_gate[b])].push_back({i - start, f});
                 }
             }
-            std::fill(v0.begin(), v0.end(), 0);
-            std::fill(v1.begin(), v1.end(), 0);
-            std::fill(s0.begin(), s0.end(), 0);
-            std::fill(s1.begin(), s1.end(), 0);
+            int worlds = named_bits.empty() ? 1 : 2;
+            for (int x = 0; x < worlds; ++x) {
+                std::fill(v0[x].begin(), v0[x].end(), 0);
+                std::fill(v1[x].begin(), v1[x].end(), 0);
+                std::fill(s0[x].begin(), s0[x].end(), 0);
+                std::fill(s1[x].begin(), s1[x].end(), 0);
+            }
             word pending = (end - start == 64) ? ALL : ((word(1) << (end - start)) - 1);
+            word seen_in[2] = {0, 0};
             for (int i = start; i < end; ++i)
                 first[i] = -1;
             for (int cycle = 0; cycle < cycles && pending; ++cycle) {
-                for (int i = 0; i < pis; ++i) {
-                    char value = pi_value[(size_t)cycle * pis + i];
-                    v0[pi_node[i]] = value == 0 ? ALL : 0;
-                    v1[pi_node[i]] = value == 1 ? ALL : 0;
-                }
-                // the flop's node is its QN
-                for (int f = 0; f < flops; ++f) {
-                    v0[flop_node[f]] = s1[f];
-                    v1[flop_node[f]] = s0[f];
-                }
-                for (int i : stems) {
-                    int f = fault[i];
-                    int n = m.fault_stem[f];
-                    force(v0[n], v1[n], word(1) << (i - start), m.fault_value[f]);
-                }
-                for (int g : list) {
-                    int k0 = m.input_start[g];
-                    int n_in = m.input_start[g + 1] - k0;
-                    for (int k = 0; k < n_in; ++k) {
-                        in0[k] = v0[m.inputs[k0 + k]];
-                        in1[k] = v1[m.inputs[k0 + k]];
+                word mismatch[2] = {0, 0};
+                for (int x = 0; x < worlds; ++x) {
+                    std::vector<word> &a0 = v0[x], &a1 = v1[x];
+                    for (int i = 0; i < pis; ++i) {
+                        char value = pi_value[(size_t)cycle * pis + i];
+                        a0[pi_node[i]] = value == 0 ? ALL : 0;
+                        a1[pi_node[i]] = value == 1 ? ALL : 0;
                     }
-                    int node = m.gate_node[g];
-                    const std::vector<std::pair<int, int>> *inject = gate_slot[g] >= 0 ? &at_gate[gate_slot[g]] : nullptr;
-                    if (inject) {
-                        for (auto &item : *inject) {
-                            int f = item.second;
-                            if (m.fault_stem[f] >= 0)
-                                continue;
-                            for (int b = m.branch_start[f]; b < m.branch_start[f + 1]; ++b)
-                                if (m.branch_gate[b] == g)
-                                    force(in0[m.branch_pos[b]], in1[m.branch_pos[b]], word(1) << item.first,
-                                          m.fault_value[f]);
+                    // the flop's node is its QN
+                    for (int f = 0; f < flops; ++f) {
+                        a0[flop_node[f]] = s1[x][f];
+                        a1[flop_node[f]] = s0[x][f];
+                    }
+                    for (int i : stems) {
+                        int f = fault[i];
+                        int n = m.fault_stem[f];
+                        force(a0[n], a1[n], word(1) << (i - start), m.fault_value[f]);
+                    }
+                    for (int g : list) {
+                        int k0 = m.input_start[g];
+                        int n_in = m.input_start[g + 1] - k0;
+                        for (int k = 0; k < n_in; ++k) {
+                            in0[k] = a0[m.inputs[k0 + k]];
+                            in1[k] = a1[m.inputs[k0 + k]];
+                        }
+                        int node = m.gate_node[g];
+                        const std::vector<std::pair<int, int>> *inject =
+                            gate_slot[g] >= 0 ? &at_gate[gate_slot[g]] : nullptr;
+                        if (inject) {
+                            for (auto &item : *inject) {
+                                int f = item.second;
+                                if (m.fault_stem[f] >= 0)
+                                    continue;
+                                for (int b = m.branch_start[f]; b < m.branch_start[f + 1]; ++b)
+                                    if (m.branch_gate[b] == g)
+                                        force(in0[m.branch_pos[b]], in1[m.branch_pos[b]], word(1) << item.first,
+                                              m.fault_value[f]);
+                            }
+                        }
+                        evaluate(m, m.gate_func[g], in0, in1, a0[node], a1[node]);
+                        if (inject) {
+                            for (auto &item : *inject)
+                                if (m.fault_stem[item.second] == node)
+                                    force(a0[node], a1[node], word(1) << item.first, m.fault_value[item.second]);
                         }
                     }
-                    evaluate(m, m.gate_func[g], in0, in1, v0[node], v1[node]);
-                    if (inject) {
-                        for (auto &item : *inject)
-                            if (m.fault_stem[item.second] == node)
-                                force(v0[node], v1[node], word(1) << item.first, m.fault_value[item.second]);
+                    for (int o = 0; o < outs; ++o) {
+                        char expected = strobe_value[(size_t)cycle * outs + o];
+                        if (expected != 2)
+                            mismatch[x] |= expected ? a0[out_node[o]] : a1[out_node[o]];
+                    }
+                    for (int f = 0; f < flops; ++f) {
+                        s0[x][f] = a0[next_node[f]];
+                        s1[x][f] = a1[next_node[f]];
                     }
                 }
-                for (int o = 0; o < outs; ++o) {
-                    char expected = strobe_value[(size_t)cycle * outs + o];
-                    if (expected == 2)
-                        continue;
-                    word seen = expected ? v0[out_node[o]] : v1[out_node[o]];
-                    seen &= pending;
-                    while (seen) {
-                        int bit = __builtin_ctzll(seen);
-                        seen &= seen - 1;
-                        first[start + bit] = cycle;
-                        pending &= ~(word(1) << bit);
-                    }
+                word found;
+                if (worlds == 1) {
+                    found = mismatch[0];
+                } else {
+                    seen_in[0] |= mismatch[0];
+                    seen_in[1] |= mismatch[1];
+                    found = (mismatch[0] & mismatch[1]) | (seen_in[0] & seen_in[1]);
                 }
-                for (int f = 0; f < flops; ++f) {
-                    s0[f] = v0[next_node[f]];
-                    s1[f] = v1[next_node[f]];
+                found &= pending;
+                while (found) {
+                    int bit = __builtin_ctzll(found);
+                    found &= found - 1;
+                    first[start + bit] = cycle;
+                    pending &= ~(word(1) << bit);
+                }
+                if (worlds == 2) {
+                    // a named flop whose next value is not a function of s gets a fresh s
+                    word fresh = 0;
+                    for (auto &item : named_bits) {
+                        word bit = word(1) << item.first;
+                        int f = item.second;
+                        word known_a = s0[0][f] | s1[0][f], known_b = s0[1][f] | s1[1][f];
+                        if (!(known_a & known_b & bit))
+                            fresh |= bit;
+                    }
+                    if (fresh) {
+                        for (int f = 0; f < flops; ++f) {
+                            word differ = ((s0[0][f] ^ s0[1][f]) | (s1[0][f] ^ s1[1][f])) & fresh;
+                            s0[0][f] &= ~differ;
+                            s1[0][f] &= ~differ;
+                            s0[1][f] &= ~differ;
+                            s1[1][f] &= ~differ;
+                        }
+                        for (auto &item : named_bits) {
+                            word bit = word(1) << item.first;
+                            if (!(fresh & bit))
+                                continue;
+                            int f = item.second;
+                            s0[0][f] |= bit;
+                            s1[0][f] &= ~bit;
+                            s1[1][f] |= bit;
+                            s0[1][f] &= ~bit;
+                        }
+                        seen_in[0] &= ~fresh;
+                        seen_in[1] &= ~fresh;
+                    }
                 }
             }
         }

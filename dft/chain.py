@@ -1,0 +1,241 @@
+"""The chain test: a load of 0011 repeated and its unload, fault-simulated over both shifts.
+
+Links and scan-enable faults are simulated cycle by cycle with every flop, SE at 1 where the
+fault leaves it, and the D and ENA logic of the flops and gates whose SE or TE the fault
+reaches. A stuck clock freezes its flops at a power-up value that is unknown but constant.
+We carry that value as a named unknown: the cells after the frozen flop nearest scan_out fill
+with it during the load, so every unload strobe of that chain shows the same unknown with the
+same polarity, and two strobes where the good machine shows 0 and 1 give a certain difference.
+"""
+
+import numpy as np
+
+from .faults import CHAIN_CLOCK, CHAIN_ENABLE, CHAIN_LINK
+from .stil import unload_string
+
+SHIFT_CONTROLS = {"scan_mode": 1, "scan_en": 1, "rst_n": 1}
+
+
+def shift_stimulus(design, model, chain_test_loads, next_loads, unknown_inputs=()):
+    """Per-cycle input values (0, 1, 2) over a load and the unload that overlaps the next load,
+    and per-cycle expected scan_out values (2 = not compared)."""
+    longest = max(len(chain.cells) for chain in design.chains)
+    cycles = 2 * longest
+    names = list(model.input_nodes)
+    column = {name: k for k, name in enumerate(names)}
+    values = np.zeros((cycles, len(names)), dtype=np.int8)
+    for name in unknown_inputs:
+        values[:, column[name]] = 2
+    for name, value in SHIFT_CONTROLS.items():
+        values[:, column[name]] = value
+    strobes = np.full((cycles, len(design.chains)), 2, dtype=np.int8)
+    for c, chain in enumerate(design.chains):
+        pad = longest - len(chain.cells)
+        first = "0" * pad + chain_test_loads[c]
+        second = "0" * pad + (next_loads[c] if next_loads else "0" * len(chain.cells))
+        for t in range(longest):
+            values[t, column[chain.port_in]] = int(first[t])
+            values[longest + t, column[chain.port_in]] = int(second[t])
+        stored = [int(chain_test_loads[c][len(chain.cells) - 1 - k]) ^ chain.cell_parity[k]
+                  for k in range(len(chain.cells))]
+        expected = unload_string(chain, stored)
+        for t, letter in enumerate(expected):
+            strobes[longest + t, c] = {"L": 0, "H": 1, "X": 2}[letter]
+    return names, values, strobes
+
+
+def enable_downstream(design, net):
+    """SE and TE pins that a net of the scan-enable tree reaches."""
+    pins = []
+    pending = [net]
+    seen = set()
+    while pending:
+        current = pending.pop()
+        if current in seen:
+            continue
+        seen.add(current)
+        for load in design.loads.get(current, []):
+            if load == "port" or isinstance(load, tuple):
+                continue
+            if load.cell.index in design.enable_cells:
+                pending.append(design.buffer_pins(load.cell)[1].net)
+            elif load.name == "SE":
+                pins.append(load)
+    return pins
+
+
+def clock_downstream(design, net):
+    """Flops and SRAM clock pins behind a clock net."""
+    flops, srams = [], []
+    pending = [net]
+    seen = set()
+    while pending:
+        current = pending.pop()
+        if current in seen:
+            continue
+        seen.add(current)
+        for load in design.loads.get(current, []):
+            if load == "port":
+                continue
+            if isinstance(load, tuple):
+                srams.append(load)
+                continue
+            cell = load.cell
+            if cell.index in design.clock_cells:
+                pending.append(design.buffer_pins(cell)[1].net)
+            elif cell.base.startswith("ICG") and load.name == "CLK":
+                pending.append(design.pin(cell, "GCLK").net)
+            elif load.name == "CLK":
+                flops.append(cell.index)
+    return flops, srams
+
+
+def _cone(model, gates, nodes):
+    """Gates plus every gate in the fan-in of the given nodes."""
+    result = set(gates)
+    stack = list(nodes)
+    seen = set()
+    while stack:
+        node = stack.pop()
+        if node in seen:
+            continue
+        seen.add(node)
+        gate = model.gate_of_node.get(node)
+        if gate is not None and gate not in result:
+            result.add(gate)
+            stack.extend(model.gate_inputs[gate])
+        elif gate is not None:
+            stack.extend(model.gate_inputs[gate])
+    return result
+
+
+def chain_of_links(design):
+    """Chain index of every flop and link cell."""
+    owner = {}
+    for chain in design.chains:
+        for flop in chain.cells:
+            owner[flop] = chain.index
+            for cell in design.link_of_flop[flop][1]:
+                owner[cell.index] = chain.index
+        for cell in chain.out_cells:
+            owner[cell.index] = chain.index
+    return owner
+
+
+def simulate(design, model, simulator, faults, sim_index, chain_test_loads, next_loads, unknown_inputs=()):
+    """Returns per collapsed chain-test fault: the first strobe cycle that shows it (or -1),
+    and how it was credited."""
+    names, values, strobes = shift_stimulus(design, model, chain_test_loads, next_loads, unknown_inputs)
+    pi_nodes = [model.input_nodes[name] for name in names]
+    flop_nodes = [model.flop_node[f.index] for f in design.flops]
+    next_nodes = [model.next_node[f.index] for f in design.flops]
+    out_nodes = [model.output_nodes[chain.port_out] for chain in design.chains]
+
+    # the scan-enable tree and every gate enable, shared by all runs
+    enable_seeds = [model.always_on] + [model.gate_inputs[g][1] for g in model.enable_gate.values()]
+    enables = _cone(model, model.enable_gate.values(), enable_seeds)
+
+    def chain_gates(chain):
+        seeds = [model.output_nodes[chain.port_out]]
+        gates = []
+        for flop in chain.cells:
+            gate = model.next_gate[flop]
+            gates.append(gate)
+            ins = model.gate_inputs[gate]
+            seeds.extend([ins[1], ins[2]])
+        return _cone(model, gates, seeds)
+
+    per_chain = [chain_gates(chain) for chain in design.chains]
+    every = set(enables)
+    for gates in per_chain:
+        every |= gates
+
+    flop_position = {f.index: k for k, f in enumerate(design.flops)}
+    owner = chain_of_links(design)
+    groups = {}        # chain index or None -> (faults, extras, named)
+    clock_faults = []
+    for fault in faults.collapsed:
+        fault = int(fault)
+        category = faults.category[fault]
+        if category == CHAIN_CLOCK:
+            clock_faults.append(fault)
+            continue
+        if category not in (CHAIN_LINK, CHAIN_ENABLE):
+            continue
+        pin = faults.pin_of(fault)
+        extra = []
+        name = -1
+        key = None
+        if category == CHAIN_LINK:
+            # a link fault changes the shift of its own chain only
+            key = owner.get(pin.cell.index)
+        else:
+            reached = [pin] if pin.name == "SE" and not pin.output and pin.cell.index not in design.enable_cells \
+                else enable_downstream(design, pin.net)
+            if len(reached) == 1 and reached[0].cell.base.startswith("SDFH"):
+                name = flop_position[reached[0].cell.index]
+            for target in reached:
+                if target.cell.base.startswith("ICG"):
+                    extra.append(model.gate_inputs[model.enable_gate[target.cell.index]][0])
+                else:
+                    extra.append(model.gate_inputs[model.next_gate[target.cell.index]][0])
+        group = groups.setdefault(key, ([], [], []))
+        group[0].append(fault)
+        group[1].append(extra)
+        group[2].append(name)
+
+    result = {}
+    for key in sorted(groups, key=lambda k: -1 if k is None else k):
+        simulated, extras, named = groups[key]
+        always = sorted(every if key is None else enables | per_chain[key])
+        # faults that name an unknown share their words, which run twice
+        order = sorted(range(len(simulated)), key=lambda k: named[k] >= 0)
+        simulated = [simulated[k] for k in order]
+        extras = [extras[k] for k in order]
+        named = [named[k] for k in order]
+        # a chain's own run keeps the state of its own flops only, the others stay unknown
+        if key is None:
+            state, following = flop_nodes, next_nodes
+        else:
+            cells = design.chains[key].cells
+            state = [model.flop_node[cell] for cell in cells]
+            following = [model.next_node[cell] for cell in cells]
+        first = simulator.shift(pi_nodes, values, state, following, out_nodes, strobes, always,
+                                [sim_index[f] for f in simulated], extras, named)
+        result.update({fault: (int(cycle), "simulation") for fault, cycle in zip(simulated, first)})
+
+    # stuck clocks: every unload strobe of a chain with a frozen flop shows one unknown value
+    longest = max(len(chain.cells) for chain in design.chains)
+    chain_of_flop = {cell: chain.index for chain in design.chains for cell in chain.cells}
+    certain = []
+    for chain in design.chains:
+        column = [int(v) for v in strobes[longest:, chain.index]]
+        known = [t for t, v in enumerate(column) if v != 2]
+        other = [t for t in known if column[t] != column[known[0]]] if known else []
+        certain.append(longest + other[0] if other else -1)
+    frozen_behind = {}
+    for fault in clock_faults:
+        pin = faults.pin_of(fault)
+        cell = pin.cell
+        if cell.base.startswith("SDFH"):
+            frozen = [cell.index]
+        else:
+            # a fault on an input pin stops that cell's output only, not the other loads of its net
+            if pin.output:
+                net = pin.net
+            elif cell.base.startswith("ICG"):
+                net = design.pin(cell, "GCLK").net
+            else:
+                net = design.buffer_pins(cell)[1].net
+            if net is None:
+                result[fault] = (-1, "unconnected")
+                continue
+            if net not in frozen_behind:
+                frozen_behind[net] = clock_downstream(design, net)[0]
+            frozen = frozen_behind[net]
+        if not frozen:
+            result[fault] = (-1, "sram clock")
+            continue
+        cycles = [certain[chain_of_flop[flop]] for flop in frozen if certain[chain_of_flop[flop]] >= 0]
+        result[fault] = (min(cycles) if cycles else -1, "named unknown")
+    return result
