@@ -10,7 +10,7 @@ import time
 
 import numpy as np
 
-from . import capture, chain, liberty, netlist, report, stil
+from . import capture, chain, liberty, netlist, report, sat, stil
 from . import design as design_module
 from . import faults as fault_module
 from .model import Model, Simulator
@@ -89,11 +89,11 @@ def annotations_for(design, patterns):
 
 
 FUNCTIONAL_CONTROLS = ("clk", "rst_n", "scan_mode", "scan_en")
-SOLVER_CLASSES = {
-    "redundant": ("redundant", "no test with the SRAMs' read data free and their input pins observed"),
-    "controllable only through an SRAM": ("sram_control", "a test needs an SRAM's read data"),
-    "observable only through an SRAM": ("sram_observe", "seen only at an SRAM's input pins"),
-    "not resolved": ("not_resolved", "the solver gave up"),
+SOLVER_CAUSES = {
+    sat.REDUNDANT: "no test with the SRAMs' read data free and their input pins observed",
+    sat.SRAM_CONTROL: "a test needs an SRAM's read data",
+    sat.SRAM_OBSERVE: "seen only at an SRAM's input pins",
+    sat.NOT_RESOLVED: "the solver gave up",
 }
 
 
@@ -217,9 +217,9 @@ def command_generate(args):
         else:
             site = sim_index.get(fault)
             if site in solver_classes:
-                name, cause = SOLVER_CLASSES[solver_classes[site]]
-                if solver_classes[site] == "not resolved" and statistics.get("unconfirmed_faults") and \
-                        site in statistics["unconfirmed_faults"]:
+                name = solver_classes[site]
+                cause = SOLVER_CAUSES[name]
+                if site in statistics.get("unconfirmed_faults", ()):
                     cause = "the solver's test was not confirmed by fault simulation"
                 result[fault] = (name, None, cause)
             else:

@@ -145,7 +145,7 @@ def solver_phase(model, simulator, sources, sites, open_faults, random_source, b
             results = pool.map(_classify, [(fault, sites[fault], budget) for fault in jobs], chunksize=1)
             cubes = []
             for fault, outcome, cube in results:
-                if outcome != "test":
+                if outcome != sat.TEST:
                     classes[fault] = outcome
                     alive.discard(fault)
                     continue
@@ -188,7 +188,7 @@ def solver_phase(model, simulator, sources, sites, open_faults, random_source, b
                     if fault not in hit:
                         # a cube that its merged pattern does not confirm is tried once more alone
                         if fault in statistics.setdefault("retried", set()):
-                            classes[fault] = "not resolved"
+                            classes[fault] = sat.NOT_RESOLVED
                             alive.discard(fault)
                             statistics["unconfirmed"] += 1
                             statistics.setdefault("unconfirmed_faults", set()).add(fault)
@@ -203,7 +203,7 @@ def solver_phase(model, simulator, sources, sites, open_faults, random_source, b
     statistics["solver_seconds"] = time.time() - started
     statistics.pop("retried", None)
     for fault in alive:
-        classes.setdefault(fault, "not resolved")
+        classes.setdefault(fault, sat.NOT_RESOLVED)
     log(f"solver: {statistics['targeted']} targeted, {statistics['tests']} tests in {len(patterns)} patterns, "
         f"{statistics['solver_seconds']:.0f} s")
     return patterns, classes, statistics
