@@ -442,3 +442,175 @@ def classify(context, site, budget):
         run.close()
         if collecting:
             gc.enable()
+
+
+# Self-test on small gate-level cases
+
+CASE_FUNCTIONS = {
+    "BUF": (1, lambda b: b[0]),
+    "INV": (1, lambda b: 1 - b[0]),
+    "AND2": (2, lambda b: b[0] & b[1]),
+    "OR2": (2, lambda b: b[0] | b[1]),
+    "OR3": (3, lambda b: b[0] | b[1] | b[2]),
+    "NAND2": (2, lambda b: 1 - (b[0] & b[1])),
+    "XOR2": (2, lambda b: b[0] ^ b[1]),
+    "AO21": (3, lambda b: (b[0] & b[1]) | b[2]),
+    "MUX2": (3, lambda b: b[1] if b[2] else b[0]),
+    "ENABLE": (2, lambda b: b[0] | b[1]),
+    "ONE": (0, lambda b: 1),
+    # D, SI, SE, EN, QN as in the model's next state
+    "NEXT": (5, lambda b: (b[1] if b[2] else b[0]) if b[3] else 1 - b[4]),
+}
+
+
+class CaseModel:
+    """The parts of the gate model that the encoder reads, built from a case file.
+
+    A case file has one statement a line: input, sram (SRAM read data), sram_input (nets seen
+    only at an SRAM's input pins), fixed NAME VALUE, gate OUT FUNCTION IN..., flop NAME D SI SE
+    EN (the node NAME is the flop's QN, EN may be 1), output, and fault stem NODE VALUE CLASS or
+    fault branch OUT POSITION VALUE CLASS. Gates come in topological order."""
+
+    def __init__(self, path):
+        from .model import Function
+
+        self.node_names, self.node_kind, self.node_of_net = [], [], {}
+        self.functions, self.gate_function, self.gate_inputs, self.gate_node = [], [], [], []
+        self.input_nodes, self.fixed, self.faults = {}, {}, []
+        self.observed, self.sram_input_nodes = [], []
+        function_index = {}
+
+        def node(name, kind=None):
+            if name not in self.node_of_net:
+                if kind is None:
+                    raise ValueError(f"{path}: {name} is used before it is driven")
+                self.node_of_net[name] = len(self.node_names)
+                self.node_names.append(name)
+                self.node_kind.append(kind)
+            return self.node_of_net[name]
+
+        def gate(out, name, ins):
+            if name not in function_index:
+                count, rule = CASE_FUNCTIONS[name]
+                table = sum(1 << m for m in range(1 << count) if rule([(m >> k) & 1 for k in range(count)]))
+                function_index[name] = len(self.functions)
+                self.functions.append(Function(name, count, table))
+            if len(ins) != self.functions[function_index[name]].inputs:
+                raise ValueError(f"{path}: {out} has {len(ins)} inputs for {name}")
+            self.gate_inputs.append([node(n) for n in ins])
+            self.gate_function.append(function_index[name])
+            self.gate_node.append(node(out, "gate"))
+
+        with open(path) as handle:
+            for number, line in enumerate(handle, 1):
+                words = line.split("#")[0].split()
+                if not words:
+                    continue
+                keyword, rest = words[0], words[1:]
+                if keyword == "input":
+                    for name in rest:
+                        self.input_nodes[name] = node(name, "input")
+                elif keyword == "sram":
+                    for name in rest:
+                        node(name, "free")
+                elif keyword == "sram_input":
+                    self.sram_input_nodes.extend(rest)
+                elif keyword == "fixed":
+                    self.fixed[rest[0]] = int(rest[1])
+                elif keyword == "gate":
+                    gate(rest[0], rest[1], rest[2:])
+                elif keyword == "flop":
+                    name, ins = rest[0], rest[1:]
+                    node(name, "flop")
+                    if ins[3] == "1" and "1" not in self.node_of_net:
+                        gate("1", "ONE", [])
+                    gate(f"{name}/next", "NEXT", ins + [name])
+                    self.observed.append(self.node_of_net[f"{name}/next"])
+                elif keyword == "output":
+                    self.observed.extend(node(name) for name in rest)
+                elif keyword == "fault" and rest[0] == "stem" and len(rest) == 4:
+                    self.faults.append((("stem", node(rest[1]), int(rest[2])), rest[3], number))
+                elif keyword == "fault" and rest[0] == "branch" and len(rest) == 5:
+                    g = self.gate_node.index(node(rest[1]))
+                    self.faults.append((("branch", [(g, int(rest[2]))], int(rest[3])), rest[4], number))
+                else:
+                    raise ValueError(f"{path}:{number}: cannot read '{line.strip()}'")
+        self.sram_input_nodes = sorted(node(name) for name in self.sram_input_nodes)
+        self.observed = sorted(set(self.observed))
+
+    def simulate(self, sources, site=None):
+        """Three-valued values (0, 1, None) of every node, with the fault in place if given."""
+        values = [None] * len(self.node_names)
+        for n, value in sources.items():
+            values[n] = value
+        kind, data, value = site if site else (None, None, None)
+        if kind == "stem":
+            values[data] = value
+        faulted = {g: {p for g2, p in data if g2 == g} for g, _ in data} if kind == "branch" else {}
+        for g, ins in enumerate(self.gate_inputs):
+            inputs = [value if k in faulted.get(g, ()) else values[n] for k, n in enumerate(ins)]
+            function = self.functions[self.gate_function[g]]
+            result = None
+            for primes, out in ((function.on, 1), (function.off, 0)):
+                for ones, zeros in primes:
+                    if all(inputs[k] == 1 for k in range(len(ins)) if (ones >> k) & 1) and \
+                            all(inputs[k] == 0 for k in range(len(ins)) if (zeros >> k) & 1):
+                        result = out
+            values[self.gate_node[g]] = result
+            if kind == "stem" and self.gate_node[g] == data:
+                values[data] = value
+        return values
+
+
+def selftest(directory, budget):
+    import glob
+    import os
+
+    paths = sorted(glob.glob(os.path.join(directory, "*.txt")))
+    if not paths:
+        print(f"FAIL no case in {directory}")
+        return 1
+    failures = count = 0
+    for path in paths:
+        case = os.path.splitext(os.path.basename(path))[0]
+        model = CaseModel(path)
+        context = Context(model, model.fixed)
+        for site, expected, line in model.faults:
+            count += 1
+            outcome, cube = classify(context, site, budget)
+            where = f"{case} line {line}"
+            if outcome != expected:
+                print(f"FAIL {where}: {outcome}, expected {expected}")
+                failures += 1
+                continue
+            if outcome == TEST:
+                sources = dict(cube)
+                sources.update(context.fixed)
+                good = model.simulate(sources)
+                faulty = model.simulate(sources, site)
+                if not any(good[n] is not None and faulty[n] is not None and good[n] != faulty[n]
+                           for n in model.observed):
+                    print(f"FAIL {where}: the cube {sorted(cube.items())} does not detect the fault")
+                    failures += 1
+                    continue
+            print(f"PASS {where}: {outcome}")
+    print(f"SAT SELFTEST {'FAIL' if failures else 'PASS'}: {count} faults in {len(paths)} cases, {failures} failed")
+    return 1 if failures else 0
+
+
+def main(argv=None):
+    import argparse
+    import os
+
+    parser = argparse.ArgumentParser(prog="dft.sat")
+    parser.add_argument("--selftest", action="store_true", required=True)
+    parser.add_argument("--cases", default=os.path.join("tests", "cases", "dft", "sat"))
+    parser.add_argument("--budget", type=int, default=20000)
+    args = parser.parse_args(argv)
+    return selftest(args.cases, args.budget)
+
+
+if __name__ == "__main__":
+    import sys
+
+    sys.exit(main())
