@@ -196,6 +196,22 @@ def command_generate(args):
     first_blind = capture.first_detections(simulator, blind, patterns, target_sites, start_number=1)
     simulator.observe(model.observed)
     blind_found = {f for f, p in zip(targets, first_blind) if p >= 0}
+
+    # A fault that the solver proved to have no test with the SRAMs unknown must not be seen by
+    # any pattern, so the final set and some fresh random patterns check those proofs.
+    proved = np.array(sorted(site for site, name in solver_classes.items() if name != sat.NOT_RESOLVED),
+                      dtype=np.int32)
+    contradicted = {site for site in proved.tolist() if site_fault[site] in capture_pattern}
+    if len(proved):
+        checker = capture.RandomSource(model.input_nodes, len(design.flops), args.seed + 1, args.reset_weight)
+        inputs, loads = checker.fill(args.proof_check)
+        fresh = PatternSet(checker.names, len(design.flops))
+        fresh.add(inputs, loads)
+        seen = capture.first_detections(simulator, sources, fresh, proved)
+        contradicted |= {int(site) for site, p in zip(proved, seen) if p >= 0}
+    for site in sorted(contradicted):
+        log(f"FAIL solver class {solver_classes[site]} of {faults.describe(site_fault[site])}, "
+            f"which a pattern detects")
     lap("final simulation")
 
     # one class per collapsed fault
@@ -273,6 +289,7 @@ def command_generate(args):
         "test_time_us": round(vectors * stil.PERIOD_NS / 1000.0, 2),
         "seed": args.seed,
         "solver": {key: value for key, value in statistics.items() if key != "unconfirmed_faults"},
+        "solver_contradictions": len(contradicted),
         "seconds": seconds,
     }
     seconds["total"] = round(time.time() - started, 1)
@@ -281,7 +298,29 @@ def command_generate(args):
     log(f"test coverage {test_coverage:.3f}%, fault coverage {fault_coverage:.3f}%, "
         f"ports unknown {blind_coverage:.3f}%, {len(patterns) + 1} patterns")
     log(f"wrote {args.out} in {seconds['total']:.0f} s")
-    return 0
+    return 1 if contradicted else 0
+
+
+def command_check(args):
+    """Class counts of a run against the expected ones."""
+    summary = json.load(open(args.summary))
+    expected = json.load(open(args.expected))
+    problems = []
+    for key in ("uncollapsed", "collapsed"):
+        if summary["faults"][key] != expected["faults"][key]:
+            problems.append(f"{key} faults {summary['faults'][key]}, expected {expected['faults'][key]}")
+    for name in report.CLASSES:
+        got, want = summary["classes"].get(name), expected["classes"].get(name)
+        if got != want:
+            problems.append(f"class {name}: {got}, expected {want}")
+    if sum(summary["classes"].values()) != summary["faults"]["uncollapsed"]:
+        problems.append("the classes do not add up to the uncollapsed faults")
+    if summary["patterns"]["capture"] != expected["patterns"]["capture"]:
+        problems.append(f"{summary['patterns']['capture']} capture patterns, expected {expected['patterns']['capture']}")
+    for problem in problems:
+        print(f"FAIL {problem}")
+    print(f"ATPG CHECK {'FAIL' if problems else 'PASS'}: {args.summary}")
+    return 1 if problems else 0
 
 
 def command_detect(args):
@@ -322,6 +361,11 @@ def main(argv=None):
                           help="random batches in a row with few new detections before the solver takes over")
     generate.add_argument("--no-solver", dest="solver", action="store_false")
     generate.add_argument("--budget", type=int, default=20000, help="solver conflicts per run")
+    generate.add_argument("--proof-check", type=int, default=256,
+                          help="random patterns run against the faults that the solver found to have no test")
+    check = commands.add_parser("check")
+    check.add_argument("--summary", required=True)
+    check.add_argument("--expected", required=True)
     detect = commands.add_parser("detect")
     detect.add_argument("--faults", required=True)
     detect.add_argument("--pin", required=True, help="INSTANCE/PIN")
@@ -331,6 +375,8 @@ def main(argv=None):
         return command_generate(args)
     if args.command == "detect":
         return command_detect(args)
+    if args.command == "check":
+        return command_check(args)
     return 2
 
 

@@ -14,18 +14,39 @@ DFT_SOURCES := $(wildcard dft/*.py)
 DFT_NAME ?= base
 DFT_NETLIST ?= $(CHECKS_DIR)/netlist/final.v
 DFT_CHAINS ?= $(SCAN_LISTING)
-DFT_RANDOM ?= 64
+DFT_RANDOM ?= 4096
+DFT_FLAGS ?=
 
 DFT_RUN := python3 -m dft.atpg
-DFT_COMMON = --netlist $(DFT_NETLIST) $(DFT_LIBERTY) --ports-from rtl/asrc_slice.sv \
-  --library $(DFT_SIMULATOR) --threads $(DFT_THREADS)
+DFT_COMMON = $(DFT_LIBERTY) --library $(DFT_SIMULATOR) --threads $(DFT_THREADS)
 
-.PHONY: atpg
+.PHONY: atpg atpg-ci atpg-selftest atpg-selftest-broken
 
 $(DFT_SIMULATOR): dft/src/faultsim.cpp
 	mkdir -p $(@D)
 	g++ -O2 -std=c++17 -shared -fPIC -pthread -Wall -o $@ $<
 
 atpg: $(DFT_SIMULATOR) $(DFT_NETLIST) $(DFT_CHAINS)
-	$(DFT_RUN) generate $(DFT_COMMON) --chains $(DFT_CHAINS) --random $(DFT_RANDOM) --seed $(DFT_SEED) \
-	  --out $(DFT_OUT)/$(DFT_NAME)
+	$(DFT_RUN) generate --netlist $(DFT_NETLIST) --ports-from rtl/asrc_slice.sv $(DFT_COMMON) \
+	  --chains $(DFT_CHAINS) --random $(DFT_RANDOM) --seed $(DFT_SEED) $(DFT_FLAGS) --out $(DFT_OUT)/$(DFT_NAME)
+
+# Short form on the placed netlist: the chain test and random patterns, no solver
+atpg-ci: $(DFT_SIMULATOR) $(CHECKS_DIR)/netlist/place.v $(SCAN_LISTING)
+	$(DFT_RUN) generate --netlist $(CHECKS_DIR)/netlist/place.v --ports-from rtl/asrc_slice.sv $(DFT_COMMON) \
+	  --chains $(SCAN_LISTING) --random 256 --no-solver --seed $(DFT_SEED) --out $(DFT_DIR)/gen/place
+
+# Self-test on a small hand-written block with known class counts
+DFT_CASE := tests/cases/dft/small
+DFT_SELFTEST = $(DFT_RUN) generate --netlist $(DFT_CASE)/small.v $(DFT_COMMON) --random 256 --seed 1
+
+atpg-selftest: $(DFT_SIMULATOR)
+	$(DFT_SELFTEST) --chains $(DFT_CASE)/chains.txt --out $(DFT_DIR)/selftest/small
+	$(DFT_RUN) check --summary $(DFT_DIR)/selftest/small/summary.json --expected $(DFT_CASE)/expected.json
+	test "$$($(DFT_RUN) detect --faults $(DFT_DIR)/selftest/small/faults.tsv --pin u_mem.g10/Y --value 1)" = sram_observe
+
+# Both must fail: a chain listing with two cells swapped, and a wrong expected count
+atpg-selftest-broken: $(DFT_SIMULATOR)
+	! $(DFT_SELFTEST) --chains $(DFT_CASE)/chains_broken.txt --out $(DFT_DIR)/selftest/broken
+	$(DFT_SELFTEST) --chains $(DFT_CASE)/chains.txt --out $(DFT_DIR)/selftest/broken
+	! $(DFT_RUN) check --summary $(DFT_DIR)/selftest/broken/summary.json --expected $(DFT_CASE)/expected_broken.json
+	@echo "ATPG SELFTEST BROKEN: both bad inputs failed as expected"

@@ -162,7 +162,8 @@ def constant_values(model, simulator, constants):
 
 
 def observable_nodes(model, constant):
-    """Nodes with a path to an observation point that no constant side input stops."""
+    """Nodes with a path to an observation point or an SRAM input pin that no constant side
+    input stops. A fault seen only at an SRAM is left to the solver, not called blocked."""
     functions = model.functions
     cache = {}
 
@@ -189,6 +190,7 @@ def observable_nodes(model, constant):
 
     observable = np.zeros(len(model.node_names), dtype=bool)
     observable[model.observed] = True
+    observable[model.sram_input_nodes] = True
     for gate in range(len(model.gate_node) - 1, -1, -1):
         if not observable[model.gate_node[gate]]:
             continue
