@@ -1,11 +1,19 @@
 """The chain test: a load of 0011 repeated and its unload, fault-simulated over both shifts.
 
-Links and scan-enable faults are simulated cycle by cycle with every flop, SE at 1 where the
-fault leaves it, and the D and ENA logic of the flops and gates whose SE or TE the fault
-reaches. A stuck clock freezes its flops at a power-up value that is unknown but constant.
-We carry that value as a named unknown: the cells after the frozen flop nearest scan_out fill
-with it during the load, so every unload strobe of that chain shows the same unknown with the
-same polarity, and two strobes where the good machine shows 0 and 1 give a certain difference.
+Link and scan-enable faults are simulated cycle by cycle with rst_n at 1, SE at 1 where the
+fault leaves it, and the functional inputs unknown. A link fault changes only its own chain,
+so it runs with that chain's flops alone. A scan-enable fault also runs the D and ENA logic of
+the flops and gates that it reaches. Where it reaches exactly one flop, that flop's value is
+carried as a named unknown, simulated once as 0 and once as 1, and the fault counts only when
+both show a known difference at the strobes.
+
+A stuck clock freezes its flops at a power-up value that is unknown but constant. During the
+load the cells between the frozen flop nearest scan_out and scan_out fill with that value,
+so every unload strobe of the chain shows the same function of it, the polarity being fixed
+by the links between that flop and the port. A chain whose good unload strobes both 0 and 1
+therefore shows a certain difference whatever the frozen value is, and only such a chain
+credits the fault. A fault on a clock buffer's input or a gate's CLK pin stops that cell's
+output alone, not the other loads of its input net.
 """
 
 import numpy as np

@@ -7,6 +7,7 @@ FLOP_PREFIX = "SDFH"
 GATE_PREFIX = "ICG"
 FLOP_PINS = {"D", "SI", "SE", "CLK", "QN"}
 GATE_PINS = {"CLK", "ENA", "SE", "GCLK"}
+PHYSICAL_ONLY = re.compile(r"(FILLER|TAPCELL|DECAP)", re.I)
 
 
 class DesignError(Exception):
@@ -58,6 +59,8 @@ class Design:
         self.flops, self.gates, self.macros, self.logic = [], [], [], []
         self.unknown_types = collections.Counter()
         for instance in self.netlist.instances:
+            if PHYSICAL_ONLY.match(instance.base):
+                continue
             if instance.type in self.macro_types:
                 self.macros.append(instance)
             elif instance.base.startswith(FLOP_PREFIX):
@@ -103,6 +106,8 @@ class Design:
         for bit in self.outputs:
             self.loads[bit].append("port")
         for instance in self.netlist.instances:
+            if PHYSICAL_ONLY.match(instance.base):
+                continue
             pin_names = list(instance.pins)
             if self.is_standard(instance):
                 # every pin of the cell, connected or not

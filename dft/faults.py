@@ -7,6 +7,9 @@ also takes buffers and inverters through. Sequential cells and two-output cells 
 collapsed through. Every figure is given on the uncollapsed list, each fault taking its
 class's result.
 
+Fill, tap and decap cells carry no faults; the router does not write them to the netlist,
+and the design reader drops any that it finds.
+
 Where a fault is judged: faults that change the shift go to the chain test (the clock
 network, the links from a flop's QN or scan_in to the next SI or scan_out, and a stuck value
 that drives an SE or TE pin to 0 in shift); every other fault, SE and TE stuck-at-1 included,
