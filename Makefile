@@ -8,6 +8,9 @@
 #   make checks      the project's own checks (floorplan, scan shift, four-state, targets, equivalence)
 #   make hold-buffers  hold buffers by kind in every revision, the base held to its targets
 #   make eco-equivalence  the last ECO round's netlist against the base's
+#   make atpg        the stuck-at patterns of the base (build/dft/gen/base), with their class table
+#   make test-checks  the patterns, their simulation on the three revisions, planted faults, test-mode timing
+#   make test-ci     the short form: self-tests, the placed netlist's short pattern set and a planted fault
 #   make test-timing  scan_en and rst_n in test mode, from the patterns' waveforms, on the three revisions
 #   make views       hand-off views of the routed block (GDS, LEF, Liberty, netlists, SPEF, SDC)
 #   make eco         the 940 ps ECO rounds on copies of the frozen base database
@@ -21,6 +24,7 @@ SIGNOFF_OUT := build/signoff
 include tools/tools.mk
 include scripts/checks.mk
 include dft/dft.mk
+include dft/sat.mk
 include tools/checks.mk
 include tools/views.mk
 include tools/eco.mk
@@ -104,11 +108,12 @@ function:
 early: $(FLOW_DIR)/place/asrc_slice.odb
 	signoff run $(CONFIG) --early $(FLOW_DIR)/place/asrc_slice.def --out $(SIGNOFF_OUT)/early
 
-ci: model-check cases-check bench-lanes4 function place check-floorplan equivalence early
+ci: model-check cases-check bench-lanes4 function place check-floorplan equivalence early test-ci
 
 # The three revisions rebuilt, the whole sign-off of each, then the own checks on the
 # base's final stage and on each ECO revision's last round, the hold buffers of all
-# three held to the base's targets, and the base against release 1.2's.
+# three held to the base's targets, the base against release 1.2's, the databases
+# against release 1.3's, and the stuck-at test of the three.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
@@ -123,3 +128,4 @@ signoff: final eco grade grade-start
 	$(MAKE) -k eco-checks
 	$(MAKE) -k grade-checks grade-equivalence
 	$(MAKE) -k hold-buffers release-1.2-equivalence
+	$(MAKE) -k databases-check test-checks

@@ -7,14 +7,23 @@ TEST_SUMMARY := $(DFT_OUT)/base/summary.json
 TEST_RECORD := python3 scripts/test_record.py
 
 # Own checks of the stuck-at test, run by make signoff after the three sign-offs
-TEST_CHECKS := patterns patterns-planted patterns-flipped-broken test-timing test-timing-broken \
+TEST_CHECKS := patterns patterns-planted patterns-planted-broken patterns-flipped-broken test-timing test-timing-broken \
   stil-reader-check stil-reader-broken atpg-selftest atpg-selftest-broken sat-selftest sat-selftest-broken
 
-.PHONY: test-checks
+# Short form for continuous integration: the self-tests, the placed netlist's short pattern
+# set (chain test and random patterns) simulated, and its planted fault failing where named
+TEST_CI_CHECKS := atpg-selftest atpg-selftest-broken sat-selftest sat-selftest-broken stil-reader-check \
+  stil-reader-broken patterns-ci patterns-ci-planted
+
+.PHONY: test-checks test-ci
 
 test-checks:
 	$(MAKE) atpg
 	$(MAKE) -k $(TEST_CHECKS)
+
+test-ci:
+	$(MAKE) atpg-ci
+	$(MAKE) -k $(TEST_CI_CHECKS)
 
 # Views: the base's pattern file in every revision's folder, and the revision's record
 define test_views
