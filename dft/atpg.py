@@ -78,16 +78,21 @@ def write_stil(path, design, model, simulator, patterns, source_name, annotation
     return outputs, captured
 
 
-def annotations_for(design, patterns):
+def annotations_for(design, patterns, resets):
     longest = max(len(chain.cells) for chain in design.chains)
+    reset_line = [f"Patterns 1 to {resets} are reset captures (rst_n 0), with every load "
+                  + " and then ".join(str(v) for v in RESET_LOADS[:resets]) + "."] if resets else []
     return [
         f"Chains shorter than {longest} cells carry their data at their own length.",
         "A reader pads such a load at its start with 0 and such an unload at its end with X.",
         "Pattern 0 is the chain test; patterns 1 and later each have one capture.",
+    ] + reset_line + [
         f"{len(patterns)} capture patterns, {len(design.chains)} chains, {len(design.flops)} scan cells.",
     ]
 
 
+CAPTURE_CONSTANT = "scan_en = 0 in capture"
+RESET_LOADS = (0, 1)    # the stored bit of every flop in the reset patterns 1 and 2
 FUNCTIONAL_CONTROLS = ("clk", "rst_n", "scan_mode", "scan_en")
 SOLVER_CAUSES = {
     sat.REDUNDANT: "no test with the SRAMs' read data free and their input pins observed",
@@ -107,7 +112,7 @@ def functional_ports(design):
 def static_classes(model, simulator, faults):
     """Tied and blocked faults, each with the constant that makes it so."""
     steps = [({}, "a tie cell or an unconnected pin"), ({"scan_mode": 1}, "scan_mode = 1"),
-             (capture.TEST_CONTROLS, "scan_en = 0 in capture")]
+             (capture.TEST_CONTROLS, CAPTURE_CONSTANT)]
     result = {}
     for constants, cause in steps:
         constant = fault_module.constant_values(model, simulator, constants)
@@ -150,14 +155,7 @@ def command_generate(args):
     static = static_classes(model, simulator, faults)
     lap("constants")
 
-    # chain test, with the functional inputs unknown during the shift
     functional_inputs, functional_outputs = functional_ports(design)
-    chain_loads = chain_test_loads(design)
-    chain_result = chain.simulate(design, model, simulator, faults, sim_index, chain_loads, None,
-                                  functional_inputs)
-    chain_found = sum(1 for cycle, _ in chain_result.values() if cycle >= 0)
-    log(f"chain test: {chain_found} of {len(chain_result)} collapsed faults seen")
-    lap("chain test")
 
     # capture targets
     targets = [int(f) for f in faults.collapsed
@@ -185,6 +183,22 @@ def command_generate(args):
         patterns = capture.reverse_compaction(simulator, sources, patterns, target_sites)
         log(f"compaction: {before} patterns to {len(patterns)}")
         lap("compaction")
+
+    # Capture patterns 1 and 2 are resets with the functional inputs 0 and rst_n at 0, so that the
+    # flops that a broken shift leaves unknown are set again before the next unload: pattern 1
+    # with every load 0, pattern 2 with every load 1, whose shift gives the adders behind a
+    # broken link known carries and sets the accumulators' clear terms.
+    if args.sequence:
+        reset = PatternSet(patterns.input_names, len(design.flops))
+        row = np.zeros((1, len(patterns.input_names)), dtype=np.int8)
+        column = {name: k for k, name in enumerate(patterns.input_names)}
+        for name, value in capture.TEST_CONTROLS.items():
+            row[0, column[name]] = value
+        row[0, column["rst_n"]] = 0
+        for value in RESET_LOADS[:args.sequence]:
+            reset.add(row, np.full((1, len(design.flops)), value, dtype=np.int8))
+        reset.add(patterns.inputs, patterns.loads)
+        patterns = reset
 
     # first detection of every target by the final set, then with the ports unknown
     first = capture.first_detections(simulator, sources, patterns, target_sites, start_number=1)
@@ -214,6 +228,53 @@ def command_generate(args):
             f"which a pattern detects")
     lap("final simulation")
 
+    # The chain test as the pattern file applies it: the functional inputs at 0 through the
+    # load, and its unload overlapping the first capture pattern's load. With the functional
+    # inputs unknown it gives the chain test's share of the ports-unknown figure.
+    position = {flop.index: k for k, flop in enumerate(design.flops)}
+    chain_loads = chain_test_loads(design)
+    next_loads = [stil.load_string(c, patterns.loads[0, [position[f] for f in c.cells]])
+                  for c in design.chains] if len(patterns) else None
+    chain_result = chain.simulate(design, model, simulator, faults, sim_index, chain_loads, next_loads)
+    chain_blind = chain.simulate(design, model, simulator, faults, sim_index, chain_loads, next_loads,
+                                 functional_inputs)
+    chain_found = sum(1 for cycle, _ in chain_result.values() if cycle >= 0)
+    blind_chain = {f for f, (cycle, _) in chain_blind.items() if cycle >= 0}
+    log(f"chain test: {chain_found} of {len(chain_result)} collapsed faults seen, "
+        f"{len(blind_chain)} with the functional inputs unknown")
+    # Faults that change the shift and that the chain test leaves open, run through the chain
+    # test and the first capture patterns as one sequence
+    missed = {f for f, (cycle, how) in chain_result.items() if cycle < 0 and how == "simulation"}
+    blind_missed = {f for f, (cycle, how) in chain_blind.items() if cycle < 0 and how == "simulation"}
+    sequence_pattern = {}
+    if args.sequence:
+        found = chain.sequence(design, model, simulator, faults, sim_index, chain_loads, patterns, args.sequence,
+                               missed)
+        sequence_pattern = {f: p for f, p in found.items() if p >= 0}
+        # with the ports unknown, only the faults that the sequence or the chain test shows matter
+        shown = set(sequence_pattern) | {f for f, (cycle, _) in chain_result.items() if cycle >= 0}
+        found = chain.sequence(design, model, simulator, faults, sim_index, chain_loads, patterns, args.sequence,
+                               blind_missed & shown, functional_inputs)
+        blind_chain |= {f for f, p in found.items() if p >= 0}
+        log(f"sequence of the chain test and {args.sequence} capture patterns: {len(sequence_pattern)} of "
+            f"{len(missed)} faults left seen, {sum(1 for p in found.values() if p >= 0)} of {len(found)} "
+            f"with the functional inputs unknown")
+        missed -= set(sequence_pattern)
+    # A fault that the chain test shows once the SRAMs' read data is held at 0 or at 1 has a
+    # test only with that data set.
+    chain_sram = set()
+    for value in (0, 1):
+        if args.sequence:
+            held = chain.sequence(design, model, simulator, faults, sim_index, chain_loads, patterns,
+                                  args.sequence, missed - chain_sram, sram_value=value)
+            chain_sram |= {f for f, p in held.items() if p >= 0}
+        else:
+            held = chain.simulate(design, model, simulator, faults, sim_index, chain_loads, next_loads,
+                                  sram_value=value, only=missed - chain_sram)
+            chain_sram |= {f for f, (cycle, _) in held.items() if cycle >= 0}
+    log(f"chain test: {len(chain_sram)} of {len(missed)} faults left seen with the SRAMs' read data held")
+    lap("chain test")
+
     # one class per collapsed fault
     result = {}
     for fault in faults.collapsed:
@@ -222,12 +283,19 @@ def command_generate(args):
             result[fault] = ("capture", capture_pattern[fault], "")
         elif fault in chain_result and chain_result[fault][0] >= 0:
             result[fault] = ("chain", 0, "")
-        elif fault in static:
+        elif fault in sequence_pattern:
+            number = sequence_pattern[fault]
+            result[fault] = ("chain" if number == 0 else "capture", number, "")
+        elif fault in static and not (fault in chain_result and static[fault][1] == CAPTURE_CONSTANT):
+            # scan_en at 0 holds in capture only, while a fault that changes the shift is judged in it
             result[fault] = (static[fault][0], None, static[fault][1])
         elif fault in chain_result:
             how = chain_result[fault][1]
             if how == "sram clock":
                 result[fault] = ("sram_observe", None, "clock of an SRAM only")
+            elif fault in chain_sram:
+                result[fault] = ("sram_control", None, "the chain test or the sequence after it shows it only "
+                                                       "with an SRAM's read data held")
             else:
                 result[fault] = ("not_resolved", None, "no certain difference in the chain test")
         else:
@@ -249,8 +317,10 @@ def command_generate(args):
         pin = faults.pin_of(fault)
         records.append({"instance": pin.cell.name, "pin": pin.name, "value": fault % 2, "class": name,
                         "pattern": pattern, "unit": units.get(pin.cell.index, "unassigned"), "cause": cause})
-        if name == "capture":
+        if name == "capture" and representative not in sequence_pattern:
             blind_counts["capture" if representative in blind_found else "not seen"] += 1
+        elif name == "chain" or representative in sequence_pattern:
+            blind_counts[name if representative in blind_chain else "not seen"] += 1
         else:
             blind_counts[name] += 1
     counts = collections.Counter(record["class"] for record in records)
@@ -263,7 +333,7 @@ def command_generate(args):
     path = os.path.join(args.out, "asrc_slice.stil")
     patterns.save(os.path.join(args.out, "patterns.npz"))
     write_stil(path, design, model, simulator, patterns, os.path.basename(args.netlist),
-               annotations_for(design, patterns))
+               annotations_for(design, patterns, min(args.sequence, len(RESET_LOADS))))
     lap("pattern file")
     report.write_faults(os.path.join(args.out, "faults.tsv"), records)
     report.write_classes(os.path.join(args.out, "classes.rpt"), os.path.basename(args.netlist), records,
@@ -360,6 +430,10 @@ def main(argv=None):
     generate.add_argument("--quiet-batches", type=int, default=4,
                           help="random batches in a row with few new detections before the solver takes over")
     generate.add_argument("--no-solver", dest="solver", action="store_false")
+    generate.add_argument("--sequence", type=int, default=2,
+                          help="capture patterns, the resets first (at most 2), through which the faults that "
+                               "change the shift are simulated after the chain test (0: no reset pattern, "
+                               "chain test only)")
     generate.add_argument("--budget", type=int, default=20000, help="solver conflicts per run")
     generate.add_argument("--proof-check", type=int, default=256,
                           help="random patterns run against the faults that the solver found to have no test")

@@ -3,9 +3,9 @@
 Link and scan-enable faults are simulated cycle by cycle with rst_n at 1, SE at 1 where the
 fault leaves it, and the functional inputs unknown. A link fault changes only its own chain,
 so it runs with that chain's flops alone. A scan-enable fault also runs the D and ENA logic of
-the flops and gates that it reaches. Where it reaches exactly one flop, that flop's value is
-carried as a named unknown, simulated once as 0 and once as 1, and the fault counts only when
-both show a known difference at the strobes.
+the flops and gates that it reaches. The power-up value of one flop that it reaches, the one
+nearest its scan_out, is carried as a named unknown, simulated once as 0 and once as 1, and
+the fault counts only when both show a known difference at the strobes.
 
 A stuck clock freezes its flops at a power-up value that is unknown but constant. During the
 load the cells between the frozen flop nearest scan_out and scan_out fill with that value,
@@ -19,7 +19,8 @@ output alone, not the other loads of its input net.
 import numpy as np
 
 from .faults import CHAIN_CLOCK, CHAIN_ENABLE, CHAIN_LINK
-from .stil import unload_string
+from .patterns import Sources, responses
+from .stil import load_string, unload_string
 
 SHIFT_CONTROLS = {"scan_mode": 1, "scan_en": 1, "rst_n": 1}
 
@@ -130,11 +131,17 @@ def chain_of_links(design):
     return owner
 
 
-def simulate(design, model, simulator, faults, sim_index, chain_test_loads, next_loads, unknown_inputs=()):
+def simulate(design, model, simulator, faults, sim_index, chain_test_loads, next_loads, unknown_inputs=(),
+             sram_value=None, only=None):
     """Returns per collapsed chain-test fault: the first strobe cycle that shows it (or -1),
-    and how it was credited."""
+    and how it was credited. sram_value 0 or 1 holds every SRAM's read data at that value
+    through the shift instead of unknown; only limits the run to the given faults."""
     names, values, strobes = shift_stimulus(design, model, chain_test_loads, next_loads, unknown_inputs)
     pi_nodes = [model.input_nodes[name] for name in names]
+    if sram_value is not None:
+        pi_nodes = pi_nodes + list(model.sram_data_nodes)
+        held = np.full((values.shape[0], len(model.sram_data_nodes)), sram_value, dtype=np.int8)
+        values = np.concatenate([values, held], axis=1)
     flop_nodes = [model.flop_node[f.index] for f in design.flops]
     next_nodes = [model.next_node[f.index] for f in design.flops]
     out_nodes = [model.output_nodes[chain.port_out] for chain in design.chains]
@@ -159,11 +166,14 @@ def simulate(design, model, simulator, faults, sim_index, chain_test_loads, next
         every |= gates
 
     flop_position = {f.index: k for k, f in enumerate(design.flops)}
+    chain_place = {cell: k for chain in design.chains for k, cell in enumerate(chain.cells)}
     owner = chain_of_links(design)
     groups = {}        # chain index or None -> (faults, extras, named)
     clock_faults = []
     for fault in faults.collapsed:
         fault = int(fault)
+        if only is not None and fault not in only:
+            continue
         category = faults.category[fault]
         if category == CHAIN_CLOCK:
             clock_faults.append(fault)
@@ -180,8 +190,12 @@ def simulate(design, model, simulator, faults, sim_index, chain_test_loads, next
         else:
             reached = [pin] if pin.name == "SE" and not pin.output and pin.cell.index not in design.enable_cells \
                 else enable_downstream(design, pin.net)
-            if len(reached) == 1 and reached[0].cell.base.startswith("SDFH"):
-                name = flop_position[reached[0].cell.index]
+            # One flop's power-up value is named: the reached flop nearest its scan_out, so that
+            # the cells behind it shift normally. The other reached flops stay unknown, which
+            # can only hide a difference.
+            flops_reached = [target.cell.index for target in reached if target.cell.base.startswith("SDFH")]
+            if flops_reached:
+                name = flop_position[max(flops_reached, key=lambda f: (chain_place[f], -f))]
             for target in reached:
                 if target.cell.base.startswith("ICG"):
                     extra.append(model.gate_inputs[model.enable_gate[target.cell.index]][0])
@@ -247,3 +261,94 @@ def simulate(design, model, simulator, faults, sim_index, chain_test_loads, next
         cycles = [certain[chain_of_flop[flop]] for flop in frozen if certain[chain_of_flop[flop]] >= 0]
         result[fault] = (min(cycles) if cycles else -1, "named unknown")
     return result
+
+
+def sequence(design, model, simulator, faults, sim_index, chain_test_loads, patterns, count, candidates,
+             unknown_inputs=(), sram_value=None):
+    """The chain test followed by the first `count` capture patterns, each loaded, captured and
+    unloaded, fault-simulated as one sequence of clock cycles with every gate evaluated. A fault
+    that changes the shift and that no strobe of the chain test shows for certain can still show
+    after a capture has set the flops that the broken shift left unknown (a capture with rst_n
+    at 0 sets every reset flop). Returns per candidate fault the pattern whose unload first shows
+    it, or -1. The expected unloads are the pattern file's, with unknown_inputs at X where the
+    figure with the ports unknown is made. sram_value 0 or 1 holds every SRAM's read data at
+    that value in the faulty machine, the expected unloads staying the pattern file's."""
+    count = min(count, len(patterns))
+    candidates = sorted(candidates)
+    if not candidates or not count:
+        return {fault: -1 for fault in candidates}
+    chains = design.chains
+    longest = max(len(chain.cells) for chain in chains)
+    names = list(model.input_nodes)
+    column = {name: k for k, name in enumerate(names)}
+    position = {flop.index: k for k, flop in enumerate(design.flops)}
+    used = patterns.subset(list(range(count)))
+    sources = Sources(model, design.flops, unknown_inputs)
+    captured = responses(simulator, sources, used, [], [model.next_node[f.index] for f in design.flops])[1]
+    cycles = longest + count * (longest + 1) + longest
+    values = np.zeros((cycles, len(names)), dtype=np.int8)
+    for name, value in SHIFT_CONTROLS.items():
+        values[:, column[name]] = value
+    for name in unknown_inputs:
+        values[:, column[name]] = 2
+    strobes = np.full((cycles, len(chains)), 2, dtype=np.int8)
+    owner = np.full(cycles, -1, dtype=np.int32)
+
+    def shift(start, loads, unload_of, unloads):
+        for c, chain in enumerate(chains):
+            data = "0" * (longest - len(chain.cells)) + loads[c]
+            for t in range(longest):
+                values[start + t, column[chain.port_in]] = int(data[t])
+            if unloads is not None:
+                for t, letter in enumerate(unloads[c]):
+                    strobes[start + t, c] = {"L": 0, "H": 1, "X": 2}[letter]
+        if unloads is not None:
+            owner[start:start + longest] = unload_of
+
+    def cells_of(chain):
+        return [position[cell] for cell in chain.cells]
+
+    chain_unloads = [unload_string(chain, [int(chain_test_loads[c][len(chain.cells) - 1 - k]) ^ chain.cell_parity[k]
+                                           for k in range(len(chain.cells))]) for c, chain in enumerate(chains)]
+    shift(0, chain_test_loads, -1, None)
+    start = longest
+    previous = (0, chain_unloads)
+    for p in range(count):
+        loads = [load_string(chain, used.loads[p, cells_of(chain)]) for chain in chains]
+        shift(start, loads, previous[0], previous[1])
+        start += longest
+        row = used.inputs[p].copy()
+        values[start] = row
+        for name in unknown_inputs:
+            values[start, column[name]] = 2
+        start += 1
+        previous = (p + 1, [unload_string(chain, captured[p, cells_of(chain)]) for chain in chains])
+    shift(start, ["0" * len(chain.cells) for chain in chains], previous[0], previous[1])
+
+    pi_nodes = [model.input_nodes[name] for name in names]
+    if sram_value is not None:
+        pi_nodes = pi_nodes + list(model.sram_data_nodes)
+        held = np.full((cycles, len(model.sram_data_nodes)), sram_value, dtype=np.int8)
+        values = np.concatenate([values, held], axis=1)
+    flop_nodes = [model.flop_node[f.index] for f in design.flops]
+    next_nodes = [model.next_node[f.index] for f in design.flops]
+    out_nodes = [model.output_nodes[chain.port_out] for chain in chains]
+    chain_place = {cell: k for chain in chains for k, cell in enumerate(chain.cells)}
+    named = []
+    for fault in candidates:
+        pin = faults.pin_of(fault)
+        name = -1
+        if faults.category[fault] == CHAIN_ENABLE:
+            reached = [pin] if pin.name == "SE" and not pin.output and pin.cell.index not in design.enable_cells \
+                else enable_downstream(design, pin.net)
+            flops_reached = [t.cell.index for t in reached if t.cell.base.startswith("SDFH")]
+            if flops_reached:
+                name = position[max(flops_reached, key=lambda f: (chain_place[f], -f))]
+        named.append(name)
+    order = sorted(range(len(candidates)), key=lambda k: named[k] >= 0)
+    candidates = [candidates[k] for k in order]
+    named = [named[k] for k in order]
+    every_gate = list(range(len(model.gate_node)))
+    first = simulator.shift(pi_nodes, values, flop_nodes, next_nodes, out_nodes, strobes, every_gate,
+                            [sim_index[f] for f in candidates], [[] for _ in candidates], named)
+    return {fault: (int(owner[cycle]) if cycle >= 0 else -1) for fault, cycle in zip(candidates, first)}

@@ -30,10 +30,11 @@ atpg: $(DFT_SIMULATOR) $(DFT_NETLIST) $(DFT_CHAINS)
 	$(DFT_RUN) generate --netlist $(DFT_NETLIST) --ports-from rtl/asrc_slice.sv $(DFT_COMMON) \
 	  --chains $(DFT_CHAINS) --random $(DFT_RANDOM) --seed $(DFT_SEED) $(DFT_FLAGS) --out $(DFT_OUT)/$(DFT_NAME)
 
-# Short form on the placed netlist: the chain test and random patterns, no solver
+# Short form on the placed netlist: the chain test and random patterns, no solver and no reset
+# pattern or sequence after the chain test
 atpg-ci: $(DFT_SIMULATOR) $(CHECKS_DIR)/netlist/place.v $(SCAN_LISTING)
 	$(DFT_RUN) generate --netlist $(CHECKS_DIR)/netlist/place.v --ports-from rtl/asrc_slice.sv $(DFT_COMMON) \
-	  --chains $(SCAN_LISTING) --random 256 --no-solver --seed $(DFT_SEED) --out $(DFT_DIR)/gen/place
+	  --chains $(SCAN_LISTING) --random 256 --no-solver --sequence 0 --seed $(DFT_SEED) --out $(DFT_DIR)/gen/place
 
 # Self-test on a small hand-written block with known class counts
 DFT_CASE := tests/cases/dft/small

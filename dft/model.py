@@ -83,6 +83,7 @@ class Model:
         for instance, pin, direction, net in d.macro_pins:
             if direction == "output" and net:
                 self.free_nodes.append(self.node(net, "free"))
+        self.sram_data_nodes = sorted(set(self.free_nodes))
         self.floating = self.node("<floating>", "free")
         self.free_nodes.append(self.floating)
         for net in d.undriven:

@@ -741,7 +741,8 @@ Capture           One vector: ``scan_en`` = 0, the pattern's values on every oth
 ================= ========================================================================
 
 Pattern 0 is the chain test, a load of 0011 repeated that is unloaded without a
-capture. The SRAMs are black boxes. Their read data is unknown in every capture, so
+capture. Patterns 1 and 2 are reset captures, with the functional inputs 0 and
+``rst_n`` at 0, and every load 0 in pattern 1 and 1 in pattern 2. The SRAMs are black boxes. Their read data is unknown in every capture, so
 the flops that capture it unload as don't-care, and their input pins are not
 observed. The chains, the timing, the procedures and the patterns are written in
 STIL (IEEE 1450), and that file, not the flow's chain listing, describes the chains
@@ -770,7 +771,16 @@ Every figure counts the uncollapsed faults, each taking the result of its class.
 A fault is detected only where a three-valued fault simulation of a pattern, with the
 SRAMs' read data unknown, gives a known difference at a scan cell or at an observed
 output. The chain test is fault simulated over its load and unload like any other
-pattern. A flop whose clock is stuck keeps an unknown but constant value, and the
+pattern, with the functional inputs at 0 as the pattern file holds them and its unload
+overlapping the first capture pattern's load. A fault that changes the shift (a link,
+the clock network, or an SE or TE pin held at its capture value) corrupts every load
+and unload, so it is judged by the chain test alone, and ``scan_en`` at 0 in capture
+does not make it tied. Such a fault that the chain test does not show for certain is
+simulated again through the chain test and the first two capture patterns as one
+sequence of clock cycles, since the reset capture sets the flops that the broken shift
+left unknown. A difference in the unload of pattern 1 or 2 classes it as found by that
+capture pattern. One still open that the chain test shows with every SRAM's read data
+held at 0 or at 1 is classed SRAM control. A flop whose clock is stuck keeps an unknown but constant value, and the
 cells behind it on the chain fill with that value, so a chain whose good unload
 strobes both 0 and 1 shows the fault whatever the value is. A trace that every link
 carries both values would credit only the links themselves (the SI pins, the wire from
@@ -798,8 +808,8 @@ Test coverage is the two detected classes over all faults less the tied, blocked
 redundant ones, and must be at least 98% for the base with the ports controlled and
 observed. Fault coverage is the detected classes over all faults. The coverage with
 the ports unknown and unobserved is the same pattern set simulated with every
-functional input at X and no functional output strobed, as at chip level without
-wrapper cells. ``clk``, ``rst_n``, ``scan_mode``, ``scan_en`` and the scan ports stay
+functional input at X and no functional output strobed, the chain test's shift
+included, as at chip level without wrapper cells. ``clk``, ``rst_n``, ``scan_mode``, ``scan_en`` and the scan ports stay
 controlled and observed there. Faults not resolved must stay at or below 0.1% of all
 faults. The patterns are generated on the base's routed netlist and applied unchanged
 to both ECO revisions, whose logic is the base's with other thresholds and sizes and
