@@ -296,6 +296,9 @@ def command_generate(args):
             elif fault in chain_sram:
                 result[fault] = ("sram_control", None, "the chain test or the sequence after it shows it only "
                                                        "with an SRAM's read data held")
+            elif chain.reads_own_chain(design, model, faults, fault):
+                result[fault] = ("not_resolved", None, "no certain difference: the broken flop's D reads "
+                                                       "cells behind it on its chain")
             else:
                 result[fault] = ("not_resolved", None, "no certain difference in the chain test")
         else:

@@ -352,3 +352,37 @@ def sequence(design, model, simulator, faults, sim_index, chain_test_loads, patt
     first = simulator.shift(pi_nodes, values, flop_nodes, next_nodes, out_nodes, strobes, every_gate,
                             [sim_index[f] for f in candidates], [[] for _ in candidates], named)
     return {fault: (int(owner[cycle]) if cycle >= 0 else -1) for fault, cycle in zip(candidates, first)}
+
+
+def reads_own_chain(design, model, faults, fault):
+    """True where a flop that a scan-enable fault breaks has a D input that reads a cell behind
+    it on its own chain: those cells hold the flop's own earlier outputs, unknown since power-up,
+    so no three-valued simulation of any shift can make its next value known."""
+    pin = faults.pin_of(fault)
+    if faults.category[fault] != CHAIN_ENABLE:
+        return False
+    reached = [pin] if pin.name == "SE" and not pin.output and pin.cell.index not in design.enable_cells \
+        else enable_downstream(design, pin.net)
+    place = {cell: (chain.index, k) for chain in design.chains for k, cell in enumerate(chain.cells)}
+    node_flop = {model.flop_node[f.index]: f.index for f in design.flops}
+    for target in reached:
+        cell = target.cell.index
+        if cell not in place:
+            continue
+        chain_index, position = place[cell]
+        stack = [model.gate_inputs[model.next_gate[cell]][0]]
+        seen = set()
+        while stack:
+            node = stack.pop()
+            if node in seen:
+                continue
+            seen.add(node)
+            if node in node_flop:
+                other = place.get(node_flop[node])
+                if other and other[0] == chain_index and other[1] > position:
+                    return True
+                continue
+            gate = model.gate_of_node.get(node)
+            if gate is not None:
+                stack.extend(model.gate_inputs[gate])
+    return False
