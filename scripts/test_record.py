@@ -123,11 +123,15 @@ def main():
     lines += [
         f"{'total':16} {total:9d}",
         "",
-        f"test coverage         {percent(summary['test_coverage'])} (ports controlled and observed)",
+        f"test coverage         {percent(summary['test_coverage'])} (ports controlled and observed), the aim at "
+        f"least 98%: {'met' if summary['test_coverage'] >= 98.0 else 'missed, an open item'}",
         f"fault coverage        {percent(summary['fault_coverage'])}",
         f"ports unknown         {percent(summary['test_coverage_ports_unknown'])} test coverage",
     ]
     not_resolved = summary.get("not_resolved", {})
+    share = 100.0 * classes["not_resolved"] / total
+    lines.append(f"not resolved          {classes['not_resolved']} ({share:.3f}%), the aim at most 0.1%: "
+                 f"{'met' if share <= 0.1 else 'missed, an open item'}")
     if not_resolved:
         lines.append("not resolved by unit  " + ", ".join(f"{unit} {count}" for unit, count in sorted(not_resolved.items())))
     lines += [
