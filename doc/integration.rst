@@ -187,8 +187,15 @@ runs with ``scan_mode`` at 1 and a 10 ns period: every input changes 3 ns after 
 rising edge of ``clk``, outputs are strobed 8 ns after it, and ``rst_n`` stays high
 during load and unload. ``scan_en`` and ``rst_n`` must keep those times at the block's
 pins, since the test-mode timing of the SE and TE pins and of the reset bypass was
-checked with them. The specification's section Scan gives the procedures. The
-SRAMs have no memory test in the block.
+checked with them. The specification's section Scan gives the procedures.
+Pattern 0 is the chain test, and patterns 1 and 2 are captures with ``rst_n`` at 0.
+The 1,552 patterns take 19.5 ms at 10 ns. Their test coverage is 96.83% with the
+block's ports controlled and observed, and 93.19% where the chip leaves the functional
+ports unknown and unobserved, since the block has no wrapper cells (run test-4). The
+SRAMs are black boxes to the patterns. Faults that only their read data controls or
+only their inputs observe stay untested, and the SRAMs themselves have no memory test
+in the block. Both are left to the chip. No transition-fault (at-speed) patterns are
+made.
 
 Power
 -----
