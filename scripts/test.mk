@@ -19,7 +19,7 @@ TEST_CI_CHECKS := atpg-selftest atpg-selftest-broken sat-selftest sat-selftest-b
 
 test-checks:
 	$(MAKE) atpg
-	$(MAKE) -k $(TEST_CHECKS)
+	$(MAKE) -k -j 3 $(TEST_CHECKS)
 
 test-ci:
 	$(MAKE) atpg-ci
