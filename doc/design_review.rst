@@ -412,7 +412,7 @@ structure of the released layouts and the fault accounting. It gave rows T1 to T
        with ``scan_mode`` at 1 and ``scan_en`` free, from the STIL's times, on
        each revision's layout, and a negative slack fails. With the inputs at
        the edge it fails on hold at the SE pins (-126.4 ps at SS).
-     - ``make test-timing`` and ``make test-timing-broken`` (runs test-1 and
+     - ``make test-timing`` and ``make test-timing-broken`` (runs test-4 and
        signoff-14)
    * - T2
      - high
@@ -424,7 +424,7 @@ structure of the released layouts and the fault accounting. It gave rows T1 to T
        coverage near 96%.
      - Every fault gets exactly one class, in a stated order. The chain-test
        class counts as detected, and the class counts add up to the total.
-     - The class table of the test record (runs test-1 and signoff-14)
+     - The class table of the test record (runs test-1 to test-4 and signoff-14)
    * - T3
      - medium
      - The 768 SRAM read-data pins feed flops whose D is unknown in every
@@ -434,7 +434,7 @@ structure of the released layouts and the fault accounting. It gave rows T1 to T
      - A class for faults that only an SRAM's read data can control, counted
        against the test coverage and listed by unit. "Not resolved" keeps only
        solver aborts and faults without a cause.
-     - The class table of the test record (runs test-1 and signoff-14)
+     - The class table of the test record (runs test-1 to test-4 and signoff-14)
    * - T4
      - medium
      - A trace that every link carries both values would credit TE stuck-at-0
@@ -443,5 +443,5 @@ structure of the released layouts and the fault accounting. It gave rows T1 to T
      - The trace credits only faults on the links themselves. The scan-enable
        network, the gates' test enables and the clock network count only from
        fault simulation. ``rst_n`` is high during load and unload.
-     - The chain test's fault simulation in the test record (runs test-1 and
+     - The chain test's fault simulation in the test record (runs test-1 to test-4 and
        signoff-14)
