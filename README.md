@@ -19,6 +19,35 @@ The routed block is 257.3 x 118.8 um. The two kernel stores stand in the west ne
 the framer and tracker, the eight lane tiles of two history banks each line the north
 and south edges, and the lane datapaths fill the band between the rows.
 
+## Release 1.4
+
+Release 1.4 is the commit that adds the records of run signoff-14 to commit 36fcfe6.
+It adds the block's manufacturing test: a stuck-at
+pattern set made by the project's own pattern generator (`dft/`) on the base's
+routed netlist, written in STIL (IEEE 1450) with the eight chains, the protocol's
+timing and the load, unload and capture procedures, and simulated from that file on
+the routed netlists of all three revisions. Nothing that builds a layout changed: the
+RTL, testbench, constraints, limits, layout and round scripts are release 1.3's, and
+`make databases-check` finds the stage stamps and final DEFs of all three databases
+equal to release 1.3's (16 of 16 files). The figures come from one `make signoff
+SIGNOFF_FLAGS=--record` on a clean checkout of commit 36fcfe6 (run signoff-14,
+`runs/signoff-14.rst`), followed by `make views` in the same clone. The stuck-at
+test's start and three attempts are runs test-1 to test-4.
+
+- 1,552 patterns (the chain test, two reset captures, 1,549 generated captures),
+  19.5 ms at 10 ns. 431,298 faults on every pin of every standard cell, with the
+  clock tree, clock gates and hold buffers included (327,013 collapsed).
+- Test coverage 96.83% with the ports controlled and observed, which misses the aim
+  of 98%, and 93.19% with the functional ports unknown and unobserved. Fault
+  coverage 91.63%. 682 faults (0.158%) are not resolved, against at most 0.1%. Both
+  misses are open items below, with their causes.
+- The patterns match every compared bit (15,959,343 each) in simulation of the base,
+  the 940 ps revision and the grade. Four planted faults each fail first at the
+  pattern that the generator names.
+- The SE and TE pins, and `rst_n` through the scan-mode bypass, are timed from the
+  STIL's times at SS and FF on each revision's layout: worst setup +5,521.0 ps and
+  hold +2,873.6 ps (SE pins, base, SS).
+
 ## Release 1.3
 
 Release 1.3 is commit 0077dc8, which adds the records of run signoff-13 to commit
@@ -50,7 +79,8 @@ are estimates.
 
 ## Targets and results
 
-All figures are from run signoff-13, the three revisions side by side.
+All figures are from run signoff-14, the three revisions side by side. The layout
+figures equal those of run signoff-13, since the databases are release 1.3's.
 
 | Target | Specification | Base, 980 ps | ECO revision, 940 ps | 1.1 GHz grade, 909 ps |
 |---|---|---|---|---|
@@ -84,6 +114,14 @@ All figures are from run signoff-13, the three revisions side by side.
 | Equivalence | proved | final netlist and RTL, `scan_en` at 0; and release 1.2's base, flops and gates paired | round 1 and the base's netlist, registers paired; round 1 and RTL | rounds 2 and 3 and the base's netlist, registers paired; round 3 and RTL |
 | Coverage, lines and branches | 90% | 100%, 100% | 100%, 100% | 100%, 100% |
 | Mutants, all and control | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 |
+| Stuck-at test coverage, ports controlled and observed | at least 98% | 96.83%, missed (open item) | the base's patterns | the base's patterns |
+| Stuck-at fault coverage | recorded | 91.63% | | |
+| Test coverage, functional ports unknown and unobserved | recorded | 93.19% | | |
+| Faults not resolved | at most 0.1% | 682 (0.158%), missed: lanes 381, coefficient generator 187, tracker 74, others 40 | | |
+| Patterns and test time at 10 ns | recorded | 1,552, 19.5 ms | same file | same file |
+| Patterns in simulation of the routed netlist | every compared bit matches | 15,959,343 bits, all match | 15,959,343, all match | 15,959,343, all match |
+| Planted faults in a copy of the base | each fails at the named pattern | 4 of 4 (patterns 4, 2, 0, 0) | | |
+| `scan_en` at SE and TE pins, `rst_n` through the bypass, SS and FF | met | setup +5,521.0 ps, hold +2,873.6 ps | +5,521.0 ps, +2,873.6 ps | +5,521.0 ps, +2,873.6 ps |
 
 The own checks ran on the same layouts in the same run: on the base and on the last
 round of each ECO revision, floorplan and scan targets with the crossings, scan shift
@@ -97,7 +135,20 @@ the hold buffers of every revision by kind, with the base held to the targets ab
 
 ## Status
 
-Closed: the three revisions give SIGNOFF PASS in signoff-13, every own check passes,
+Release 1.4: the three revisions give SIGNOFF PASS in signoff-14 on databases equal
+to release 1.3's, and every own check passes, the stuck-at checks included: the
+pattern simulation on the three netlists, the planted faults and their refusals
+(a fault named one pattern late, an unplanted netlist, two expected bits flipped),
+the test-mode timing and its refusal with the inputs at the clock edge, and the
+self-tests of the pattern generator, its solver and the STIL reader. Two aims of the
+stuck-at test are missed and stay open (below): the test coverage and the share of
+faults not resolved. `make views` in the same clone wrote and checked the three
+folders, each now with the STIL file and its revision's test record (49 of 49, 50
+of 50 and 50 of 50 items), and refused the broken copies. Continuous integration
+passed on a clean clone of commit 36fcfe6 with an empty HOME in 11 minutes 21
+seconds.
+
+Release 1.3, closed: the three revisions gave SIGNOFF PASS in signoff-13, every own check passed,
 and the base meets every hold target. The start record on release 1.2 (run hold-2)
 traced its 4,984 hold buffers: 2,887 on scan links, 2,750 of them on the 3,607 links
 that crossed from one clock group to another, and 991 at SRAM pins whose clocks stood
@@ -119,7 +170,42 @@ change after the freeze, with the power record (run power-1) as its reason; func
 ports, outline, macro placement and power grid are as released. The outline is die
 257.256 x 118.800 um (30,562 um2), core 252.936 x 114.480 um (28,956 um2).
 
-Open items and known weaknesses, the first also listed in `signoff/pending`:
+Open items and known weaknesses. The stuck-at test coverage, the faults not resolved
+and the ECO revisions' setup uncertainty are also listed in `signoff/pending`:
+
+- Stuck-at test coverage is 96.83%, against the aim of at least 98% (run test-4,
+  after three attempts in runs test-2 to test-4). 4,940 faults can be controlled only
+  by an SRAM's read data, and 7,302 can be observed only at an SRAM's input pins
+  (6,522 of them in the lanes). That is 12,242 of the 408,132 faults in the
+  denominator, so with the SRAMs as black boxes the ceiling is near 97.0%. A fix
+  needs test points at the SRAM inputs, or control of the SRAM read data in test
+  mode, and that is an RTL change for its own release.
+- 682 faults (0.158%) are not resolved, against at most 0.1%: lanes 381, coefficient
+  generator 187, tracker 74, history write 21, framer 13, packer 5, reset
+  synchronizer 1. All are faults that break the shift, mostly SE stuck-at-0 on
+  non-reset datapath flops whose D reads cells behind them on their own chain. Those
+  cells hold the flop's own outputs, unknown since power-up, so no three-valued
+  simulation of a shift makes them known. The plan allows no credit by implication.
+- The block has no memory test for its 18 SRAMs. The patterns treat them as black
+  boxes, and the macros' own cells are left to a memory test that the block does not
+  contain.
+- No transition-fault (at-speed) patterns were made. The stuck-at patterns capture
+  at the 10 ns shift period.
+- The pattern generator's weaknesses. Its solver classes (redundant, SRAM control)
+  were cross-checked outside the project's checks only once, on an earlier run: an
+  independent two-valued solver confirmed 1,000 sampled redundant faults, and 300
+  sampled SRAM-control faults with the SRAM data free. No make target repeats it.
+  The solver's give-up path has never been taken in a full run, so it is untested.
+  The input order of two-output cells is not checked by a test of its own.
+  Compaction is modest: 1,404 random and 1,154 solver patterns compacted to 1,549. The
+  self-test's expected class counts on the small case were taken from the
+  generator's output, not derived apart. The planted-fault rules sit in the
+  simulator's make include. The test-mode timing finds 93 drivers without
+  parasitics, none with a load.
+- The chain test and the reset patterns are judged by a three-valued simulation.
+  The scan-enable faults that it cannot settle are neither credited nor classed
+  redundant. A faulty chip would almost surely fail the chain test, but that is not
+  proved.
 
 - Both ECO revisions are timed with the base's 29.4 ps of setup uncertainty, which
   the specification's limits hold for `clk` in every revision, where 3% of the
@@ -186,7 +272,11 @@ It runs the reference model's self-test, checks that the committed testbench cas
 are what the model gives, runs the workload on a 4-lane build, runs the sign-off's
 lock, design, bench, coverage and mutant checks, takes the flow through placement,
 holds the placed design to the floorplan and scan targets, proves the placed netlist
-equal to the RTL and runs the early sign-off on the placed layout.
+equal to the RTL and runs the early sign-off on the placed layout. Its stuck-at short
+form (`make test-ci`) runs the self-tests of the pattern generator, its solver and the
+STIL reader, each with the bad inputs that must fail, makes a short pattern set on
+the placed netlist (the chain test and random patterns, no solver), simulates it from
+its STIL file and fails a planted lane fault at the pattern that the generator names.
 
 | Target | What it does |
 |---|---|
@@ -209,12 +299,20 @@ equal to the RTL and runs the early sign-off on the placed layout.
 | `make views` | the hand-off views of the three revisions in `build/views/base`, `eco` and `grade` |
 | `make release-equivalence` | this release's final netlist against release 1.0's, registers paired (`RELEASE_10_DIR` names a rebuild of release 1.0) |
 | `make power-breakdown`, `make load-count` | power by part and unit from a sign-off run's per-instance table, and the count of the gated banks' loads (`POWER_INPUTS` names the run) |
-| `make signoff` | rebuilds the three revisions and runs the whole sign-off of each and the own checks |
+| `make atpg` | the base's stuck-at patterns, class table and figures in `build/dft/gen/base` (about 11 minutes on 8 threads) |
+| `make test-checks` | the patterns made, simulated on the three revisions' routed netlists, the planted faults, the flipped file, the test-mode timing and the self-tests, each refusal included |
+| `make test-ci` | the short form of the stuck-at checks, in `make ci` |
+| `make patterns`, `make patterns-planted` | the base's STIL file simulated on the three routed netlists, and the planted faults |
+| `make test-timing` | `scan_en` at the SE and TE pins and `rst_n` through the bypass, from the STIL's times, at SS and FF on the three layouts (after a sign-off run) |
+| `make atpg-selftest`, `make sat-selftest` | the generator on a small block with known classes, and its solver on small cases |
+| `make databases-check` | the stage stamps and final DEFs of the three databases against release 1.3's |
+| `make signoff` | rebuilds the three revisions and runs the whole sign-off of each and the own checks, the stuck-at checks last |
 
 Tools needed: the `signoff` command (the project's sign-off), the synthesis, layout,
 simulation and equivalence tools listed in [tools/README.rst](tools/README.rst),
 OpenROAD and KLayout for pictures and the GDS merge, Verilator, ImageMagick for the
-README picture, and Python 3 with NumPy. The ASAP7 platform is read from
+README picture, Python 3 with NumPy and the pinned python-sat of `requirements.txt`
+(the pattern generator's solver), and g++ for its compiled fault simulator. The ASAP7 platform is read from
 `$FLOW_HOME/platforms/asap7`. Every generated file goes to `build/`, which is not
 committed.
 
@@ -223,11 +321,12 @@ committed.
 | `rtl/` | SystemVerilog, one module per file; `asrc_pkg.sv` holds the sizes |
 | `tb/` | top-level testbench, scan shift and four-state benches, simulation models of the macros and kit cells |
 | `model/` | bit-exact reference model and the offline kernel fit |
-| `tests/` | case generator and the generated cases |
+| `tests/` | case generator and the generated cases; `tests/cases/dft` and `tests/cases/stil` hold the generator's small cases, the STIL reader's cases and the planted faults |
 | `constraints/` | SDC for the functional, shift and layout modes, base and ECO revision |
 | `grade/` | the 1.1 GHz grade: start analysis, round script and each round's edits, and the patches of its constraints and design description |
 | `flow/` | layout stages: floorplan, scan, power grid, placement, clock tree, routing, final, views |
 | `eco/` | the ECO round script, each round's edits, the failing-ends report and the revision's design description patch |
+| `dft/` | the stuck-at pattern generator: netlist and Liberty readers, fault list, fault simulator (C++), solver, STIL writer |
 | `scripts/` | own checks, content stamps, density map, the ECO configuration's exceptions |
 | `signoff/` | sign-off configurations, the specification's locked limits, open items |
 | `doc/` | specification, interface, integration notes, design review |
