@@ -21,7 +21,7 @@ and south edges, and the lane datapaths fill the band between the rows.
 
 ## Release 1.4
 
-Release 1.4 is the commit that adds the records of run signoff-14 to commit 36fcfe6.
+Release 1.4 is commit a6ef8f4, which adds the records of run signoff-14 to commit 36fcfe6.
 It adds the block's manufacturing test: a stuck-at
 pattern set made by the project's own pattern generator (`dft/`) on the base's
 routed netlist, written in STIL (IEEE 1450) with the eight chains, the protocol's
