@@ -10,6 +10,8 @@ module asrc_coef_gen
 (
   input  logic              clk,
   input  logic              reset,
+  input  logic              scan_mode,
+  input  logic              scan_en,
 
   input  logic              tap_valid,
   input  logic [4:0]        tap_index,
@@ -53,6 +55,16 @@ module asrc_coef_gen
     return 21'(sum >> 17);
   endfunction
 
+  // Test collars of both kernel stores, clocked only in test mode
+  logic shadow_clk;
+
+  asrc_clock_gate u_collar_gate (
+    .clk(clk),
+    .enable(scan_mode),
+    .test_enable(scan_en),
+    .gated_clk(shadow_clk)
+  );
+
   // Kernel stores
   logic [7:0]       tap_address;
   logic [1:0]       kernel_read;
@@ -72,6 +84,8 @@ module asrc_coef_gen
 
   asrc_sram_256x128 u_kernel_a (
     .clk(clk),
+    .shadow_clk(shadow_clk),
+    .scan_mode(scan_mode),
     .chip_enable(kernel_read[0] | kernel_load[0]),
     .write_enable(kernel_load[0]),
     .address(kernel_address[0]),
@@ -81,6 +95,8 @@ module asrc_coef_gen
 
   asrc_sram_256x128 u_kernel_b (
     .clk(clk),
+    .shadow_clk(shadow_clk),
+    .scan_mode(scan_mode),
     .chip_enable(kernel_read[1] | kernel_load[1]),
     .write_enable(kernel_load[1]),
     .address(kernel_address[1]),

@@ -12,6 +12,7 @@ module asrc_lane
   parameter int LANE = 0
 ) (
   input  logic                             clk,
+  input  logic                             scan_mode,
   input  logic                             scan_en,
   input  logic                             lane_clock_enable,
 
@@ -32,6 +33,17 @@ module asrc_lane
   output logic [SLICES-1:0][SAMPLE_W-1:0]  result
 );
 
+  // Test collars of the banks: their shadow registers clock only in test mode, shifting
+  // with scan_en and capturing with scan_mode
+  logic shadow_clk;
+
+  asrc_clock_gate u_collar_gate (
+    .clk(clk),
+    .enable(scan_mode),
+    .test_enable(scan_en),
+    .gated_clk(shadow_clk)
+  );
+
   // History banks
   logic [SLICES-1:0][1:0][31:0] read_word;
 
@@ -48,6 +60,8 @@ module asrc_lane
 
     asrc_sram_256x32 u_even (
       .clk(clk),
+      .shadow_clk(shadow_clk),
+      .scan_mode(scan_mode),
       .chip_enable(bank_chip_enable[0]),
       .write_enable(bank_write_enable[0]),
       .address(bank_address[0]),
@@ -57,6 +71,8 @@ module asrc_lane
 
     asrc_sram_256x32 u_odd (
       .clk(clk),
+      .shadow_clk(shadow_clk),
+      .scan_mode(scan_mode),
       .chip_enable(bank_chip_enable[1]),
       .write_enable(bank_write_enable[1]),
       .address(bank_address[1]),

@@ -303,6 +303,8 @@ module asrc_slice
   asrc_coef_gen u_coef_gen (
     .clk(clk),
     .reset(reset),
+    .scan_mode(scan_mode),
+    .scan_en(scan_en),
     .tap_valid(tap_valid),
     .tap_index(tap_index),
     .tap_segment(tap_segment),
@@ -357,6 +359,7 @@ module asrc_slice
       .LANE(lane)
     ) u_lane (
       .clk(clk),
+      .scan_mode(scan_mode),
       .scan_en(scan_en),
       .lane_clock_enable(lane_clock_enable),
       .bank_chip_enable(bank_chip_enable),
