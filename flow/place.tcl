@@ -37,6 +37,109 @@ proc stage_fence {name pattern x_low x_high} {
 stage_fence pass_first u_pass_through.first* [$core xMin] [expr {[$core xMin] + $stage_width}]
 stage_fence pass_second u_pass_through.second* [expr {[$core xMax] - $stage_width}] [$core xMax]
 
+# Test collars at their macros' pin edges
+# Each SRAM's collar (shadow flops, the inverters at their QN, the fold gates into their
+# D and the read-data muxes) goes into the channel that the macro's pins face: between
+# a lane's two banks for both banks' collars and the lane's collar gate, between the
+# kernel stores for theirs. The fold gates and muxes carry no wrapper name, so they are
+# found from the shadow flops and the macros' read-data pins.
+proc inst_name {inst} {
+  string map {\\ {}} [$inst getName]
+}
+
+proc net_loads {net} {
+  lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+proc collar_cells {macro} {
+  global block
+  set wrapper [string range [inst_name $macro] 0 end-[string length .u_macro]]
+  set prefix "$wrapper.shadow\["
+  set flops [lmap inst [$block getInsts] {
+    expr {[string first $prefix [inst_name $inst]] == 0 ? $inst : [continue]}
+  }]
+  set width [llength [lmap mterm [[$macro getMaster] getMTerms] {
+    expr {[string match rd_out* [$mterm getName]] ? $mterm : [continue]}
+  }]]
+  if {[llength $flops] != $width} {
+    error "collar of [inst_name $macro]: [llength $flops] shadow flops for $width read-data bits"
+  }
+  set cells $flops
+  foreach flop $flops {
+    set driver [net_driver [[$flop findITerm D] getNet]]
+    if {$driver ne "NULL" && ![[$driver getMaster] isSequential] && ![[$driver getMaster] isBlock]} {
+      lappend cells $driver
+    }
+    foreach load [net_loads [[$flop findITerm QN] getNet]] {
+      if {![[$load getMaster] isSequential]} {
+        lappend cells $load
+      }
+    }
+  }
+  foreach iterm [$macro getITerms] {
+    if {[string match rd_out* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      lappend cells {*}[net_loads [$iterm getNet]]
+    }
+  }
+  lsort -unique $cells
+}
+
+proc collar_fence {name macros gate_pattern} {
+  global block
+  set boxes [lmap macro $macros {$macro getBBox}]
+  set left_edge [lindex [lsort -integer [lmap box $boxes {$box xMax}]] 0]
+  set right_edge [lindex [lsort -integer -decreasing [lmap box $boxes {$box xMin}]] 0]
+  set box [lindex $boxes 0]
+  set members {}
+  foreach macro $macros {
+    lappend members {*}[collar_cells $macro]
+  }
+  set gates [lmap inst [$block getInsts] {expr {[string match $gate_pattern [inst_name $inst]] ? $inst : [continue]}}]
+  if {[llength $gates] != 1} {
+    error "collar $name: [llength $gates] gates match $gate_pattern"
+  }
+  lappend members {*}$gates
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region $left_edge [$box yMin] $right_edge [$box yMax]
+  set group [odb::dbGroup_create $region $name]
+  foreach inst [lsort -unique $members] {
+    $group addInst $inst
+  }
+  return [llength [lsort -unique $members]]
+}
+
+set collar_report [open $place_dir/collars.rpt w]
+set lane_macros [dict create]
+set kernel_macros {}
+foreach inst [$block getInsts] {
+  switch -- [[$inst getMaster] getName] {
+    fakeram7_256x32 {
+      regexp {g_lane\[(\d+)\]} [inst_name $inst] -> lane
+      dict lappend lane_macros $lane $inst
+    }
+    fakeram_256x128 {
+      lappend kernel_macros $inst
+    }
+  }
+}
+dict for {lane macros} $lane_macros {
+  set count [collar_fence collar_lane$lane $macros "g_lane\\\[$lane\\\].u_lane.u_collar_gate.*"]
+  puts $collar_report "lane $lane: $count cells"
+}
+set count [collar_fence collar_kernels $kernel_macros u_coef_gen.u_collar_gate.*]
+puts $collar_report "kernel stores: $count cells"
+close $collar_report
+
 # First placement, to give the scan chains their order
 set density 0.60
 global_placement -density $density

@@ -8,13 +8,17 @@ import sys
 
 from layout_files import Def, placed_box, plain, read_lef, transformed_box
 
-UTILIZATION = 0.52
+# The frozen netlist's 52%, plus the SRAM test collars' cell area (the specification's
+# section on the collars: the synthesized cell area over release 1.4's)
+FROZEN_UTILIZATION = 0.52
+COLLAR_AREA = 383.1
 UTILIZATION_TOLERANCE = 0.005
 ASPECT = 2.2
 # The core height is rounded to 2.16 um steps, about 1% of it
 ASPECT_TOLERANCE = 0.01
 CHAINS = 8
-# Links from one clock group to another (a gate's flops, or the free-running ones)
+# Links from one clock group to another (a gate's flops, or the free-running ones),
+# and one more for each collar gate
 MAX_CROSSINGS = 100
 MIN_CHANNEL = 10.0 - 0.054
 SIGNAL_LAYERS = ("M2", "M7")
@@ -72,10 +76,11 @@ def check_outline(floorplan, masters):
         else:
             cells += area
     utilization = (cells + macros) / core_area
-    report("utilization", abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
+    target = FROZEN_UTILIZATION + COLLAR_AREA / core_area
+    report("utilization", abs(utilization - target) <= UTILIZATION_TOLERANCE,
            f"{100 * utilization:.1f}% at the floorplan (cells {cells:.1f} um2, macros {macros:.1f} um2, "
            f"core {core_area:.1f} um2; {100 * (cells + macros + taps) / core_area:.1f}% with taps), "
-           f"target {100 * UTILIZATION:.0f}%")
+           f"target {100 * target:.2f}% ({100 * FROZEN_UTILIZATION:.0f}% and the collars' {COLLAR_AREA} um2)")
 
     width = floorplan.microns(core[2] - core[0])
     height = floorplan.microns(core[3] - core[1])
@@ -423,9 +428,11 @@ def check_scan(design, listing_path):
         per_chain_padding.append(chain_padding)
     crossings = sum(per_chain)
     gate_count = len({group for group in groups.values() if group != "free"})
-    report("scan crossings", crossings <= MAX_CROSSINGS and not unknown,
+    collar_gates = len({group for group in groups.values() if "u_collar_gate" in group})
+    limit = MAX_CROSSINGS + collar_gates
+    report("scan crossings", crossings <= limit and not unknown,
            f"{crossings} links between clock groups ({gate_count} gates and the free-running clock), "
-           f"at most {MAX_CROSSINGS}; by chain {per_chain}" + (f"; {unknown[:3]}" if unknown else ""))
+           f"at most {limit} ({MAX_CROSSINGS} and {collar_gates} collar gates); by chain {per_chain}" + (f"; {unknown[:3]}" if unknown else ""))
     print(f"  hold buffers on scan links: {padding['crossing']} on crossings (by chain {per_chain_padding}), "
           f"{padding['within a group']} within a group; {wiring:.0f} um from flop to flop")
 
