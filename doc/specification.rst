@@ -101,7 +101,8 @@ changing between E0 and E1.
 The reset clears every control register: configuration registers (to their
 reset values), counters, queues, the pending and running instants, credits
 (back to 4), phases, integrators, lock and idle state, and fill counts.
-Datapath pipeline registers and SRAM contents are not reset. The kernel SRAMs
+Datapath pipeline registers, the shadow registers of the SRAM test collars and
+SRAM contents are not reset. The kernel SRAMs
 keep their words across a reset, and because the kernel select returns to A,
 kernel B is then the shadow. History contents are ignored after a reset
 because every fill count is zero. What happens to beats around a reset is
@@ -138,7 +139,12 @@ History write data               2     258   a write start in the bank
 Result metadata                  1     22    the last tap of a group
 Sequencer instant registers      1     88    a strobe, an instant start or the last issue
 Sequencer group operands         1     35    a group begin
+SRAM test collars                9     768   ``scan_mode``, with no reset term
 ================================ ===== ===== ===================================================
+
+The collar gates of release 1.5 are the exception to the rule above. Their enable
+is ``scan_mode`` alone, so the shadow registers behind them stop in functional mode
+and take no reset value (section SRAM test collars).
 
 The new gates (release 1.1) were chosen from a count on release 1.0 before any was
 added (run power-1). A monitor bound into the RTL counted, for each bank, the edges
@@ -464,6 +470,9 @@ freeze had 6,630 um2 of cells, which with the macros' 8,427 um2 gave a core of
 the reset synchronizer in with the rest of the logic, the same RTL gave
 6,545 um2 of cells, which fill the core to 51.7% at the floorplan. After taps,
 the clock tree and repair, the routed block uses about 58% of the core.
+Release 1.5 keeps the outline and adds the SRAM test collars' cells, so the
+floorplan's utilization target becomes 52% plus the collars' share (section SRAM
+test collars).
 
 .. list-table::
    :header-rows: 1
@@ -517,8 +526,8 @@ at TT with 42 mW of SRAM power (2 mW per history macro, 5 mW per kernel macro).
 There is one clock tree from the north pin. The SRAM clock pins join the
 register tree, each through a buffer of its own fed one to five levels above the
 leaves, so that its clock lands a planned offset ahead of the mean arrival of the
-registers that it exchanges data with (section Hold). There are nine clock gates (``asrc_clock_gate``), one per lane
-on the MAC pipeline and one on the tracker's loop state, each with its test
+registers that it exchanges data with (section Hold). The tree feeds the
+70 clock gates (``asrc_clock_gate``) of section Clock gating, each with its test
 enable on ``scan_en``. The SRAMs stay on the free-running clock.
 
 Timing budget
@@ -699,7 +708,9 @@ Scan
 
 The slice is full scan with SDFH flops in eight chains (``scan_in[7:0]``,
 ``scan_out[7:0]``), stitched after the first global placement, balanced to within
-one flop, and with no chain ending on a synchronizer's first stage. The chains are
+one flop, and with no chain ending on a synchronizer's first stage. The 10,804 flops
+of release 1.5, the collars' 768 shadow flops included, make chains of 1,350 or 1,351
+flops (10,036 flops and 1,254 or 1,255 per chain before the collars). The chains are
 stitched gate group by gate group. All flops behind one clock gate follow each other
 in one chain, and a group is split only at a chain's end. The chains are cut across
 x, and each runs as a serpentine through its strip in bands of 5.4 um, with every
@@ -708,8 +719,8 @@ free-running flops are ordered by location, and the reset synchronizer's pair st
 together. A link between two flops of one group shares their clock path down to the
 gate, so its hold rests on the small tree behind the gate. A link from one clock group
 to another (a gate's flops, or the free-running ones) is a crossing, and there may be
-at most 100 crossings in all, against 61 gates. Release 1.2 stitched by location
-alone and had 3,607, which took 2,750 hold buffers. ``scan_out`` is tied low in the RTL until stitching. In shift mode
+at most 100 crossings plus one per collar gate, 109 in all, against 70 gates. Release
+1.2 stitched by location alone and had 3,607, which took 2,750 hold buffers. ``scan_out`` is tied low in the RTL until stitching. In shift mode
 (``scan_mode`` = 1, ``scan_en`` = 1) the reset comes straight from ``rst_n`` and
 every clock gate is forced on by ``scan_en``. The flow's constraints leave
 ``scan_en`` and ``scan_mode`` free, so the timer sees the gated clocks and hold
@@ -731,30 +742,39 @@ a reset term is still sampling the previous edge (review row T1).
 ================= ========================================================================
 Procedure         Vectors
 ================= ========================================================================
-Load and unload   ``scan_en`` = 1, ``rst_n`` = 1, other inputs 0. One vector a shift, 1,255
+Load and unload   ``scan_en`` = 1, ``rst_n`` = 1, other inputs 0. One vector a shift, 1,351
                   in all: ``scan_in`` applied, ``scan_out`` strobed, one pulse. The unload of
                   a pattern overlaps the load of the next.
 Capture           One vector: ``scan_en`` = 0, the pattern's values on every other input,
                   ``rst_n`` included, the outputs strobed, one pulse. The gates follow their
-                  functional enables, and ``rst_n`` at 0 sets the internal reset through the
-                  scan-mode bypass.
+                  functional enables, the collar gates pass the clock, and ``rst_n`` at 0 sets the
+                  internal reset through the scan-mode bypass.
 ================= ========================================================================
 
 Pattern 0 is the chain test, a load of 0011 repeated that is unloaded without a
 capture. Patterns 1 and 2 are reset captures, with the functional inputs 0 and
-``rst_n`` at 0, and every load 0 in pattern 1 and 1 in pattern 2. The SRAMs are black boxes. Their read data is unknown in every capture, so
-the flops that capture it unload as don't-care, and their input pins are not
-observed. The chains, the timing, the procedures and the patterns are written in
-STIL (IEEE 1450), and that file, not the flow's chain listing, describes the chains
-to the tester. Scan data strings are in shift order, as pin values. A chain of 1,254
-flops is loaded with one leading pad bit and unloaded with one trailing don't-care.
+``rst_n`` at 0, and every load 0 in pattern 1 and 1 in pattern 2. The chains, the
+timing, the procedures and the patterns are written in STIL (IEEE 1450), and that
+file, not the flow's chain listing, describes the chains to the tester. Scan data
+strings are in shift order, as pin values. A chain of 1,350 flops is loaded with one
+leading pad bit and unloaded with one trailing don't-care.
+
+The SRAM macros are black boxes to the patterns, and since release 1.5 no capture
+reads them. With ``scan_mode`` at 1 each wrapper's read data is its shadow register,
+which the load sets like any other scan cell, and the shadow register captures the
+macro's input pins (section SRAM test collars). The macros themselves, and the
+collar's path from macro to read data, are left to a memory test, which must read
+through the collars with ``scan_mode`` at 0.
 
 The test-mode timing of the SE and TE pins, and of ``rst_n`` through the bypass into
 every reset term and gate enable, is checked on each revision's layout at SS and FF
 from the STIL's times, because sign-off holds ``scan_en`` constant and the functional
-mode cuts the bypass. All other capture paths are functional paths, timed for setup at
-the revision's period and for hold in the functional mode with a minimum input
-delay of 0.
+mode cuts the bypass. The capture itself is timed on the same layouts at 10 ns with
+``scan_mode`` at 1 and ``scan_en`` at 0, setup at SS and hold at SS and FF, for the
+paths through the collars (section SRAM test collars). A negative slack in either
+check fails the release. The other capture paths are functional paths as well, timed
+for setup at the revision's period and for hold in the functional mode with a minimum
+input delay of 0.
 
 Fault model and coverage
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -785,7 +805,32 @@ cells behind it on the chain fill with that value, so a chain whose good unload
 strobes both 0 and 1 shows the fault whatever the value is. A trace that every link
 carries both values would credit only the links themselves (the SI pins, the wire from
 each flop to the next SI and the buffers on it). The scan-enable network, the gates'
-test enables and the clock network are credited only by fault simulation.
+test enables and the clock network are credited only by fault simulation, apart from
+the loop faults below.
+
+An SE pin stuck at 0 turns its flop into a functional capture during shift. Where the
+flop is not reset and its D reads cells behind it on its own chain (between it and
+``scan_out``), those cells hold values that the flop passed on itself, unknown since
+power-up, and no three-valued simulation makes them known. We settle such a loop fault
+by an argument that holds for every power-up state. Suppose the chain test's unload
+matches the good machine up to some cycle. Each value that the broken flop has passed
+on by then was good, so the cells behind it hold known good values and its next D is
+known in two values. Where that D differs from the good machine's shift value at a
+cycle whose effect reaches ``scan_out`` before the unload ends, the supposition fails,
+and the chain test shows a difference whatever the power-up state was.
+
+The argument is sound only for the broken flop nearest ``scan_out`` on its chain, and
+only where its D cone reads no cell that the output of another broken flop reaches. A
+fault on a scan-enable net often breaks several neighbouring flops, and it is credited
+only where one of its broken flops meets that condition. The rest stay not resolved.
+For example, a buffer stuck at 0 that drives the SE pins of ``acc[0]`` and ``acc[1]``
+of one lane breaks both. ``acc[1]`` is nearer ``scan_out``, but its D reads
+``acc[0]``, which now runs as an accumulator bit instead of holding shifted values, so
+the fault gets no credit. Each credit is written down with its flop, cycle and
+differing bit, and the generator's self-test checks a sample of them by two-valued
+simulation from random power-up states and must fail on a planted wrong credit. The
+history collars add loops of the same kind, since through the merge each history
+shadow bit reads itself.
 
 Each fault gets exactly one class, the first that applies in this order:
 
@@ -794,6 +839,8 @@ Class              Meaning
 ================== ==================================================================
 Capture            Detected by a capture pattern
 Chain              Detected by the chain test
+Memory test        Held or blocked by a test-mode control, but changes the function
+                   with ``scan_mode`` at 0
 Tied               Held at its stuck value by a tie cell or a test-mode control
                    (``scan_mode`` at 1, ``scan_en`` at 0 in capture)
 Blocked            No path to a scan cell or an output past the test-mode constants
@@ -814,6 +861,158 @@ controlled and observed there. Faults not resolved must stay at or below 0.1% of
 faults. The patterns are generated on the base's routed netlist and applied unchanged
 to both ECO revisions, whose logic is the base's with other thresholds and sizes and
 more hold buffers.
+
+Synthesis builds each collar mux as an AND-OR cell (AO22 or the like) whose shadow
+leg takes ``scan_mode`` and whose macro leg takes its inverse. With ``scan_mode`` at 1
+the macro leg's data input and the inverted ``scan_mode`` net are held or blocked, so
+no pattern reaches their faults, but in functional mode each of them corrupts every
+read of its bit. A stuck
+macro leg on bit 0 of lane 0's even bank, for example, spoils every even group of
+channel 0. Such faults are classed Memory test and stay in the denominator. Together
+with the SRAM control and SRAM observe faults (the buffers before the SRAM clock pins,
+for example), they are the faults left to the memory test, and the test record lists
+them by cause.
+
+SRAM test collars
+-----------------
+
+Each SRAM wrapper contains a test collar, so that the stuck-at patterns can set the
+wrapper's read data and see the macro's input pins while the macro stays a black box.
+There are 18 collars, in the 16 history banks (``asrc_sram_256x32``) and the two
+kernel stores (``asrc_sram_256x128``).
+
+A collar is a shadow register as wide as the read data (32 bits in a history bank, 128
+in a kernel store), one 2:1 mux per read data bit and ten XOR gates. The shadow
+register takes the macro's write data with the address, chip enable and write enable
+folded into its low bits:
+
+.. code-block:: text
+
+   shadow[i] <= write_data[i] ^ address[i]       i = 0 .. 7
+   shadow[8] <= write_data[8] ^ chip_enable
+   shadow[9] <= write_data[9] ^ write_enable
+   shadow[i] <= write_data[i]                    i = 10 .. 31 (127 in a kernel store)
+
+   read_data = scan_mode ? shadow : macro read data
+
+Each input pin of the macro is folded into a separate bit, so a stuck-at on the net
+of any input pin changes one captured bit whenever the capture drives that pin to the
+other value. For example, a history bank with both enables at 1, address 0x56 and
+write data 0x0000_1234 captures 0x0000_1162. With address bit 1 stuck at 0 it
+captures 0x0000_1160.
+
+============= =========== ========== ================= ===============================
+``scan_mode`` ``scan_en`` Mode       Wrapper read data Shadow register
+============= =========== ========== ================= ===============================
+0             0           functional macro             clock stopped, holds its value
+1             1           shift      shadow register   shifts on its chain
+1             0           capture    shadow register   takes the folded write data
+0             1           shift      macro             shifts on its chain
+============= =========== ========== ================= ===============================
+
+With ``scan_mode`` at 0 the function sees the macro as before, one cell delay later.
+With ``scan_mode`` at 1 the macro's read data reaches no flop.
+
+The shadow register is also what keeps the history's read-modify-write loop open in
+test mode. A bank's read word feeds the merged write word of the same bank (section
+History and bank conflicts), so a combinational bypass from write data to read data
+would close a loop through the lane's merge. No wrapper may have a combinational path from its
+inputs to its read data, in any mode.
+
+The shadow registers of a lane's two banks share one clock gate in ``asrc_lane``, and
+the two kernel stores share one in ``asrc_coef_gen``, nine gates in all. A collar
+gate's enable is ``scan_mode`` and its test enable ``scan_en``, so the shadow
+registers shift with the chains, capture in each capture cycle and stop in
+functional mode. The macro clocks stay ungated.
+
+Timing and power
+~~~~~~~~~~~~~~~~
+
+The shadow flops are timed in ``func`` like any other register. The timer takes the
+clock through a gate whatever its enable, so their inputs are timed at the functional
+period although they do not clock there. Nothing in the collars gets a false path.
+
+In capture the paths from a shadow register through its mux into the lane and
+coefficient registers, and from the write data into a shadow register, exist in
+neither sign-off mode, because ``func`` holds ``scan_mode`` at 0 and ``shift`` holds
+``scan_en`` at 1. The test-mode timing therefore times the capture as well (section
+Test protocol).
+
+In functional mode the mux adds one cell delay to each read path. The SRAM clocks
+stand 35 ps (history) and 60 ps (kernel) ahead of their registers (section Hold), so
+the read paths have had that much in hand. The one path that carries a mux into an
+SRAM input is the history bank's read-modify-write, from the read data through the
+mux and the merge to the write data of the same macro. The merge select's path, whose
+71.7 ps at 909 ps in release 1.2 set the history offset, does not pass through a mux.
+The read paths and the read-modify-write path are timed at placement at 980 and
+909 ps and compared with release 1.3's figures before the layout goes further.
+
+The muxes load the read paths, and the history shadows' D pins and fold gates hang
+on the merged write word, which follows the read data. We estimate 0.1 to 0.3 mW for
+that, against 0.37 mW left under the base's aim of 25.0 mW, so the power is estimated
+from the workload's activity at placement, before the layout goes further, and must
+stay within the aim.
+
+Placement and size
+~~~~~~~~~~~~~~~~~~
+
+Each collar is placed at its macro's pin edge, between the macro and the logic that
+reads it. The collars of a lane's two banks share the tile channel between the banks,
+and those of the kernel stores the channel between the two stores. The lane channels
+already carry the history reads, and the pass-through crosses the macro field through
+the same channels. No base of this design has reached zero global-route overflow
+(release 1.3 kept one edge after repair), and each lane channel gains about 200
+collar nets. The condition for going on to detailed routing is therefore an overflow
+after repair no higher than release 1.3's, with each macro channel's usage reported
+against its track supply, and detailed routing must end with no violations.
+
+======================================= ===== ===========================================
+Collar cells                            Count Origin
+======================================= ===== ===========================================
+Shadow flops                            768   16 x 32 history bits, 2 x 128 kernel bits
+Read data muxes                         768   one per shadow flop
+Inverters                               768   one per shadow flop, since the kit's scan
+                                              flop has only a QN output
+Fold gates (XOR)                        180   ten per wrapper
+Clock gates                             9     one per lane, one for both kernel stores
+======================================= ===== ===========================================
+
+Synthesis of the release 1.5 RTL counts 10,804 registers and 70 clock gates and
+reports 15,210.9 um2 against release 1.4's 14,827.8 um2, with the same macros in
+both. The collars therefore take 383 um2, 1.32% of the core's 28,956 um2. The outline
+stays as frozen, and the floorplan's utilization target becomes 52% plus that share,
+53.3%, held within half a point as before. The shadow flops join the chains (section
+Scan), so each load and unload, the chain test included, takes 7.7% longer.
+
+Verification
+~~~~~~~~~~~~
+
+The locked testbench holds ``scan_mode`` at 0, and a sign-off bench may not look
+inside the design and must also pass on the synthesized netlist, which has no chains.
+The collars are therefore checked by our own simulation of the stitched netlist, like
+the scan shift simulation:
+
+* with ``scan_mode`` at 0 the read data is the macro's, the history's
+  read-modify-write included, and the shadow registers hold,
+* with ``scan_mode`` at 1 the shadow registers are loaded through the chains, one
+  capture is given, and the unload shows the read data taken from them and every
+  macro input pin in the captured bits.
+
+A sign-off mutant in a collar that survives gets a top-level extra bench with
+``scan_mode`` at 1 where one can catch it, and is otherwise listed with the check that
+catches it. With ``scan_mode`` and ``scan_en`` at 0 the RTL and the base's routed
+netlist must be proved equivalent to release 1.4's, with the shadow registers left
+unpaired.
+
+Reason for the change
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4's patterns reached 96.83% test coverage against the aim of 98% (run
+test-4). Of the 408,132 faults in its denominator, 4,940 could be controlled only by
+an SRAM's read data and 7,302 observed only at an SRAM's input pins, so with the
+macros as black boxes no pattern set could go much beyond 97.0%. That run is the
+reason for an RTL change after the freeze. Function, ports, outline, macro placement
+and power grid stay as released.
 
 Size
 ----
