@@ -141,7 +141,8 @@ and the strobe, 50% for the output stream in both directions and 45% for the
 pass-through in each direction, with no minimum delay allowed below 0.
 
 Release 1.1 gates the clocks of the register banks that hold on most cycles (the
-specification's clock gating section): 61 clock gates in all, 52 of them new. A gate
+specification's clock gating section): 61 clock gates in all, 52 of them new. Release
+1.5 adds nine more for the SRAM test collars, which pass the clock only in test mode. A gate
 sits above a small tree of its own, because a bank's bits are placed next to the
 logic that reads them, and it leads its registers by 48 to 136 ps. The gated and
 free-running registers are balanced to the same arrival, and the skew between
@@ -175,8 +176,8 @@ Reset and scan
 specification gives the exact entry and exit latencies, during which ``in_ready`` and
 ``out_valid`` are held low. In scan mode (``scan_mode`` high) the pin drives the
 internal reset directly. Eight scan chains run from ``scan_in[i]`` to
-``scan_out[i]``, 1,254 or 1,255 flops each. The scan flops have only an inverted
-output, so the chains invert.
+``scan_out[i]``, 1,350 or 1,351 flops each since release 1.5 (1,254 or 1,255 before).
+The scan flops have only an inverted output, so the chains invert.
 
 The block's stuck-at patterns come as a STIL file (IEEE 1450) in each revision's
 folder, with the chains (ports, length, inversion and cells in order), the timing,
@@ -189,12 +190,22 @@ during load and unload. ``scan_en`` and ``rst_n`` must keep those times at the b
 pins, since the test-mode timing of the SE and TE pins and of the reset bypass was
 checked with them. The specification's section Scan gives the procedures.
 Pattern 0 is the chain test, and patterns 1 and 2 are captures with ``rst_n`` at 0.
-The 1,552 patterns take 19.5 ms at 10 ns. Their test coverage is 96.83% with the
-block's ports controlled and observed, and 93.19% where the chip leaves the functional
-ports unknown and unobserved, since the block has no wrapper cells (run test-4). The
-SRAMs are black boxes to the patterns. Faults that only their read data controls or
-only their inputs observe stay untested, and the SRAMs themselves have no memory test
-in the block. Both are left to the chip. No transition-fault (at-speed) patterns are
+A pattern takes 1,351 shifts and one capture, 13.52 us at 10 ns against 12.56 us
+before the collars, so shift time and the chain test grow by about 7.7%. The collars
+also change the pattern count, the test time and both coverage figures (with the
+block's ports controlled and observed, and with the functional ports unknown and
+unobserved, since the block has no wrapper cells). Those figures are given in the
+test records of release 1.5.
+
+Since release 1.5 each SRAM wrapper has a test collar, which changes nothing at the
+pins while ``scan_mode`` is 0. With ``scan_mode`` at 1 the
+wrapper's read data comes from a shadow register on the chains, and the shadow
+register captures the macro's input pins, so the patterns test the logic around the
+SRAMs while the macros stay black boxes. The macros themselves, the collars' path
+from each macro to its read data and the buffers before the SRAM clock pins are left
+to a memory test, which the block does not contain. The chip's memory test must read
+the SRAMs through the collars with ``scan_mode`` at 0, since with ``scan_mode`` at 1
+no macro's read data reaches a flop. No transition-fault (at-speed) patterns are
 made.
 
 Power

@@ -124,12 +124,13 @@ Ports
      - in
      - 1
      - north
-     - 1 in test mode, the reset then follows ``rst_n`` directly
+     - 1 in test mode, where the reset follows ``rst_n`` directly and the SRAMs'
+       read data comes from their test collars (section Test mode)
    * - ``scan_en``
      - in
      - 1
      - north
-     - scan shift enable, also forces every clock gate on
+     - scan shift enable, also forces every clock gate on. 0 in functional mode
    * - ``scan_in``
      - in
      - 8
@@ -478,3 +479,51 @@ Where requests meet
        gets longer. No beat is lost and the phases each instant uses do not
        change. Strobes that arrive meanwhile are overruns once an instant is
        pending.
+
+Test mode
+---------
+
+Everything above holds in functional mode, with ``scan_mode`` and ``scan_en`` at 0.
+The SRAM test collars of release 1.5 change nothing that can be seen there. Each
+SRAM wrapper returns its macro's read data, the collars' shadow registers do not
+clock, and every port, register, latency and outcome is as in release 1.4.
+
+Test mode is for the stuck-at patterns, whose procedures the STIL file and the
+specification's section Test protocol give.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 76
+
+   * - ``scan_mode``
+     - ``scan_en``
+     - Behaviour
+   * - 0
+     - 0
+     - Functional mode.
+   * - 1
+     - 1
+     - Shift. Each flop moves one place along its chain at each rising edge of
+       ``clk``, from ``scan_in[i]`` to ``scan_out[i]``, and all clock gates pass
+       the clock.
+   * - 1
+     - 0
+     - Capture. At the next edge each flop takes its functional input where its
+       clock gate's enable allows, and the internal reset follows ``rst_n``
+       directly. Each SRAM wrapper returns its shadow register instead of the
+       macro's read data, and the shadow register takes the wrapper's write data
+       with the address, chip enable and write enable folded into its low ten
+       bits.
+   * - 0
+     - 1
+     - Shift as above. The SRAM wrappers return their macros' read data, and a
+       clock edge with ``scan_en`` back at 0 is a functional cycle.
+
+With ``scan_mode`` at 1 no macro's read data reaches a flop, so a memory test of
+the 18 SRAMs must read them with ``scan_mode`` at 0. The fold is given in the
+specification, section SRAM test collars.
+
+The eight chains hold 10,804 flops, 1,350 or 1,351 each, against 1,254 or 1,255
+before the collars, and a load or unload takes 1,351 shifts. The scan flops have
+only an inverted output, so values invert along a chain. The STIL file gives each
+chain's cells in order with their inversions.
