@@ -6,9 +6,14 @@ import re
 import sys
 from pathlib import Path
 
-GROUPS = ("se_pins", "te_pins", "reset_terms", "gate_enables", "sync_stage")
+GROUPS = ("se_pins", "te_pins", "reset_terms", "gate_enables", "sync_stage", "capture", "collar_read", "collar_write")
 OPTIONAL_GROUPS = ("other",)
 NUMBER = r"(-?\d+(?:\.\d+)?)"
+
+# Capture may be timed stricter than the patterns and the specification, never looser
+SETUP_UNCERTAINTY_SHARE = 0.03
+HOLD_UNCERTAINTY_PS = 8.0
+TOLERANCE_PS = 0.05
 
 HEADER = [
     ("title", re.compile(r"^Test-mode timing, revision (\S+), corner (ss|ff)$")),
@@ -22,6 +27,9 @@ HEADER = [
     ("rst_n", re.compile(rf"^input rst_n changes at {NUMBER} ps, input delay {NUMBER} ps$")),
     ("uncertainty", re.compile(rf"^uncertainty setup {NUMBER} ps, hold {NUMBER} ps$")),
     ("cells", re.compile(r"^cells scan flops (\d+), clock gates (\d+)$")),
+    ("capture", re.compile(rf"^capture with scan_mode 1 and scan_en 0, period {NUMBER} ps, "
+                           rf"uncertainty setup {NUMBER} ps, hold {NUMBER} ps$")),
+    ("collars", re.compile(r"^collars shadow flops (\d+), read by (\d+) cells, unread (\d+)$")),
 ]
 GROUP_LINE = re.compile(r"^group (\w+): .+$")
 ENDPOINTS_LINE = re.compile(r"^endpoints (\d+)$")
@@ -121,8 +129,23 @@ def check_report(path):
         if abs(expected - delay) > 0.05:
             failures.append(f"FAIL {label} {signal}: input delay {delay:.1f} ps where the patterns give {expected:.1f} ps")
 
+    capture_period, setup_uncertainty, hold_uncertainty = (float(value) for value in header["capture"])
+    if capture_period > period + TOLERANCE_PS:
+        failures.append(f"FAIL {label} capture: period {capture_period:.1f} ps, longer than the patterns' {period:.1f} ps")
+    if setup_uncertainty < SETUP_UNCERTAINTY_SHARE * capture_period - TOLERANCE_PS:
+        failures.append(f"FAIL {label} capture: setup uncertainty {setup_uncertainty:.1f} ps, "
+                        f"below {SETUP_UNCERTAINTY_SHARE:.0%} of the period")
+    if hold_uncertainty < HOLD_UNCERTAINTY_PS - TOLERANCE_PS:
+        failures.append(f"FAIL {label} capture: hold uncertainty {hold_uncertainty:.1f} ps, "
+                        f"below {HOLD_UNCERTAINTY_PS:.1f} ps")
+
     scan_flops, clock_gates = (int(value) for value in header["cells"])
-    expected_ends = {"se_pins": scan_flops, "te_pins": clock_gates}
+    shadow_flops, _, unread = (int(value) for value in header["collars"])
+    if shadow_flops == 0:
+        failures.append(f"FAIL {label} collars: no shadow flops in the layout")
+    if unread:
+        failures.append(f"FAIL {label} collars: {unread} shadow flops drive nothing besides their scan links")
+    expected_ends = {"se_pins": scan_flops, "te_pins": clock_gates, "collar_write": shadow_flops}
     rows = []
     for name in GROUPS + OPTIONAL_GROUPS:
         group = groups.get(name)

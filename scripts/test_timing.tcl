@@ -1,4 +1,4 @@
-# Test-mode timing of scan_en and rst_n on a routed layout, from the pattern file's waveforms
+# Test-mode timing on a routed layout: scan_en and rst_n from the pattern file's waveforms, and capture
 
 set start_time [clock seconds]
 set_thread_count 4
@@ -285,17 +285,26 @@ proc end_kind {route pin} {
   return other
 }
 
-# A few lines on one path: data cells, clock at the end and the check
+# A few lines on one path: data cells, clock at the end and the check. A path from a
+# port starts when the input changes, one from a register at the register's output.
 proc path_lines {path check} {
   global rise input_delays
-  set source [get_full_name [get_property $path startpoint]]
+  set start [get_property $path startpoint]
+  set source [get_full_name $start]
   set end [get_property $path endpoint]
   set end_cell [get_property [get_cells -of_objects $end] ref_name]
   set arrival [get_property $path arrival]
   set required [get_property $path required]
-  set change [expr {$rise + [dict get $input_delays $source]}]
+  if {[get_property $start is_port]} {
+    set change [expr {$rise + [dict get $input_delays $source]}]
+    set source_text [format "%s (changes at %.1f ps)" $source $change]
+  } else {
+    set change [get_property [lindex [get_property $path points] 0] arrival]
+    set start_cell [get_property [get_cells -of_objects $start] ref_name]
+    set source_text [format "%s (%s, switches at %.1f ps)" $source $start_cell $change]
+  }
   set cells {}
-  foreach point [get_property $path points] {
+  foreach point [lrange [get_property $path points] 1 end] {
     set pin [get_property $point pin]
     set cell [get_cells -quiet -of_objects $pin]
     if {[llength $cell] && [get_property $pin direction] eq "output"} {
@@ -309,17 +318,19 @@ proc path_lines {path check} {
   set edge [sta::time_sta_ui [$path target_clk_time]]
   set latency [sta::time_sta_ui [$path target_clk_delay]]
   set margin [sta::time_sta_ui [$path margin]]
+  set pessimism [sta::time_sta_ui [$path check_crpr]]
   if {$check eq "setup"} {
-    set uncertainty [expr {$edge + $latency - $margin - $required}]
+    set uncertainty [expr {$edge + $latency + $pessimism - $margin - $required}]
   } else {
-    set uncertainty [expr {$required - $edge - $latency - $margin}]
+    set uncertainty [expr {$required - $edge - $latency - $margin - $pessimism}]
   }
   set lines {}
-  lappend lines [format "  from %s (changes at %.1f ps) to %s (%s)" $source $change [get_full_name $end] $end_cell]
+  lappend lines [format "  from %s to %s (%s)" $source_text [get_full_name $end] $end_cell]
   lappend lines [format "  data %.1f ps through %d cells: %s" [expr {$arrival - $change}] [llength $cells] \
     [join $shown ", "]]
-  lappend lines [format "  clock edge %.1f ps, latency at the end %.1f ps, library %s %.1f ps, uncertainty %.1f ps" \
-    $edge $latency $check $margin $uncertainty]
+  lappend lines [format "  clock edge %.1f ps, latency at the end %.1f ps, pessimism removed %.1f ps" \
+    $edge $latency [expr {abs($pessimism)}]]
+  lappend lines [format "  library %s %.1f ps, uncertainty %.1f ps" $check $margin $uncertainty]
   lappend lines [format "  arrival %.1f ps, required %.1f ps" $arrival $required]
   return $lines
 }
@@ -363,6 +374,92 @@ foreach {route source through} [list scan_en scan_en {} bypass rst_n $bypass dir
   }
 }
 
+# Capture
+# With scan_en at 0 and scan_mode at 1 every register takes its D, and the SRAM
+# wrappers read their shadow registers. The scan links (SI pins) are left out,
+# because in capture the flop ignores SI, and shift mode times them.
+set capture_period $period
+if {[info exists ::env(TEST_TIMING_CAPTURE_PERIOD)]} {
+  set capture_period [sta::time_sta_ui [expr {$::env(TEST_TIMING_CAPTURE_PERIOD) * 1e-12}]]
+}
+set capture_hold_uncertainty $hold_uncertainty
+if {[info exists ::env(TEST_TIMING_CAPTURE_HOLD_UNCERTAINTY)]} {
+  set capture_hold_uncertainty [sta::time_sta_ui [expr {$::env(TEST_TIMING_CAPTURE_HOLD_UNCERTAINTY) * 1e-12}]]
+}
+set capture_setup_uncertainty [expr {0.03 * $capture_period}]
+
+# A shorter capture period keeps the patterns' duty cycle
+if {$capture_period != $period} {
+  set high [expr {($fall - $rise) * $capture_period / $period}]
+  create_clock -name clk -period $capture_period -waveform [list 0 $high] [get_ports clk]
+  set_propagated_clock [get_clocks clk]
+}
+set_clock_uncertainty -setup $capture_setup_uncertainty [get_clocks clk]
+set_clock_uncertainty -hold $capture_hold_uncertainty [get_clocks clk]
+set_case_analysis 0 [get_ports scan_en]
+
+# Collar cells: shadow flops sit in an SRAM wrapper beside its macro, and the
+# collar mux is what a shadow flop drives besides its scan link. Synthesis may merge
+# the muxes of both kernel stores with the kernel select, so one cell can read two.
+set wrappers [dict create]
+foreach macro [get_cells -filter "ref_name =~ fakeram*"] {
+  regsub {\.u_macro$} [get_full_name $macro] {} wrapper
+  dict set wrappers $wrapper 1
+}
+set shadow_flops {}
+foreach flop $scan_flops {
+  if {[regexp {^(.*)\.shadow\[[0-9]+\]} [get_full_name $flop] -> wrapper] && [dict exists $wrappers $wrapper]} {
+    lappend shadow_flops $flop
+  }
+}
+set collar_muxes [dict create]
+set unread_shadows 0
+foreach flop $shadow_flops {
+  set read 0
+  foreach output [get_pins -of_objects $flop -filter "direction == output"] {
+    foreach load [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+      if {[get_property $load lib_pin_name] ne "SI"} {
+        dict set collar_muxes [get_full_name [get_cells -of_objects $load]] 1
+        set read 1
+      }
+    }
+  }
+  if {!$read} {
+    incr unread_shadows
+  }
+}
+
+set register_clocks [all_registers -clock_pins]
+set capture_searches [list capture [list -from $register_clocks]]
+if {[llength $shadow_flops]} {
+  set shadow_clocks [get_pins -of_objects $shadow_flops -filter "lib_pin_name == CLK"]
+  set shadow_data [get_pins -of_objects $shadow_flops -filter "lib_pin_name == D"]
+  lappend capture_searches collar_read [list -from $shadow_clocks] \
+    collar_write [list -from $register_clocks -to $shadow_data]
+}
+foreach {kind options} $capture_searches {
+  dict set ends $kind [dict create]
+  foreach {check delay} {setup max hold min} {
+    set paths [find_timing_paths {*}$options -path_delay $delay -group_path_count 1000000 \
+      -endpoint_path_count 1 -unique_paths_to_endpoint]
+    set found {}
+    foreach path $paths {
+      set pin [get_property $path endpoint]
+      if {[get_property $pin lib_pin_name] eq "SI"} continue
+      dict set ends $kind [get_full_name $pin] 1
+      set slack [get_property $path slack]
+      if {![llength $found] || $slack < [lindex $found 0]} {
+        set found [list $slack $path]
+      }
+    }
+    if {[llength $found]} {
+      lassign $found slack path
+      dict set worst $kind,$check [list $slack [get_full_name [get_property $path endpoint]] \
+        [path_lines $path $check]]
+    }
+  }
+}
+
 # Report
 set titles {
   se_pins "scan_en to the SE pin of every scan flop"
@@ -371,6 +468,9 @@ set titles {
   gate_enables "rst_n through the reset bypass to clock gate enables (ENA)"
   sync_stage "rst_n to the first stage of the reset synchronizer"
   other "other ends of scan_en or rst_n"
+  capture "every path between registers in capture, scan links aside"
+  collar_read "from a shadow register through its collar mux"
+  collar_write "from the write data into a shadow register"
 }
 set report [open $report_file w]
 puts $report "Test-mode timing, revision $revision, corner $corner"
@@ -386,6 +486,10 @@ foreach signal {scan_en rst_n} {
 }
 puts $report [format "uncertainty setup %.1f ps, hold %.1f ps" $setup_uncertainty $hold_uncertainty]
 puts $report [format "cells scan flops %d, clock gates %d" [llength $scan_flops] [llength $clock_gates]]
+puts $report [format "capture with scan_mode 1 and scan_en 0, period %.1f ps, uncertainty setup %.1f ps, hold %.1f ps" \
+  $capture_period $capture_setup_uncertainty $capture_hold_uncertainty]
+puts $report [format "collars shadow flops %d, read by %d cells, unread %d" [llength $shadow_flops] \
+  [dict size $collar_muxes] $unread_shadows]
 dict for {kind title} $titles {
   if {$kind eq "other" && ![dict exists $ends other]} continue
   puts $report ""
