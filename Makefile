@@ -26,6 +26,7 @@ include scripts/checks.mk
 include dft/dft.mk
 include dft/sat.mk
 include tools/checks.mk
+include tools/collar.mk
 include tools/views.mk
 include tools/eco.mk
 include tools/grade.mk
