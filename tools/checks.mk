@@ -14,9 +14,9 @@ MACRO_LIBRARIES := $(CHECKS_KIT)/lib/NLDM/fakeram7_256x32.lib $(CHECKS_KIT)/lib/
 .PHONY: scan-shift xcheck equivalence checks checks-broken scan-shift-broken xcheck-broken equivalence-broken \
   xcheck-netlist xcheck-netlist-broken
 
-checks: check-floorplan scan-shift xcheck check-targets equivalence
-checks-broken: check-floorplan-broken scan-shift-broken xcheck-broken xcheck-netlist-broken check-targets-broken \
-  equivalence-broken
+checks: check-floorplan scan-shift collar-sim xcheck check-targets equivalence
+checks-broken: check-floorplan-broken scan-shift-broken collar-sim-broken xcheck-broken xcheck-netlist-broken \
+  check-targets-broken equivalence-broken
 
 # Netlist and clock report of a layout stage
 $(CHECKS_DIR)/netlist/%.v: $(FLOW_DIR)/%/asrc_slice.odb scripts/write_netlist.tcl
