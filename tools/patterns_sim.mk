@@ -67,11 +67,20 @@ PLANTED_CI_DIR := $(PATTERNS_DIR)/planted-ci
 planted_names = $(shell awk '!/^\#/ && NF {print $$1}' $(1))
 planted_field = $(shell awk '$$1 == "$(2)" {print $$$(3)}' $(1))
 
-# Named pattern of the case $* from $(1) cases and $(2) faults.tsv. A chain test fault must be
-# named pattern 0 and a capture fault a later one.
+# Pin of the case $* from $(1) cases in $(2) netlist. A case names a pin of the netlist, or
+# the driver of one (driver-of:), so that a buffer of the flow is found again after a rebuild.
+define planted_pin
+@mkdir -p $(@D)
+@$(PATTERNS_PLANT) --netlist $(2) --pin '$(call planted_field,$(1),$*,2)' --resolve > $@.part
+@echo "planted $*: pin $$(cat $@.part)"
+@mv $@.part $@
+endef
+
+# Named pattern of the case $* from $(1) cases and $(2) faults.tsv, for the pin that $(3)
+# holds. A chain test fault must be named pattern 0 and a capture fault a later one.
 define planted_pattern
 @mkdir -p $(@D)
-@$(PATTERNS_DETECT) --faults $(2) --pin '$(call planted_field,$(1),$*,2)' --value $(call planted_field,$(1),$*,3) \
+@$(PATTERNS_DETECT) --faults $(2) --pin "$$(cat $(3))" --value $(call planted_field,$(1),$*,3) \
   > $@.query; status=$$?; \
   pattern=$$(sed -n 's/^DETECTED \([0-9][0-9]*\)$$/\1/p' $@.query); \
   echo "planted $*: $$(cat $@.query)"; \
@@ -82,11 +91,10 @@ define planted_pattern
   esac
 endef
 
-# Copy of $(2) netlist with the case $* from $(1) cases planted
+# Copy of $(2) netlist with the case $* from $(1) cases planted at the pin that $(3) holds
 define planted_netlist
 @mkdir -p $(@D)
-@$(PATTERNS_PLANT) --netlist $(2) --out $@.part --pin '$(call planted_field,$(1),$*,2)' \
-  --value $(call planted_field,$(1),$*,3)
+@$(PATTERNS_PLANT) --netlist $(2) --out $@.part --pin "$$(cat $(3))" --value $(call planted_field,$(1),$*,3)
 @mv $@.part $@
 endef
 
@@ -106,32 +114,39 @@ PLANTED_CI_NAMES := $(call planted_names,$(PLANTED_CI_CASES))
 .PHONY: patterns-planted patterns-ci-planted patterns-planted-broken
 
 # Kept between runs, since each takes a query or a netlist copy
-.PRECIOUS: $(PLANTED_DIR)/%.pattern $(PLANTED_DIR)/%.v $(PLANTED_CI_DIR)/%.pattern $(PLANTED_CI_DIR)/%.v
+.PRECIOUS: $(foreach dir,$(PLANTED_DIR) $(PLANTED_CI_DIR),$(dir)/%.pin $(dir)/%.pattern $(dir)/%.v)
 
 patterns-planted: $(addprefix patterns-planted-,$(PLANTED_NAMES))
 
 patterns-ci-planted: $(addprefix patterns-ci-planted-,$(PLANTED_CI_NAMES))
 
-$(PLANTED_DIR)/%.pattern: $(PATTERNS_FAULTS) $(PLANTED_CASES)
-	$(call planted_pattern,$(PLANTED_CASES),$(PATTERNS_FAULTS))
+$(PLANTED_DIR)/%.pin: $(PATTERNS_BASE_NETLIST) $(PLANTED_CASES) scripts/plant_fault.py
+	$(call planted_pin,$(PLANTED_CASES),$(PATTERNS_BASE_NETLIST))
 
-$(PLANTED_DIR)/%.v: $(PATTERNS_BASE_NETLIST) $(PLANTED_CASES) scripts/plant_fault.py
-	$(call planted_netlist,$(PLANTED_CASES),$(PATTERNS_BASE_NETLIST))
+$(PLANTED_DIR)/%.pattern: $(PLANTED_DIR)/%.pin $(PATTERNS_FAULTS) $(PLANTED_CASES)
+	$(call planted_pattern,$(PLANTED_CASES),$(PATTERNS_FAULTS),$<)
+
+$(PLANTED_DIR)/%.v: $(PLANTED_DIR)/%.pin $(PATTERNS_BASE_NETLIST) $(PLANTED_CASES) scripts/plant_fault.py
+	$(call planted_netlist,$(PLANTED_CASES),$(PATTERNS_BASE_NETLIST),$<)
 
 patterns-planted-%: $(PLANTED_DIR)/%.pattern $(PLANTED_DIR)/%.v $(PATTERNS_INPUTS)
 	@$(call planted_run,$(PLANTED_DIR)/$*.log,$(PLANTED_DIR)/$*.v,$(PATTERNS_DIR)/base.stimulus,$$(cat $<))
 
-$(PLANTED_CI_DIR)/%.pattern: $(PATTERNS_CI_FAULTS) $(PLANTED_CI_CASES)
-	$(call planted_pattern,$(PLANTED_CI_CASES),$(PATTERNS_CI_FAULTS))
+$(PLANTED_CI_DIR)/%.pin: $(PATTERNS_CI_NETLIST) $(PLANTED_CI_CASES) scripts/plant_fault.py
+	$(call planted_pin,$(PLANTED_CI_CASES),$(PATTERNS_CI_NETLIST))
 
-$(PLANTED_CI_DIR)/%.v: $(PATTERNS_CI_NETLIST) $(PLANTED_CI_CASES) scripts/plant_fault.py
-	$(call planted_netlist,$(PLANTED_CI_CASES),$(PATTERNS_CI_NETLIST))
+$(PLANTED_CI_DIR)/%.pattern: $(PLANTED_CI_DIR)/%.pin $(PATTERNS_CI_FAULTS) $(PLANTED_CI_CASES)
+	$(call planted_pattern,$(PLANTED_CI_CASES),$(PATTERNS_CI_FAULTS),$<)
+
+$(PLANTED_CI_DIR)/%.v: $(PLANTED_CI_DIR)/%.pin $(PATTERNS_CI_NETLIST) $(PLANTED_CI_CASES) scripts/plant_fault.py
+	$(call planted_netlist,$(PLANTED_CI_CASES),$(PATTERNS_CI_NETLIST),$<)
 
 patterns-ci-planted-%: $(PLANTED_CI_DIR)/%.pattern $(PLANTED_CI_DIR)/%.v $(SCAN_DIR)/models/stamp \
   $(PATTERNS_DIR)/ci.stimulus tb/asrc_pattern_tb.sv
 	@$(call planted_run,$(PLANTED_CI_DIR)/$*.log,$(PLANTED_CI_DIR)/$*.v,$(PATTERNS_DIR)/ci.stimulus,$$(cat $<))
 
-# The first base case named one pattern late, and its pattern run on the netlist without a fault
+# The first base case named one pattern late, its pattern run on the netlist without a fault,
+# and a driver asked of an instance that the netlist lacks
 PLANTED_BROKEN := $(firstword $(PLANTED_NAMES))
 
 $(PLANTED_DIR)/broken_late.pattern: $(PLANTED_DIR)/$(PLANTED_BROKEN).pattern
@@ -152,6 +167,9 @@ patterns-planted-broken: $(addprefix $(PLANTED_DIR)/broken_,late.pattern late.v 
 	  '^PLANTED FAIL broken_late: pattern [0-9]+ named' -- $(MAKE) --no-print-directory patterns-planted-broken_late
 	@$(EXPECT_FAILURE) $(PLANTED_DIR)/broken_unplanted.check '^PATTERNS PASS' '^PLANTED FAIL broken_unplanted: ' -- \
 	  $(MAKE) --no-print-directory patterns-planted-broken_unplanted
+	@$(EXPECT_FAILURE) $(PLANTED_DIR)/broken_driver.check 'instance g_lane\[9\]\.u_lane\.accumulator\[17\].* found 0 times' -- \
+	  $(PATTERNS_PLANT) --netlist $(PATTERNS_BASE_NETLIST) --pin 'driver-of:g_lane[9].u_lane.accumulator[17]$$_DFF_P_/SE' \
+	  --resolve
 
 # STIL reader on its own cases: the stimulus of the good one, and a refusal of each broken one
 STIL_READER_CASES := tests/cases/stil/reader
