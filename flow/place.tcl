@@ -90,6 +90,19 @@ proc collar_cells {macro} {
       lappend cells {*}[net_loads [$iterm getNet]]
     }
   }
+
+  # In a history bank, the gates that drive the write data, where the merge of the read
+  # word and the new sample ends. Left out, the merge of the low bits, whose fold gates take the
+  # shadows' D, was placed across the bank from its channel (run route-2).
+  foreach iterm [$macro getITerms] {
+    if {[[$macro getMaster] getName] ne "fakeram7_256x32"} break
+    if {[string match wd_in* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      set driver [net_driver [$iterm getNet]]
+      if {$driver ne "NULL" && ![[$driver getMaster] isSequential]} {
+        lappend cells $driver
+      }
+    }
+  }
   lsort -unique $cells
 }
 
@@ -138,6 +151,45 @@ dict for {lane macros} $lane_macros {
 }
 set count [collar_fence collar_kernels $kernel_macros u_coef_gen.u_collar_gate.*]
 puts $collar_report "kernel stores: $count cells"
+
+# The kernel stores' read register joins their collars. The Horner pipeline lies west of
+# kernel A, whose pins face east into the channel: placed there, the register's select
+# halves the wires that leave the channel and pass under kernel A, where the read data
+# of both stores overflowed the global routes (run route-1).
+set kernel_group [$block findGroup collar_kernels]
+set read_cells {}
+foreach macro $kernel_macros {
+  foreach iterm [$macro getITerms] {
+    if {![string match rd_out* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+    foreach mux [net_loads [$iterm getNet]] {
+      foreach output [$mux getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+        foreach load [net_loads [$output getNet]] {
+          if {[[$load getMaster] isSequential]} {
+            lappend read_cells $load
+            continue
+          }
+          lappend read_cells $load
+          foreach second [$load getITerms] {
+            if {[$second isOutputSignal] && [$second getNet] ne "NULL"} {
+              lappend read_cells {*}[lmap flop [net_loads [$second getNet]] {
+                expr {[[$flop getMaster] isSequential] ? $flop : [continue]}
+              }]
+            }
+          }
+        }
+      }
+    }
+  }
+}
+set read_flops 0
+foreach inst [lsort -unique $read_cells] {
+  if {[$inst getGroup] eq "NULL"} {
+    $kernel_group addInst $inst
+    incr read_flops [[$inst getMaster] isSequential]
+  }
+}
+puts $collar_report "kernel read register: $read_flops flops, [llength [lsort -unique $read_cells]] cells"
 close $collar_report
 
 # First placement, to give the scan chains their order
