@@ -252,10 +252,36 @@ def broken_hold_table(arguments):
     print(f"{arguments.output}: 600 more scan-link buffers in {unit}, no sram_pin row")
 
 
+# Netlist of the collared design: the pass-through's bit 6 loads the output of lane 0's
+# even-bank shadow bit 0, so that a functional register reads a collar in every mode
+def broken_collar_reader(arguments):
+    text = pathlib.Path(arguments.input).read_text()
+    shadow = re.search(r"\\g_lane\[0\]\.u_lane\.g_slice\[0\]\.u_even\.shadow\[0\]\$\S*\s+\((?:[^;])*?\.QN?\(([^)]*)\)", text)
+    if not shadow:
+        sys.exit("broken_inputs.py: shadow register of lane 0's even bank, bit 0, not found")
+    text = replace_once(text, r"(\\u_pass_through\.second_data\[6\]\$\S*\s+\((?:[^;])*?\.D\()([^)]*)(\))",
+                        lambda found: found.group(1) + shadow.group(1) + found.group(3), "second stage of bit 6")
+    pathlib.Path(arguments.output).write_text(text)
+    print(f"{arguments.output}: u_pass_through.second_data[6] loads lane 0's even-bank shadow bit 0")
+
+
+# RTL whose history banks read the shadow register at scan_mode 0 and the macro at 1
+def broken_collar_rtl(arguments):
+    output = pathlib.Path(arguments.output)
+    output.mkdir(parents=True, exist_ok=True)
+    for source in pathlib.Path(arguments.input).glob("*.sv"):
+        text = source.read_text()
+        if source.name == "asrc_sram_256x32.sv":
+            text = replace_once(text, r"^(\s*assign read_data = scan_mode \? )shadow : macro_read_data;",
+                                r"\1macro_read_data : shadow;", "the history bank's read-data select")
+        (output / source.name).write_text(text)
+    print(f"{output}: the history banks read the shadow register with scan_mode at 0")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("kind", choices=["chains", "def", "floorplan", "flow", "flavours", "hold-csv", "netlist", "registers",
-                                         "reset", "rtl", "signoff-report"])
+                                         "reset", "rtl", "signoff-report", "collar-reader", "collar-rtl"])
     parser.add_argument("--input", required=True)
     parser.add_argument("--output", required=True)
     parser.add_argument("--chains", help="scan chain listing of the flow")
@@ -263,7 +289,8 @@ def main():
     makers = {"chains": broken_chains, "def": broken_def, "floorplan": broken_floorplan, "flow": broken_flow, "flavours": broken_flavours,
               "hold-csv": broken_hold_table, "netlist": broken_netlist, "registers": broken_registers,
               "reset": broken_reset, "rtl": broken_rtl,
-              "signoff-report": broken_signoff_report}
+              "signoff-report": broken_signoff_report, "collar-reader": broken_collar_reader,
+              "collar-rtl": broken_collar_rtl}
     makers[arguments.kind](arguments)
 
 
