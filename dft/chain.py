@@ -73,6 +73,51 @@ def enable_downstream(design, net):
     return pins
 
 
+def reached_pins(design, pin):
+    """SE and TE pins that a scan-enable fault on this pin drives."""
+    if pin.name == "SE" and not pin.output and pin.cell.index not in design.enable_cells:
+        return [pin]
+    return enable_downstream(design, pin.net)
+
+
+def named_flop(design, reached, chain_place):
+    """The reached flop nearest its scan_out, or None."""
+    flops = [target.cell.index for target in reached if target.cell.base.startswith("SDFH")]
+    if not flops:
+        return None
+    return max(flops, key=lambda f: (chain_place[f], -f))
+
+
+def fault_extras(model, reached):
+    """Nodes whose logic a run must evaluate for the reached pins: the D of each broken
+    flop and the ENA of each gate whose test enable drops."""
+    extra = []
+    for target in reached:
+        if target.cell.base.startswith("ICG"):
+            extra.append(model.gate_inputs[model.enable_gate[target.cell.index]][0])
+        else:
+            extra.append(model.gate_inputs[model.next_gate[target.cell.index]][0])
+    return extra
+
+
+def shift_gates(design, model):
+    """Gates of the scan-enable tree and every gate enable, and per chain the gates of its
+    links, scan_out and the next state of its flops."""
+    enable_seeds = [model.always_on] + [model.gate_inputs[g][1] for g in model.enable_gate.values()]
+    enables = _cone(model, model.enable_gate.values(), enable_seeds)
+    per_chain = []
+    for chain in design.chains:
+        seeds = [model.output_nodes[chain.port_out]]
+        gates = []
+        for flop in chain.cells:
+            gate = model.next_gate[flop]
+            gates.append(gate)
+            ins = model.gate_inputs[gate]
+            seeds.extend([ins[1], ins[2]])
+        per_chain.append(_cone(model, gates, seeds))
+    return enables, per_chain
+
+
 def clock_downstream(design, net):
     """Flops and SRAM clock pins behind a clock net."""
     flops, srams = [], []
@@ -147,20 +192,7 @@ def simulate(design, model, simulator, faults, sim_index, chain_test_loads, next
     out_nodes = [model.output_nodes[chain.port_out] for chain in design.chains]
 
     # the scan-enable tree and every gate enable, shared by all runs
-    enable_seeds = [model.always_on] + [model.gate_inputs[g][1] for g in model.enable_gate.values()]
-    enables = _cone(model, model.enable_gate.values(), enable_seeds)
-
-    def chain_gates(chain):
-        seeds = [model.output_nodes[chain.port_out]]
-        gates = []
-        for flop in chain.cells:
-            gate = model.next_gate[flop]
-            gates.append(gate)
-            ins = model.gate_inputs[gate]
-            seeds.extend([ins[1], ins[2]])
-        return _cone(model, gates, seeds)
-
-    per_chain = [chain_gates(chain) for chain in design.chains]
+    enables, per_chain = shift_gates(design, model)
     every = set(enables)
     for gates in per_chain:
         every |= gates
@@ -188,19 +220,14 @@ def simulate(design, model, simulator, faults, sim_index, chain_test_loads, next
             # a link fault changes the shift of its own chain only
             key = owner.get(pin.cell.index)
         else:
-            reached = [pin] if pin.name == "SE" and not pin.output and pin.cell.index not in design.enable_cells \
-                else enable_downstream(design, pin.net)
+            reached = reached_pins(design, pin)
             # One flop's power-up value is named: the reached flop nearest its scan_out, so that
             # the cells behind it shift normally. The other reached flops stay unknown, which
             # can only hide a difference.
-            flops_reached = [target.cell.index for target in reached if target.cell.base.startswith("SDFH")]
-            if flops_reached:
-                name = flop_position[max(flops_reached, key=lambda f: (chain_place[f], -f))]
-            for target in reached:
-                if target.cell.base.startswith("ICG"):
-                    extra.append(model.gate_inputs[model.enable_gate[target.cell.index]][0])
-                else:
-                    extra.append(model.gate_inputs[model.next_gate[target.cell.index]][0])
+            flop = named_flop(design, reached, chain_place)
+            if flop is not None:
+                name = flop_position[flop]
+            extra = fault_extras(model, reached)
         group = groups.setdefault(key, ([], [], []))
         group[0].append(fault)
         group[1].append(extra)
@@ -339,11 +366,9 @@ def sequence(design, model, simulator, faults, sim_index, chain_test_loads, patt
         pin = faults.pin_of(fault)
         name = -1
         if faults.category[fault] == CHAIN_ENABLE:
-            reached = [pin] if pin.name == "SE" and not pin.output and pin.cell.index not in design.enable_cells \
-                else enable_downstream(design, pin.net)
-            flops_reached = [t.cell.index for t in reached if t.cell.base.startswith("SDFH")]
-            if flops_reached:
-                name = position[max(flops_reached, key=lambda f: (chain_place[f], -f))]
+            flop = named_flop(design, reached_pins(design, pin), chain_place)
+            if flop is not None:
+                name = position[flop]
         named.append(name)
     order = sorted(range(len(candidates)), key=lambda k: named[k] >= 0)
     candidates = [candidates[k] for k in order]
@@ -361,8 +386,7 @@ def reads_own_chain(design, model, faults, fault):
     pin = faults.pin_of(fault)
     if faults.category[fault] != CHAIN_ENABLE:
         return False
-    reached = [pin] if pin.name == "SE" and not pin.output and pin.cell.index not in design.enable_cells \
-        else enable_downstream(design, pin.net)
+    reached = reached_pins(design, pin)
     place = {cell: (chain.index, k) for chain in design.chains for k, cell in enumerate(chain.cells)}
     node_flop = {model.flop_node[f.index]: f.index for f in design.flops}
     for target in reached:

@@ -363,6 +363,38 @@ class Simulator:
                               ptr(extra_start), ptr(extra), ptr(named), ptr(first), ctypes.c_int(self.threads))
         return first
 
+    def shift_random(self, pi_nodes, pi_values, flop_nodes, next_nodes, out_nodes, strobes, always, free_nodes,
+                     faults, extras, words, seed):
+        """Per fault, the latest cycle at which one of words x 64 random power-up states first
+        shows a difference, -1 when a state shows none, -2 when the run met an unknown."""
+        cycles = pi_values.shape[0]
+        pi_nodes = np.ascontiguousarray(pi_nodes, dtype=np.int32)
+        pi_values = np.ascontiguousarray(pi_values, dtype=np.int8)
+        flop_nodes = np.ascontiguousarray(flop_nodes, dtype=np.int32)
+        next_nodes = np.ascontiguousarray(next_nodes, dtype=np.int32)
+        out_nodes = np.ascontiguousarray(out_nodes, dtype=np.int32)
+        strobes = np.ascontiguousarray(strobes, dtype=np.int8)
+        always = np.ascontiguousarray(always, dtype=np.int32)
+        free_count = len(free_nodes)
+        free_nodes = np.ascontiguousarray(free_nodes if free_count else [0], dtype=np.int32)
+        faults = np.ascontiguousarray(faults, dtype=np.int32)
+        extra_start = np.zeros(len(faults) + 1, dtype=np.int32)
+        flat = []
+        for i, nodes in enumerate(extras):
+            flat.extend(nodes)
+            extra_start[i + 1] = len(flat)
+        extra = np.ascontiguousarray(np.array(flat or [0], dtype=np.int32))
+        latest = np.full(len(faults), -1, dtype=np.int32)
+        if len(faults):
+            self.lib.fs_shift_random(
+                ctypes.c_void_p(self.handle), ctypes.c_int(cycles), ctypes.c_int(len(pi_nodes)), ptr(pi_nodes),
+                ptr(pi_values), ctypes.c_int(len(flop_nodes)), ptr(flop_nodes), ptr(next_nodes),
+                ctypes.c_int(len(out_nodes)), ptr(out_nodes), ptr(strobes), ctypes.c_int(len(always)), ptr(always),
+                ctypes.c_int(free_count), ptr(free_nodes),
+                ctypes.c_int(len(faults)), ptr(faults), ptr(extra_start), ptr(extra), ctypes.c_int(words),
+                ctypes.c_uint64(seed), ptr(latest), ctypes.c_int(self.threads))
+        return latest
+
     def shift_good(self, pi_nodes, pi_values, flop_nodes, next_nodes, out_nodes):
         cycles = pi_values.shape[0]
         pi_nodes = np.ascontiguousarray(pi_nodes, dtype=np.int32)

@@ -582,6 +582,147 @@ void fs_shift(void *handle, int cycles, int pis, const int *pi_node, const char 
         thread.join();
 }
 
+// Two-valued simulation of the shift with one fault in every bit, from random power-up
+// states: bit k of word w is one state, and the free nodes (SRAM read data, floating
+// pins) take fresh random values each cycle. For each fault, writes the latest cycle at
+// which a state first shows a difference at a strobe, -1 when some state shows none, or
+// -2 when a strobe or a next state came out unknown, which means that the listed gates
+// and the fault's extra cones missed some logic that the run needed.
+static inline uint64_t next_random(uint64_t &x) {
+    x ^= x << 13;
+    x ^= x >> 7;
+    x ^= x << 17;
+    return x;
+}
+
+void fs_shift_random(void *handle, int cycles, int pis, const int *pi_node, const char *pi_value, int flops,
+                     const int *flop_node, const int *next_node, int outs, const int *out_node,
+                     const char *strobe_value, int always_count, const int *always, int free_count,
+                     const int *free_node, int count, const int *fault, const int *extra_start,
+                     const int *extra_node, int words, uint64_t seed, int *latest, int threads) {
+    Model &m = *static_cast<Model *>(handle);
+    std::vector<char> base_mark(m.gates, 0);
+    for (int i = 0; i < always_count; ++i)
+        base_mark[always[i]] = 1;
+    std::atomic<int> next(0);
+    auto work = [&]() {
+        std::vector<word> a0(m.nodes), a1(m.nodes), state(flops);
+        std::vector<char> mark;
+        std::vector<int> stack, list;
+        word in0[32], in1[32];
+        while (true) {
+            int i = next.fetch_add(1);
+            if (i >= count)
+                break;
+            int f = fault[i];
+            mark = base_mark;
+            for (int e = extra_start[i]; e < extra_start[i + 1]; ++e)
+                stack.push_back(extra_node[e]);
+            if (m.fault_stem[f] >= 0)
+                stack.push_back(m.fault_stem[f]);
+            while (!stack.empty()) {
+                int n = stack.back();
+                stack.pop_back();
+                int g = m.node_gate[n];
+                if (g < 0 || mark[g] == 2)
+                    continue;
+                mark[g] = 2;
+                for (int k = m.input_start[g]; k < m.input_start[g + 1]; ++k)
+                    stack.push_back(m.inputs[k]);
+            }
+            list.clear();
+            for (int g = 0; g < m.gates; ++g)
+                if (mark[g])
+                    list.push_back(g);
+            int stem = m.fault_stem[f];
+            int stem_gate = stem >= 0 ? m.node_gate[stem] : -1;
+            int value = m.fault_value[f];
+            int result = 0;
+            for (int w = 0; w < words && result >= 0; ++w) {
+                uint64_t x = seed * 0x9E3779B97F4A7C15ULL + (uint64_t)i * 0xBF58476D1CE4E5B9ULL + (uint64_t)w + 1;
+                if (!x)
+                    x = 1;
+                for (int k = 0; k < 8; ++k)
+                    next_random(x);
+                for (int k = 0; k < flops; ++k)
+                    state[k] = next_random(x);
+                std::fill(a0.begin(), a0.end(), 0);
+                std::fill(a1.begin(), a1.end(), 0);
+                word pending = ALL;
+                int latest_first = 0;
+                bool unknown = false;
+                for (int cycle = 0; cycle < cycles && pending; ++cycle) {
+                    for (int k = 0; k < pis; ++k) {
+                        char v = pi_value[(size_t)cycle * pis + k];
+                        a0[pi_node[k]] = v == 0 ? ALL : 0;
+                        a1[pi_node[k]] = v == 1 ? ALL : 0;
+                    }
+                    for (int k = 0; k < free_count; ++k) {
+                        word r = next_random(x);
+                        a1[free_node[k]] = r;
+                        a0[free_node[k]] = ~r;
+                    }
+                    // the flop's node is its QN
+                    for (int k = 0; k < flops; ++k) {
+                        a0[flop_node[k]] = state[k];
+                        a1[flop_node[k]] = ~state[k];
+                    }
+                    if (stem >= 0 && stem_gate < 0)
+                        force(a0[stem], a1[stem], ALL, value);
+                    for (int g : list) {
+                        int k0 = m.input_start[g];
+                        int n_in = m.input_start[g + 1] - k0;
+                        for (int k = 0; k < n_in; ++k) {
+                            in0[k] = a0[m.inputs[k0 + k]];
+                            in1[k] = a1[m.inputs[k0 + k]];
+                        }
+                        if (stem < 0) {
+                            for (int b = m.branch_start[f]; b < m.branch_start[f + 1]; ++b)
+                                if (m.branch_gate[b] == g)
+                                    force(in0[m.branch_pos[b]], in1[m.branch_pos[b]], ALL, value);
+                        }
+                        int node = m.gate_node[g];
+                        evaluate(m, m.gate_func[g], in0, in1, a0[node], a1[node]);
+                        if (g == stem_gate)
+                            force(a0[node], a1[node], ALL, value);
+                    }
+                    word mismatch = 0;
+                    for (int o = 0; o < outs; ++o) {
+                        char expected = strobe_value[(size_t)cycle * outs + o];
+                        if (expected == 2)
+                            continue;
+                        if ((a0[out_node[o]] | a1[out_node[o]]) != ALL)
+                            unknown = true;
+                        mismatch |= expected ? a0[out_node[o]] : a1[out_node[o]];
+                    }
+                    if (mismatch & pending) {
+                        latest_first = cycle;
+                        pending &= ~mismatch;
+                    }
+                    for (int k = 0; k < flops; ++k) {
+                        if ((a0[next_node[k]] | a1[next_node[k]]) != ALL)
+                            unknown = true;
+                        state[k] = a1[next_node[k]];
+                    }
+                }
+                if (unknown)
+                    result = -2;
+                else if (pending)
+                    result = -1;
+                else
+                    result = std::max(result, latest_first);
+            }
+            latest[i] = result;
+        }
+    };
+    threads = std::max(1, threads);
+    std::vector<std::thread> pool;
+    for (int t = 0; t < threads; ++t)
+        pool.emplace_back(work);
+    for (auto &thread : pool)
+        thread.join();
+}
+
 // Values of chosen nodes at every cycle of a fault-free shift (for the expected unload)
 void fs_shift_good(void *handle, int cycles, int pis, const int *pi_node, const char *pi_value, int flops,
                    const int *flop_node, const int *next_node, int outs, const int *out_node, char *out_value) {
