@@ -10,7 +10,7 @@ import time
 
 import numpy as np
 
-from . import capture, chain, liberty, netlist, report, sat, stil
+from . import capture, chain, liberty, loops, netlist, report, sat, stil
 from . import design as design_module
 from . import faults as fault_module
 from .model import Model, Simulator
@@ -91,6 +91,7 @@ def annotations_for(design, patterns, resets):
     ]
 
 
+TIE_CAUSE = "a tie cell or an unconnected pin"
 CAPTURE_CONSTANT = "scan_en = 0 in capture"
 RESET_LOADS = (0, 1)    # the stored bit of every flop in the reset patterns 1 and 2
 FUNCTIONAL_CONTROLS = ("clk", "rst_n", "scan_mode", "scan_en")
@@ -111,7 +112,7 @@ def functional_ports(design):
 
 def static_classes(model, simulator, faults):
     """Tied and blocked faults, each with the constant that makes it so."""
-    steps = [({}, "a tie cell or an unconnected pin"), ({"scan_mode": 1}, "scan_mode = 1"),
+    steps = [({}, TIE_CAUSE), ({"scan_mode": 1}, "scan_mode = 1"),
              (capture.TEST_CONTROLS, CAPTURE_CONSTANT)]
     result = {}
     for constants, cause in steps:
@@ -120,6 +121,85 @@ def static_classes(model, simulator, faults):
         for fault, name in fault_module.tied_and_blocked(faults, constant, observable, sensitizable).items():
             result.setdefault(fault, (name, cause))
     return result
+
+
+def functional_classes(design, model, simulator, faults, sites, sim_index, static, budget):
+    """A fault that a test-mode constant holds or blocks is judged again with scan_mode and
+    scan_en at 0, where a flop counts as observed only where its own output is. If it changes
+    the function there it stays in the denominator: left to the memory test where that needs
+    an SRAM's read data or is seen only at an SRAM's pins, held in test otherwise."""
+    constant, observable, sensitizable = fault_module.functional_view(design, model, simulator)
+    candidates = [fault for fault, (_, cause) in static.items() if cause != TIE_CAUSE]
+    still = fault_module.tied_and_blocked(faults, constant, observable, sensitizable, candidates)
+    open_faults = [fault for fault in candidates if fault not in still]
+    observed = [model.output_nodes[bit] for bit in design.outputs if not bit.startswith("scan_out[")]
+    observed += [model.next_node[flop.index] for flop in design.flops if observable[model.flop_node[flop.index]]]
+    context = sat.Context(model, fault_module.FUNCTIONAL_CONSTANTS, observed)
+    sram_fanout = fault_module.fanout_nodes(model, model.sram_data_nodes)
+    result = {}
+    for fault in open_faults:
+        name, cause = static[fault]
+        held = "held" if name == "tied" else "blocked"
+        outcome, _ = sat.classify(context, sites[sim_index[fault]], budget)
+        if outcome == sat.TEST:
+            result[fault] = ("held_in_test", f"{held} by {cause}, changes the function with scan_mode at 0")
+        elif outcome in (sat.SRAM_CONTROL, sat.SRAM_OBSERVE):
+            site = sites[sim_index[fault]]
+            nodes = [site[1]] if site[0] == "stem" else [model.gate_inputs[g][k] for g, k in site[1]]
+            if any(sram_fanout[node] for node in nodes):
+                where = "on an SRAM's read data"
+            elif outcome == sat.SRAM_CONTROL:
+                where = "selects or gates an SRAM's read data"
+            else:
+                where = "seen only at an SRAM's input pins with scan_mode at 0"
+            result[fault] = ("memory_test", f"{held} by {cause}, {where}")
+        elif outcome == sat.NOT_RESOLVED:
+            result[fault] = ("not_resolved", f"{held} by {cause}; the solver gave up on it with scan_mode at 0")
+        else:
+            result[fault] = (name, f"{cause}, and no effect with scan_mode at 0 (solver)")
+    for fault in still:
+        name, cause = static[fault]
+        result[fault] = (name, f"{cause}, and {still[fault]} with scan_mode at 0 too")
+    return result, len(open_faults)
+
+
+def shared_net(design, pin):
+    """Whether an input pin shares its net with another input of its cell."""
+    if pin.output or pin.net is None:
+        return False
+    return any(other is not pin and not other.output and other.net == pin.net
+               for other in design.cell_pins[pin.cell.index].values())
+
+
+def judge_credits(design, faults, credits, latest):
+    """Messages for the credits that their two-valued runs do not bear out."""
+    failures = []
+    for credit, cycle in zip(credits, latest):
+        where = f"{faults.describe(credit.fault)} on {design.netlist.instances[credit.flop].name}"
+        if cycle == -2:
+            failures.append(f"{where}: the two-valued run met an unknown")
+        elif cycle == -1:
+            failures.append(f"{where}: a power-up state shows no difference in the chain test")
+        elif cycle > credit.strobe_cycle:
+            failures.append(f"{where}: a power-up state first differs at cycle {cycle}, after the credited strobe "
+                            f"at cycle {credit.strobe_cycle}")
+    return failures
+
+
+def check_credit_sample(loop_faults, simulator, sim_index, credits, chain_loads, next_loads, count, words, seed):
+    """A seeded sample of the credits, each run from words x 64 random power-up states."""
+    if not credits or not count:
+        return []
+    credits = sorted(credits, key=lambda credit: credit.fault)
+    chosen = np.random.default_rng(seed).choice(len(credits), size=min(count, len(credits)), replace=False)
+    sample = [credits[k] for k in sorted(chosen)]
+    latest = loop_faults.check(simulator, sim_index, sample, chain_loads, next_loads, words, seed)
+    failures = judge_credits(loop_faults.design, loop_faults.faults, sample, latest)
+    for failure in failures:
+        log(f"FAIL loop credit {failure}")
+    log(f"loop credits: {len(sample) - len(failures)} of {len(sample)} sampled borne out from {64 * words} random "
+        f"power-up states each")
+    return failures
 
 
 def command_generate(args):
@@ -151,8 +231,12 @@ def command_generate(args):
     log(f"faults: {faults.count} uncollapsed, {len(faults.collapsed)} collapsed")
     lap("read")
 
-    # test-mode constants
+    # test-mode constants, and what the held faults do in functional mode
     static = static_classes(model, simulator, faults)
+    functional, judged = functional_classes(design, model, simulator, faults, sites, sim_index, static, args.budget)
+    changing = sum(1 for name, _ in functional.values() if name not in ("tied", "blocked"))
+    log(f"test-mode constants: {len(static)} collapsed faults tied or blocked; {judged} of them are neither with "
+        f"scan_mode at 0, where the solver finds {changing} that change the function")
     lap("constants")
 
     functional_inputs, functional_outputs = functional_ports(design)
@@ -260,6 +344,20 @@ def command_generate(args):
             f"{len(missed)} faults left seen, {sum(1 for p in found.values() if p >= 0)} of {len(found)} "
             f"with the functional inputs unknown")
         missed -= set(sequence_pattern)
+    # Loop faults that the argument over every power-up state settles, each credit written
+    # down and a sample of them simulated two-valued from random power-up states
+    loop_faults = loops.Loops(design, model, faults)
+    credits = loop_faults.credit(simulator, sorted(f for f in missed if faults.category[f] == fault_module.CHAIN_ENABLE),
+                                 chain_loads, next_loads)
+    blind_credits = loop_faults.credit(simulator, sorted(credits), chain_loads, next_loads, functional_inputs)
+    blind_chain |= set(blind_credits)
+    missed -= set(credits)
+    loops.write(os.path.join(args.out, "loop_credits.tsv"), design, faults, credits)
+    log(f"loop argument: {len(credits)} faults credited to the chain test, {len(blind_credits)} with the "
+        f"functional inputs unknown")
+    credit_failures = check_credit_sample(loop_faults, simulator, sim_index, list(credits.values()), chain_loads,
+                                          next_loads, args.credit_check, args.credit_states, args.seed)
+
     # A fault that the chain test shows once the SRAMs' read data is held at 0 or at 1 has a
     # test only with that data set.
     chain_sram = set()
@@ -286,13 +384,18 @@ def command_generate(args):
         elif fault in sequence_pattern:
             number = sequence_pattern[fault]
             result[fault] = ("chain" if number == 0 else "capture", number, "")
+        elif fault in credits:
+            result[fault] = ("chain", 0, "")
         elif fault in static and not (fault in chain_result and static[fault][1] == CAPTURE_CONSTANT):
             # scan_en at 0 holds in capture only, while a fault that changes the shift is judged in it
-            result[fault] = (static[fault][0], None, static[fault][1])
+            if fault in functional:
+                result[fault] = (functional[fault][0], None, functional[fault][1])
+            else:
+                result[fault] = (static[fault][0], None, static[fault][1])
         elif fault in chain_result:
             how = chain_result[fault][1]
             if how == "sram clock":
-                result[fault] = ("sram_observe", None, "clock of an SRAM only")
+                result[fault] = ("memory_test", None, "clock of an SRAM only")
             elif fault in chain_sram:
                 result[fault] = ("sram_control", None, "the chain test or the sequence after it shows it only "
                                                        "with an SRAM's read data held")
@@ -313,13 +416,17 @@ def command_generate(args):
                 result[fault] = ("not_resolved", None, "not targeted by the solver")
 
     records = []
+    credited = 0
     blind_counts = collections.Counter()
     for fault in range(faults.count):
         representative = int(faults.representative[fault])
         name, pattern, cause = result[representative]
         pin = faults.pin_of(fault)
         records.append({"instance": pin.cell.name, "pin": pin.name, "value": fault % 2, "class": name,
-                        "pattern": pattern, "unit": units.get(pin.cell.index, "unassigned"), "cause": cause})
+                        "pattern": pattern, "unit": units.get(pin.cell.index, "unassigned"), "cause": cause,
+                        "type": pin.cell.base, "shared": shared_net(design, pin)})
+        if representative in credits:
+            credited += 1
         if name == "capture" and representative not in sequence_pattern:
             blind_counts["capture" if representative in blind_found else "not seen"] += 1
         elif name == "chain" or representative in sequence_pattern:
@@ -340,7 +447,7 @@ def command_generate(args):
     lap("pattern file")
     report.write_faults(os.path.join(args.out, "faults.tsv"), records)
     report.write_classes(os.path.join(args.out, "classes.rpt"), os.path.basename(args.netlist), records,
-                         faults.count, len(faults.collapsed), blind_coverage)
+                         faults.count, len(faults.collapsed), blind_coverage, (len(credits), credited))
     longest = max(len(c.cells) for c in design.chains)
     vectors = 1 + longest * (len(patterns) + 2) + len(patterns)
     unit_counts = collections.defaultdict(collections.Counter)
@@ -357,6 +464,12 @@ def command_generate(args):
         "test_coverage_ports_unknown": round(blind_coverage, 3),
         "not_resolved": {unit: unit_counts[unit]["not_resolved"] for unit in sorted(unit_counts)
                          if unit_counts[unit]["not_resolved"]},
+        "left_to_srams": {f"{name}: {cause}": count for (name, cause), count in
+                          sorted(report.sram_causes(records).items())},
+        "redundant_cells": {unit: sum(kinds.values()) for unit, kinds in sorted(report.redundant_cells(records).items())},
+        "redundant_on_shared_inputs": sum(1 for record in records if record["class"] == "redundant" and record["shared"]),
+        "loop_credits": {"collapsed": len(credits), "uncollapsed": credited, "checked": min(len(credits), args.credit_check),
+                         "failed": len(credit_failures)},
         "patterns": {"chain_test": 1, "capture": len(patterns), "total": len(patterns) + 1},
         "vectors": vectors,
         "test_time_us": round(vectors * stil.PERIOD_NS / 1000.0, 2),
@@ -371,7 +484,43 @@ def command_generate(args):
     log(f"test coverage {test_coverage:.3f}%, fault coverage {fault_coverage:.3f}%, "
         f"ports unknown {blind_coverage:.3f}%, {len(patterns) + 1} patterns")
     log(f"wrote {args.out} in {seconds['total']:.0f} s")
-    return 1 if contradicted else 0
+    return 1 if contradicted or credit_failures else 0
+
+
+def command_check_credits(args):
+    """The credits of a file, or a seeded sample of them, run two-valued from random power-up
+    states through the chain test as the pattern file applies it."""
+    design = load_design(args)
+    model = Model(design)
+    faults = fault_module.FaultList(design, model)
+    sites, sim_index = faults.simulator_sites()
+    simulator = Simulator(model, sites, args.library, args.threads)
+    patterns = PatternSet.load(args.patterns)
+    position = {flop.index: k for k, flop in enumerate(design.flops)}
+    chain_loads = chain_test_loads(design)
+    next_loads = [stil.load_string(c, patterns.loads[0, [position[f] for f in c.cells]]) for c in design.chains]
+    entries = loops.read(args.credits, design, faults)
+    if not entries:
+        print(f"CREDIT CHECK FAIL: no credit in {args.credits}")
+        return 1
+    if args.sample and args.sample < len(entries):
+        chosen = np.random.default_rng(args.seed).choice(len(entries), size=args.sample, replace=False)
+        entries = [entries[k] for k in sorted(chosen)]
+    credits = [credit for _, credit in entries]
+    latest = loops.Loops(design, model, faults).check(simulator, sim_index, credits, chain_loads, next_loads,
+                                                      args.states, args.seed)
+    failures = 0
+    for (line, credit), cycle in zip(entries, latest):
+        messages = judge_credits(design, faults, [credit], [cycle])
+        for message in messages:
+            print(f"FAIL line {line}: {message}")
+        if not messages:
+            print(f"PASS line {line}: {faults.describe(credit.fault)}, first difference by cycle {cycle} in every "
+                  f"state (credited strobe {credit.strobe_cycle})")
+        failures += len(messages)
+    print(f"CREDIT CHECK {'FAIL' if failures else 'PASS'}: {len(credits)} credits of {args.credits}, "
+          f"{64 * args.states} random power-up states each, {failures} failed")
+    return 1 if failures else 0
 
 
 def command_check(args):
@@ -410,14 +559,15 @@ def command_detect(args):
     return 2
 
 
-def common_arguments(parser):
+def common_arguments(parser, output=True):
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--liberty", action="append", required=True, help="file or glob, repeatable")
     parser.add_argument("--macros", nargs="+", default=["fakeram7_256x32", "fakeram_256x128"])
     parser.add_argument("--ports-from", help="Verilog file whose module header gives the port order")
     parser.add_argument("--library", required=True, help="compiled fault simulator (.so)")
     parser.add_argument("--threads", type=int, default=8)
-    parser.add_argument("--out", required=True)
+    if output:
+        parser.add_argument("--out", required=True)
 
 
 def main(argv=None):
@@ -440,9 +590,19 @@ def main(argv=None):
     generate.add_argument("--budget", type=int, default=20000, help="solver conflicts per run")
     generate.add_argument("--proof-check", type=int, default=256,
                           help="random patterns run against the faults that the solver found to have no test")
+    generate.add_argument("--credit-check", type=int, default=64,
+                          help="loop credits run two-valued from random power-up states (0: none)")
+    generate.add_argument("--credit-states", type=int, default=2, help="64 random power-up states per unit")
     check = commands.add_parser("check")
     check.add_argument("--summary", required=True)
     check.add_argument("--expected", required=True)
+    credit_check = commands.add_parser("check-credits")
+    common_arguments(credit_check, output=False)
+    credit_check.add_argument("--credits", required=True, help="loop_credits.tsv of a generator run")
+    credit_check.add_argument("--patterns", required=True, help="patterns.npz of the same run")
+    credit_check.add_argument("--sample", type=int, default=0, help="credits drawn at random (0: all)")
+    credit_check.add_argument("--states", type=int, default=2, help="64 random power-up states per unit")
+    credit_check.add_argument("--seed", type=int, default=1)
     detect = commands.add_parser("detect")
     detect.add_argument("--faults", required=True)
     detect.add_argument("--pin", required=True, help="INSTANCE/PIN")
@@ -454,6 +614,8 @@ def main(argv=None):
         return command_detect(args)
     if args.command == "check":
         return command_check(args)
+    if args.command == "check-credits":
+        return command_check_credits(args)
     return 2
 
 

@@ -23,6 +23,7 @@ import numpy as np
 from .design import FLOP_PREFIX, GATE_PREFIX
 
 CAPTURE, CHAIN_LINK, CHAIN_ENABLE, CHAIN_CLOCK = "capture", "link", "scan enable", "clock"
+FUNCTIONAL_CONSTANTS = {"scan_mode": 0, "scan_en": 0}
 
 
 class FaultList:
@@ -164,9 +165,11 @@ def constant_values(model, simulator, constants):
     return result
 
 
-def observable_nodes(model, constant):
+def observable_nodes(model, constant, seeds=None):
     """Nodes with a path to an observation point or an SRAM input pin that no constant side
-    input stops. A fault seen only at an SRAM is left to the solver, not called blocked."""
+    input stops. A fault seen only at an SRAM is left to the solver, not called blocked.
+    Given seeds, only those nodes and the SRAM input pins observe, and a flop whose output
+    becomes observable adds its own next state, which is how the functional mode sees."""
     functions = model.functions
     cache = {}
 
@@ -192,22 +195,61 @@ def observable_nodes(model, constant):
         return result
 
     observable = np.zeros(len(model.node_names), dtype=bool)
-    observable[model.observed] = True
-    observable[model.sram_input_nodes] = True
-    for gate in range(len(model.gate_node) - 1, -1, -1):
-        if not observable[model.gate_node[gate]]:
+    if seeds is None:
+        observable[model.observed] = True
+        observable[model.sram_input_nodes] = True
+        for gate in range(len(model.gate_node) - 1, -1, -1):
+            if not observable[model.gate_node[gate]]:
+                continue
+            for position, node in enumerate(model.gate_inputs[gate]):
+                if not observable[node] and sensitizable(gate, position):
+                    observable[node] = True
+        return observable, sensitizable
+
+    next_of_flop_node = {model.flop_node[flop]: node for flop, node in model.next_node.items()}
+    pending = sorted(set(seeds) | set(model.sram_input_nodes))
+    observable[pending] = True
+    while pending:
+        node = pending.pop()
+        following = next_of_flop_node.get(node)
+        if following is not None and not observable[following]:
+            observable[following] = True
+            pending.append(following)
+        gate = model.gate_of_node.get(node)
+        if gate is None:
             continue
-        for position, node in enumerate(model.gate_inputs[gate]):
-            if not observable[node] and sensitizable(gate, position):
-                observable[node] = True
+        for position, source in enumerate(model.gate_inputs[gate]):
+            if not observable[source] and sensitizable(gate, position):
+                observable[source] = True
+                pending.append(source)
     return observable, sensitizable
 
 
-def tied_and_blocked(faults, constant, observable, sensitizable):
-    """Per collapsed fault outside the clock network: 'tied', 'blocked' or None."""
+def functional_view(design, model, simulator):
+    """Constants and observable nodes of the functional mode: scan_mode and scan_en at 0,
+    the outputs other than scan_out observed, and a flop observed only where its output is."""
+    constant = constant_values(model, simulator, FUNCTIONAL_CONSTANTS)
+    seeds = [model.output_nodes[bit] for bit in design.outputs if not bit.startswith("scan_out[")]
+    observable, sensitizable = observable_nodes(model, constant, seeds)
+    return constant, observable, sensitizable
+
+
+def fanout_nodes(model, sources):
+    """Nodes that the given nodes reach through logic, themselves included."""
+    reached = np.zeros(len(model.node_names), dtype=bool)
+    reached[list(sources)] = True
+    for gate in range(len(model.gate_node)):
+        if any(reached[node] for node in model.gate_inputs[gate]):
+            reached[model.gate_node[gate]] = True
+    return reached
+
+
+def tied_and_blocked(faults, constant, observable, sensitizable, only=None):
+    """Per collapsed fault outside the clock network (or per fault of only): 'tied' or
+    'blocked', for those that are."""
     model = faults.model
     result = {}
-    for fault in faults.collapsed:
+    for fault in (faults.collapsed if only is None else only):
         fault = int(fault)
         site = faults.pin_site[fault // 2]
         value = fault % 2

@@ -3,9 +3,11 @@
 import collections
 import json
 
-CLASSES = ["capture", "chain", "tied", "blocked", "redundant", "sram_control", "sram_observe", "not_resolved"]
+CLASSES = ["capture", "chain", "tied", "blocked", "redundant", "memory_test", "held_in_test", "sram_control",
+           "sram_observe", "not_resolved"]
 UNDETECTED = CLASSES[2:]
 DENOMINATOR_OUT = ("tied", "blocked", "redundant")
+LEFT_TO_SRAMS = ("memory_test", "sram_control", "sram_observe")
 
 COLLAPSING_RULE = (
     "A net with one load makes its driver pin and that load pin equivalent. An input stuck at a "
@@ -55,7 +57,28 @@ def write_faults(path, records):
                       f"{pattern}\t{record['unit']}\n")
 
 
-def write_classes(path, netlist, records, uncollapsed, collapsed, ports_unknown):
+def sram_causes(records):
+    """Faults left to the SRAMs, by class and cause."""
+    return collections.Counter((record["class"], record["cause"]) for record in records
+                               if record["class"] in LEFT_TO_SRAMS)
+
+
+def redundant_cells(records):
+    """Cells whose every fault is redundant: per unit, the count and the count per cell type."""
+    classes = collections.defaultdict(set)
+    unit_of = {}
+    for record in records:
+        classes[record["instance"]].add(record["class"])
+        unit_of[record["instance"]] = (record["unit"], record["type"])
+    result = collections.defaultdict(collections.Counter)
+    for instance, names in classes.items():
+        if names == {"redundant"}:
+            unit, kind = unit_of[instance]
+            result[unit][kind] += 1
+    return result
+
+
+def write_classes(path, netlist, records, uncollapsed, collapsed, ports_unknown, credits=None):
     units = sorted({record["unit"] for record in records})
     counts = collections.Counter((record["unit"], record["class"]) for record in records)
     lines = [f"Stuck-at faults of {netlist}", ""]
@@ -80,6 +103,29 @@ def write_classes(path, netlist, records, uncollapsed, collapsed, ports_unknown)
         lines.append(f"{name} ({totals.get(name, 0)})")
         for unit, cause, count in entries:
             lines.append(f"  {unit:<24} {count:>7}  {cause}")
+
+    lines.append("")
+    lines.append("Faults left to the SRAMs, by cause")
+    lines.append("")
+    for (name, cause), count in sorted(sram_causes(records).items(), key=lambda item: (item[0][0], -item[1])):
+        lines.append(f"  {name:<14} {count:>7}  {cause}")
+
+    cells = redundant_cells(records)
+    shared = sum(1 for record in records if record["class"] == "redundant" and record["shared"])
+    lines.append("")
+    lines.append(f"Cells whose every fault is redundant: {sum(sum(c.values()) for c in cells.values())}. Of the "
+                 f"{totals.get('redundant', 0)} redundant faults, {shared} are on a cell input that shares its net "
+                 f"with another input of the same cell.")
+    if cells:
+        lines.append("")
+    for unit in sorted(cells, key=lambda u: -sum(cells[u].values())):
+        kinds = ", ".join(f"{kind} {count}" for kind, count in cells[unit].most_common(4))
+        lines.append(f"  {unit:<24} {sum(cells[unit].values()):>7}  {kinds}")
+
+    if credits is not None:
+        lines.append("")
+        lines.append(f"Chain test credits from the loop argument: {credits[0]} collapsed faults, {credits[1]} "
+                     f"uncollapsed, each with its flop, cycle and bit in loop_credits.tsv")
     with open(path, "w") as out:
         out.write("\n".join(lines) + "\n")
 

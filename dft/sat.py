@@ -70,7 +70,7 @@ class Context:
     """What the encoder needs of the model, in plain lists, with the test-mode constants
     propagated once."""
 
-    def __init__(self, model, fixed_inputs):
+    def __init__(self, model, fixed_inputs, observed=None):
         nodes = len(model.node_names)
         self.functions = model.functions
         self.gate_function = model.gate_function
@@ -85,7 +85,7 @@ class Context:
             for n in sorted(set(ins)):
                 self.fanout[n].append(g)
         self.observed = bytearray(nodes)
-        for n in model.observed:
+        for n in (model.observed if observed is None else observed):
             self.observed[n] = 1
         self.sram_input = bytearray(nodes)
         for n in model.sram_input_nodes:
@@ -334,6 +334,7 @@ class Encoder:
                 continue
             ending = [self.sram_observed] if c.sram_input[n] else []
             self.clauses.append([-var] + onward[n] + ending)
+        self.differences = difference
         self.observed_differences = [difference[n] for n in targets if n in difference]
         self.sram_targets = sum(1 for n in sram_targets if n in difference)
         if kind == "stem":
