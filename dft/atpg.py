@@ -126,8 +126,8 @@ def static_classes(model, simulator, faults):
 def functional_classes(design, model, simulator, faults, sites, sim_index, static, budget):
     """A fault that a test-mode constant holds or blocks is judged again with scan_mode and
     scan_en at 0, where a flop counts as observed only where its own output is. If it changes
-    the function there it stays in the denominator: left to the memory test where that needs
-    an SRAM's read data or is seen only at an SRAM's pins, held in test otherwise."""
+    the function there it is left to the memory test and stays in the denominator. The cause
+    says whether that needs an SRAM's read data or its pins."""
     constant, observable, sensitizable = fault_module.functional_view(design, model, simulator)
     candidates = [fault for fault, (_, cause) in static.items() if cause != TIE_CAUSE]
     still = fault_module.tied_and_blocked(faults, constant, observable, sensitizable, candidates)
@@ -142,7 +142,8 @@ def functional_classes(design, model, simulator, faults, sites, sim_index, stati
         held = "held" if name == "tied" else "blocked"
         outcome, _ = sat.classify(context, sites[sim_index[fault]], budget)
         if outcome == sat.TEST:
-            result[fault] = ("held_in_test", f"{held} by {cause}, changes the function with scan_mode at 0")
+            result[fault] = ("memory_test", f"{held} by {cause}, changes the function with scan_mode at 0 "
+                                            f"without an SRAM's data")
         elif outcome in (sat.SRAM_CONTROL, sat.SRAM_OBSERVE):
             site = sites[sim_index[fault]]
             nodes = [site[1]] if site[0] == "stem" else [model.gate_inputs[g][k] for g, k in site[1]]
@@ -395,7 +396,7 @@ def command_generate(args):
         elif fault in chain_result:
             how = chain_result[fault][1]
             if how == "sram clock":
-                result[fault] = ("memory_test", None, "clock of an SRAM only")
+                result[fault] = ("sram_observe", None, "clock of an SRAM only")
             elif fault in chain_sram:
                 result[fault] = ("sram_control", None, "the chain test or the sequence after it shows it only "
                                                        "with an SRAM's read data held")

@@ -3,8 +3,8 @@
 import collections
 import json
 
-CLASSES = ["capture", "chain", "tied", "blocked", "redundant", "memory_test", "held_in_test", "sram_control",
-           "sram_observe", "not_resolved"]
+CLASSES = ["capture", "chain", "memory_test", "tied", "blocked", "redundant", "sram_control", "sram_observe",
+           "not_resolved"]
 UNDETECTED = CLASSES[2:]
 DENOMINATOR_OUT = ("tied", "blocked", "redundant")
 LEFT_TO_SRAMS = ("memory_test", "sram_control", "sram_observe")
