@@ -1,7 +1,7 @@
 # SRAM collar simulation of the stitched netlist in poppy, with its broken input
 
 COLLAR_DIR := $(CHECKS_DIR)/collar
-COLLAR_BROKEN_DIR := $(COLLAR_DIR)/broken
+COLLAR_BROKEN_DIR := $(COLLAR_DIR)/broken/$(CHECK_STAGE)
 
 .PHONY: collar-sim collar-sim-broken
 
