@@ -266,7 +266,57 @@ foreach line [split $annotation "\n"] {
 # Ends by kind
 set scan_flops [get_cells -filter "ref_name =~ SDFH*"]
 set clock_gates [get_cells -filter "ref_name =~ ICG*"]
-set bypass [get_pins u_reset_sync.u_bypass/Y]
+
+# Reset bypass
+# It is the one cell that rst_n and the synchronizer's second stage both reach through
+# buffers and inverters alone. It is found by structure because the flow may remap it
+# under another name (an AOI22 in place of the AO22).
+proc cells_beyond_buffers {net} {
+  set found [dict create]
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets current]
+    foreach load [get_pins -quiet -of_objects $current -filter "direction == input"] {
+      set cell [get_cells -of_objects $load]
+      set inputs [get_pins -of_objects $cell -filter "direction == input"]
+      set outputs [get_pins -of_objects $cell -filter "direction == output"]
+      if {[llength $inputs] == 1 && [llength $outputs] == 1} {
+        lappend nets [get_nets -of_objects $outputs]
+      } else {
+        dict set found [get_full_name $cell] $cell
+      }
+    }
+  }
+  return $found
+}
+
+set second_stage {}
+foreach flop $scan_flops {
+  if {[regexp {^u_reset_sync\.stage2_n} [get_full_name $flop]]} {
+    lappend second_stage $flop
+  }
+}
+if {[llength $second_stage] != 1} {
+  error "reset bypass: [llength $second_stage] second stages of the reset synchronizer"
+}
+set from_stage [cells_beyond_buffers [get_nets -of_objects \
+  [get_pins -of_objects $second_stage -filter "direction == output"]]]
+set from_pin [cells_beyond_buffers [get_nets -of_objects [get_ports rst_n]]]
+set registers [dict create]
+foreach register [all_registers -cells] {
+  dict set registers [get_full_name $register] 1
+}
+set bypass_cells {}
+dict for {name cell} $from_stage {
+  if {[dict exists $from_pin $name] && ![dict exists $registers $name]} {
+    lappend bypass_cells $cell
+  }
+}
+if {[llength $bypass_cells] != 1} {
+  error "reset bypass: [llength $bypass_cells] cells reached by both rst_n and the second stage"
+}
+set bypass [get_pins -of_objects $bypass_cells -filter "direction == output"]
+puts "reset bypass [get_full_name $bypass] ([get_property $bypass_cells ref_name])"
 
 # Kind of an end by the route that reaches it: scan_en, rst_n through the bypass, or
 # rst_n alone, whose own ends are the synchronizer's first stage
