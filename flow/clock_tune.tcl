@@ -92,6 +92,9 @@ foreach gate $gates {
   foreach cell $cells {
     if {abs($arrival - $register_mean) <= 3.0} break
     set order [expr {$arrival > $register_mean ? $faster : $slower}]
+    # A gate never goes to a slower threshold: its enable's setup time grows with it,
+    # which took 19 ps from out_ready's path to a packer gate at 909 ps (run route-4)
+    if {$cell eq $gate && $arrival < $register_mean} continue
     set master [$cell getMaster]
     if {![regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> flavour] || ![dict exists $order $flavour]} continue
     set other [flavoured $master [dict get $order $flavour]]
@@ -144,6 +147,7 @@ foreach inst [$block getInsts] {
 }
 puts $report [format "leaf buffers: %d swapped of %d" $leaf_swaps $leaves]
 
+set sram_swaps [dict create]
 # Each SRAM's clock buffers, placed by the tree stage, get the same treatment against
 # the tree stage's aim: the mean of the registers that it exchanges data with, less
 # the planned offset of its kind
@@ -161,6 +165,7 @@ foreach inst [$block getInsts] {
   set start [clock_arrival $name/clk]
   set arrival $start
   set swapped 0
+  dict set sram_swaps $name {}
   foreach step {1 2} {
     foreach cell $cells {
       if {abs($arrival - $aim) <= 3.0} break
@@ -174,7 +179,7 @@ foreach inst [$block getInsts] {
       if {abs($moved - $aim) < abs($arrival - $aim)} {
         set arrival $moved
         incr swapped
-        puts $swaps "[$cell getName] [$other getName]"
+        dict lappend sram_swaps $name [list $cell $master $other]
       } else {
         $cell swapMaster $master
       }
@@ -183,6 +188,45 @@ foreach inst [$block getInsts] {
   puts $report [format "%-58s registers %.1f to %.1f ps, mean %.1f, aim %.1f, SRAM %6.1f -> %6.1f ps, %d swap(s)" \
     $name $earliest $latest $mean $aim $start $arrival $swapped]
 }
+
+
+# The SRAM inputs keep the grade's floor at 909 ps: an SRAM clock moved earlier takes
+# setup from its inputs, which no round of the grade may give back. Where an SRAM's
+# inputs fall below the floor, its swaps are undone, last first, until they meet it
+# (run route-4: kernel B's address 30.5 ps at the route stage, 20.6 after the swaps).
+set base_sdc $sdc_file
+set sdc_file $::env(GRADE_SDC_FILE)
+set ::ASRC_REVISION grade
+read_constraints
+set_propagated_clock [all_clocks]
+set floor [dict get $grade_floors sram_inputs]
+proc input_slack {name} {
+  set paths [find_timing_paths -path_delay max -to [get_pins [lmap pin {addr_in* wd_in* we_in ce_in} {string cat $name / $pin}]]]
+  if {![llength $paths]} {
+    error "clock_tune.tcl: no path into the inputs of $name"
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+dict for {name kept} $sram_swaps {
+  set slack [input_slack $name]
+  set undone 0
+  while {$slack < $floor && [llength $kept]} {
+    lassign [lindex $kept end] cell master other
+    $cell swapMaster $master
+    set kept [lrange $kept 0 end-1]
+    incr undone
+    set slack [input_slack $name]
+  }
+  foreach swap $kept {
+    lassign $swap cell master other
+    puts $swaps "[$cell getName] [$other getName]"
+  }
+  puts $report [format "%-58s inputs at 909 ps %.1f ps (floor %.1f), %d swap(s) kept, %d undone" \
+    $name $slack $floor [llength $kept] $undone]
+}
+set sdc_file $base_sdc
+unset ::ASRC_REVISION
+read_constraints
 
 close $swaps
 close $report
