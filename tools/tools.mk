@@ -59,8 +59,8 @@ $(FLOW_DIR)/cts/inputs.sha: $(FLOW_DIR)/place/asrc_slice.odb always
 $(FLOW_DIR)/route/inputs.sha: $(FLOW_DIR)/cts/asrc_slice.odb $(FLOW_GRADE_SDC) always
 	@$(STAMP) $@ flow/route.tcl $(FLOW_COMMON) $(filter-out always,$^)
 
-$(FLOW_DIR)/tune/inputs.sha: $(FLOW_DIR)/route/asrc_slice.odb always
-	@$(STAMP) $@ flow/clock_tune.tcl $(FLOW_COMMON) $<
+$(FLOW_DIR)/tune/inputs.sha: $(FLOW_DIR)/route/asrc_slice.odb $(FLOW_GRADE_SDC) always
+	@$(STAMP) $@ flow/clock_tune.tcl $(FLOW_COMMON) $(filter-out always,$^)
 
 $(FLOW_DIR)/final/inputs.sha: $(FLOW_DIR)/route/asrc_slice.odb $(FLOW_DIR)/tune/swaps.txt $(FLOW_GRADE_SDC) always
 	@$(STAMP) $@ flow/final.tcl $(FLOW_COMMON) $(filter-out always,$^)
@@ -102,7 +102,7 @@ $(FLOW_DIR)/route/asrc_slice.odb: $(FLOW_DIR)/route/inputs.sha
 
 $(FLOW_DIR)/tune/swaps.txt: $(FLOW_DIR)/tune/inputs.sha
 	mkdir -p $(@D)
-	$(LAYOUT) flow/clock_tune.tcl > $(@D)/tune.log 2>&1 || (tail -20 $(@D)/tune.log; exit 1)
+	GRADE_SDC_FILE=$(FLOW_GRADE_SDC) $(LAYOUT) flow/clock_tune.tcl > $(@D)/tune.log 2>&1 || (tail -20 $(@D)/tune.log; exit 1)
 
 $(FLOW_DIR)/final/asrc_slice.odb: $(FLOW_DIR)/final/inputs.sha
 	mkdir -p $(@D)
