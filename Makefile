@@ -12,6 +12,7 @@
 #   make test-checks  the patterns, their simulation on the three revisions, planted faults, test-mode timing
 #   make test-ci     the short form: self-tests, the placed netlist's short pattern set and a planted fault
 #   make test-timing  scan_en and rst_n in test mode, from the patterns' waveforms, on the three revisions
+#   make placement-read  read paths, power and macro-channel usage of the placed base against release 1.3's
 #   make views       hand-off views of the routed block (GDS, LEF, Liberty, netlists, SPEF, SDC)
 #   make eco         the 940 ps ECO rounds on copies of the frozen base database
 #   make grade       the 1.1 GHz grade's rounds (909 ps), continuing from the 940 ps revision's
@@ -31,6 +32,7 @@ include tools/views.mk
 include tools/eco.mk
 include tools/grade.mk
 include tools/release.mk
+include tools/placement_read.mk
 include scripts/power.mk
 
 # Supply wiring of every round of both ECO revisions against the base
@@ -113,8 +115,8 @@ ci: model-check cases-check bench-lanes4 function place check-floorplan equivale
 
 # The three revisions rebuilt, the whole sign-off of each, then the own checks on the
 # base's final stage and on each ECO revision's last round, the hold buffers of all
-# three held to the base's targets, the base against release 1.2's, the databases
-# against release 1.3's, and the stuck-at test of the three.
+# three held to the base's targets, the base against release 1.4's and both releases'
+# RTL with the scan controls at 0, and the stuck-at test of the three.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
@@ -125,8 +127,10 @@ signoff: final eco grade grade-start
 	signoff run signoff/asrc_slice_eco.toml -D round=$(ECO_LAST) -j 8 --out $(SIGNOFF_OUT)/asrc_slice-eco $(SIGNOFF_FLAGS)
 	$(GRADE_FROZEN) --config $(GRADE_CONFIG) --check
 	signoff run $(GRADE_CONFIG) -D round=$(GRADE_LAST) -j 8 --out $(SIGNOFF_OUT)/asrc_slice-grade $(SIGNOFF_FLAGS)
-	$(MAKE) -k checks eco-equivalence supply-check CHECK_STAGE=final CLOCK_STAGE=final
-	$(MAKE) -k eco-checks
-	$(MAKE) -k grade-checks grade-equivalence
-	$(MAKE) -k hold-buffers release-1.2-equivalence
-	$(MAKE) -k databases-check test-checks
+	@failed=""; \
+	$(MAKE) -k checks eco-equivalence supply-check CHECK_STAGE=final CLOCK_STAGE=final || failed="$$failed checks"; \
+	$(MAKE) -k eco-checks || failed="$$failed eco-checks"; \
+	$(MAKE) -k grade-checks grade-equivalence || failed="$$failed grade-checks"; \
+	$(MAKE) -k hold-buffers release-1.4-equivalence rtl-release-equivalence || failed="$$failed hold-buffers/releases"; \
+	$(MAKE) -k test-checks || failed="$$failed test-checks"; \
+	if [ -n "$$failed" ]; then echo "OWN CHECKS FAIL:$$failed"; exit 1; fi; echo "OWN CHECKS PASS"
