@@ -63,13 +63,14 @@ test-timing: $(TEST_TIMING_REPORTS) scripts/check_test_timing.py
 	$(TEST_TIMING_CHECK) $(TEST_TIMING_REPORTS) | tee $(TEST_TIMING_DIR)/summary.txt; exit $${PIPESTATUS[0]}
 
 # Inputs at the edge race the clock into every SE pin, the broken capture fails setup at
-# SS and hold at FF, and a report cut short loses its last groups
+# SS and hold at FF (the collar groups too), and a report cut short loses its last groups
 test-timing-broken: $(TEST_TIMING_BROKEN)/base_ss.rpt $(TEST_TIMING_BROKEN)/base_ff.rpt \
   $(TEST_TIMING_BROKEN_CAPTURE)/base_ss.rpt $(TEST_TIMING_BROKEN_CAPTURE)/base_ff.rpt scripts/check_test_timing.py
 	@$(EXPECT_FAILURE) $(TEST_TIMING_BROKEN)/check.log '^FAIL base ss se_pins hold -' '^FAIL base ff se_pins hold -' \
 	  '^TEST TIMING FAIL' -- $(TEST_TIMING_CHECK) $(TEST_TIMING_BROKEN)/base_ss.rpt $(TEST_TIMING_BROKEN)/base_ff.rpt
 	@$(EXPECT_FAILURE) $(TEST_TIMING_BROKEN_CAPTURE)/check.log '^FAIL base ss capture setup -' \
-	  '^FAIL base ff capture hold -' '^TEST TIMING FAIL' -- \
+	  '^FAIL base ff capture hold -' '^FAIL base ff collar_read hold -' '^FAIL base ff collar_write hold -' \
+	  '^TEST TIMING FAIL' -- \
 	  $(TEST_TIMING_CHECK) $(TEST_TIMING_BROKEN_CAPTURE)/base_ss.rpt $(TEST_TIMING_BROKEN_CAPTURE)/base_ff.rpt
 	sed '/^group reset_terms/,$$d' $(TEST_TIMING_BROKEN)/base_ss.rpt > $(TEST_TIMING_BROKEN)/cut.rpt
 	@$(EXPECT_FAILURE) $(TEST_TIMING_BROKEN)/check_cut.log "^FAIL .*cut.rpt: no 'end of report' line" \
