@@ -137,7 +137,21 @@ if {$sdc_mode eq "flow"} {
   # With scan_mode free, rst_n and scan_mode reach every reset and the port valids through
   # the synchronizer's bypass. Those paths exist only in shift mode, at its own period, so
   # the layout does not repair their setup at 980 ps. Their hold stays, to be repaired.
-  set_false_path -setup -from [get_ports {rst_n scan_mode}]
+  set_false_path -setup -from [get_ports scan_mode]
+  # Only the synchronizer's first stage keeps the bound that func gives rst_n, so that
+  # hold repair on the pin's own path stops short of its setup: unbounded here, it took
+  # four hold cells, 147 ps of hold at SS where none was needed, and func missed the
+  # bound by 7 ps (run route-7).
+  set first_stage [get_pins -quiet -of_objects [get_cells -quiet u_reset_sync.stage1_n*] -filter "lib_pin_name == D"]
+  if {[llength $first_stage] != 1} {
+    error "asrc_slice.sdc: no single first stage of the reset synchronizer"
+  }
+  set first_name [get_full_name $first_stage]
+  set reset_ends [lmap pin [get_fanout -from [get_ports rst_n] -endpoints_only] {
+    expr {[get_full_name $pin] eq $first_name ? [continue] : $pin}
+  }]
+  set_false_path -setup -from [get_ports rst_n] -to $reset_ends
+  set_max_delay -ignore_clock_latency $clock_period -from [get_ports rst_n] -to $first_stage
 
   # scan_en reaches the test enable of every clock gate and the SE pin of every scan
   # flop. Sign-off holds it at 0 in func and at 1 in shift, so these paths are never
