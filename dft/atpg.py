@@ -327,6 +327,7 @@ def command_generate(args):
     blind_chain = {f for f, (cycle, _) in chain_blind.items() if cycle >= 0}
     log(f"chain test: {chain_found} of {len(chain_result)} collapsed faults seen, "
         f"{len(blind_chain)} with the functional inputs unknown")
+    lap("chain test")
     # Faults that change the shift and that the chain test leaves open, run through the chain
     # test and the first capture patterns as one sequence
     missed = {f for f, (cycle, how) in chain_result.items() if cycle < 0 and how == "simulation"}
@@ -345,6 +346,7 @@ def command_generate(args):
             f"{len(missed)} faults left seen, {sum(1 for p in found.values() if p >= 0)} of {len(found)} "
             f"with the functional inputs unknown")
         missed -= set(sequence_pattern)
+        lap("sequence")
     # Loop faults that the argument over every power-up state settles, each credit written
     # down and a sample of them simulated two-valued from random power-up states
     loop_faults = loops.Loops(design, model, faults)
@@ -358,6 +360,7 @@ def command_generate(args):
         f"functional inputs unknown")
     credit_failures = check_credit_sample(loop_faults, simulator, sim_index, list(credits.values()), chain_loads,
                                           next_loads, args.credit_check, args.credit_states, args.seed)
+    lap("loop argument")
 
     # A fault that the chain test shows once the SRAMs' read data is held at 0 or at 1 has a
     # test only with that data set.
@@ -372,7 +375,7 @@ def command_generate(args):
                                   sram_value=value, only=missed - chain_sram)
             chain_sram |= {f for f, (cycle, _) in held.items() if cycle >= 0}
     log(f"chain test: {len(chain_sram)} of {len(missed)} faults left seen with the SRAMs' read data held")
-    lap("chain test")
+    lap("SRAM-held runs")
 
     # one class per collapsed fault
     result = {}
