@@ -68,7 +68,17 @@ foreach {low high} {1 1 2 3 4 7 8 15 16 31 32 63 64 100000} {
 }
 puts $report "\nThe 60 most shared cells"
 foreach {name count} [lrange $ranked 0 119] {
-  set master [[[$block findInst $name] getMaster] getName]
+  # A port on the paths counts under an empty name; timing names a cell without the
+  # database's escapes of its brackets
+  if {$name eq ""} continue
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\[ \\\[ \] \\\]} $name]]
+  }
+  if {$inst eq "NULL"} {
+    error "grade start: no cell $name in the database"
+  }
+  set master [[$inst getMaster] getName]
   puts $report [format "%6d  %-24s %s" $count $master $name]
 }
 close $report
@@ -268,9 +278,10 @@ puts $report "  cells swapped                  [llength $swapped] on the start's
 puts $report "  setup ends still failing       [llength $left_a], WNS [format %.1f [worst_slack -max -corner ss]] ps"
 puts $report "  FF hold ends taken below 0     [llength $risk_a]"
 puts $report "  FF hold ends below the rounds' 5 ps margin  [dict size [dict filter $hold_a script {pin slack} {expr {$slack < 0.005}}]]"
+# An end that held more than 80 ps of hold before the swaps is not in the list of before
 foreach pin $risk_a {
-  puts $report [format "    %8.1f -> %8.1f ps  %-22s %s" [dict get $hold_before $pin] [dict get $hold_a $pin] \
-    [end_kind $pin] $pin]
+  set before [expr {[dict exists $hold_before $pin] ? [format %8.1f [dict get $hold_before $pin]] : "   >80.0"}]
+  puts $report [format "    %s -> %8.1f ps  %-22s %s" $before [dict get $hold_a $pin] [end_kind $pin] $pin]
 }
 puts $report "  ends out of a swap's reach (still failing with every cell of their path SLVT):"
 foreach path $left_a {
@@ -319,7 +330,8 @@ puts $report "  FF hold ends taken below 0      [llength $risk_b]"
 set hold_b5 [hold_ends 0.005]
 puts $report "  FF hold ends below the rounds' 5 ps margin   [dict size $hold_b5] (before any edit: [dict size [dict filter $hold_before script {pin slack} {expr {$slack < 0.005}}]])"
 foreach pin $risk_b {
-  puts $report [format "    %8.1f -> %8.1f ps  %-22s %s" [dict get $hold_before $pin] [dict get $hold_b $pin] \
+  set before [expr {[dict exists $hold_before $pin] ? [format %8.1f [dict get $hold_before $pin]] : "   >80.0"}]
+  puts $report [format "    %s -> %8.1f ps  %-22s %s" $before [dict get $hold_b $pin] \
     [end_kind $pin] $pin]
 }
 close $report
