@@ -18,7 +18,7 @@ read_liberty $platform/lib/NLDM/fakeram_256x128.lib
 read_db $::env(POWER_DATABASE)
 source $platform/setRC.tcl
 set ::SIGNOFF_MODE func
-read_sdc -read_dir /opt/signoff constraints/asrc_slice.sdc
+read_sdc constraints/asrc_slice.sdc
 estimate_parasitics -placement
 
 # Activity, per pin; ports carry no instance
