@@ -22,8 +22,16 @@ read_sdc constraints/asrc_slice.sdc
 estimate_parasitics -placement
 
 # Activity, per pin; ports carry no instance
+# The file's own lines that apply the figures call the sign-off's commands, so only the
+# figures are read
 namespace eval ::so {}
-source $::env(POWER_ACTIVITY)
+set handle [open $::env(POWER_ACTIVITY)]
+while {[gets $handle line] >= 0} {
+  if {[string match {set "::so::activity(*} $line]} {
+    eval $line
+  }
+}
+close $handle
 set period_s [expr {[get_property [get_clocks clk] period] * 1e-12}]
 set annotated 0
 set missing 0
