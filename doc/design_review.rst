@@ -445,3 +445,83 @@ structure of the released layouts and the fault accounting. It gave rows T1 to T
        fault simulation. ``rst_n`` is high during load and unload.
      - The chain test's fault simulation in the test record (runs test-1 to test-4 and
        signoff-14)
+
+The plan of release 1.5, which adds a test collar to each SRAM wrapper, rebuilds the
+three revisions and credits the chain test's loop faults by an argument over every
+power-up state, was read across functional mode, the test-mode transitions and the
+budgets (cells, chains, area, coverage, crossings, hold buffers, the touch limit and
+the read paths at 909 ps). It gave rows C1 to C5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 33 32 22
+
+   * - Row
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - C1
+     - high
+     - A stuck-at-0 on a scan-enable buffer that drives the SE pins of two
+       neighbours on one chain, ``acc[0]`` and ``acc[1]``, breaks both. An
+       argument made for ``acc[1]`` computes its D from good values, but its D
+       reads ``acc[0]``, which runs as an accumulator bit too; with the real
+       ``acc[0]`` at 1 the real D equals the good shift value, so the credited
+       cycle shows no difference.
+     - The argument is made only for the broken flop nearest scan-out on its
+       chain, and only where its D cone reads no cell that another broken flop's
+       output reaches; the rest stay not resolved. Each credit is written down
+       with its flop, cycle and bit, and checked by two-valued simulation from
+       random power-up states.
+     - The generator's credit check in every run, ``make atpg-credits`` and
+       ``make atpg-credits-broken`` (a planted wrong credit must fail), and the
+       not-resolved count of the test record (runs test-5 onwards, signoff-15)
+   * - C2
+     - medium
+     - The kit's 2:1 mux is an AND-OR cell. With ``scan_mode`` at 1 the macro
+       leg and the inverted ``scan_mode`` leg are held or blocked, so they would
+       be classed tied or blocked and leave the denominator, though in
+       functional mode each one corrupts every read of its bit.
+     - A fault that a test-mode control holds or blocks but that changes the
+       function with ``scan_mode`` at 0 stays in the denominator, classed as left
+       to the memory test, which must read through the collars with
+       ``scan_mode`` at 0.
+     - The class table of the test record (runs test-5 onwards, signoff-15)
+   * - C3
+     - medium
+     - No base of this design reached zero global-route overflow (release 1.3
+       kept one edge after repair), and each lane channel gains about 200
+       collar nets, so a gate of no overflow in the macro channels could not be
+       met even by release 1.3's layout.
+     - The gate is an overflow after repair no higher than release 1.3's, each
+       macro channel's usage against its track supply, and no router violation
+       after detailed routing.
+     - Runs route-1 (one edge after repair, as release 1.3) and place-4 (channel
+       usage, congestion pictures of both releases); the routing items of
+       run signoff-15
+   * - C4
+     - medium
+     - A collar bench among the sign-off's benches cannot check the shadow
+       registers: a bench may not look inside the design and must also pass on
+       the synthesized netlist, which has no chains, and the locked bench holds
+       ``scan_mode`` at 0, so the collars' mutants would survive.
+     - The collar is checked by the project's own simulation of the stitched
+       netlist (load the shadows, capture, unload); a surviving collar mutant
+       gets a top-level extra bench with ``scan_mode`` at 1 where one can catch
+       it.
+     - ``make collar-sim`` and ``collar-sim-broken`` in ``make checks`` of the
+       sign-off run; the extra bench ``asrc_slice_collar_tb``, which catches the
+       two collar mutants that the locked bench leaves (run signoff-15)
+   * - C5
+     - minor
+     - The plan counted only the gates' clock pins as the collars' functional
+       cost. The muxes sit in every read path, and the history shadows' D pins
+       and fold gates hang on the merged write word: an estimated 0.1 to 0.3 mW
+       against 0.37 mW of headroom under 25.0 mW.
+     - Power is estimated from the workload's activity at placement and held
+       to 25.0 mW; the read paths and each bank's own read-to-write path are
+       read at 980 and 909 ps against release 1.3's.
+     - Run place-4 (read paths, placement power) and the base's sign-off power in
+       run signoff-15, which misses the aim (25.53 mW in the base's trial
+       sign-off), an open item
