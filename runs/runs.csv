@@ -55,3 +55,4 @@ test-2,"stuck-at test, attempt 1 (named flop for every scan-enable fault, SRAM-h
 test-3,"stuck-at test, attempt 2 (reset capture, shift faults run through it): 96.799%, 1,088 not resolved",,,,,,,51215,,,,,,runs/test-3.rst
 test-4,"stuck-at test, attempt 3 (second reset with loads 1): 96.833%, 682 not resolved, 1,552 patterns; test-mode timing of the three revisions (setup and hold WNS of the base's SE and TE pins and rst_n paths)",SS FF,+5521.0,0,+2873.6,,,51215,,,,,,runs/test-4.rst
 signoff-14,"release 1.4: whole sign-off of the three revisions (980 / 940 / 909 ps) and their stuck-at test from a clean checkout of 36fcfe6: test coverage 96.83%, patterns matching on the three netlists",SS TT FF,+32.4 / +6.7 / +6.1,0,+11.9 / +11.9 / +10.2,,0,51215 / 51215 / 51215,16577 / 16577 / 16577,57,11.4 / 11.4 / 10.3,84.8 / 84.7 / 84.2,3.8 / 3.9 / 5.6,runs/signoff-14.rst
+test-5,"stuck-at test of the collared base, start (routed netlist of 51a8dff): test coverage 98.744%, 158 not resolved (0.034%), 4,072 memory test, 1,600 patterns; 827 loop faults credited by the argument, sample held from random power-up states",,,,,,,56264,,,,,,runs/test-5.rst
