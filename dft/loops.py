@@ -15,7 +15,7 @@ chain test shows a difference for every power-up state.
 
 import numpy as np
 
-from .chain import _cone, fault_extras, reached_pins, shift_gates, shift_stimulus
+from .chain import fault_extras, reached_pins, shift_gates, shift_stimulus
 from .design import FLOP_PREFIX, GATE_PREFIX
 
 HEADER = ["instance", "pin", "value", "flop", "chain", "position", "cycle", "d_value", "shift_value",
