@@ -8,9 +8,10 @@ import re
 import sys
 from pathlib import Path
 
-CLASSES = ("capture", "chain", "tied", "blocked", "redundant", "sram_control", "sram_observe", "not_resolved")
+CLASSES = ("capture", "chain", "memory_test", "tied", "blocked", "redundant", "sram_control", "sram_observe",
+           "not_resolved")
 CLASS_TITLES = {
-    "capture": "capture", "chain": "chain test", "tied": "tied", "blocked": "blocked",
+    "capture": "capture", "chain": "chain test", "memory_test": "memory test", "tied": "tied", "blocked": "blocked",
     "redundant": "redundant", "sram_control": "SRAM control", "sram_observe": "SRAM observe",
     "not_resolved": "not resolved",
 }
