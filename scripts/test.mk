@@ -8,7 +8,8 @@ TEST_RECORD := python3 scripts/test_record.py
 
 # Own checks of the stuck-at test, run by make signoff after the three sign-offs
 TEST_CHECKS := patterns patterns-planted patterns-planted-broken patterns-flipped-broken test-timing test-timing-broken \
-  stil-reader-check stil-reader-broken atpg-selftest atpg-selftest-broken sat-selftest sat-selftest-broken
+  stil-reader-check stil-reader-broken atpg-selftest atpg-selftest-broken sat-selftest sat-selftest-broken \
+  atpg-credits atpg-credits-broken
 
 # Short form for continuous integration: the self-tests, the placed netlist's short pattern
 # set (chain test and random patterns) simulated, and its planted fault failing where named
