@@ -97,3 +97,17 @@ Grade floors at 909 ps: enables, SRAMs     10 / 30 ps       10.9 / 30.3 ps
 
 The macro channels' usage and the congestion pictures of both releases are in run
 place-4, and the sign-off of the base in run signoff-15.
+
+Power attempt
+-------------
+
+The trial sign-off of attempt 8 read 25.53 mW for the standard cells against the aim of
+at most 25.0 mW. Its per-instance power against release 1.3's: the collars' flops and
+gates 0.09 mW, the logic 0.81 mW more, of which 0.39 mW in 535 more buffers of the
+layout's repair and 0.19 mW in 62 more clock inverters of drive 16 and 20 that the
+repair used as data buffers. Attempt 9 barred those inverters from placement, the tree
+stage and the route stage's repair, and gave back power after the route stage's repair
+(``repair_timing -recover_power``, as the tree stage does). The placement changed with
+it, and the route stage stopped below the grade's floor: out_ready to the gate enables
+-6.5 ps against 10 ps. The change was taken back; the base is attempt 8, and the power
+miss is an open item.

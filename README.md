@@ -11,13 +11,45 @@ The block also carries the neighbouring capture block's 256-bit bus across in tw
 register stages. It is built in ASAP7 as one flat level with 18 SRAM macros (16
 history banks and two kernel stores), and delivered in three revisions: the base,
 closed at 980 ps, the ECO revision at 940 ps, and a 1.1 GHz speed grade at 909 ps, the
-last two made by timing ECO rounds on the frozen base database.
+last two made by timing ECO rounds on the frozen base database. Each SRAM wrapper
+has a test collar, so that the stuck-at patterns reach the macros' pins.
 
 ![Placed and routed block, cells and macros](doc/images/layout.png)
 
 The routed block is 257.3 x 118.8 um. The two kernel stores stand in the west next to
 the framer and tracker, the eight lane tiles of two history banks each line the north
 and south edges, and the lane datapaths fill the band between the rows.
+
+## Release 1.5
+
+Release 1.5 is commit @RELCOMMIT@, which adds the records of run signoff-15 to commit
+4aeee8a. It adds a test collar to each of the 18 SRAM wrappers, an RTL change after the
+freeze whose reason is run test-4: the stuck-at test of release 1.4 missed its aims
+(96.83% test coverage, 682 faults not resolved) because 12,242 faults could be
+controlled or observed only through the macros. A shadow register as wide as the read
+data captures the write data with the address, chip enable and write enable folded in,
+and with `scan_mode` at 1 the wrapper reads it instead of the macro; with `scan_mode` at
+0 nothing visible changes, and the new RTL and routed base are proved equal to release
+1.4's with the shadows unpaired. The three revisions were rebuilt on the same outline,
+macros, pins and grid, with each collar placed in the channel that its macro's pins face
+(runs collar-1, place-4, route-1, eco-11). The stuck-at test meets both aims: 98.74%
+test coverage and 158 faults (0.034%) not resolved (run test-5). The figures come from
+one `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit 4aeee8a (run
+signoff-15, `runs/signoff-15.rst`), followed by `make views` in the same clone.
+
+- Collars: 768 shadow flops on the chains (10,804 flops, 1,350 or 1,351 a chain), nine
+  clock gates, 3,234 more cells at synthesis than release 1.4 against the plan's
+  estimate of about 1,730 (an inverter at each flop's QN, read muxes merged by
+  synthesis), 383.1 um2; utilization at the floorplan 53.1% against 52% plus the
+  collars, 53.32%.
+- The standard cells of the base draw 25.53 mW at TT on the workload, which misses the
+  aim of at most 25.0 mW (release 1.3: 24.63 mW): an open item below.
+- The base needs 2,134 hold buffers (184 on scan links, 118 at SRAM pins) and keeps one
+  overflowing global-route edge after repair, as release 1.3; no router violation.
+
+Release 1.4 (commit a6ef8f4) is rebuilt, with its sign-off and stuck-at test, by `make
+signoff` on a checkout of commit 36fcfe6; `make release-1.4-base` rebuilds its base
+alone from this checkout into `build/release-1.4`.
 
 ## Release 1.4
 
@@ -79,70 +111,75 @@ are estimates.
 
 ## Targets and results
 
-All figures are from run signoff-14, the three revisions side by side. The layout
-figures equal those of run signoff-13, since the databases are release 1.3's.
+All figures are from run signoff-15, the three revisions side by side, unless a row
+names another run.
 
 | Target | Specification | Base, 980 ps | ECO revision, 940 ps | 1.1 GHz grade, 909 ps |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
-| Setup at SS with 5% OCV | met | +32.4 ps | +6.7 ps | +6.1 ps |
-| Hold at SS and FF | met | +32.0 ps SS, +11.9 ps FF | +32.0 ps SS, +11.9 ps FF | +28.1 ps SS, +10.2 ps FF |
-| Worst FF hold of the base | at least +7.3 ps | +11.9 ps | | |
-| Shift mode (10 ns) setup, hold at FF | met | +1,156 ps, +11.9 ps | +1,156 ps, +11.9 ps | +1,156 ps, +10.2 ps |
+| Sign-off verdict | SIGNOFF PASS | @B_VERDICT@ | @E_VERDICT@ | @G_VERDICT@ |
+| Setup at SS with 5% OCV | met | +22.3 ps | @E_SETUP@ | @G_SETUP@ |
+| Hold at SS and FF | met | +12.8 ps SS, +11.5 ps FF | @E_HOLD@ | @G_HOLD@ |
+| Worst FF hold of the base | at least +7.3 ps | +11.5 ps | | |
+| Shift mode (10 ns) setup, hold at FF | met | +1,210 ps, +11.5 ps | @E_SHIFT@ | @G_SHIFT@ |
 | Input stream and strobe inputs | 40% of the period | met, 392 ps | met, 376 ps | met, 363.6 ps |
 | Output stream | 50% | met, 490 ps | met, 470 ps | met, 454.5 ps |
 | Pass-through in and out | 45% each | met, 441 ps | met, 423 ps | met, 409.05 ps |
 | Cycles per output instant (bench) | at most 512 | 512 at 0.98 ns | 512 at 0.94 ns | 512 at 0.909 ns |
-| Period goal | at most the revision's | | 0.94 ns | 0.909 ns |
-| Standard cells placed | planned 48,000 logic cells | 51,215 (44,367 logic) | 51,215 | 51,215 |
-| Hold buffers, all | at most 2,430 in the base | 1,290 | 1,290 | 1,290 |
-| Hold buffers on scan links, at SRAM pins | at most 500, at most 495 | 164, 92 | 164, 92 | 164, 92 |
-| Scan links between clock groups | at most 100 | 82 (release 1.2: 3,607) | same chains | same chains |
-| SLVT share of cells | at most 35% (base aim 30%) | 3.8% | 3.9% | 5.6% |
-| ECO cells touched, from the base | at most 4% (2,048) | | 100 (round 1) | 1,054 (round 1: 100, round 2: 948, round 3: 9) |
-| Static IR drop, worst rail | at most 3% | VDD 1.47%, VSS 1.43% | VDD 1.53%, VSS 1.49% | VDD 1.58%, VSS 1.53% |
-| Power at TT, workload | recorded | 118.5 mW (SRAMs 93.8 mW, estimate) | 121.6 mW (SRAMs 95.9 mW) | 124.3 mW (SRAMs 97.7 mW) |
-| Standard-cell power at TT, workload | at most 25.0 mW in the base | 24.6 mW | 25.7 mW | 26.6 mW |
-| Utilization at the floorplan | 52% | 51.8% | same outline | same outline |
+| Standard cells placed | planned 48,000 logic cells | 56,264 (47,568 logic) | 56,269 | 56,269 |
+| Test collars: cells at synthesis, area | about 1,730 cells (plan), recorded | 3,234 cells, 383.1 um2 (run collar-1) | same | same |
+| Utilization at the floorplan | 52% plus the collars' area (53.32%), within 0.5% | 53.1% | same outline | same outline |
+| Hold buffers, all | at most 2,430 in the base | 2,134 | @E_HB@ | @G_HB@ |
+| Hold buffers on scan links, at SRAM pins | at most 500, at most 495 | 184, 118 | @E_HB2@ | @G_HB2@ |
+| Scan links between clock groups | at most 100 plus one per collar gate (109) | 98 | same chains | same chains |
+| Global-route overflow after repair | at most release 1.3's (1 edge) | 1 edge (run route-1) | | |
+| Busiest macro channel, share of its tracks | recorded | kernel channel 76% (release 1.3: 52%, run place-4) | | |
+| SLVT share of cells | at most 35% (base aim 30%) | 3.7% | @E_SLVT@ | @G_SLVT@ |
+| ECO cells touched, from the base | at most 4% (2,250) | | 148 (round 1) | 1,094 (round 1: 148, round 2: 929, round 3: 22) |
+| Static IR drop, worst rail | at most 3% | VDD 1.28%, VSS 1.28% | @E_IR@ | @G_IR@ |
+| Power at TT, workload | recorded | 119.5 mW (SRAMs 93.9 mW, estimate) | @E_POWER@ | @G_POWER@ |
+| Standard-cell power at TT, workload | at most 25.0 mW in the base | 25.53 mW, missed (open item) | @E_CELLPOWER@ | @G_CELLPOWER@ |
 | Outline | 2.2 : 1, east-west | die 257.256 x 118.800 um | same | same |
-| Clock skew between registers (timing budget) | 30 ps | 23.1 ps without derates | same tree | same tree |
-| SRAM clocks ahead of their registers' mean | 35 ps history, 60 ps kernel, planned | 30.8 to 60.2 ps without derates | same tree | same tree |
-| Clock insertion delay | recorded | 192.9 to 266.3 ps without derates, SRAMs included | same tree | same tree |
-| Pass-through stages | exactly two | two, all 257 bits | same | two, all 257 bits |
-| Supply wiring against the base | unchanged | | 67,983 shapes the same | 67,983 shapes the same |
-| DRC, LVS, router violations | clean | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 |
-| Equivalence | proved | final netlist and RTL, `scan_en` at 0; and release 1.2's base, flops and gates paired | round 1 and the base's netlist, registers paired; round 1 and RTL | rounds 2 and 3 and the base's netlist, registers paired; round 3 and RTL |
-| Coverage, lines and branches | 90% | 100%, 100% | 100%, 100% | 100%, 100% |
-| Mutants, all and control | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 |
-| Stuck-at test coverage, ports controlled and observed | at least 98% | 96.83%, missed (open item) | the base's patterns | the base's patterns |
-| Stuck-at fault coverage | recorded | 91.63% | | |
-| Test coverage, functional ports unknown and unobserved | recorded | 93.19% | | |
-| Faults not resolved | at most 0.1% | 682 (0.158%), missed: lanes 381, coefficient generator 187, tracker 74, others 40 | | |
-| Patterns and test time at 10 ns | recorded | 1,552, 19.5 ms | same file | same file |
-| Patterns in simulation of the routed netlist | every compared bit matches | 15,959,343 bits, all match | 15,959,343, all match | 15,959,343, all match |
-| Planted faults in a copy of the base | each fails at the named pattern | 4 of 4 (patterns 4, 2, 0, 0) | | |
-| `scan_en` at SE and TE pins, `rst_n` through the bypass, SS and FF | met | setup +5,521.0 ps, hold +2,873.6 ps | +5,521.0 ps, +2,873.6 ps | +5,521.0 ps, +2,873.6 ps |
+| Clock skew between registers, port registers | 30 ps, 49 ps | 25.2 ps, 8.0 ps | same tree | same tree |
+| Clock insertion delay | recorded | 277.5 ps mean at SS | same tree | same tree |
+| Pass-through stages | exactly two | two, all 257 bits | same | same |
+| Supply wiring against the base | unchanged | | @E_SUPPLY@ | @G_SUPPLY@ |
+| DRC, LVS, router violations | clean | 0, pass, 0 | @E_DRC@ | @G_DRC@ |
+| Equivalence | proved | final netlist and RTL, `scan_en` and `scan_mode` at 0; release 1.4's base and RTL, shadows unpaired | round 1 and the base, registers paired | rounds 2 and 3 and the base, registers paired |
+| Coverage, lines and branches | 90% | 100%, 100% | @E_COV@ | @G_COV@ |
+| Mutants, all and control | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | @E_MUT@ | @G_MUT@ |
+| Stuck-at test coverage, ports controlled and observed | at least 98% | @T_COV@ | the base's patterns | the base's patterns |
+| Stuck-at fault coverage; with the ports unknown | recorded | @T_FCOV@ | | |
+| Faults not resolved | at most 0.1% | @T_NR@ | | |
+| Faults left to the memory test (collar muxes' macro leg and select) | in the denominator, by cause | @T_MEM@ | | |
+| Patterns and test time at 10 ns | recorded | @T_PAT@ | same file | same file |
+| Patterns in simulation of the routed netlist | every compared bit matches | @T_SIM_B@ | @T_SIM_E@ | @T_SIM_G@ |
+| Planted faults, one in a collar | each fails at the named pattern | @T_PLANT@ | | |
+| Collar simulation of the stitched netlist | pass, and fails on a broken collar | @T_COLLAR@ | | |
+| Capture through the collars at 10 ns, SS setup, SS and FF hold | met | @T_CAP_B@ | @T_CAP_E@ | @T_CAP_G@ |
+| `scan_en` at SE and TE pins, `rst_n` through the bypass, SS and FF | met | @T_SE_B@ | @T_SE_E@ | @T_SE_G@ |
 
 The own checks ran on the same layouts in the same run: on the base and on the last
 round of each ECO revision, floorplan and scan targets with the crossings, scan shift
-of all eight chains, four-state reset (on the RTL for the base, on the routed netlist
-for each round), SLVT share, cell count, pass-through stages, outline, clock skew,
-insertion delay and the SRAMs' offsets, and the equivalence with the RTL; each round's
-equivalence with the base, registers paired, and its supply wiring against the base;
-the hold buffers of every revision by kind, with the base held to the targets above
-(`make hold-buffers`); and the base against release 1.2's. Sign-off's DRC deck ran on
-63 of the die's 312 windows, as it draws them.
+of all eight chains, the collar simulation of the stitched netlist, four-state reset,
+SLVT share, cell count, pass-through stages, outline, clock skew, insertion delay and
+the SRAMs' offsets, and the equivalence with the RTL; each round's equivalence with the
+base, registers paired, and its supply wiring against the base; the hold buffers of
+every revision by kind, with the base held to the targets above (`make hold-buffers`);
+the base against release 1.4's, and both releases' RTL; and the stuck-at checks.
+Sign-off's DRC deck ran on 63 of the die's 312 windows, as it draws them.
 
 ## Status
 
-Release 1.4: the three revisions give SIGNOFF PASS in signoff-14 on databases equal
+@STATUS15@
+
+Release 1.4: the three revisions gave SIGNOFF PASS in signoff-14 on databases equal
 to release 1.3's, and every own check passes, the stuck-at checks included: the
 pattern simulation on the three netlists, the planted faults and their refusals
 (a fault named one pattern late, an unplanted netlist, two expected bits flipped),
 the test-mode timing and its refusal with the inputs at the clock edge, and the
 self-tests of the pattern generator, its solver and the STIL reader. Two aims of the
-stuck-at test are missed and stay open (below): the test coverage and the share of
-faults not resolved. `make views` in the same clone wrote and checked the three
+stuck-at test were missed: the test coverage and the share of faults not resolved,
+which release 1.5 meets. `make views` in the same clone wrote and checked the three
 folders, each now with the STIL file and its revision's test record (49 of 49, 50
 of 50 and 50 of 50 items), and refused the broken copies. Continuous integration
 passed on a clean clone of commit 36fcfe6 with an empty HOME in 11 minutes 21
@@ -170,25 +207,39 @@ change after the freeze, with the power record (run power-1) as its reason; func
 ports, outline, macro placement and power grid are as released. The outline is die
 257.256 x 118.800 um (30,562 um2), core 252.936 x 114.480 um (28,956 um2).
 
-Open items and known weaknesses. The stuck-at test coverage, the faults not resolved
-and the ECO revisions' setup uncertainty are also listed in `signoff/pending`:
+Open items and known weaknesses. The standard-cell power and the ECO revisions'
+setup uncertainty are also listed in `signoff/pending`:
 
-- Stuck-at test coverage is 96.83%, against the aim of at least 98% (run test-4,
-  after three attempts in runs test-2 to test-4). 4,940 faults can be controlled only
-  by an SRAM's read data, and 7,302 can be observed only at an SRAM's input pins
-  (6,522 of them in the lanes). That is 12,242 of the 408,132 faults in the
-  denominator, so with the SRAMs as black boxes the ceiling is near 97.0%. A fix
-  needs test points at the SRAM inputs, or control of the SRAM read data in test
-  mode, and that is an RTL change for its own release.
-- 682 faults (0.158%) are not resolved, against at most 0.1%: lanes 381, coefficient
-  generator 187, tracker 74, history write 21, framer 13, packer 5, reset
-  synchronizer 1. All are faults that break the shift, mostly SE stuck-at-0 on
-  non-reset datapath flops whose D reads cells behind them on their own chain. Those
-  cells hold the flop's own outputs, unknown since power-up, so no three-valued
-  simulation of a shift makes them known. The plan allows no credit by implication.
-- The block has no memory test for its 18 SRAMs. The patterns treat them as black
-  boxes, and the macros' own cells are left to a memory test that the block does not
-  contain.
+- The base's standard cells draw 25.53 mW at TT on the workload, against the aim of at
+  most 25.0 mW (release 1.3: 24.63 mW). Against release 1.3's per-instance power, the
+  collars' flops and gates add 0.09 mW, and the logic 0.81 mW: the read muxes toggle
+  with the read data and the fold gates with the write data, and the layout's repair
+  added some 500 buffers and 62 clock inverters of drive 16 and 20 used as data
+  buffers (0.19 mW). The plan estimated 0.1 to 0.3 mW. One attempt (the clock
+  inverters barred from repair, and power recovery after the repair on the global
+  routes) changed the placement and stopped below the grade's enable floor at the
+  route stage (-6.5 ps against 10 ps, run route-1's note); it was taken back. A fix
+  needs a power recovery that keeps the grade's floors, or gating of the collar
+  muxes' select path, each its own change.
+- The loop-credit check of the base (`make atpg-credits`, and `atpg-credits-broken`
+  with its planted wrong credit) joined `make signoff` after the release's build-input
+  commit; in run signoff-15 it ran on the same clone after the run (see the record).
+  The generator itself checks a sample of its credits from random power-up states in
+  every run.
+- 158 faults (0.034%) stay not resolved, all on scan enables: 80 on scan-enable tree
+  buffers whose nearest broken flop's D reads another broken flop (review row C1
+  allows no credit there), 15 on clock gates' test enables, and 63 single SE pins whose
+  D equals the good shift value in every cycle of the chain test's 0011 word; a second
+  chain-test word would settle those (run test-5).
+- The kernel channel is the busiest routing channel, 76% of its tracks at mid-length
+  (release 1.3: 31%), with the kernel stores' collars and read register in it.
+- The read paths lost 115 to 272 ps at placement against release 1.3's (run place-4);
+  they are not the base's worst paths after the tree.
+- The block has no memory test for its 18 SRAMs. The patterns read the collars'
+  shadow registers in place of the macros, so the macros' own cells, the collar muxes'
+  macro leg and select (4,072 faults classed memory test, in the denominator) and the
+  cells that drive only macro pins are left to a memory test that the block does not
+  contain; it must read through the collars with `scan_mode` at 0.
 - No transition-fault (at-speed) patterns were made. The stuck-at patterns capture
   at the 10 ns shift period.
 - The pattern generator's weaknesses. Its solver classes (redundant, SRAM control)
@@ -197,15 +248,15 @@ and the ECO revisions' setup uncertainty are also listed in `signoff/pending`:
   sampled SRAM-control faults with the SRAM data free. No make target repeats it.
   The solver's give-up path has never been taken in a full run, so it is untested.
   The input order of two-output cells is not checked by a test of its own.
-  Compaction is modest: 1,404 random and 1,154 solver patterns compacted to 1,549. The
+  Compaction is modest (1,600 patterns in run test-5, 1,552 in release 1.4). The
   self-test's expected class counts on the small case were taken from the
   generator's output, not derived apart. The planted-fault rules sit in the
   simulator's make include. The test-mode timing finds 93 drivers without
   parasitics, none with a load.
-- The chain test and the reset patterns are judged by a three-valued simulation.
-  The scan-enable faults that it cannot settle are neither credited nor classed
-  redundant. A faulty chip would almost surely fail the chain test, but that is not
-  proved.
+- The chain test and the reset patterns are judged by a three-valued simulation,
+  and the loop faults that it cannot settle are credited only by the argument over
+  every power-up state, checked on samples from random power-up states, not proved
+  for all of them.
 
 - Both ECO revisions are timed with the base's 29.4 ps of setup uncertainty, which
   the specification's limits hold for `clk` in every revision, where 3% of the
@@ -276,7 +327,8 @@ equal to the RTL and runs the early sign-off on the placed layout. Its stuck-at 
 form (`make test-ci`) runs the self-tests of the pattern generator, its solver and the
 STIL reader, each with the bad inputs that must fail, makes a short pattern set on
 the placed netlist (the chain test and random patterns, no solver), simulates it from
-its STIL file and fails a planted lane fault at the pattern that the generator names.
+its STIL file and fails a planted lane fault and a planted collar fault at the
+patterns that the generator names.
 
 | Target | What it does |
 |---|---|
@@ -295,17 +347,21 @@ its STIL file and fails a planted lane fault at the pattern that the generator n
 | `make supply-check` | the supply wiring of every ECO round against the base's, layer by layer |
 | `make hold-buffers` | hold buffers by kind and unit in every revision, the base held to its targets (after a sign-off run) |
 | `make eco-checks` | the own checks on the 940 ps revision's last round, and its clock-network cells against the base's |
-| `make release-1.2-base`, `make release-1.2-equivalence`, `make release-1.2-start` | release 1.2's base rebuilt from its commit, the new base proven equivalent to it, and the start record on it |
+| `make release-1.4-base`, `make release-1.4-equivalence`, `make rtl-release-equivalence` | release 1.4's base rebuilt from commit 36fcfe6, this base proven equal to it with the shadow registers cut, and both releases' RTL against each other's netlists, scan controls at 0 |
+| `make release-1.2-base`, `make release-1.2-equivalence`, `make release-1.2-start` | release 1.2's base rebuilt from its commit, release 1.4's base proven equivalent to it, and the start record on it |
+| `make collar-sim`, `make collar-sim-broken` | the collar simulation of the stitched netlist (read data from the macros with `scan_mode` at 0, from the shadows and every macro pin captured with `scan_mode` at 1), and its broken collar, which must fail |
+| `make placement-read` | the placed base's SRAM read paths at 980 and 909 ps, its power on the workload's activity and the macro channels' usage, against release 1.3's, with the congestion pictures in `doc/images` |
+| `make atpg-credits`, `make atpg-credits-broken` | a sample of the base's loop credits run from random power-up states, and a planted wrong credit, which must fail |
 | `make views` | the hand-off views of the three revisions in `build/views/base`, `eco` and `grade` |
 | `make release-equivalence` | this release's final netlist against release 1.0's, registers paired (`RELEASE_10_DIR` names a rebuild of release 1.0) |
 | `make power-breakdown`, `make load-count` | power by part and unit from a sign-off run's per-instance table, and the count of the gated banks' loads (`POWER_INPUTS` names the run) |
-| `make atpg` | the base's stuck-at patterns, class table and figures in `build/dft/gen/base` (about 11 minutes on 8 threads) |
+| `make atpg` | the base's stuck-at patterns, class table and figures in `build/dft/gen/base` (about 15 minutes on 8 threads) |
 | `make test-checks` | the patterns made, simulated on the three revisions' routed netlists, the planted faults, the flipped file, the test-mode timing and the self-tests, each refusal included |
 | `make test-ci` | the short form of the stuck-at checks, in `make ci` |
 | `make patterns`, `make patterns-planted` | the base's STIL file simulated on the three routed netlists, and the planted faults |
 | `make test-timing` | `scan_en` at the SE and TE pins and `rst_n` through the bypass, from the STIL's times, at SS and FF on the three layouts (after a sign-off run) |
 | `make atpg-selftest`, `make sat-selftest` | the generator on a small block with known classes, and its solver on small cases |
-| `make databases-check` | the stage stamps and final DEFs of the three databases against release 1.3's |
+| `make databases-check` | the stage stamps and final DEFs of the three databases against release 1.3's (release 1.4's check; the collared release has new databases) |
 | `make signoff` | rebuilds the three revisions and runs the whole sign-off of each and the own checks, the stuck-at checks last |
 
 Tools needed: the `signoff` command (the project's sign-off), the synthesis, layout,
@@ -319,7 +375,7 @@ committed.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `asrc_pkg.sv` holds the sizes |
-| `tb/` | top-level testbench, scan shift and four-state benches, simulation models of the macros and kit cells |
+| `tb/` | top-level testbench, the collar bench with `scan_mode` at 1 (an extra sign-off bench), scan shift, collar and four-state benches of the netlist, simulation models of the macros and kit cells |
 | `model/` | bit-exact reference model and the offline kernel fit |
 | `tests/` | case generator and the generated cases; `tests/cases/dft` and `tests/cases/stil` hold the generator's small cases, the STIL reader's cases and the planted faults |
 | `constraints/` | SDC for the functional, shift and layout modes, base and ECO revision |
