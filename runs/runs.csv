@@ -56,3 +56,7 @@ test-3,"stuck-at test, attempt 2 (reset capture, shift faults run through it): 9
 test-4,"stuck-at test, attempt 3 (second reset with loads 1): 96.833%, 682 not resolved, 1,552 patterns; test-mode timing of the three revisions (setup and hold WNS of the base's SE and TE pins and rst_n paths)",SS FF,+5521.0,0,+2873.6,,,51215,,,,,,runs/test-4.rst
 signoff-14,"release 1.4: whole sign-off of the three revisions (980 / 940 / 909 ps) and their stuck-at test from a clean checkout of 36fcfe6: test coverage 96.83%, patterns matching on the three netlists",SS TT FF,+32.4 / +6.7 / +6.1,0,+11.9 / +11.9 / +10.2,,0,51215 / 51215 / 51215,16577 / 16577 / 16577,57,11.4 / 11.4 / 10.3,84.8 / 84.7 / 84.2,3.8 / 3.9 / 5.6,runs/signoff-14.rst
 test-5,"stuck-at test of the collared base, start (routed netlist of 51a8dff): test coverage 98.744%, 158 not resolved (0.034%), 4,072 memory test, 1,600 patterns; 827 loop faults credited by the argument, sample held from random power-up states",,,,,,,56264,,,,,,runs/test-5.rst
+collar-1,"synthesis of the collared RTL: 47,717 cells (3,234 more than release 1.4), 10,804 registers, 70 clock gates, 383.1 um2 more; bench and equivalence with release 1.4 (scan controls at 0)",SS,,,,,,47717,,,,,,runs/collar-1.rst
+route-1,"collared base, eight layout attempts to the final stage and a power attempt: attempt 8 is the base (overflow 15 / 1 edges before / after repair, 2,134 hold buffers, grade floors met)",SS FF,+13.2,0,+11.6,1,0,56264,,53.1,10.3,86.0,3.7,runs/route-1.rst
+place-4,"placement read of the collared base against release 1.3: read paths at 980 and 909 ps (history read -272 ps, own read to write -115 ps, kernel read -201 ps), standard cells 22.86 mW at placement, kernel channel 76% of its tracks",SS TT,,,,,,,,,,,,runs/place-4.rst
+eco-11,"940 ps round 1 (148 cells) and the grade's rounds 2 and 3 (1,094 cells, 1.94%) on the collared base; flow +0.0 ps at 940 ps, +0.2 ps at 909 ps",SS FF,+0.0 / +0.2,0,+11.6 / +7.9,,,56269 / 56269,,,,,,runs/eco-11.rst
