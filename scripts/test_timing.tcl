@@ -299,21 +299,60 @@ foreach flop $scan_flops {
 if {[llength $second_stage] != 1} {
   error "reset bypass: [llength $second_stage] second stages of the reset synchronizer"
 }
-set from_stage [cells_beyond_buffers [get_nets -of_objects \
-  [get_pins -of_objects $second_stage -filter "direction == output"]]]
-set from_pin [cells_beyond_buffers [get_nets -of_objects [get_ports rst_n]]]
-set registers [dict create]
-foreach register [all_registers -cells] {
-  dict set registers [get_full_name $register] 1
+# The layout's repair may rebuild the bypass from several cells (an AND2, an AO21 and an
+# OAI21 in the collared base), so both cones are followed through any logic, and the
+# bypass is the nearest cell of both whose output reaches a register through buffers
+# and inverters alone: the driver of the synchronized reset.
+proc storage {cell} {
+  string match -nocase {SDF*} [get_property $cell ref_name]
 }
+proc logic_cone {net limit} {
+  set found [dict create]
+  set front [list $net]
+  for {set depth 1} {$depth <= $limit && [llength $front]} {incr depth} {
+    set next {}
+    foreach current $front {
+      foreach load [get_pins -quiet -of_objects $current -filter "direction == input"] {
+        set cell [get_cells -of_objects $load]
+        set name [get_full_name $cell]
+        if {[dict exists $found $name] || [storage $cell]} continue
+        dict set found $name [list $depth $cell]
+        foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+          lappend next [get_nets -of_objects $output]
+        }
+      }
+    }
+    set front $next
+  }
+  return $found
+}
+proc reaches_register {cell} {
+  set beyond [cells_beyond_buffers [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]]
+  dict for {name load} $beyond {
+    if {[storage $load]} {
+      return 1
+    }
+  }
+  return 0
+}
+set from_stage [logic_cone [get_nets -of_objects [get_pins -of_objects $second_stage -filter "direction == output"]] 6]
+set from_pin [logic_cone [get_nets -of_objects [get_ports rst_n]] 6]
 set bypass_cells {}
-dict for {name cell} $from_stage {
-  if {[dict exists $from_pin $name] && ![dict exists $registers $name]} {
+set nearest 0
+dict for {name entry} $from_stage {
+  if {![dict exists $from_pin $name]} continue
+  lassign $entry stage_depth cell
+  set depth [expr {max($stage_depth, [lindex [dict get $from_pin $name] 0])}]
+  if {![reaches_register $cell]} continue
+  if {![llength $bypass_cells] || $depth < $nearest} {
+    set bypass_cells [list $cell]
+    set nearest $depth
+  } elseif {$depth == $nearest} {
     lappend bypass_cells $cell
   }
 }
 if {[llength $bypass_cells] != 1} {
-  error "reset bypass: [llength $bypass_cells] cells reached by both rst_n and the second stage"
+  error "reset bypass: [llength $bypass_cells] cells reached by both rst_n and the second stage that drive the reset"
 }
 set bypass [get_pins -of_objects $bypass_cells -filter "direction == output"]
 puts "reset bypass [get_full_name $bypass] ([get_property $bypass_cells ref_name])"
