@@ -11,7 +11,7 @@ TEST_TIMING_TIMER := laypnr -exit
 TEST_TIMING_BASE ?= $(FLOW_DIR)/final/asrc_slice.odb
 TEST_TIMING_ECO ?= $(ECO_FINAL_DIR)/asrc_slice.odb
 TEST_TIMING_GRADE ?= $(GRADE_FINAL_DIR)/asrc_slice.odb
-TEST_TIMING_BASE_PARASITICS ?= $(SIGNOFF_OUT)/parasitics
+TEST_TIMING_BASE_PARASITICS ?= $(SIGNOFF_OUT)/asrc_slice/parasitics
 TEST_TIMING_ECO_PARASITICS ?= $(SIGNOFF_OUT)/asrc_slice-eco/parasitics
 TEST_TIMING_GRADE_PARASITICS ?= $(SIGNOFF_OUT)/asrc_slice-grade/parasitics
 
