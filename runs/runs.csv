@@ -60,3 +60,4 @@ collar-1,"synthesis of the collared RTL: 47,717 cells (3,234 more than release 1
 route-1,"collared base, eight layout attempts to the final stage and a power attempt: attempt 8 is the base (overflow 15 / 1 edges before / after repair, 2,134 hold buffers, grade floors met)",SS FF,+13.2,0,+11.6,1,0,56264,,53.1,10.3,86.0,3.7,runs/route-1.rst
 place-4,"placement read of the collared base against release 1.3: read paths at 980 and 909 ps (history read -272 ps, own read to write -115 ps, kernel read -201 ps), standard cells 22.86 mW at placement, kernel channel 76% of its tracks",SS TT,,,,,,,,,,,,runs/place-4.rst
 eco-11,"940 ps round 1 (148 cells) and the grade's rounds 2 and 3 (1,094 cells, 1.94%) on the collared base; flow +0.0 ps at 940 ps, +0.2 ps at 909 ps",SS FF,+0.0 / +0.2,0,+11.6 / +7.9,,,56269 / 56269,,,,,,runs/eco-11.rst
+signoff-15,"release 1.5: whole sign-off of the three collared revisions (980 / 940 / 909 ps) from a clean checkout of 4aeee8a, SIGNOFF PASS each; own checks pass but the base's standard-cell power (25.53 mW) and three Liberty view items; stuck-at 98.74%, 158 not resolved, patterns matching on the three netlists",SS TT FF,+22.3 / +6.5 / +4.0,0,+11.5 / +11.5 / +7.6,1,0,56264 / 56269 / 56269,8518 / 8518 / 8518,53.1,10.3 / 10.3 / 9.2,86.0 / 85.9 / 85.4,3.7 / 3.8 / 5.4,runs/signoff-15.rst

@@ -35,7 +35,8 @@ macros, pins and grid, with each collar placed in the channel that its macro's p
 (runs collar-1, place-4, route-1, eco-11). The stuck-at test meets both aims: 98.74%
 test coverage and 158 faults (0.034%) not resolved (run test-5). The figures come from
 one `make signoff SIGNOFF_FLAGS=--record` on a clean checkout of commit 4aeee8a (run
-signoff-15, `runs/signoff-15.rst`), followed by `make views` in the same clone.
+signoff-15, `runs/signoff-15.rst`); the test-mode timing, the loop-credit checks and
+`make views` ran in the same clone after the fixes that the record names.
 
 - Collars: 768 shadow flops on the chains (10,804 flops, 1,350 or 1,351 a chain), nine
   clock gates, 3,234 more cells at synthesis than release 1.4 against the plan's
@@ -116,11 +117,11 @@ names another run.
 
 | Target | Specification | Base, 980 ps | ECO revision, 940 ps | 1.1 GHz grade, 909 ps |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | @B_VERDICT@ | @E_VERDICT@ | @G_VERDICT@ |
-| Setup at SS with 5% OCV | met | +22.3 ps | @E_SETUP@ | @G_SETUP@ |
-| Hold at SS and FF | met | +12.8 ps SS, +11.5 ps FF | @E_HOLD@ | @G_HOLD@ |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
+| Setup at SS with 5% OCV | met | +22.3 ps | +6.5 ps | +4.0 ps |
+| Hold at SS and FF | met | +12.8 ps SS, +11.5 ps FF | +12.8 ps SS, +11.5 ps FF | +12.8 ps SS, +7.6 ps FF |
 | Worst FF hold of the base | at least +7.3 ps | +11.5 ps | | |
-| Shift mode (10 ns) setup, hold at FF | met | +1,210 ps, +11.5 ps | @E_SHIFT@ | @G_SHIFT@ |
+| Shift mode (10 ns) setup, hold at FF | met | +1,210 ps, +11.5 ps | +1,210 ps, +11.5 ps | +1,212 ps, +7.6 ps |
 | Input stream and strobe inputs | 40% of the period | met, 392 ps | met, 376 ps | met, 363.6 ps |
 | Output stream | 50% | met, 490 ps | met, 470 ps | met, 454.5 ps |
 | Pass-through in and out | 45% each | met, 441 ps | met, 423 ps | met, 409.05 ps |
@@ -128,35 +129,35 @@ names another run.
 | Standard cells placed | planned 48,000 logic cells | 56,264 (47,568 logic) | 56,269 | 56,269 |
 | Test collars: cells at synthesis, area | about 1,730 cells (plan), recorded | 3,234 cells, 383.1 um2 (run collar-1) | same | same |
 | Utilization at the floorplan | 52% plus the collars' area (53.32%), within 0.5% | 53.1% | same outline | same outline |
-| Hold buffers, all | at most 2,430 in the base | 2,134 | @E_HB@ | @G_HB@ |
-| Hold buffers on scan links, at SRAM pins | at most 500, at most 495 | 184, 118 | @E_HB2@ | @G_HB2@ |
+| Hold buffers, all | at most 2,430 in the base | 2,134 | 2,139 | 2,139 |
+| Hold buffers on scan links, at SRAM pins | at most 500, at most 495 | 184, 118 | 189, 118 | 189, 118 |
 | Scan links between clock groups | at most 100 plus one per collar gate (109) | 98 | same chains | same chains |
 | Global-route overflow after repair | at most release 1.3's (1 edge) | 1 edge (run route-1) | | |
 | Busiest macro channel, share of its tracks | recorded | kernel channel 76% (release 1.3: 52%, run place-4) | | |
-| SLVT share of cells | at most 35% (base aim 30%) | 3.7% | @E_SLVT@ | @G_SLVT@ |
+| SLVT share of cells | at most 35% (base aim 30%) | 3.7% | 3.8% | 5.4% |
 | ECO cells touched, from the base | at most 4% (2,250) | | 148 (round 1) | 1,094 (round 1: 148, round 2: 929, round 3: 22) |
-| Static IR drop, worst rail | at most 3% | VDD 1.28%, VSS 1.28% | @E_IR@ | @G_IR@ |
-| Power at TT, workload | recorded | 119.5 mW (SRAMs 93.9 mW, estimate) | @E_POWER@ | @G_POWER@ |
-| Standard-cell power at TT, workload | at most 25.0 mW in the base | 25.53 mW, missed (open item) | @E_CELLPOWER@ | @G_CELLPOWER@ |
+| Static IR drop, worst rail | at most 3% | VDD 1.28%, VSS 1.28% | VDD 1.31%, VSS 1.33% | VDD 1.34%, VSS 1.37% |
+| Power at TT, workload | recorded | 119.5 mW (SRAMs 93.9 mW, estimate) | 122.7 mW (SRAMs 96.0 mW) | 125.4 mW (SRAMs 97.7 mW) |
+| Standard-cell power at TT, workload | at most 25.0 mW in the base | 25.53 mW, missed (open item) | 26.6 mW | 27.6 mW |
 | Outline | 2.2 : 1, east-west | die 257.256 x 118.800 um | same | same |
 | Clock skew between registers, port registers | 30 ps, 49 ps | 25.2 ps, 8.0 ps | same tree | same tree |
 | Clock insertion delay | recorded | 277.5 ps mean at SS | same tree | same tree |
 | Pass-through stages | exactly two | two, all 257 bits | same | same |
-| Supply wiring against the base | unchanged | | @E_SUPPLY@ | @G_SUPPLY@ |
-| DRC, LVS, router violations | clean | 0, pass, 0 | @E_DRC@ | @G_DRC@ |
+| Supply wiring against the base | unchanged | | 67,983 shapes the same | 67,983 shapes the same |
+| DRC, LVS, router violations | clean | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 |
 | Equivalence | proved | final netlist and RTL, `scan_en` and `scan_mode` at 0; release 1.4's base and RTL, shadows unpaired | round 1 and the base, registers paired | rounds 2 and 3 and the base, registers paired |
-| Coverage, lines and branches | 90% | 100%, 100% | @E_COV@ | @G_COV@ |
-| Mutants, all and control | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | @E_MUT@ | @G_MUT@ |
-| Stuck-at test coverage, ports controlled and observed | at least 98% | @T_COV@ | the base's patterns | the base's patterns |
-| Stuck-at fault coverage; with the ports unknown | recorded | @T_FCOV@ | | |
-| Faults not resolved | at most 0.1% | @T_NR@ | | |
-| Faults left to the memory test (collar muxes' macro leg and select) | in the denominator, by cause | @T_MEM@ | | |
-| Patterns and test time at 10 ns | recorded | @T_PAT@ | same file | same file |
-| Patterns in simulation of the routed netlist | every compared bit matches | @T_SIM_B@ | @T_SIM_E@ | @T_SIM_G@ |
-| Planted faults, one in a collar | each fails at the named pattern | @T_PLANT@ | | |
-| Collar simulation of the stitched netlist | pass, and fails on a broken collar | @T_COLLAR@ | | |
-| Capture through the collars at 10 ns, SS setup, SS and FF hold | met | @T_CAP_B@ | @T_CAP_E@ | @T_CAP_G@ |
-| `scan_en` at SE and TE pins, `rst_n` through the bypass, SS and FF | met | @T_SE_B@ | @T_SE_E@ | @T_SE_G@ |
+| Coverage, lines and branches | 90% | 100%, 100% | 99.3%, 99.6% (collar lines, bench not in this configuration) | 99.3%, 99.6% (same) |
+| Mutants, all and control | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | 28 of 30, 19 of 20 (same) | 28 of 30, 19 of 20 (same) |
+| Stuck-at test coverage, ports controlled and observed | at least 98% | 98.74% (run test-5) | the base's patterns | the base's patterns |
+| Stuck-at fault coverage; with the ports unknown | recorded | 93.43%; 95.33% | | |
+| Faults not resolved | at most 0.1% | 158 (0.034%): scan-enable tree buffers 80, gate test enables 15, single SE pins 63 | | |
+| Faults left to the memory test (collar muxes' macro leg and select) | in the denominator, by cause | 4,072: mux macro legs 2,048, select legs 1,735, kernel select 273, `scan_mode` buffers 16; SRAM control 486, SRAM observe 792 (run test-5) | | |
+| Patterns and test time at 10 ns | recorded | 1,600, 21.65 ms | same file | same file |
+| Patterns in simulation of the routed netlist | every compared bit matches | 17,953,183 bits, all match | 17,953,183, all match | 17,953,183, all match |
+| Planted faults, one in a collar | each fails at the named pattern | 5 of 5 (patterns 3, 2, 0, 0, collar fold gate 4) | | |
+| Collar simulation of the stitched netlist | pass, and fails on a broken collar | pass in 11 s; the broken collar fails | | |
+| Capture through the collars at 10 ns, SS setup, SS and FF hold | met | setup +8,771.4 ps; hold +33.5 ps SS, +17.9 ps FF (collars: +26.2 ps FF) | +8,795.6 ps; +33.5, +17.9 ps | +8,824.8 ps; +33.5, +18.0 ps |
+| `scan_en` at SE and TE pins, `rst_n` through the bypass, SS and FF | met | setup +5,247.2 ps, hold +2,877.4 ps | +5,247.2 ps, +2,876.8 ps | +5,246.9 ps, +2,876.6 ps |
 
 The own checks ran on the same layouts in the same run: on the base and on the last
 round of each ECO revision, floorplan and scan targets with the crossings, scan shift
@@ -170,7 +171,17 @@ Sign-off's DRC deck ran on 63 of the die's 312 windows, as it draws them.
 
 ## Status
 
-@STATUS15@
+Release 1.5: the three revisions give SIGNOFF PASS in signoff-15, rebuilt from a clean
+checkout. The own checks pass but for two listed misses: the base's standard-cell power
+(25.53 mW against at most 25.0 mW), which fails `make hold-buffers`, and the Liberty
+views' arcs to `scan_out[5]` and `scan_out[6]`, which end on collar flops (`make views`:
+46 of 49, 47 of 50 and 47 of 50 items). The test-mode timing, capture through the
+collars included, could not run in the release run itself (a parasitics folder of older
+runs, and a reset bypass that the layout rebuilt from three cells); after the two fixes
+it passed in the same clone on the same databases, and so did the loop-credit checks,
+which joined `make signoff` after the build-input commit. The stuck-at test meets both
+aims. Continuous integration passed on a clean clone of commit 4aeee8a with an empty
+HOME in 14 minutes 55 seconds.
 
 Release 1.4: the three revisions gave SIGNOFF PASS in signoff-14 on databases equal
 to release 1.3's, and every own check passes, the stuck-at checks included: the
@@ -207,8 +218,8 @@ change after the freeze, with the power record (run power-1) as its reason; func
 ports, outline, macro placement and power grid are as released. The outline is die
 257.256 x 118.800 um (30,562 um2), core 252.936 x 114.480 um (28,956 um2).
 
-Open items and known weaknesses. The standard-cell power and the ECO revisions'
-setup uncertainty are also listed in `signoff/pending`:
+Open items and known weaknesses. The standard-cell power, the views' scan outputs and
+the ECO revisions' setup uncertainty are also listed in `signoff/pending`:
 
 - The base's standard cells draw 25.53 mW at TT on the workload, against the aim of at
   most 25.0 mW (release 1.3: 24.63 mW). Against release 1.3's per-instance power, the
@@ -231,6 +242,16 @@ setup uncertainty are also listed in `signoff/pending`:
   allows no credit there), 15 on clock gates' test enables, and 63 single SE pins whose
   D equals the good shift value in every cycle of the chain test's 0011 word; a second
   chain-test word would settle those (run test-5).
+- The hand-off views' functional Liberty has no arc to `scan_out[5]` and `scan_out[6]`:
+  chains 5 and 6 end on collar shadow flops, whose gate passes no clock with
+  `scan_mode` at 0, so `make views` fails three items per revision (run signoff-15).
+  The fix is a stitch that ends no chain on a collar flop, as none ends on the reset
+  synchronizer's first stage; it changes the layout and waits for its own run.
+- The collar bench with `scan_mode` at 1 is an extra bench of the base's sign-off
+  configuration only. The 940 ps revision's and the grade's configurations run the
+  locked bench alone, so their mutant tables show the two collar mutants as survivors
+  (28 of 30, within the limit of 26) and their line coverage misses four collar lines
+  (99.3%).
 - The kernel channel is the busiest routing channel, 76% of its tracks at mid-length
   (release 1.3: 31%), with the kernel stores' collars and read register in it.
 - The read paths lost 115 to 272 ps at placement against release 1.3's (run place-4);
