@@ -22,8 +22,9 @@ and south edges, and the lane datapaths fill the band between the rows.
 
 ## Release 1.5
 
-Release 1.5 is commit @RELCOMMIT@, which adds the records of run signoff-15 to commit
-4aeee8a. It adds a test collar to each of the 18 SRAM wrappers, an RTL change after the
+Release 1.5 is commit fe1fa82. Its sign-off ran on commit 4aeee8a; the commits after
+that add records and documents, and fixes to the test-mode timing script, the test
+record and the list of stuck-at checks, none of which builds a layout. It adds a test collar to each of the 18 SRAM wrappers, an RTL change after the
 freeze whose reason is run test-4: the stuck-at test of release 1.4 missed its aims
 (96.83% test coverage, 682 faults not resolved) because 12,242 faults could be
 controlled or observed only through the macros. A shadow register as wide as the read
