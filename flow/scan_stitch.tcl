@@ -176,6 +176,30 @@ proc serpentine {insts} {
   lmap item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {lindex $item 2}
 }
 
+# A collar's shadow flops are clocked only with scan_mode at 1, so no chain starts or
+# ends on them. Nor does one start on the synchronizer pair, whose first stage takes
+# rst_n.
+proc untimed_end {item at_start} {
+  global first_stage
+  lassign [lindex $item 2] x y members group
+  expr {[string match *u_collar_gate* $group] || ($at_start && [lindex $members 0] eq $first_stage)}
+}
+
+proc settle_end {ordered end step} {
+  set at_start [expr {$step > 0}]
+  if {![untimed_end [lindex $ordered $end] $at_start]} {
+    return $ordered
+  }
+  for {set index [expr {$end + $step}]} {$index >= 0 && $index < [llength $ordered]} {incr index $step} {
+    if {![untimed_end [lindex $ordered $index] $at_start]} {
+      set item [lindex $ordered $index]
+      set ordered [lreplace $ordered $index $index]
+      return [linsert $ordered [expr {$at_start ? 0 : "end"}] $item]
+    }
+  }
+  error "scan stitch: no unit that the functional mode times to end a chain"
+}
+
 # Serpentine through each strip, band by band from the north. A link from one clock
 # group to another is a crossing.
 set report [open [stage_dir place]/scan_chains.rpt w]
@@ -193,6 +217,12 @@ for {set c 0} {$c < $chain_count} {incr c} {
   }
   set ordered [lsort -integer -index 0 [lsort -real -index 1 $keyed]]
 
+  # Both ends of a chain sit on flops that the functional mode times, so that the
+  # functional views keep an arc at scan_in and scan_out. Where a collar group stands
+  # at an end, the nearest unit that the functional mode times moves there.
+  set ordered [settle_end $ordered 0 1]
+  set ordered [settle_end $ordered [expr {[llength $ordered] - 1}] -1]
+
   set previous [port_net "scan_in\[$c\]"]
   set count 0
   set crossings 0
@@ -200,6 +230,7 @@ for {set c 0} {$c < $chain_count} {incr c} {
   set groups_in_chain {}
   set wiring 0.0
   set here {}
+  set first ""
   foreach item $ordered {
     lassign [lindex $item 2] x y members group
     if {$group ne "free"} {
@@ -227,6 +258,9 @@ for {set c 0} {$c < $chain_count} {incr c} {
       }
       set here $there
       puts $listing "$c [$inst getName]"
+      if {$first eq ""} {
+        set first $inst
+      }
       incr count
       set last $inst
     }
@@ -244,7 +278,7 @@ for {set c 0} {$c < $chain_count} {incr c} {
   }
   $port connect $previous
   lappend lengths $count
-  puts $report "chain $c: $count flops, scan_in\[$c\] to scan_out\[$c\], ends on [$last getName]"
+  puts $report "chain $c: $count flops, scan_in\[$c\] to scan_out\[$c\], starts on [$first getName], ends on [$last getName]"
   puts $report [format "  %d gate groups, %d crossings between clock groups, %.0f um from flop to flop" \
     [llength [lsort -unique $groups_in_chain]] $crossings $wiring]
   incr all_crossings $crossings

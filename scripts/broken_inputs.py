@@ -15,6 +15,15 @@ def chain_member(listing, chain):
     return names[len(names) // 2]
 
 
+def listing_names(listing):
+    return [line.split(None, 1)[1].strip() for line in pathlib.Path(listing).read_text().splitlines() if line.strip()]
+
+
+def first_member(listing, chain):
+    return next(line.split(None, 1)[1].strip() for line in pathlib.Path(listing).read_text().splitlines()
+                if line.strip() and int(line.split()[0]) == chain)
+
+
 def replace_once(text, pattern, replacement, what):
     changed, count = re.subn(pattern, replacement, text, count=1, flags=re.M)
     if count != 1:
@@ -22,8 +31,8 @@ def replace_once(text, pattern, replacement, what):
     return changed
 
 
-# Placed DEF: lane 2's odd bank mirrored, chain 3 cut in the middle, one pass-through
-# output pin a track higher than its input
+# Placed DEF: lane 2's odd bank mirrored, chain 3 cut in the middle, chain 5 starting on a
+# flop with a shadow flop's clock, one pass-through output pin a track higher than its input
 def broken_def(arguments):
     text = pathlib.Path(arguments.input).read_text()
     text = replace_once(text, r"^(\s*- g_lane\\\[2\\\]\.u_lane\.g_slice\\\[0\\\]\.u_odd\.u_macro fakeram7_256x32 \+ \w+ \( -?\d+ -?\d+ \)) N ;",
@@ -33,10 +42,19 @@ def broken_def(arguments):
     if text.count(connection) != 1:
         sys.exit(f"broken_inputs.py: {connection} not found once")
     text = text.replace(connection, "")
+    # Chain 5's first flop takes the clock of a collar's shadow flop
+    first = first_member(arguments.chains, 5)
+    shadow = next(name for name in listing_names(arguments.chains) if ".shadow" in name)
+    first_clock, shadow_clock = f"( {first} CLK )", f"( {shadow} CLK )"
+    if text.count(first_clock) != 1 or text.count(shadow_clock) != 1:
+        sys.exit(f"broken_inputs.py: {first_clock} or {shadow_clock} not found once")
+    text = text.replace(first_clock, "( SWAPPED_CLOCK )").replace(shadow_clock, first_clock)
+    text = text.replace("( SWAPPED_CLOCK )", shadow_clock)
     text = replace_once(text, r"^(\s*- pass_out_data\[7\] \+ NET .*\n(?:.*\n)*?\s*\+ FIXED \( -?\d+ )(-?\d+)",
                         lambda found: found.group(1) + str(int(found.group(2)) + 64), "pin pass_out_data[7]")
     pathlib.Path(arguments.output).write_text(text)
-    print(f"{arguments.output}: lane 2's odd bank MY, chain 3 cut at {cut}, pass_out_data[7] 0.064 um high")
+    print(f"{arguments.output}: lane 2's odd bank MY, chain 3 cut at {cut}, chain 5 starting on a flop clocked as "
+          f"{shadow}, pass_out_data[7] 0.064 um high")
 
 
 # Chain listing whose chains alternate between their first and second halves, so that

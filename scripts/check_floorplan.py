@@ -409,6 +409,21 @@ def check_scan(design, listing_path):
 
     groups = {flop: clock_group(flop) for flop in flops}
     unknown = sorted({group for group in groups.values() if group.startswith("unknown")})
+
+    # Both ends of every chain on a flop that the functional mode times: not a collar's
+    # shadow flop, whose gate passes no clock with scan_mode at 0, and not the reset
+    # synchronizer's first stage
+    untimed = []
+    for chain, (order, _) in enumerate(chains):
+        if not order:
+            untimed.append(f"chain {chain} has no flop")
+            continue
+        for end, flop in (("starts", order[0]), ("ends", order[-1])):
+            if "u_collar_gate" in groups.get(flop, "") or flop.startswith("u_reset_sync.stage1"):
+                untimed.append(f"chain {chain} {end} on {flop} ({groups.get(flop)})")
+    report("scan chain ends", not untimed,
+           f"first and last flops of {len(chains)} chains timed by the functional mode" if not untimed
+           else "; ".join(untimed))
     per_chain = []
     per_chain_padding = []
     padding = {"crossing": 0, "within a group": 0}
