@@ -67,7 +67,7 @@ $(BROKEN_DIR)/scan_chains.txt: scripts/broken_inputs.py $(SCAN_LISTING)
 check-floorplan-broken: $(BROKEN_DIR)/asrc_slice.def $(BROKEN_DIR)/floorplan.def $(BROKEN_DIR)/flow/place.tcl \
   $(BROKEN_DIR)/scan_chains.txt
 	@$(EXPECT_FAILURE) $(BROKEN_DIR)/check_floorplan.log '^FAIL utilization' '^FAIL outline' '^FAIL lane macros' \
-	  '^FAIL pass-through pins' '^FAIL scan chain 3' '^FAIL scan chain ends: chain 5 starts on .*shadow' '^FAIL routing layers' -- \
+	  '^FAIL pass-through pins' '^FAIL scan chain 3' '^FAIL scan chain ends: chain 5 starts on .*u_collar_gate' '^FAIL routing layers' -- \
 	  python3 scripts/check_floorplan.py --def $(BROKEN_DIR)/asrc_slice.def --floorplan-def $(BROKEN_DIR)/floorplan.def \
 	  --chains $(SCAN_LISTING) --flow $(BROKEN_DIR)/flow $(addprefix --lef ,$(CHECKS_LEF))
 	@$(EXPECT_FAILURE) $(BROKEN_DIR)/check_crossings.log '^FAIL scan crossings' -- \
