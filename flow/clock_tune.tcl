@@ -80,9 +80,37 @@ set slower {SL L L R}
 set swaps [open $tune_dir/swaps.txt w]
 set report [open $tune_dir/tune.rpt w]
 puts $report [format "mean arrival of all %d registers %.1f ps at SS, extracted" [llength $registers] $register_mean]
+# A collar's shadow flops capture the write data, address and enables of their macro,
+# so their gate is aimed at the mean of the registers that launch that data rather
+# than at the mean of all registers. Hold at their D pins then rests on the data path
+# alone, as it does for the macro's own inputs.
+proc launch_mean {pins} {
+  set data_pins [lmap pin $pins {regsub {/CLK$} $pin /D}]
+  set launch {}
+  foreach cell [get_fanin -to [get_pins $data_pins] -startpoints_only -only_cells] {
+    set name [get_full_name $cell]
+    if {[string match SDFH* [get_property $cell ref_name]] && "$name/CLK" ni $pins} {
+      lappend launch "$name/CLK"
+    }
+  }
+  if {![llength $launch]} {
+    error "clock_tune.tcl: no register launches the data of [lindex $pins 0]"
+  }
+  list [mean_arrival $launch] [llength $launch]
+}
+
+set branch_aims [dict create]
 foreach gate $gates {
   lassign [gate_branch $gate] pins cells
   if {![llength $pins]} continue
+  set aim $register_mean
+  if {[string match *u_collar_gate* [$gate getName]]} {
+    lassign [launch_mean $pins] aim launchers
+    puts $report [format "%-58s aim %.1f ps, the mean of %d launching registers" [$gate getName] $aim $launchers]
+  }
+  foreach cell $cells {
+    dict set branch_aims [$cell getName] $aim
+  }
   set start [mean_arrival $pins]
   set arrival $start
   set swapped 0
@@ -90,18 +118,18 @@ foreach gate $gates {
   # The gate first, then the buffers from the top of the branch down, one threshold
   # step each, kept where it brings the registers nearer the mean
   foreach cell $cells {
-    if {abs($arrival - $register_mean) <= 3.0} break
-    set order [expr {$arrival > $register_mean ? $faster : $slower}]
+    if {abs($arrival - $aim) <= 3.0} break
+    set order [expr {$arrival > $aim ? $faster : $slower}]
     # A gate never goes to a slower threshold: its enable's setup time grows with it,
     # which took 19 ps from out_ready's path to a packer gate at 909 ps (run route-4)
-    if {$cell eq $gate && $arrival < $register_mean} continue
+    if {$cell eq $gate && $arrival < $aim} continue
     set master [$cell getMaster]
     if {![regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> flavour] || ![dict exists $order $flavour]} continue
     set other [flavoured $master [dict get $order $flavour]]
     if {$other eq "NULL"} continue
     $cell swapMaster $other
     set moved [mean_arrival $pins]
-    if {abs($moved - $register_mean) < abs($arrival - $register_mean)} {
+    if {abs($moved - $aim) < abs($arrival - $aim)} {
       set arrival $moved
       incr swapped
       puts $swaps "[$cell getName] [$other getName]"
@@ -130,15 +158,16 @@ foreach inst [$block getInsts] {
   }
   if {![llength $pins]} continue
   incr leaves
+  set aim [expr {[dict exists $branch_aims [$inst getName]] ? [dict get $branch_aims [$inst getName]] : $register_mean}]
   set arrival [mean_arrival $pins]
-  if {abs($arrival - $register_mean) <= 4.0} continue
-  set order [expr {$arrival > $register_mean ? $faster : $slower}]
+  if {abs($arrival - $aim) <= 4.0} continue
+  set order [expr {$arrival > $aim ? $faster : $slower}]
   if {![regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> flavour] || ![dict exists $order $flavour]} continue
   set other [flavoured $master [dict get $order $flavour]]
   if {$other eq "NULL"} continue
   $inst swapMaster $other
   set moved [mean_arrival $pins]
-  if {abs($moved - $register_mean) < abs($arrival - $register_mean)} {
+  if {abs($moved - $aim) < abs($arrival - $aim)} {
     incr leaf_swaps
     puts $swaps "[$inst getName] [$other getName]"
   } else {

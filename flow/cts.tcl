@@ -9,7 +9,7 @@ set cts_dir [stage_dir cts]
 set block [ord::get_db_block]
 
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* SDFL* DHL* DLL* ICG*}
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* SDFL* DHL* DLL* ICG* CKINVDC*}
 
 # The platform prices clock wires at 51 ohm/um, nearly three times M5, where the
 # trunks run, which makes the tree late and large

@@ -57,6 +57,55 @@ if {$ff_hold < $hold_floor} {
     > $final_dir/hold_missed.rpt
   error "FF hold [format %.1f $ff_hold] ps after the clock tuning swaps, below $hold_floor ps (see $final_dir/hold_missed.rpt)"
 }
+
+# Capture through the collars: the shadow flops' read paths through their muxes, their
+# outgoing scan links and their write data keep the hold repair's 15 ps at FF, since the
+# collar gates are aimed at their launching registers rather than at the macros' clocks
+set collar_floor 15.0
+set shadow_clocks {}
+set shadow_data {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+  while {$driver ne "NULL" && ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+  }
+  if {$driver ne "NULL" && [string match *u_collar_gate* [[$driver getInst] getName]]} {
+    lappend shadow_clocks [get_pins "[$inst getName]/CLK"]
+    lappend shadow_data [get_pins "[$inst getName]/D"]
+  }
+}
+if {![llength $shadow_clocks]} {
+  error "no shadow flop behind a collar gate"
+}
+set collar_worst [dict create read {} scan_link {} write {}]
+foreach path [find_timing_paths -path_delay min -corner ff -from $shadow_clocks -group_path_count 100000 \
+                -endpoint_path_count 1] {
+  set kind [expr {[get_property [get_property $path endpoint] lib_pin_name] eq "SI" ? "scan_link" : "read"}]
+  set slack [get_property $path slack]
+  if {[dict get $collar_worst $kind] eq "" || $slack < [lindex [dict get $collar_worst $kind] 0]} {
+    dict set collar_worst $kind [list $slack [get_full_name [get_property $path endpoint]]]
+  }
+}
+set path [lindex [find_timing_paths -path_delay min -corner ff -to $shadow_data] 0]
+dict set collar_worst write [list [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+set collar_report [open $final_dir/collar_hold.rpt w]
+puts $collar_report "FF hold through the collars, [llength $shadow_clocks] shadow flops, floor $collar_floor ps"
+set collar_missed {}
+dict for {kind worst} $collar_worst {
+  if {$worst eq ""} {
+    error "no FF hold path of kind $kind through the collars"
+  }
+  lassign $worst slack end
+  puts $collar_report [format "%-10s %7.1f ps  %s" $kind $slack $end]
+  if {$slack < $collar_floor} {
+    lappend collar_missed $kind
+  }
+}
+close $collar_report
+if {[llength $collar_missed]} {
+  error "FF hold through the collars below $collar_floor ps: $collar_missed (see $final_dir/collar_hold.rpt)"
+}
 check_grade_floors $final_dir/grade_floors.rpt
 file delete $final_dir/clock.rpt
 foreach corner $timing_corners {

@@ -8,7 +8,9 @@ set place_dir [stage_dir place]
 
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* SDFL* DHL* DLL* ICG*}
+# The clock inverters stay out of repair: as data buffers, 78 of drive 16 and 20 drew
+# 0.19 mW more than release 1.3's 16 (release 1.5)
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* SDFL* DHL* DLL* ICG* CKINVDC*}
 
 # Pass-through stages next to their pins: the first along the west edge, the second
 # along the east edge, so that the bus crosses the die between the two stages

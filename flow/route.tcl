@@ -11,7 +11,7 @@ set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_constraints
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* SDFL* DHL* DLL* ICG*}
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* SDFL* DHL* DLL* ICG* CKINVDC*}
 
 # Signals on M2 to M7, clock trunks on M4 and up; M8 and M9 carry power only
 set_routing_layers -signal M2-M7 -clock M4-M7

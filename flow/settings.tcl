@@ -66,12 +66,14 @@ proc read_constraints {} {
   }
 }
 
-# Hold repair with room at the input ports. Their min delays count from the register
-# nearest the mean clock arrival, which the constraints pick again at each stage, and
-# from the global routes to the extracted layout the hold of pass_in paths fell by up
-# to 12 ps while the hold margin held elsewhere. The repair therefore sees every data
-# input 15 ps earlier than the constraints give, and the constraints are read again
-# after it, so that reports and later stages time the ports as written.
+# Hold repair with room at the pass-through inputs. Their min delays count from the
+# register nearest the mean clock arrival, which the constraints pick again at each
+# stage, and from the global routes to the extracted layout the hold of pass_in paths
+# fell by up to 12 ps while the hold margin held elsewhere. The repair therefore sees
+# pass_in 15 ps earlier than the constraints give, and the constraints are read again
+# after it, so that reports and later stages time the ports as written. The other
+# inputs get no room: with it, the stream inputs into the framer ended 44 to 54 ps
+# above hold at FF on the extracted layout, on 541 hold buffers (release 1.5).
 set port_hold_room 15.0
 
 # The kit's hold cells (HB1xp67 to HB4xp67, every flavour) fall under the stages'
@@ -86,7 +88,7 @@ proc repair_hold {margin} {
   if {![llength $hold_cells]} {
     error "repair_hold: no hold cells match $hold_cell_patterns"
   }
-  set_input_delay {*}$outside -min [expr {-$port_hold_room}] [all_inputs -no_clocks]
+  set_input_delay {*}$outside -min [expr {-$port_hold_room}] [get_ports pass_in_*]
 
   # The hold cells drive weakly, and on a long scan link one came to 293 ps of slew
   # in the flow and 355 ps in sign-off, over the 320 ps limit. Slew is therefore
