@@ -9,6 +9,7 @@ set database $::env(HOLD_DATABASE)
 set parasitics $::env(HOLD_SPEF)
 set report_file $::env(HOLD_REPORT)
 set table_file $::env(HOLD_TABLE)
+set ends_file [expr {[info exists ::env(HOLD_ENDS)] ? $::env(HOLD_ENDS) : ""}]
 
 read_db $database
 source $platform/setRC.tcl
@@ -112,6 +113,37 @@ set shared_buffers 0
 set mixed {}
 set unconstrained {}
 set scan_pairs [dict create same 0 different 0]
+set traced {}
+
+# Clock gate of the cell that owns a pin, and the FF clock arrival at its clock pin
+proc owner_clock {pin_name} {
+  global sink_gates
+  set cell [string map {\\ {}} [get_full_name [get_cells -of_objects [get_pins $pin_name]]]]
+  set gate [expr {[dict exists $sink_gates $cell] ? [dict get $sink_gates $cell] : "none"}]
+  set clock_pin [get_pins -quiet "[get_full_name [get_cells -of_objects [get_pins $pin_name]]]/CLK"]
+  if {![llength $clock_pin]} {
+    set clock_pin [get_pins -quiet "[get_full_name [get_cells -of_objects [get_pins $pin_name]]]/clk"]
+  }
+  set arrival [expr {[llength $clock_pin] ? [get_property $clock_pin arrival_min_rise] : "none"}]
+  list $cell $gate $arrival
+}
+
+# Worst FF hold path into a chain's end: launch and capture cells, their gates and
+# clock arrivals, and the slack with the padding in place
+proc trace_end {head members kind unit end} {
+  if {[string first / $end] < 0} {
+    return [list $head $members $kind $unit $end port none none none none none none none]
+  }
+  set path [lindex [find_timing_paths -path_delay min -to [get_pins $end]] 0]
+  set start [get_full_name [get_property $path startpoint]]
+  if {[string first / $start] < 0} {
+    set launch [list $start port none]
+  } else {
+    set launch [owner_clock $start]
+  }
+  set capture [owner_clock $end]
+  list $head $members $kind $unit $end {*}$launch {*}$capture [get_property $path slack]
+}
 foreach head $heads {
   set members 0
   set queue [list $head]
@@ -175,6 +207,9 @@ foreach head $heads {
     set unit none
   }
   dict incr kinds $kind $members
+  if {$ends_file ne "" && $kind ni {unconstrained port_output}} {
+    lappend traced [trace_end [$head getName] $members $kind $unit $end]
+  }
   dict incr units "$kind|$unit" $members
   if {$kind eq "unconstrained"} {
     lappend unconstrained [list [$head getName] $members $ends]
@@ -191,6 +226,15 @@ foreach head $heads {
                     && [dict get $sink_gates $launch] eq [dict get $sink_gates $capture]}]
     dict incr scan_pairs [expr {$same ? "same" : "different"}] $members
   }
+}
+
+if {$ends_file ne ""} {
+  set ends_out [open $ends_file w]
+  puts $ends_out "head,buffers,kind,unit,end,launch,launch_gate,launch_clock_ps,capture,capture_gate,capture_clock_ps,slack_ps"
+  foreach row $traced {
+    puts $ends_out [join $row ,]
+  }
+  close $ends_out
 }
 
 # Table
