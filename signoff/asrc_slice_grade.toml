@@ -99,3 +99,11 @@ top = "asrc_slice_tb"
 files = ["tb/asrc_slice_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=long"]
+
+# Runs with scan_mode at 1, where the SRAM wrappers read their collars. The locked bench
+# holds scan_mode at 0, so the collars' mutants need this one.
+[[extra_bench]]
+top = "asrc_slice_collar_tb"
+files = ["tb/asrc_slice_collar_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=collar"]
