@@ -13,6 +13,9 @@ NUMBER = r"(-?\d+(?:\.\d+)?)"
 # Capture may be timed stricter than the patterns and the specification, never looser
 SETUP_UNCERTAINTY_SHARE = 0.03
 HOLD_UNCERTAINTY_PS = 8.0
+# Hold through the collars keeps the hold repair's margin at FF
+COLLAR_HOLD_FLOOR_PS = 15.0
+COLLAR_GROUPS = ("collar_read", "collar_write")
 TOLERANCE_PS = 0.05
 
 HEADER = [
@@ -168,8 +171,10 @@ def check_report(path):
                 continue
             if not found["lines"]:
                 failures.append(f"FAIL {label} {name} {check}: worst path without its lines")
-            if found["slack"] < 0:
-                failures.append(f"FAIL {label} {name} {check} {found['slack']:.1f} ps at {found['end']}")
+            floor = COLLAR_HOLD_FLOOR_PS if (name in COLLAR_GROUPS and check == "hold" and corner == "ff") else 0.0
+            if found["slack"] < floor:
+                failures.append(f"FAIL {label} {name} {check} {found['slack']:.1f} ps at {found['end']}"
+                                + (f", below {floor:.0f} ps" if floor else ""))
             slacks.append(found["slack"])
         rows.append((revision, corner, name, ends, *slacks))
     return rows, failures, run_time
