@@ -12,7 +12,7 @@ POWER_RTL = $(shell git show $(POWER_RELEASE):design.json | python3 -c "import j
 POWER_BENCH := $(wildcard tb/models/*.sv) tb/asrc_slice_tb.sv
 POWER_BROKEN := $(POWER_DIR)/broken
 
-.PHONY: power-breakdown load-count power-broken
+.PHONY: power-breakdown load-count power-broken power-classes power-classes-broken
 
 power-breakdown:
 	mkdir -p $(POWER_DIR)
@@ -74,3 +74,43 @@ power-broken: $(POWER_DIR)/Vtb $(POWER_BROKEN)/rtl/.stamp $(POWER_BROKEN)/Vtb
 	  $(POWER_DIR)/Vtb +test=workload +period_ns=0.98 +load_count_from_ns=3000 +load_count_to_ns=3000
 	@$(EXPECT_FAILURE) $(POWER_BROKEN)/enable.log '^LOAD_COUNT_ERROR sequencer.operands changed' -- \
 	  $(POWER_BROKEN)/Vtb +test=workload +period_ns=0.98 +load_count_from_ns=1527 +load_count_to_ns=10559
+
+# Power by instance class of two layouts, each held to its sign-off's standard-cell total.
+# A folder holds signoff/asrc_slice from a sign-off run and flow/final from the flow that
+# made its layout: the current base, and the reference named on the command line (the
+# start record of release 1.6 read release 1.4's base from its release run).
+POWER_CLASS_BASE ?= build
+power_class_inputs = --instances $(1)/signoff/asrc_slice/power/instances.tsv --def $(1)/flow/final/asrc_slice.def \
+  --signoff-report $(1)/signoff/asrc_slice/report.json $(addprefix --lef ,$(CHECKS_LEF))
+
+power-classes:
+	@test -n "$(POWER_CLASS_REFERENCE)" || (echo "power-classes: set POWER_CLASS_REFERENCE to a folder with signoff/ and flow/"; exit 1)
+	mkdir -p $(POWER_DIR)
+	set -o pipefail; python3 scripts/power_breakdown.py $(call power_class_inputs,$(POWER_CLASS_REFERENCE)) \
+	  --classes $(POWER_DIR)/classes-reference.csv | tee $(POWER_DIR)/classes-reference.txt
+	set -o pipefail; python3 scripts/power_breakdown.py $(call power_class_inputs,$(POWER_CLASS_BASE)) \
+	  --classes $(POWER_DIR)/classes-base.csv | tee $(POWER_DIR)/classes-base.txt
+
+# Broken inputs: the base's power table cut off in a line and after a whole line, and a
+# sign-off report whose total is 0.05 mW above the table's
+power-classes-broken:
+	mkdir -p $(POWER_BROKEN)/classes/signoff/asrc_slice/power $(POWER_BROKEN)/classes/flow
+	ln -sfn $(abspath $(POWER_CLASS_BASE))/flow/final $(POWER_BROKEN)/classes/flow/final
+	head -c 10000000 $(POWER_CLASS_BASE)/signoff/asrc_slice/power/instances.tsv \
+	  > $(POWER_BROKEN)/classes/signoff/asrc_slice/power/instances.tsv
+	cp $(POWER_CLASS_BASE)/signoff/asrc_slice/report.json $(POWER_BROKEN)/classes/signoff/asrc_slice/report.json
+	@$(EXPECT_FAILURE) $(POWER_BROKEN)/classes_cut.log '^FAIL power breakdown: .*fields, expected 6' -- \
+	  python3 scripts/power_breakdown.py $(call power_class_inputs,$(POWER_BROKEN)/classes) \
+	  --classes $(POWER_BROKEN)/classes_cut.csv
+	head -n 200000 $(POWER_CLASS_BASE)/signoff/asrc_slice/power/instances.tsv \
+	  > $(POWER_BROKEN)/classes/signoff/asrc_slice/power/instances.tsv
+	@$(EXPECT_FAILURE) $(POWER_BROKEN)/classes_short.log '^FAIL power breakdown: .*not in the power table' -- \
+	  python3 scripts/power_breakdown.py $(call power_class_inputs,$(POWER_BROKEN)/classes) \
+	  --classes $(POWER_BROKEN)/classes_short.csv
+	cp $(POWER_CLASS_BASE)/signoff/asrc_slice/power/instances.tsv $(POWER_BROKEN)/classes/signoff/asrc_slice/power/instances.tsv
+	python3 -c "import json, sys; report = json.load(open(sys.argv[1])); report['figures']['power_mw'] += 0.05; \
+	  json.dump(report, open(sys.argv[2], 'w'))" $(POWER_CLASS_BASE)/signoff/asrc_slice/report.json \
+	  $(POWER_BROKEN)/classes/signoff/asrc_slice/report.json
+	@$(EXPECT_FAILURE) $(POWER_BROKEN)/classes_total.log '^FAIL power breakdown: the classes sum to' -- \
+	  python3 scripts/power_breakdown.py $(call power_class_inputs,$(POWER_BROKEN)/classes) \
+	  --classes $(POWER_BROKEN)/classes_total.csv

@@ -3,7 +3,9 @@
 
 import argparse
 import collections
+import csv
 import gzip
+import json
 import math
 import re
 import sys
@@ -96,6 +98,7 @@ def clean(name):
 def read_def(path):
     components = {}
     nets = {}
+    declared = {}
     section = None
     net = None
     collecting = False
@@ -105,9 +108,11 @@ def read_def(path):
             stripped = line.strip()
             if stripped.startswith("COMPONENTS "):
                 section = "components"
+                declared[section] = int(stripped.split()[1])
                 continue
             if stripped.startswith("NETS "):
                 section = "nets"
+                declared[section] = int(stripped.split()[1])
                 continue
             if stripped.startswith("END "):
                 section = None
@@ -135,6 +140,9 @@ def read_def(path):
                     nets[net].append((clean(instance), pin))
     if not components or not nets:
         raise InputError(f"{path}: no COMPONENTS or NETS section")
+    for section, found in (("components", components), ("nets", nets)):
+        if declared.get(section) != len(found):
+            raise InputError(f"{path}: {len(found)} {section} read, {declared.get(section)} declared")
     return components, nets
 
 
@@ -396,6 +404,183 @@ def report(instances, parts, units, output):
               f"{milliwatts(figures['flop_power'])} {milliwatts(figures['sram'])}", file=output)
 
 
+# Instance classes for the power split between two layouts
+
+SHADOW = re.compile(r"\.shadow\[")
+PORT_BUFFER = re.compile(r"^(input|output)\d+$")
+TIE = re.compile(r"^TIE(HI|LO)")
+FOLD = re.compile(r"^(XOR|XNOR)")
+
+
+def synthesized(name):
+    return name.startswith("_") or "." in name or name.endswith("$_DFF_P_")
+
+
+def is_flop(netlist, instance):
+    return FLOP.match(base_cell(netlist.cells[instance])) is not None
+
+
+# Kind of end that a hold buffer pads, read through any chain of hold buffers behind it
+def hold_end(netlist, name):
+    kinds = set()
+    stack = [name]
+    seen = set()
+    while stack:
+        instance = stack.pop()
+        if instance in seen:
+            continue
+        seen.add(instance)
+        for net in netlist.outputs[instance]:
+            if netlist.ports.get(net):
+                kinds.add("output port")
+            for sink, pin in netlist.sinks[net]:
+                cell = base_cell(netlist.cells[sink])
+                if re.fullmatch(r"hold\d+", sink):
+                    stack.append(sink)
+                elif cell.startswith("fakeram"):
+                    kinds.add("SRAM pin")
+                elif FLOP.match(cell) and pin in ("SI", "SE"):
+                    kinds.add("scan link")
+                elif FLOP.match(cell) and SHADOW.search(sink):
+                    kinds.add("shadow flop D")
+                elif FLOP.match(cell) and sink.startswith("u_pass_through."):
+                    kinds.add("pass-through register D")
+                elif FLOP.match(cell):
+                    kinds.add("register D")
+                elif cell.startswith("ICG"):
+                    kinds.add("clock gate enable")
+                else:
+                    kinds.add("logic")
+    if not kinds:
+        raise InputError(f"hold buffer {name} drives nothing")
+    return " and ".join(sorted(kinds))
+
+
+# Collar cells that synthesis leaves unnamed, found by their connections: the fold gates
+# drive only shadow D pins, the output inverters read a shadow's QN, and the read muxes
+# (merged by synthesis into AO32 and OA332 cells with the history and tap selects) read
+# either of them
+def collar_logic(netlist):
+    shadows = {name for name in netlist.cells if SHADOW.search(name) and is_flop(netlist, name)}
+    found = {}
+    for name in netlist.cells:
+        cell = base_cell(netlist.cells[name])
+        outputs = netlist.outputs[name]
+        if FOLD.match(cell) and outputs and all(
+                netlist.sinks[net] and all(sink in shadows and pin == "D" for sink, pin in netlist.sinks[net])
+                for net in outputs):
+            found[name] = "fold gates"
+    shadow_nets = {net for name in shadows for net in netlist.outputs[name]}
+    inverted = set()
+    for net in shadow_nets:
+        for sink, pin in netlist.sinks[net]:
+            cell = base_cell(netlist.cells[sink])
+            if synthesized(sink) and re.match(r"^INV", cell):
+                found[sink] = "shadow output inverters"
+                inverted.update(netlist.outputs[sink])
+    for net in shadow_nets | inverted:
+        for sink, pin in netlist.sinks[net]:
+            cell = base_cell(netlist.cells[sink])
+            if sink in found or FLOP.match(cell) or BUFFER.match(cell) or not synthesized(sink):
+                continue
+            found[sink] = "read muxes, merged"
+    return found
+
+
+def instance_class(name, cell, part, unit, collar, hold_ends, dynamic):
+    base = base_cell(cell)
+    if part == "SRAMs":
+        return "SRAMs", "macros"
+    if part == "Fill and tap cells":
+        return "Fill, tap and decap cells", ""
+    if part == "Flops":
+        if SHADOW.search(name):
+            return "Collar shadow flops", ""
+        return "Registers", "functional scan flops"
+    if part == "Clock gates":
+        if ".u_collar_gate." in name:
+            return "Clock gates", "collar"
+        return "Clock gates", "functional"
+    if part == "Clock tree buffers":
+        return "Clock tree buffers and inverters", ""
+    if part == "Hold buffers":
+        mode = "toggling" if dynamic else "no activity"
+        return "Hold buffers", f"{mode}, {hold_ends[name]}"
+    if name in collar:
+        return "Collar logic by connection", collar[name]
+    if TIE.match(base):
+        return "Tie cells", ""
+    if base.startswith("CKINVDC"):
+        origin = "synthesis" if synthesized(name) else "layout"
+        return "Data-net buffers and inverters", f"{base} ({origin})"
+    if BUFFER.match(base):
+        inverter = base.startswith("INV")
+        if PORT_BUFFER.match(name):
+            return "Data-net buffers and inverters", "port buffers"
+        if synthesized(name):
+            return "Data-net buffers and inverters", "synthesis inverters" if inverter else "synthesis buffers"
+        return "Data-net buffers and inverters", "layout repair inverters" if inverter else "layout repair buffers"
+    return "Other logic", unit
+
+
+CLASS_ORDER = ["Registers", "Collar shadow flops", "Clock gates", "Clock tree buffers and inverters", "Hold buffers",
+               "Data-net buffers and inverters", "Collar logic by connection", "Tie cells", "Other logic",
+               "Fill, tap and decap cells", "SRAMs"]
+
+
+def classes(instances, netlist, parts, units):
+    collar = collar_logic(netlist)
+    hold_ends = {name: hold_end(netlist, name) for name, part in parts.items() if part == "Hold buffers"}
+    table = collections.defaultdict(lambda: [0, 0.0, 0.0, 0.0, 0.0])
+    for name, part in parts.items():
+        row = instances[name]
+        dynamic = row["internal"] != 0 or row["switching"] != 0
+        key = instance_class(name, row["cell"], part, units.get(name), collar, hold_ends, dynamic)
+        figures = table[key]
+        figures[0] += 1
+        for index, column in enumerate(("internal", "switching", "leakage", "total"), start=1):
+            figures[index] += row[column]
+    unknown = {key[0] for key in table} - set(CLASS_ORDER)
+    if unknown:
+        raise InputError(f"classes outside the list: {sorted(unknown)}")
+    return {key: table[key] for key in sorted(table, key=lambda key: (CLASS_ORDER.index(key[0]), key[1]))}
+
+
+# Standard-cell power of the sign-off run: all power less the macros'
+def signoff_standard_cells(path):
+    try:
+        with open(path) as report_file:
+            figures = json.load(report_file)["figures"]
+        return (figures["power_mw"] - figures["macro_power_mw"]) / 1e3
+    except (ValueError, KeyError, TypeError) as error:
+        raise InputError(f"{path}: no power_mw and macro_power_mw figures ({error})")
+
+
+def write_classes(table, signoff_watts, tolerance_watts, path, output):
+    physical = [key for key in table if key[0] == "Fill, tap and decap cells"]
+    if any(table[key][4] != 0 for key in physical):
+        raise InputError("fill, tap or decap cells draw power")
+    standard = [key for key in table if key[0] not in ("SRAMs", "Fill, tap and decap cells")]
+    total = [sum(table[key][index] for key in standard) for index in range(5)]
+    print(f"{'class':34s} {'detail':40s} {'cells':>7s} {'mW':>8s}", file=output)
+    for key, figures in table.items():
+        print(f"{key[0]:34s} {key[1]:40s} {figures[0]:7d} {milliwatts(figures[4])}", file=output)
+    print(f"{'Standard cells in all':75s} {total[0]:7d} {milliwatts(total[4])}", file=output)
+    print(f"{'Standard cells in sign-off':75s} {'':7s} {milliwatts(signoff_watts)}", file=output)
+    if abs(total[4] - signoff_watts) > tolerance_watts:
+        raise InputError(f"the classes sum to {total[4] * 1e3:.3f} mW, sign-off gives {signoff_watts * 1e3:.3f} mW")
+    columns = ["class", "detail", "cells", "internal_mw", "switching_mw", "leakage_mw", "total_mw"]
+    with open(path, "w", newline="") as listing:
+        writer = csv.writer(listing)
+        writer.writerow(columns)
+        rows = [(key[0], key[1], table[key]) for key in table]
+        rows.append(("Standard cells in all", "sum of the classes above but fill and SRAMs", total))
+        rows.append(("Standard cells in sign-off", "power_mw less macro_power_mw", [None, None, None, None, signoff_watts]))
+        for name, detail, figures in rows:
+            writer.writerow([name, detail, "" if figures[0] is None else figures[0]] +
+                            ["" if value is None else f"{value * 1e3:.4f}" for value in figures[1:]])
+
+
 def load(arguments):
     instances = read_instances(arguments.instances)
     directions = read_lef_directions(arguments.lef)
@@ -417,9 +602,20 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     add_arguments(parser)
     parser.add_argument("--parts", help="write each instance's part and unit to this file")
+    parser.add_argument("--classes", help="write the power by instance class to this CSV file")
+    parser.add_argument("--signoff-report", help="report.json of the same sign-off run, whose standard-cell "
+                        "total the classes must match (with --classes)")
+    parser.add_argument("--tolerance-mw", type=float, default=0.01)
     arguments = parser.parse_args()
+    if arguments.classes and not arguments.signoff_report:
+        parser.error("--classes needs --signoff-report")
     try:
         instances, netlist, clock, parts, units = load(arguments)
+        if arguments.classes:
+            signoff_watts = signoff_standard_cells(arguments.signoff_report)
+            table = classes(instances, netlist, parts, units)
+            write_classes(table, signoff_watts, arguments.tolerance_mw / 1e3, arguments.classes, sys.stdout)
+            return 0
     except (InputError, OSError) as error:
         print(f"FAIL power breakdown: {error}")
         return 1
