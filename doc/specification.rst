@@ -672,6 +672,25 @@ Worst FF hold in sign-off, both modes                    +7.3 ps     at least +7
 Standard-cell power at TT, workload                      25.0 mW     at most 25.0 mW
 ======================================================== =========== =================
 
+From release 1.6 the base holds tighter figures, which follow from its power. Without
+its hold and repair cells, release 1.5's base drew 21.54 mW at TT on the workload, so
+the hold buffers and the repair's buffers and inverters share 3.46 mW under the aim of
+25.0 mW. A hold buffer that toggles draws about 0.11 uW and a repair cell about
+0.72 uW (run start-16). Power would allow far more hold buffers than the count below,
+so the count binds. The repair cells get what is left, an estimate that moves by
+about 0.1 mW with each layout, so sign-off's power is the bar.
+
+======================================================== ===========================
+Figure of the base from release 1.6                      Budget
+======================================================== ===========================
+Hold buffers, all                                        at most 1,700 (0.19 mW)
+Hold buffers at other functional ends                    at most 500, or each above
+                                                         it traced to a cause
+Hold buffers on scan links, at SRAM input pins           at most 500, at most 495
+Repair buffers and inverters on data nets                about 4,570 (3.27 mW)
+Clock inverters (CKINVDC) on data nets                   none added by the repair
+======================================================== ===========================
+
 Two causes took most of release 1.2's buffers. Its scan chains were stitched by
 location, so most links joined flops behind different gates. Such a link shares only
 the tree above the two gates, and the 5% derates on the rest come off its hold on top
@@ -688,6 +707,14 @@ Macro                        Offset  From the paths at 909 ps in release 1.2 (ru
 fakeram7_256x32 (history)    35 ps   write data had 71.7 ps of setup, and 30 ps must stay
 fakeram_256x128 (kernel)     60 ps   address and enables had 128 to 137 ps of setup
 ============================ ======= ======================================================
+
+A collar's shadow flops capture the same write data, address and enables as their
+macro, but they launch only their own clock-to-output into the read registers, where
+the macro launches its read data some 218 ps after its clock. The collar gates
+therefore take no early offset. Each is aimed at the mean arrival of the registers that
+launch its shadows' data, within the 30 ps register skew, and the final stage stops
+when the FF hold through the collars (read through the mux, the outgoing scan links
+and the write data into the shadows) falls below the repair's 15 ps.
 
 The offsets are at SS, where a tree level is about 20 ps. At FF the same cells give
 about 0.6 of it. The tree stage feeds each SRAM's buffer from the tree net that brings
@@ -708,7 +735,12 @@ Scan
 
 The slice is full scan with SDFH flops in eight chains (``scan_in[7:0]``,
 ``scan_out[7:0]``), stitched after the first global placement, balanced to within
-one flop, and with no chain ending on a synchronizer's first stage. The 10,804 flops
+one flop, and with no chain ending on a synchronizer's first stage. No chain starts
+or ends on a collar's shadow flop, whose gate passes no clock with ``scan_mode`` at 0,
+nor starts on the synchronizer's first stage, so that every ``scan_in`` loads and every
+``scan_out`` is driven by a flop that the functional mode times, and the functional
+Liberty view has arcs at every scan port. Where the serpentine would put a collar group
+at a chain's end, the nearest unit that the functional mode times moves there. The 10,804 flops
 of release 1.5, the collars' 768 shadow flops included, make chains of 1,350 or 1,351
 flops (10,036 flops and 1,254 or 1,255 per chain before the collars). The chains are
 stitched gate group by gate group. All flops behind one clock gate follow each other
