@@ -265,9 +265,15 @@ def broken_hold_table(arguments):
         sys.exit(f"broken_inputs.py: no scan_link or sram_pin row in {arguments.input}")
     kind, unit, buffers = lines[scan_rows[0]].split(",")
     lines[scan_rows[0]] = f"{kind},{unit},{int(buffers) + 600}"
+    functional_rows = [index for index, line in enumerate(lines) if line.startswith("functional,")]
+    if not functional_rows:
+        sys.exit(f"broken_inputs.py: no functional row in {arguments.input}")
+    kind, functional_unit, buffers = lines[functional_rows[0]].split(",")
+    lines[functional_rows[0]] = f"{kind},{functional_unit},{int(buffers) + 500}"
     kept = [line for line in lines if not line.startswith("sram_pin,")]
     pathlib.Path(arguments.output).write_text("\n".join(kept) + "\n")
-    print(f"{arguments.output}: 600 more scan-link buffers in {unit}, no sram_pin row")
+    print(f"{arguments.output}: 600 more scan-link buffers in {unit}, 500 more at functional ends in "
+          f"{functional_unit}, no sram_pin row")
 
 
 # Netlist of the collared design: the pass-through's bit 6 loads the output of lane 0's

@@ -73,6 +73,7 @@ def main():
     parser.add_argument("--total-max", type=int, required=True)
     parser.add_argument("--scan-max", type=int, required=True)
     parser.add_argument("--sram-max", type=int, required=True)
+    parser.add_argument("--functional-max", type=int, required=True, help="other functional ends")
     parser.add_argument("--signoff-report", help="report.json of the base's sign-off run")
     parser.add_argument("--hold-min", type=float, help="worst FF hold in sign-off, ps")
     parser.add_argument("--cell-power-max", type=float, help="standard-cell power at TT, mW")
@@ -106,7 +107,8 @@ def main():
     if base is not None:
         total = sum(base.values())
         report("base total", total <= arguments.total_max, f"{total} hold buffers, at most {arguments.total_max}")
-        for kind, limit in (("scan_link", arguments.scan_max), ("sram_pin", arguments.sram_max)):
+        for kind, limit in (("scan_link", arguments.scan_max), ("sram_pin", arguments.sram_max),
+                            ("functional", arguments.functional_max)):
             if kind in base:
                 report(f"base {kind}", base[kind] <= limit, f"{base[kind]} hold buffers, at most {limit}")
 
