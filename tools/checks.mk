@@ -143,7 +143,7 @@ HOLD_DIR := $(CHECKS_DIR)/hold_buffers
 HOLD_BASE ?= $(FLOW_DIR)/final
 HOLD_ECO ?= $(ECO_FINAL_DIR)
 HOLD_GRADE ?= $(GRADE_FINAL_DIR)
-HOLD_TARGETS := --total-max 2430 --scan-max 500 --sram-max 495 --hold-min 7.3 --cell-power-max 25.0
+HOLD_TARGETS := --total-max 1700 --scan-max 500 --sram-max 495 --functional-max 500 --hold-min 7.3 --cell-power-max 25.0
 HOLD_SIGNOFF_REPORT ?= $(SIGNOFF_OUT)/asrc_slice/report.json
 HOLD_CHECK := python3 scripts/check_hold_buffers.py $(HOLD_TARGETS)
 
@@ -179,7 +179,7 @@ $(BROKEN_DIR)/signoff_report.json: scripts/broken_inputs.py $(HOLD_SIGNOFF_REPOR
 	python3 scripts/broken_inputs.py signoff-report --input $(HOLD_SIGNOFF_REPORT) --output $@
 
 hold-buffers-broken: $(BROKEN_DIR)/hold_buffers.csv $(BROKEN_DIR)/signoff_report.json scripts/check_hold_buffers.py
-	@$(EXPECT_FAILURE) $(BROKEN_DIR)/check_hold_buffers.log '^FAIL base scan_link' \
+	@$(EXPECT_FAILURE) $(BROKEN_DIR)/check_hold_buffers.log '^FAIL base scan_link' '^FAIL base functional' \
 	  '^FAIL base table: no row of kind sram_pin' '^FAIL base FF hold' '^FAIL base standard-cell power' \
 	  '^HOLD BUFFERS FAIL' -- \
 	  $(HOLD_CHECK) --base $(BROKEN_DIR)/hold_buffers.csv --signoff-report $(BROKEN_DIR)/signoff_report.json
