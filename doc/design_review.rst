@@ -525,3 +525,71 @@ the read paths at 909 ps). It gave rows C1 to C5.
      - Run place-4 (read paths, placement power) and the base's sign-off power in
        run signoff-15, which misses the aim (25.53 mW in the base's trial
        sign-off), an open item
+
+The plan of release 1.6, which closes the collared base again (stitch, collar clock
+targets, hold buffers and power at their causes, the collar bench in every
+configuration), was read against release 1.5's records and its own arithmetic. It gave
+rows B1 to B4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 33 32 22
+
+   * - Row
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - B1
+     - high
+     - Giving the collar gates their macros' early clock (35 ps history, 60 ps
+       kernel) would cost every capture path from a shadow through its mux the
+       whole offset, since a shadow launches only its own clock-to-output where
+       the macro launches its read data 218 ps after its clock: about 21 and
+       36 ps at FF against release 1.5's +26.2 ps. The hold buffers would move
+       from the shadows' D side to their Q side, and each collar group's outgoing
+       scan link would lose the same.
+     - The collar gates are aimed at the mean arrival of the registers that
+       launch their shadows' data, within the 30 ps skew, and take no early
+       offset. The final stage stops when the FF hold through the collars (read
+       through the mux, outgoing scan links, write data) falls below 15 ps, and
+       the test-mode timing check holds both collar groups to 15 ps at FF.
+     - The start record (run start-16: three hold buffers at shadow D pins in
+       release 1.5); ``collar_hold.rpt`` of the final stage (run route-2); the
+       test-mode timing's collar groups on each revision (run signoff-16)
+   * - B2
+     - medium
+     - A rule on a chain's last flop alone can be met by reversing chain 5, which
+       then starts on the lane collar group: ``scan_in[5]`` loads only a flop that
+       the functional mode does not clock, the functional Liberty has no setup or
+       hold arc on it, and the views check fails again.
+     - No chain starts or ends on a collar's shadow flop, and none starts on the
+       reset synchronizer's first stage. The scan check reads both ends of every
+       chain, and its broken placed copy starts chain 5 on a flop that takes a
+       shadow flop's clock.
+     - ``make check-floorplan`` and ``check-floorplan-broken`` (item "scan chain
+       ends"); ``make views`` and ``check-views-broken`` on each revision (run
+       signoff-16)
+   * - B3
+     - medium
+     - The power arithmetic did not close: 24.63 mW plus 0.1 and 0.2 mW left
+       0.07 mW, while the hold-buffer aim allowed 410 more buffers and nothing
+       for the collar gates' clock feeds or the repair that bought back the read
+       paths. The records split release 1.5's 0.90 mW only in part.
+     - The start record splits the 0.90 mW by instance class from sign-off's
+       per-instance power, hold buffers that toggle apart from those without
+       activity. The specification states the hold-buffer and repair budgets
+       under 25.0 mW before the layout: 1,700 hold buffers bind (0.19 mW),
+       about 4,570 repair cells are left (3.27 mW).
+     - Run start-16 (``make power-classes``); the specification's hold section;
+       sign-off's power of the base (run signoff-16)
+   * - B4
+     - minor
+     - Counting release 1.5's attempt 9 as the first of three power attempts
+       eased the rule: it stopped at the route stage on the ``out_ready`` enable
+       floor and never had a power figure, on a stitch and placement that release
+       1.6 replaces.
+     - Attempts count only on the release 1.6 base, each with a power figure from
+       sign-off; a layout that stops on a floor is a floor failure, recorded
+       apart and not counted.
+     - The attempts of run route-2; ``signoff/pending`` if the aim is missed
