@@ -83,7 +83,10 @@ puts $report [format "mean arrival of all %d registers %.1f ps at SS, extracted"
 # A collar's shadow flops capture the write data, address and enables of their macro,
 # so their gate is aimed at the mean of the registers that launch that data rather
 # than at the mean of all registers. Hold at their D pins then rests on the data path
-# alone, as it does for the macro's own inputs.
+# alone, as it does for the macro's own inputs. The aim stays within 4 ps of the mean
+# of all registers, the leaf buffers' tolerance below: the history writers stand up to
+# 11 ps late, and a lane collar aimed at them took the register skew to 32.1 ps
+# against the budget's 30 (run route-2).
 proc launch_mean {pins} {
   set data_pins [lmap pin $pins {regsub {/CLK$} $pin /D}]
   set launch {}
@@ -105,8 +108,10 @@ foreach gate $gates {
   if {![llength $pins]} continue
   set aim $register_mean
   if {[string match *u_collar_gate* [$gate getName]]} {
-    lassign [launch_mean $pins] aim launchers
-    puts $report [format "%-58s aim %.1f ps, the mean of %d launching registers" [$gate getName] $aim $launchers]
+    lassign [launch_mean $pins] launch launchers
+    set aim [expr {min(max($launch, $register_mean - 4.0), $register_mean + 4.0)}]
+    puts $report [format "%-58s aim %.1f ps, from the mean of %d launching registers, %.1f ps" \
+      [$gate getName] $aim $launchers $launch]
   }
   foreach cell $cells {
     dict set branch_aims [$cell getName] $aim
