@@ -66,15 +66,18 @@ proc read_constraints {} {
   }
 }
 
-# Hold repair with room at the pass-through inputs. Their min delays count from the
-# register nearest the mean clock arrival, which the constraints pick again at each
-# stage, and from the global routes to the extracted layout the hold of pass_in paths
-# fell by up to 12 ps while the hold margin held elsewhere. The repair therefore sees
-# pass_in 15 ps earlier than the constraints give, and the constraints are read again
-# after it, so that reports and later stages time the ports as written. The other
-# inputs get no room: with it, the stream inputs into the framer ended 44 to 54 ps
-# above hold at FF on the extracted layout, on 541 hold buffers (release 1.5).
+# Hold repair with room at the input ports. Their min delays count from the register
+# nearest the mean clock arrival, which the constraints pick again at each stage, and
+# from the global routes to the extracted layout the hold of pass_in paths fell by up
+# to 12 ps while the hold margin held elsewhere. The repair therefore sees the inputs
+# earlier than the constraints give, and the constraints are read again after it, so
+# that reports and later stages time the ports as written. The stream and instant
+# inputs get 8 ps of room rather than 15: with 15 their ends in the framer and the
+# sequencer were left 44 to 54 ps above hold at FF on 565 hold buffers (release 1.5,
+# run start-16), and with none sign-off read 4.1 ps at instant_time[6] (run signoff-16's
+# first build).
 set port_hold_room 15.0
+set stream_hold_room 8.0
 
 # The kit's hold cells (HB1xp67 to HB4xp67, every flavour) fall under the stages'
 # *xp* bar. Hold repair alone may use them: they are freed for that call and barred
@@ -83,12 +86,21 @@ set port_hold_room 15.0
 set hold_cell_patterns {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}
 
 proc repair_hold {margin} {
-  global outside port_hold_room hold_cell_patterns
+  global outside port_hold_room stream_hold_room hold_cell_patterns
   set hold_cells [get_lib_cells -quiet $hold_cell_patterns]
   if {![llength $hold_cells]} {
     error "repair_hold: no hold cells match $hold_cell_patterns"
   }
-  set_input_delay {*}$outside -min [expr {-$port_hold_room}] [get_ports pass_in_*]
+  set streams [get_ports {in_valid in_kind* in_group* in_timestamp* in_data* instant_*}]
+  set names [lmap port $streams {get_full_name $port}]
+  set others {}
+  foreach port [all_inputs -no_clocks] {
+    if {[get_full_name $port] ni $names} {
+      lappend others $port
+    }
+  }
+  set_input_delay {*}$outside -min [expr {-$port_hold_room}] $others
+  set_input_delay {*}$outside -min [expr {-$stream_hold_room}] $streams
 
   # The hold cells drive weakly, and on a long scan link one came to 293 ps of slew
   # in the flow and 355 ps in sign-off, over the 320 ps limit. Slew is therefore
