@@ -660,7 +660,10 @@ Hold
 
 Hold is repaired in the base's flow with 15 ps in hand at both corners, and the
 limits' minimum input delay of 0% makes the pass-through's first stage take hold
-buffers at the west edge. The base holds these targets, in ``make signoff``.
+buffers at the west edge. The repair sees the inputs earlier than the constraints
+give, 15 ps for the pass-through, scan and control inputs and 8 ps for the stream and
+instant inputs, whose ends came out far above hold with the full room (run start-16)
+and 3 ps under the sign-off aim without it (run route-2). The base holds these targets, in ``make signoff``.
 
 ======================================================== =========== =================
 Figure of the base                                       Release 1.2 Target

@@ -61,3 +61,6 @@ route-1,"collared base, eight layout attempts to the final stage and a power att
 place-4,"placement read of the collared base against release 1.3: read paths at 980 and 909 ps (history read -272 ps, own read to write -115 ps, kernel read -201 ps), standard cells 22.86 mW at placement, kernel channel 76% of its tracks",SS TT,,,,,,,,,,,,runs/place-4.rst
 eco-11,"940 ps round 1 (148 cells) and the grade's rounds 2 and 3 (1,094 cells, 1.94%) on the collared base; flow +0.0 ps at 940 ps, +0.2 ps at 909 ps",SS FF,+0.0 / +0.2,0,+11.6 / +7.9,,,56269 / 56269,,,,,,runs/eco-11.rst
 signoff-15,"release 1.5: whole sign-off of the three collared revisions (980 / 940 / 909 ps) from a clean checkout of 4aeee8a, SIGNOFF PASS each; own checks pass but the base's standard-cell power (25.53 mW) and three Liberty view items; stuck-at 98.74%, 158 not resolved, patterns matching on the three netlists",SS TT FF,+22.3 / +6.5 / +4.0,0,+11.5 / +11.5 / +7.6,1,0,56264 / 56269 / 56269,8518 / 8518 / 8518,53.1,10.3 / 10.3 / 9.2,86.0 / 85.9 / 85.4,3.7 / 3.8 / 5.4,runs/signoff-15.rst
+start-16,"start record of release 1.6 on release 1.5's and 1.3's layouts: hold buffers by launch and capture (tracker 450, stream inputs 565 against 3 and 334), FF clock arrivals behind each gate, power by instance class (0.90 mW: repair 0.56, collars 0.37), setup trace (lane carry chain, 10.1 ps)",SS TT FF,+22.3,0,+11.5,1,0,56264,,53.1,10.3,86.0,3.7,runs/start-16.rst
+route-2,"release 1.6 base: three layout attempts with sign-off power (25.79, 25.24, 25.84 mW) and four floor failures; base is attempt 1 with the collar aim held within 4 ps of the register mean and 8 ps of hold room at the stream inputs (1,319 hold buffers, 499 at other functional ends, overflow 1 edge after repair)",SS FF,+21.4,0,+10.2,1,0,55487,,53.1,11.4,84.8,3.8,runs/route-2.rst
+signoff-16,"release 1.6: whole sign-off of the three collared revisions (980 / 940 / 909 ps) from a clean checkout of 662830a, SIGNOFF PASS each; own checks pass but the base's standard-cell power (25.82 mW); views every item; stuck-at 98.71%, 145 not resolved, patterns matching on the three netlists",SS TT FF,+28.6 / +4.5 / +6.2,0,+10.0 / +10.0 / +10.0,1,0,55487 / 55489 / 55489,,53.1,11.4,84.8,3.8 / 3.9 / 5.0,runs/signoff-16.rst

@@ -20,6 +20,35 @@ The routed block is 257.3 x 118.8 um. The two kernel stores stand in the west ne
 the framer and tracker, the eight lane tiles of two history banks each line the north
 and south edges, and the lane datapaths fill the band between the rows.
 
+## Release 1.6
+
+Release 1.6 closes the collared base again. Its sign-off ran on commit 662830a (run
+signoff-16, `runs/signoff-16.rst`), one `make signoff SIGNOFF_FLAGS=--record` on a clean
+checkout with an empty build folder, followed by `make views` and `make
+check-views-broken` in the same clone; the release commit adds only records and
+documents. The RTL, testbench, limits, constraints, outline, pins, macros, grid and
+ECO round scripts are release 1.5's. The start record (run start-16) traced release
+1.5's hold buffers, power and setup before anything was changed, and the layout
+attempts are in run route-2.
+
+- Stitch: no chain starts or ends on a collar's shadow flop, nor starts on the reset
+  synchronizer's first stage, so every scan port has its arc in the functional Liberty
+  views. The scan check reads both ends of every chain and refuses a broken copy.
+- Hold buffers: 1,319 in the base (release 1.5: 2,134), 499 at other functional ends
+  (1,108). The tracker's late tree and the stream inputs' hold room were their causes.
+  Hold repair now gives the stream and instant inputs 8 ps of room and the other
+  inputs 15 ps.
+- The collar gates are aimed at the registers that launch their shadows' data, held
+  within 4 ps of the mean of all registers, and the final stage stops when FF hold
+  through the collars falls below 15 ps.
+- The collar bench with `scan_mode` at 1 is an extra bench of all three configurations.
+- The base's standard cells draw 25.82 mW at TT on the workload, which misses the aim
+  of at most 25.0 mW. Three layout attempts read 25.79, 25.24 and 25.84 mW; the one
+  at 25.24 mW kept 13 overflowing global-route edges. This is an open item below.
+
+Release 1.5 (commit fe1fa82) is rebuilt, with its sign-off and stuck-at test, by `make
+signoff` on a checkout of commit 4aeee8a.
+
 ## Release 1.5
 
 Release 1.5 is commit fe1fa82. Its sign-off ran on commit 4aeee8a; the commits after
@@ -113,52 +142,53 @@ are estimates.
 
 ## Targets and results
 
-All figures are from run signoff-15, the three revisions side by side, unless a row
+All figures are from run signoff-16, the three revisions side by side, unless a row
 names another run.
 
 | Target | Specification | Base, 980 ps | ECO revision, 940 ps | 1.1 GHz grade, 909 ps |
 |---|---|---|---|---|
 | Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
-| Setup at SS with 5% OCV | met | +22.3 ps | +6.5 ps | +4.0 ps |
-| Hold at SS and FF | met | +12.8 ps SS, +11.5 ps FF | +12.8 ps SS, +11.5 ps FF | +12.8 ps SS, +7.6 ps FF |
-| Worst FF hold of the base | at least +7.3 ps | +11.5 ps | | |
-| Shift mode (10 ns) setup, hold at FF | met | +1,210 ps, +11.5 ps | +1,210 ps, +11.5 ps | +1,212 ps, +7.6 ps |
+| Setup at SS with 5% OCV | met | +28.6 ps | +4.5 ps | +6.2 ps |
+| Hold at SS and FF | met | +26.0 ps SS, +10.0 ps FF | +26.0 ps SS, +10.0 ps FF | +25.4 ps SS, +10.0 ps FF |
+| Worst FF hold of the base | at least +7.3 ps | +10.0 ps | | |
+| Shift mode (10 ns) setup, hold at FF | met | +1,151 ps, +10.0 ps | +1,151 ps, +10.0 ps | +1,199 ps, +10.0 ps |
 | Input stream and strobe inputs | 40% of the period | met, 392 ps | met, 376 ps | met, 363.6 ps |
 | Output stream | 50% | met, 490 ps | met, 470 ps | met, 454.5 ps |
 | Pass-through in and out | 45% each | met, 441 ps | met, 423 ps | met, 409.05 ps |
 | Cycles per output instant (bench) | at most 512 | 512 at 0.98 ns | 512 at 0.94 ns | 512 at 0.909 ns |
-| Standard cells placed | planned 48,000 logic cells | 56,264 (47,568 logic) | 56,269 | 56,269 |
+| Standard cells placed | planned 48,000 logic cells | 55,487 (47,568 logic) | 55,489 | 55,489 |
+| Views (`make views`), broken copies refused | every item | 49 of 49 | 50 of 50 | 50 of 50 |
 | Test collars: cells at synthesis, area | about 1,730 cells (plan), recorded | 3,234 cells, 383.1 um2 (run collar-1) | same | same |
 | Utilization at the floorplan | 52% plus the collars' area (53.32%), within 0.5% | 53.1% | same outline | same outline |
-| Hold buffers, all | at most 2,430 in the base | 2,134 | 2,139 | 2,139 |
-| Hold buffers on scan links, at SRAM pins | at most 500, at most 495 | 184, 118 | 189, 118 | 189, 118 |
-| Scan links between clock groups | at most 100 plus one per collar gate (109) | 98 | same chains | same chains |
-| Global-route overflow after repair | at most release 1.3's (1 edge) | 1 edge (run route-1) | | |
-| Busiest macro channel, share of its tracks | recorded | kernel channel 76% (release 1.3: 52%, run place-4) | | |
-| SLVT share of cells | at most 35% (base aim 30%) | 3.7% | 3.8% | 5.4% |
-| ECO cells touched, from the base | at most 4% (2,250) | | 148 (round 1) | 1,094 (round 1: 148, round 2: 929, round 3: 22) |
-| Static IR drop, worst rail | at most 3% | VDD 1.28%, VSS 1.28% | VDD 1.31%, VSS 1.33% | VDD 1.34%, VSS 1.37% |
-| Power at TT, workload | recorded | 119.5 mW (SRAMs 93.9 mW, estimate) | 122.7 mW (SRAMs 96.0 mW) | 125.4 mW (SRAMs 97.7 mW) |
-| Standard-cell power at TT, workload | at most 25.0 mW in the base | 25.53 mW, missed (open item) | 26.6 mW | 27.6 mW |
+| Hold buffers, all; other functional ends | at most 1,700; at most 500 | 1,319; 499 | 1,321; 499 | 1,321; 499 |
+| Hold buffers on scan links, at SRAM pins | at most 500, at most 495 | 186, 128 | 188, 128 | 188, 128 |
+| Scan links between clock groups | at most 100 plus one per collar gate (109) | 100 | same chains | same chains |
+| Chains' first and last flops | timed by `func`, never a shadow flop | all 16 (scan check) | same chains | same chains |
+| Global-route overflow after repair | at most 1 edge | 1 edge | | |
+| SLVT share of cells | at most 35% (base aim 30%) | 3.8% | 3.9% | 5.0% |
+| ECO cells touched, from the base | at most 4% (2,219) | | 70 (round 1, 0.13%) | 749 (round 2: 748, round 3: 1; 1.35%) |
+| Static IR drop, worst rail | at most 3% | 1.93% | 2.00% | 2.06% |
+| Power at TT, workload | recorded | 119.8 mW (SRAMs 93.9 mW, estimate) | 123.0 mW (SRAMs 96.1 mW) | 125.7 mW (SRAMs 97.8 mW) |
+| Standard-cell power at TT, workload | at most 25.0 mW in the base | 25.82 mW, missed (open item) | 26.9 mW | 27.9 mW |
 | Outline | 2.2 : 1, east-west | die 257.256 x 118.800 um | same | same |
-| Clock skew between registers, port registers | 30 ps, 49 ps | 25.2 ps, 8.0 ps | same tree | same tree |
-| Clock insertion delay | recorded | 277.5 ps mean at SS | same tree | same tree |
+| Clock skew between registers, port registers | 30 ps, 49 ps | 18.5 ps, 9.5 ps | same tree | same tree |
+| Clock insertion delay | recorded | 298.3 ps mean at SS | same tree | same tree |
 | Pass-through stages | exactly two | two, all 257 bits | same | same |
 | Supply wiring against the base | unchanged | | 67,983 shapes the same | 67,983 shapes the same |
 | DRC, LVS, router violations | clean | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 |
 | Equivalence | proved | final netlist and RTL, `scan_en` and `scan_mode` at 0; release 1.4's base and RTL, shadows unpaired | round 1 and the base, registers paired | rounds 2 and 3 and the base, registers paired |
-| Coverage, lines and branches | 90% | 100%, 100% | 99.3%, 99.6% (collar lines, bench not in this configuration) | 99.3%, 99.6% (same) |
-| Mutants, all and control | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | 28 of 30, 19 of 20 (same) | 28 of 30, 19 of 20 (same) |
-| Stuck-at test coverage, ports controlled and observed | at least 98% | 98.74% (run test-5) | the base's patterns | the base's patterns |
-| Stuck-at fault coverage; with the ports unknown | recorded | 93.43%; 95.33% | | |
-| Faults not resolved | at most 0.1% | 158 (0.034%): scan-enable tree buffers 80, gate test enables 15, single SE pins 63 | | |
-| Faults left to the memory test (collar muxes' macro leg and select) | in the denominator, by cause | 4,072: mux macro legs 2,048, select legs 1,735, kernel select 273, `scan_mode` buffers 16; SRAM control 486, SRAM observe 792 (run test-5) | | |
-| Patterns and test time at 10 ns | recorded | 1,600, 21.65 ms | same file | same file |
-| Patterns in simulation of the routed netlist | every compared bit matches | 17,953,183 bits, all match | 17,953,183, all match | 17,953,183, all match |
+| Coverage, lines and branches | 90% | 100%, 100% | 100%, 100% | 100%, 100% |
+| Mutants, all and control | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 |
+| Stuck-at test coverage, ports controlled and observed | at least 98% | 98.71% | the base's patterns | the base's patterns |
+| Stuck-at fault coverage; with the ports unknown | recorded | 93.40%; 95.34% | | |
+| Faults not resolved | at most 0.1% | 145 (0.032%) | | |
+| Faults left to the memory test (collar muxes' macro leg and select) | in the denominator, by cause | 4,100; SRAM control 490, SRAM observe 864 | | |
+| Patterns and test time at 10 ns | recorded | 1,555, 21.04 ms | same file | same file |
+| Patterns in simulation of the routed netlist | every compared bit matches | 17,448,238 bits, all match | 17,448,238, all match | 17,448,238, all match |
 | Planted faults, one in a collar | each fails at the named pattern | 5 of 5 (patterns 3, 2, 0, 0, collar fold gate 4) | | |
-| Collar simulation of the stitched netlist | pass, and fails on a broken collar | pass in 11 s; the broken collar fails | | |
-| Capture through the collars at 10 ns, SS setup, SS and FF hold | met | setup +8,771.4 ps; hold +33.5 ps SS, +17.9 ps FF (collars: +26.2 ps FF) | +8,795.6 ps; +33.5, +17.9 ps | +8,824.8 ps; +33.5, +18.0 ps |
-| `scan_en` at SE and TE pins, `rst_n` through the bypass, SS and FF | met | setup +5,247.2 ps, hold +2,877.4 ps | +5,247.2 ps, +2,876.8 ps | +5,246.9 ps, +2,876.6 ps |
+| Collar simulation of the stitched netlist | pass, and fails on a broken collar | pass; the broken collar fails | | |
+| Capture through the collars at 10 ns, SS setup, SS and FF hold | met, collars at least 15 ps at FF | setup +8,779.2 ps; hold +26.4 ps SS, +16.0 ps FF (collars: +21.5, +33.5 ps FF) | +8,794.5 ps; +26.4, +16.0 ps (same collars) | +8,825.8 ps; +26.3, +15.9 ps (same collars) |
+| `scan_en` at SE and TE pins, `rst_n` through the bypass, SS and FF | met | worst of the three: setup +5,315.2 ps, hold +2,788.6 ps | | |
 
 The own checks ran on the same layouts in the same run: on the base and on the last
 round of each ECO revision, floorplan and scan targets with the crossings, scan shift
@@ -171,6 +201,19 @@ the base against release 1.4's, and both releases' RTL; and the stuck-at checks.
 Sign-off's DRC deck ran on 63 of the die's 312 windows, as it draws them.
 
 ## Status
+
+Release 1.6: the three revisions give SIGNOFF PASS in signoff-16, one whole run on a
+clean checkout of commit 662830a. The own checks pass but for the listed miss: the
+base's standard cells draw 25.82 mW against at most 25.0 mW, which fails `make
+hold-buffers`. Every other own check passed in the run itself, the test-mode timing
+and the loop-credit checks included, and `make views` then passed every item (49 of
+49, 50 of 50 and 50 of 50) and refused its broken copies in the same clone. The
+stuck-at test was made again on the new chains and meets both aims (98.71% test
+coverage, 145 faults or 0.032% not resolved). The first build of the run, on commit
+65b44c9, was stopped because sign-off read the base's FF hold at +4.1 ps against
++7.3 ps; the hold room of the stream inputs was mended and the whole run made again.
+Continuous integration passed on a clean clone of commit 65b44c9 with an empty HOME in
+12 minutes 46 seconds; CI_LINE
 
 Release 1.5: the three revisions give SIGNOFF PASS in signoff-15, rebuilt from a clean
 checkout. The own checks pass but for two listed misses: the base's standard-cell power
@@ -219,42 +262,44 @@ change after the freeze, with the power record (run power-1) as its reason; func
 ports, outline, macro placement and power grid are as released. The outline is die
 257.256 x 118.800 um (30,562 um2), core 252.936 x 114.480 um (28,956 um2).
 
-Open items and known weaknesses. The standard-cell power, the views' scan outputs and
-the ECO revisions' setup uncertainty are also listed in `signoff/pending`:
+Open items and known weaknesses. The standard-cell power and the ECO revisions' setup
+uncertainty are also listed in `signoff/pending`:
 
-- The base's standard cells draw 25.53 mW at TT on the workload, against the aim of at
-  most 25.0 mW (release 1.3: 24.63 mW). Against release 1.3's per-instance power, the
-  collars' flops and gates add 0.09 mW, and the logic 0.81 mW: the read muxes toggle
-  with the read data and the fold gates with the write data, and the layout's repair
-  added some 500 buffers and 62 clock inverters of drive 16 and 20 used as data
-  buffers (0.19 mW). The plan estimated 0.1 to 0.3 mW. One attempt (the clock
-  inverters barred from repair, and power recovery after the repair on the global
-  routes) changed the placement and stopped below the grade's enable floor at the
-  route stage (-6.5 ps against 10 ps, run route-1's note); it was taken back. A fix
-  needs a power recovery that keeps the grade's floors, or gating of the collar
-  muxes' select path, each its own change.
-- The loop-credit check of the base (`make atpg-credits`, and `atpg-credits-broken`
-  with its planted wrong credit) joined `make signoff` after the release's build-input
-  commit; in run signoff-15 it ran on the same clone after the run (see the record).
-  The generator itself checks a sample of its credits from random power-up states in
-  every run.
-- 158 faults (0.034%) stay not resolved, all on scan enables: 80 on scan-enable tree
-  buffers whose nearest broken flop's D reads another broken flop (review row C1
-  allows no credit there), 15 on clock gates' test enables, and 63 single SE pins whose
-  D equals the good shift value in every cycle of the chain test's 0011 word; a second
-  chain-test word would settle those (run test-5).
-- The hand-off views' functional Liberty has no arc to `scan_out[5]` and `scan_out[6]`:
-  chains 5 and 6 end on collar shadow flops, whose gate passes no clock with
-  `scan_mode` at 0, so `make views` fails three items per revision (run signoff-15).
-  The fix is a stitch that ends no chain on a collar flop, as none ends on the reset
-  synchronizer's first stage; it changes the layout and waits for its own run.
-- The collar bench with `scan_mode` at 1 is an extra bench of the base's sign-off
-  configuration only. The 940 ps revision's and the grade's configurations run the
-  locked bench alone, so their mutant tables show the two collar mutants as survivors
-  (28 of 30, within the limit of 26) and their line coverage misses four collar lines
-  (99.3%).
+- The base's standard cells draw 25.82 mW at TT on the workload, against the aim of at
+  most 25.0 mW (release 1.3: 24.63 mW, release 1.5: 25.53 mW). Per instance class,
+  the collars take 0.37 mW of the difference to release 1.3, and the rest is in the
+  layout's repair of data nets: its buffers, inverters and large drivers (run start-16).
+  Three layout attempts on the release 1.6 base read 25.79, 25.24 and 25.84 mW: clock
+  inverters barred from repair (the repair took INVx13 and BUFx12f instead), allowed
+  again, and the tree stage's spare setup slack given to power with the grade's floors
+  held as path bounds. The one at 25.24 mW kept 13 overflowing global-route edges.
+  Four more changes stopped at a floor of the flow and have no power figure: repair
+  limited to failing paths, spare slack given without the floors' bounds, the largest
+  drivers barred, and no hold room at the scan inputs (run route-2). The power moves
+  by about 0.3 mW between placements. A repair that prices switching power needs
+  the layout tool's simulation of a port trace: from a trace of the workload's ports
+  it read 11.9 mW against sign-off's 25.8 mW, since it starts from random register
+  states and the configuration is written before the trace begins, so it was not
+  used.
+- 145 faults (0.032%) stay not resolved, nearly all on scan enables, for the causes
+  of run test-5 (scan-enable tree buffers whose nearest broken flop reads another,
+  clock gates' test enables, and single SE pins whose D equals the good shift value
+  in the chain test's 0011 word); a second chain-test word would settle the last.
+- Other functional ends carry 499 hold buffers against the limit of 500. The tracker's
+  registers came back together with the new stitch and placement (95th percentile of
+  x at 104 um), not by a placement constraint of their own, so a later placement can
+  spread them again.
+- Sign-off reads FF hold at the input ports 4 to 5 ps under the flow, and the final
+  stage's floor of 5 ps does not cover that: the first build of run signoff-16 passed
+  the flow and read +4.1 ps in sign-off.
+- A collar gate's aim is held within 4 ps of the mean of all registers, so where the
+  launching registers stand further off (the history writers up to 11 ps late) the
+  shadows do not follow them all the way.
+- The static IR drop reads 1.93% in the base against 1.28% in release 1.5, on the same
+  grid; the cause was not traced.
 - The kernel channel is the busiest routing channel, 76% of its tracks at mid-length
-  (release 1.3: 31%), with the kernel stores' collars and read register in it.
+  in release 1.5 (release 1.3: 31%), with the kernel stores' collars and read register
+  in it (run place-4); it was not measured again on release 1.6's placement.
 - The read paths lost 115 to 272 ps at placement against release 1.3's (run place-4);
   they are not the base's worst paths after the tree.
 - The block has no memory test for its 18 SRAMs. The patterns read the collars'
@@ -284,8 +329,8 @@ the ECO revisions' setup uncertainty are also listed in `signoff/pending`:
   the specification's limits hold for `clk` in every revision, where 3% of the
   period would be 28.2 ps at 940 ps and 27.3 ps at 909 ps. It is the stricter
   figure, and it is met.
-- The new base holds setup at 980 ps with +32.4 ps in sign-off, against +46.2 ps in
-  release 1.2, so both ECO revisions have less in hand: +6.7 ps at 940 ps and +6.1 ps
+- The base holds setup at 980 ps with +28.6 ps in sign-off, against +46.2 ps in
+  release 1.2, so both ECO revisions have little in hand: +4.5 ps at 940 ps and +6.2 ps
   at 909 ps, where the rounds close every end to about 0 ps in the flow's extracted
   timing. The group chains pull each gate's flops together in the second placement,
   which read -181 ps at placement with ideal clocks; the tree stage's repair
@@ -293,9 +338,9 @@ the ECO revisions' setup uncertainty are also listed in `signoff/pending`:
   hold-3).
 - The group chains are longer: 45.9 mm from flop to flop against 31.8 mm, and the
   shift mode keeps 94 ps less at 10 ns (still +1,156 ps).
-- 636 hold buffers remain on the pass-through's first stage, which follow from the
-  limits' minimum input delay of 0%, and 398 at other functional ends. The worst FF
-  hold is a scan link in the framer, +11.9 ps in the base and +10.2 ps in the grade.
+- 506 hold buffers remain on the pass-through's first stage, which follow from the
+  limits' minimum input delay of 0%. The worst FF hold is +10.0 ps in every revision
+  (run signoff-16).
 - The SRAMs land 7.1 ps short of to 2.9 ps beyond their planned offsets; the tree
   stage reaches them by choosing among tree nets up to five levels above the leaves.
 - The final stage stops on FF hold below 5 ps in the flow's own timing, which reads
@@ -376,6 +421,7 @@ patterns that the generator names.
 | `make atpg-credits`, `make atpg-credits-broken` | a sample of the base's loop credits run from random power-up states, and a planted wrong credit, which must fail |
 | `make views` | the hand-off views of the three revisions in `build/views/base`, `eco` and `grade` |
 | `make release-equivalence` | this release's final netlist against release 1.0's, registers paired (`RELEASE_10_DIR` names a rebuild of release 1.0) |
+| `make power-classes` | two layouts' standard-cell power by instance class from their sign-off runs (`POWER_CLASS_REFERENCE` names the other), held to each run's total |
 | `make power-breakdown`, `make load-count` | power by part and unit from a sign-off run's per-instance table, and the count of the gated banks' loads (`POWER_INPUTS` names the run) |
 | `make atpg` | the base's stuck-at patterns, class table and figures in `build/dft/gen/base` (about 15 minutes on 8 threads) |
 | `make test-checks` | the patterns made, simulated on the three revisions' routed netlists, the planted faults, the flipped file, the test-mode timing and the self-tests, each refusal included |
