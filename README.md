@@ -22,7 +22,8 @@ and south edges, and the lane datapaths fill the band between the rows.
 
 ## Release 1.6
 
-Release 1.6 closes the collared base again. Its sign-off ran on commit 662830a (run
+Release 1.6 is commit ed6e1f5, which adds the records of its run to commit 662830a.
+It closes the collared base again. Its sign-off ran on commit 662830a (run
 signoff-16, `runs/signoff-16.rst`), one `make signoff SIGNOFF_FLAGS=--record` on a clean
 checkout with an empty build folder, followed by `make views` and `make
 check-views-broken` in the same clone; the release commit adds only records and
@@ -213,7 +214,8 @@ coverage, 145 faults or 0.032% not resolved). The first build of the run, on com
 65b44c9, was stopped because sign-off read the base's FF hold at +4.1 ps against
 +7.3 ps; the hold room of the stream inputs was mended and the whole run made again.
 Continuous integration passed on a clean clone of commit 65b44c9 with an empty HOME in
-12 minutes 46 seconds; CI_LINE
+12 minutes 46 seconds, and on a clean clone of the release commit ed6e1f5 in 15 minutes
+19 seconds.
 
 Release 1.5: the three revisions give SIGNOFF PASS in signoff-15, rebuilt from a clean
 checkout. The own checks pass but for two listed misses: the base's standard-cell power
