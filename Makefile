@@ -2,7 +2,7 @@
 #
 #   make ci          what continuous integration runs
 #   make bench       every testbench run in Verilator (RUN=name for one)
-#   make bench-lanes4  the workload on a build with LANES = 4
+#   make bench-lanes4  the workload and the loop on a build with LANES = 4
 #   make cases       regenerate the testbench cases from the reference model
 #   make place       synthesis through placement (stages in build/flow)
 #   make checks      the project's own checks (floorplan, scan shift, four-state, targets, equivalence)
@@ -61,7 +61,8 @@ cases-check:
 
 # Testbench in Verilator, outside the sign-off
 BENCH_DIR := build/bench
-BENCH_RUNS := workload overrun burst stall starve reset reload registers collision phase_stall enables long
+BENCH_RUNS := workload overrun burst stall starve reset reload registers collision phase_stall enables long \
+  fullscale snapshot
 BENCH_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 BENCH_SOURCES := $(BENCH_RTL) $(wildcard tb/models/*.sv) tb/asrc_slice_tb.sv
 RUN ?= $(BENCH_RUNS)
@@ -78,7 +79,7 @@ bench: $(BENCH_DIR)/Vtb
 	  else echo "$$run: FAIL (see $(BENCH_DIR)/$$run.log)"; exit 1; fi; \
 	done
 
-# Workload on a 4-lane build
+# Workload and loop on a 4-lane build
 # The package is copied with LANES = 4 into the build folder, so that rtl/ keeps the built size.
 LANES4_DIR := build/lanes4
 LANES4_INSTANT_CYCLES ?= 1024
@@ -102,6 +103,10 @@ bench-lanes4: $(LANES4_DIR)/Vtb
 	  && grep -q '^FIGURE instant_cycles $(LANES4_INSTANT_CYCLES)$$' $(LANES4_DIR)/workload_lanes4.log; \
 	then echo "workload_lanes4: pass"; \
 	else echo "workload_lanes4: FAIL (see $(LANES4_DIR)/workload_lanes4.log)"; exit 1; fi
+	$(LANES4_DIR)/Vtb +test=loop_lanes4 +period_ns=0.98 > $(LANES4_DIR)/loop_lanes4.log 2>&1 || true
+	@if grep -E '^BENCH' $(LANES4_DIR)/loop_lanes4.log | tail -n 1 | grep -q '^BENCH PASS'; \
+	then echo "loop_lanes4: pass"; \
+	else echo "loop_lanes4: FAIL (see $(LANES4_DIR)/loop_lanes4.log)"; exit 1; fi
 
 # Sign-off groups that need only the sources
 function:
@@ -115,8 +120,10 @@ ci: model-check cases-check bench-lanes4 function place check-floorplan equivale
 
 # The three revisions rebuilt, the whole sign-off of each, then the own checks on the
 # base's final stage and on each ECO revision's last round, the hold buffers of all
-# three held to the base's targets, the base against release 1.4's and both releases'
-# RTL with the scan controls at 0, and the stuck-at test of the three.
+# three held to the base's targets, and the stuck-at test of the three. The proofs
+# against release 1.4 (release-1.4-equivalence, rtl-release-equivalence) hold for the
+# RTL of release 1.6 and run on its commit, since the RTL mends of release 1.7 change
+# what the ports show.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
@@ -131,6 +138,6 @@ signoff: final eco grade grade-start
 	$(MAKE) -k checks eco-equivalence supply-check CHECK_STAGE=final CLOCK_STAGE=final || failed="$$failed checks"; \
 	$(MAKE) -k eco-checks || failed="$$failed eco-checks"; \
 	$(MAKE) -k grade-checks grade-equivalence || failed="$$failed grade-checks"; \
-	$(MAKE) -k hold-buffers release-1.4-equivalence rtl-release-equivalence || failed="$$failed hold-buffers/releases"; \
+	$(MAKE) -k hold-buffers || failed="$$failed hold-buffers"; \
 	$(MAKE) -k test-checks || failed="$$failed test-checks"; \
 	if [ -n "$$failed" ]; then echo "OWN CHECKS FAIL:$$failed"; exit 1; fi; echo "OWN CHECKS PASS"

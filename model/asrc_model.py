@@ -34,7 +34,6 @@ MASK128 = (1 << 128) - 1
 ONE = 1 << 34
 READ_DELAY = 18 << 34
 WINDOW_ERROR_LIMIT = 8 << 34
-ELAPSED_LIMIT = 1023
 SKIP_LIMIT = 7
 UNLOCK_IDLE = 8
 
@@ -102,16 +101,21 @@ def coefficient(word, x):
     return saturate((value + (1 << 11)) >> 12, 20)
 
 
-def tracker_update(phase, integ, locked, idle, seed, bandwidth, snapshot, time, skips):
+def tracker_update(phase, integ, locked, idle, seed, bandwidth, snapshot, time, skips,
+                   instant_cycles=INSTANT_CYCLES):
     """One loop update. Returns (phase, integ, locked, idle, e, window_error)."""
     write_count, fill, newest_time, seen = snapshot
     kp = bandwidth & 0xF
     ki = (bandwidth >> 4) & 0xF
 
+    # Elapsed cycles become samples over an instant of 2^instant_bits cycles, clamped at
+    # two instants
+    instant_bits = instant_cycles.bit_length() - 1
+    elapsed_limit = 2 * instant_cycles - 1
     increment = (seed + integ) & MASK40
     step = ((1 + skips) * increment) & MASK40
-    elapsed = min((time - newest_time) & MASK16, ELAPSED_LIMIT)
-    fraction = ((elapsed * increment) >> 9) & MASK40
+    elapsed = min((time - newest_time) & MASK16, elapsed_limit)
+    fraction = ((elapsed * increment) >> instant_bits) & MASK40
     write_position = ((((write_count - 1) & (RING - 1)) << 34) + fraction) & MASK40
     error = to_signed(write_position - READ_DELAY - phase, 40)
 
@@ -160,8 +164,9 @@ class SliceModel:
     cycles around every decision that depends on it.
 
     With 4 lanes each lane runs the 32 taps of a group once per channel slice,
-    so a group takes 64 cycles and an instant 1,024. Only the timing changes,
-    not the arithmetic.
+    so a group takes 64 cycles and an instant 1,024. The tracker then converts
+    elapsed cycles to samples over 1,024 cycles and clamps them at 2,047, and
+    the rest of the arithmetic is as at 8 lanes.
     """
 
     def __init__(self, beat_latency=None, lanes=LANES):
@@ -468,7 +473,7 @@ class SliceModel:
             for channel in range(CHANNELS):
                 accumulators[channel] += samples[channel] * weight
 
-        results = [saturate((to_signed(acc, 40) + (1 << 17)) >> 18, 16) for acc in accumulators]
+        results = [saturate((acc + (1 << 17)) >> 18, 16) for acc in accumulators]
         data = pack_samples(results) if locked else 0
         self.expected_samples.append((group, instant.time, data))
         self.sample_cycles.append(cycle)
@@ -476,7 +481,8 @@ class SliceModel:
 
         state = tracker_update(phase, self._integ[group], locked, self._idle[group],
                                self.seed[group], self.bandwidth[group],
-                               instant.snapshot[group], instant.time, instant.skips)
+                               instant.snapshot[group], instant.time, instant.skips,
+                               self.instant_cycles)
         self._phase[group], self._integ[group], self._locked[group], self._idle[group] = state[:4]
         if state[5]:
             self.window_error_count = (self.window_error_count + 1) & MASK16
@@ -590,16 +596,16 @@ def _load_kernels(model, words, cycle):
     return cycle
 
 
-def _loop_run(words, offset, instants, stop=None):
-    model = SliceModel()
+def _loop_run(words, offset, instants, stop=None, lanes=LANES, groups=(0, 5)):
+    model = SliceModel(lanes=lanes)
+    instant = model.instant_cycles
     cycle = _load_kernels(model, words, 10)
-    groups = (0, 5)
     model.write(cycle, ADDR_GROUP_ENABLE, 0, sum(1 << g for g in groups))
     model.write(cycle + 1, ADDR_RATIO_SEED, 5, SEED_RESET)
     cycle += 8
 
-    period = INSTANT_CYCLES / (1.0 + offset)
-    strobes = [cycle + 100 + INSTANT_CYCLES * k for k in range(instants)]
+    period = instant / (1.0 + offset)
+    strobes = [cycle + 100 + instant * k for k in range(instants)]
     arrivals = []
     while True:
         arrival = cycle + int(round(len(arrivals) * period))
@@ -618,7 +624,7 @@ def _loop_run(words, offset, instants, stop=None):
         value = int(round(TONE_AMPLITUDE * math.sin(2 * math.pi * TONE_FREQUENCY * number)))
         for g in groups:
             model.sample(when, g, when, [value] * CHANNELS)
-    model.finish(strobes[-1] + INSTANT_CYCLES + 1)
+    model.finish(strobes[-1] + instant + 1)
     return model, strobes, arrivals
 
 
@@ -626,27 +632,37 @@ TONE_AMPLITUDE = 20000
 TONE_FREQUENCY = 0.013
 
 
-def _loop_checks(words, failures):
+# The limits at 4 lanes are the specification's loop figures, with one group only
+LOOP_LIMITS = {8: ((0, 5), 8.0, 0.05), 4: ((0,), 0.025, 0.0015)}
+
+
+def _loop_checks(words, failures, lanes=LANES):
     import bisect
 
     offset = 0.004
     instants = 400
-    model, strobes, arrivals = _loop_run(words, offset, instants)
+    groups, largest_limit, settled_limit = LOOP_LIMITS[lanes]
+    label = "" if lanes == LANES else "%d lanes: " % lanes
+    model, strobes, arrivals = _loop_run(words, offset, instants, lanes=lanes, groups=groups)
     log = [entry for entry in model.update_log if entry[1] == 0]
     lock_instant = next(entry[0] for entry in log if entry[3])
     after = [abs(entry[5]) / ONE for entry in log if entry[0] >= lock_instant]
-    _check(lock_instant <= 2, "loop locks at instant %d with a 0.4%% ratio offset" % lock_instant, failures)
-    _check(max(after) < 8, "|e| after lock stays under 8 samples (largest %.4f)" % max(after), failures)
+    _check(lock_instant <= 2, "%sloop locks at instant %d with a 0.4%% ratio offset" % (label, lock_instant),
+           failures)
+    _check(max(after) <= largest_limit, "%s|e| after lock stays under %g samples (largest %.4f)"
+           % (label, largest_limit, max(after)), failures)
     settled = [abs(entry[5]) / ONE for entry in log if entry[0] >= 200]
-    _check(max(settled) < 0.05, "|e| after 200 instants under 0.05 samples (largest %.5f)" % max(settled), failures)
+    _check(max(settled) < settled_limit, "%s|e| after 200 instants under %g samples (largest %.5f)"
+           % (label, settled_limit, max(settled)), failures)
     ratio = model.increment(0) / ONE
-    _check(abs(ratio - (1 + offset)) < 2e-4, "increment settles at %.6f (input ratio %.6f)"
-           % (ratio, 1 + offset), failures)
-    _check(model.window_error_count == 0 and not model.hazards, "no window error and no history hazard", failures)
+    _check(abs(ratio - (1 + offset)) < 2e-4, "%sincrement settles at %.6f (input ratio %.6f)"
+           % (label, ratio, 1 + offset), failures)
+    _check(model.window_error_count == 0 and not model.hazards, "%sno window error and no history hazard"
+           % label, failures)
 
     # settled output against the tone at the read position
     beats = [data for group, time, data in model.expected_samples if group == 0]
-    _check(len(beats) == instants, "one beat of group 0 per instant (%d)" % len(beats), failures)
+    _check(len(beats) == instants, "%sone beat of group 0 per instant (%d)" % (label, len(beats)), failures)
     worst = 0.0
     for entry, data in zip(log, beats):
         if entry[0] < 100:
@@ -656,7 +672,10 @@ def _loop_checks(words, failures):
         position += RING * round((newest - 18 - position) / RING)
         expected = TONE_AMPLITUDE * math.sin(2 * math.pi * TONE_FREQUENCY * position)
         worst = max(worst, abs(unpack_samples(data)[0] - expected))
-    _check(worst < 2, "output follows the tone at the read position within %.3f LSB (limit 2)" % worst, failures)
+    _check(worst < 2, "%soutput follows the tone at the read position within %.3f LSB (limit 2)"
+           % (label, worst), failures)
+    if lanes != LANES:
+        return
 
     # input of group 0 stopped from instant 40 to instant 60
     model, strobes, arrivals = _loop_run(words, offset, 100, stop=(40, 60))
@@ -750,6 +769,7 @@ def selftest():
     _dc_gain_check(words, failures)
     _register_checks(failures)
     _loop_checks(words, failures)
+    _loop_checks(words, failures, lanes=4)
     return failures
 
 

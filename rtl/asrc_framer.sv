@@ -1,9 +1,10 @@
 // Input framer: input register, kind decode and the two sample queues
 //
 // Beats enter a head register with one skid entry behind it, so in_ready is a register
-// output. The head beat is handled in order: a sample beat of an enabled group takes the
-// next ring slot of its group and goes into the queue of its bank (group bit 0), a beat of a
-// disabled group or of the reserved kind is dropped, and a write or read goes to the
+// output. A sample beat is handled in its first cycle in the framer, unless it waits behind
+// a write or read: a beat of an enabled group then takes the next ring slot of its group,
+// and one of a disabled group is dropped. Beats leave the head in order, a kept sample into
+// the queue of its bank (group bit 0) once it has room, and a write or read into the
 // configuration unit when it is ready. The framer keeps each group's write count, fill,
 // newest timestamp and seen flag, which the tracker takes as a snapshot at each strobe.
 module asrc_framer
@@ -64,19 +65,35 @@ module asrc_framer
   logic         head_take;
   logic         head_free;
 
+  // Samples already handled, with their outcome
+  logic         head_handled;
+  logic         head_keep;
+  logic [5:0]   head_slot;
+  logic         skid_handled;
+  logic         skid_keep;
+  logic [5:0]   skid_slot;
+
   // Decode of the head beat
   logic         head_sample;
-  logic         head_enabled;
+  logic         head_keep_now;
+  logic [5:0]   head_slot_now;
   logic         head_bank;
-  logic         sample_accept;
+  logic         head_push;
   logic [1:0]   queue_full;
+
+  // The sample handled in this cycle
+  logic         head_new;
+  logic         skid_new;
+  logic [3:0]   handle_group;
+  logic [15:0]  handle_timestamp;
+  logic         sample_accept;
 
   assign in_ready = !skid_valid && !port_quiet;
   assign transfer = in_valid && in_ready;
 
   always_comb begin
     case (head_kind)
-      KIND_SAMPLE: head_take = !head_enabled || !queue_full[head_bank];
+      KIND_SAMPLE: head_take = !head_keep_now || !queue_full[head_bank];
       KIND_WRITE, KIND_READ: head_take = cfg_ready;
       default: head_take = 1'b1;
     endcase
@@ -131,11 +148,46 @@ module asrc_framer
     end
   end
 
-  // Kind decode
+  // Sample handling. A sample that reaches the head is handled at once. One that lands in
+  // the skid entry behind a held sample is handled there, so that a full queue never keeps
+  // a sample out of the next snapshot; behind a write or read it waits for the head. At
+  // most one beat arrives per cycle, so at most one is handled.
   assign head_sample = head_valid && head_kind == KIND_SAMPLE;
-  assign head_enabled = group_enable[head_group];
+  assign head_new = head_sample && !head_handled;
+  assign skid_new = skid_valid && !skid_handled && skid_kind == KIND_SAMPLE && head_sample;
+  assign handle_group = skid_new ? skid_group : head_group;
+  assign handle_timestamp = skid_new ? skid_timestamp : head_timestamp;
+  assign sample_accept = (head_new || skid_new) && group_enable[handle_group];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      head_handled <= 1'b0;
+      skid_handled <= 1'b0;
+    end else begin
+      if (head_free) begin
+        head_handled <= skid_valid && (skid_handled || skid_new);
+        head_keep <= skid_new ? sample_accept : skid_keep;
+        head_slot <= skid_new ? group_write_count[skid_group] : skid_slot;
+      end else if (head_new) begin
+        head_handled <= 1'b1;
+        head_keep <= sample_accept;
+        head_slot <= group_write_count[head_group];
+      end
+
+      if (transfer) begin
+        skid_handled <= 1'b0;
+      end else if (skid_new) begin
+        skid_handled <= 1'b1;
+        skid_keep <= sample_accept;
+        skid_slot <= group_write_count[skid_group];
+      end
+    end
+  end
+
+  assign head_keep_now = head_handled ? head_keep : group_enable[head_group];
+  assign head_slot_now = head_handled ? head_slot : group_write_count[head_group];
   assign head_bank = head_group[0];
-  assign sample_accept = head_sample && head_enabled && !queue_full[head_bank];
+  assign head_push = head_sample && head_keep_now && !queue_full[head_bank];
 
   assign cfg_valid = head_valid && (head_kind == KIND_WRITE || head_kind == KIND_READ);
   assign cfg_write = head_kind == KIND_WRITE;
@@ -156,7 +208,7 @@ module asrc_framer
     logic       push;
     logic       pop;
 
-    assign push = sample_accept && head_bank == 1'(bank);
+    assign push = head_push && head_bank == 1'(bank);
     assign pop = bank_beat_pop[bank];
 
     always_ff @(posedge clk) begin
@@ -192,7 +244,7 @@ module asrc_framer
       always_ff @(posedge entry_clk) begin
         if (entry_write) begin
           entry_group_high[entry] <= head_group[3:1];
-          entry_slot[entry] <= group_write_count[head_group];
+          entry_slot[entry] <= head_slot_now;
           entry_data[entry] <= head_data;
         end
       end
@@ -208,13 +260,15 @@ module asrc_framer
     assert property (@(posedge clk) disable iff (reset !== 1'b0) !(pop && count == 3'd0));
   end
 
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) !(head_new && skid_valid && !skid_handled));
+
   // Sample state per group
   for (genvar g = 0; g < GROUPS; g++) begin : g_group_state
     logic accept_here;
     logic state_change;
     logic state_clk;
 
-    assign accept_here = sample_accept && head_group == 4'(g);
+    assign accept_here = sample_accept && handle_group == 4'(g);
 
     // The state changes only on an acceptance, a snapshot or the clear of a disabled group
     assign state_change = accept_here || snapshot_take || (!group_enable[g] && fill[g] != 7'd0);
@@ -235,7 +289,7 @@ module asrc_framer
       end else begin
         if (accept_here) begin
           group_write_count[g] <= group_write_count[g] + 6'd1;
-          group_newest_time[g] <= head_timestamp;
+          group_newest_time[g] <= handle_timestamp;
           if (fill[g] != FILL_MAX) begin
             fill[g] <= fill[g] + 7'd1;
           end

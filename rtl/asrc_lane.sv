@@ -146,14 +146,20 @@ module asrc_lane
     accumulator <= feedback + ACC_W'(product);
   end
 
-  // Round half up and saturate to 16 bits
+  // Round half up and saturate to 16 bits. Only the full-scale sum 2^39 (every product
+  // 2^34) overflows the 40 bits, and it wraps to -2^39, which no true sum reaches, so that
+  // value saturates high.
   logic signed [22:0] rounded;
   logic [SAMPLE_W-1:0] saturated;
+  logic               wrapped;
 
   assign rounded = {accumulator[39], accumulator[39:18]} + 23'(accumulator[17]);
+  assign wrapped = accumulator == {1'b1, {(ACC_W - 1){1'b0}}};
 
   always_comb begin
-    if (rounded > 23'sd32767) begin
+    if (wrapped) begin
+      saturated = 16'h7FFF;
+    end else if (rounded > 23'sd32767) begin
       saturated = 16'h7FFF;
     end else if (rounded < -23'sd32768) begin
       saturated = 16'h8000;

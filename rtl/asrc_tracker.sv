@@ -4,9 +4,9 @@
 // sample state as seen by the pending and by the running instant. When the sequencer
 // issues a group it requests that group's update, and one shared datapath computes the
 // phase for the next instant from operands fetched in the request cycle and held until
-// the write-back 18 cycles later, one add per register stage. All of this state is
-// clocked through one clock gate that opens only in cycles where a snapshot, an update,
-// a seed write or a lock clear is due.
+// the write-back 18 cycles later (19 at 4 lanes), one add per register stage. All of this
+// state is clocked through one clock gate that opens only in cycles where a snapshot, an
+// update, a seed write or a lock clear is due.
 module asrc_tracker
   import asrc_pkg::*;
 (
@@ -44,11 +44,15 @@ module asrc_tracker
   output logic [15:0]                     window_error_count
 );
 
-  localparam int PRODUCT_W = PHASE_W + 9;
+  // Elapsed cycles are converted to samples over an instant of 2^INSTANT_BITS cycles, and
+  // clamped at two instants
+  localparam int INSTANT_BITS = $clog2(GROUPS * TAPS * SLICES);
+  localparam int MULTIPLIER_W = INSTANT_BITS + 1;
+  localparam int PRODUCT_W = PHASE_W + INSTANT_BITS;
   localparam logic [4:0] PRODUCT_FIRST_STEP = 5'd2;
-  localparam logic [4:0] PRODUCT_LAST_STEP = 5'd11;
-  localparam logic [4:0] WRITE_BACK_STEP = 5'd18;
-  localparam logic [15:0] ELAPSED_MAX = 16'd1023;
+  localparam logic [4:0] PRODUCT_LAST_STEP = PRODUCT_FIRST_STEP + 5'(MULTIPLIER_W - 1);
+  localparam logic [4:0] WRITE_BACK_STEP = PRODUCT_LAST_STEP + 5'd7;
+  localparam logic [15:0] ELAPSED_MAX = 16'((1 << MULTIPLIER_W) - 1);
   localparam logic [5:0] READ_DELAY = 6'd19;
 
   // Loop state per group
@@ -95,7 +99,7 @@ module asrc_tracker
   logic [PHASE_W-1:0]        step_partial;
   logic [PHASE_W-1:0]        step;
   logic [PHASE_W-1:0]        free_run_phase;
-  logic [9:0]                multiplier;
+  logic [MULTIPLIER_W-1:0]   multiplier;
   logic [PRODUCT_W-1:0]      product;
   logic [PRODUCT_W-1:0]      product_base;
   logic [PHASE_W-1:0]        frac;
@@ -255,17 +259,17 @@ module asrc_tracker
 
   always_ff @(posedge loop_clk) begin
     if (update_step == 5'd1) begin
-      multiplier <= age > ELAPSED_MAX ? ELAPSED_MAX[9:0] : age[9:0];
+      multiplier <= age > ELAPSED_MAX ? ELAPSED_MAX[MULTIPLIER_W-1:0] : age[MULTIPLIER_W-1:0];
     end else begin
-      multiplier <= {multiplier[8:0], 1'b0};
+      multiplier <= {multiplier[MULTIPLIER_W-2:0], 1'b0};
     end
     if (update_step >= PRODUCT_FIRST_STEP && update_step <= PRODUCT_LAST_STEP) begin
-      product <= product_base + (multiplier[9] ? PRODUCT_W'(increment) : '0);
+      product <= product_base + (multiplier[MULTIPLIER_W-1] ? PRODUCT_W'(increment) : '0);
     end
   end
 
   // Phase error against the read position 18 samples behind the write position
-  assign frac = product[PRODUCT_W-1:9];
+  assign frac = product[PRODUCT_W-1:INSTANT_BITS];
   assign anchor = {frac[PHASE_W-1:FRAC_W] + op_write_count - READ_DELAY, frac[FRAC_W-1:0]};
 
   always_ff @(posedge loop_clk) begin

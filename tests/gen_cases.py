@@ -123,10 +123,12 @@ class Case:
     def time(self, cycle):
         return (cycle + self.time_offset) & 0xFFFF
 
-    def sample(self, cycle, group, timestamp=None, exact=False, lost=False):
+    def sample(self, cycle, group, timestamp=None, exact=False, lost=False, values=None):
         if timestamp is None:
             timestamp = cycle
-        data = reference.pack_samples(self.sample_values(group))
+        if values is None:
+            values = self.sample_values(group)
+        data = reference.pack_samples(values)
         self.beats.append(Beat(cycle, KIND_SAMPLE, group, self.time(timestamp), data, exact, lost))
 
     def write(self, cycle, address, data, group=0, exact=False, repeat=0):
@@ -209,7 +211,8 @@ class Case:
             cycle = max(beat.desired, previous + 1)
             if beat.kind == KIND_READ:
                 cycle = max(cycle, read_free)
-            if beat.kind == KIND_SAMPLE:
+            # an exact beat keeps its cycle even close behind a sample for its bank
+            if beat.kind == KIND_SAMPLE and not beat.exact:
                 cycle = max(cycle, bank_free[beat.group & 1])
             if beat.exact:
                 if cycle != beat.desired:
@@ -1337,6 +1340,132 @@ def build_enables():
     return case
 
 
+def build_fullscale():
+    case = Case("fullscale", 14)
+    # c0 = -2^31 and c3 = c2 = c1 = 0 give the coefficient -2^19 at every x, so a sample of
+    # -32768 makes every product 2^34 and a full window sums to exactly 2^39
+    words = [0x80000000] * 256
+    cycle = bring_up(case, 0, kernel_b=words, kernel_a=words)
+    case.write(cycle, RATIO_SEED, 4 * ONE, 0)
+    case.write(cycle + 1, GROUP_ENABLE, 0x0001)
+    first = cycle + 300
+    count = 16
+    strobes = [first + INSTANT * k for k in range(count)]
+    for strobe in strobes:
+        case.strobe(strobe)
+    arrival = cycle + 20
+    while arrival < strobes[-1]:
+        case.sample(arrival, 0, values=[-32768] * reference.CHANNELS)
+        arrival += INSTANT // 4
+    idle = strobes[-1] + INSTANT + 80
+    case.read(idle, LOCK_STATE)
+    case.read(idle + 1, PHASE_INCREMENT, 0)
+
+    def check(model, samples, status):
+        top = reference.pack_samples([32767] * reference.CHANNELS)
+        beats = [data for group, time, data, _ in samples if group == 0]
+        full = []
+        for entry, data in zip([e for e in model.update_log if e[1] == 0], beats):
+            counted = sum(1 for b in case.beats if b.kind == KIND_SAMPLE and b.cycle < strobes[entry[0]])
+            ring_index = entry[6] >> 34
+            valid = sum(1 for tap in range(reference.TAPS)
+                        if (counted - 1 - (ring_index - 15 + tap)) % reference.RING < min(counted, reference.RING))
+            if entry[3] and valid == reference.TAPS:
+                full.append(data)
+        require(len(full) >= 4 and all(data == top for data in full),
+                "fullscale: %d beats with every tap valid, not all +32767" % len(full))
+        require(all(data in (0, top) for data in beats), "fullscale: a beat other than 0 or +32767")
+        require(status[0][2] == 0x0001, "fullscale: group 0 not locked")
+    case.checks.append(check)
+    return case
+
+
+def build_loop_lanes4():
+    case = Case("loop_lanes4", 15, lanes=4)
+    case.options = 1
+    case.instant_spacing = case.instant
+    cycle = bring_up(case, 0x0001, kernel_a=fitted_kernel())
+    first = cycle + 400
+    count = 24
+    strobes = [first + case.instant * k for k in range(count)]
+    for strobe in strobes:
+        case.strobe(strobe)
+    offset = 0.004
+    case.periodic(0, first - 300, case.instant / (1.0 + offset), strobes[-1])
+    idle = strobes[-1] + case.instant + 80
+    for address in (LOCK_STATE, WINDOW_ERROR_COUNT):
+        case.read(idle, address)
+        idle += 1
+    for address in (PHASE_INCREMENT, PHASE):
+        case.read(idle, address, 0)
+        idle += 1
+
+    def check(model, samples, status):
+        log = [entry for entry in model.update_log if entry[1] == 0]
+        errors = [abs(entry[5]) / ONE for entry in log if entry[3]]
+        require(not log[0][3] and all(entry[3] for entry in log[1:]), "loop_lanes4: no lock at the first update")
+        require(max(errors) <= 0.025, "loop_lanes4: |e| reaches %.4f samples" % max(errors))
+        require(status[0][2] == 0x0001 and status[1][2] == 0, "loop_lanes4: lock state or window errors")
+    case.checks.append(check)
+    return case
+
+
+def build_snapshot():
+    case = Case("snapshot", 13)
+    odd = ALL_GROUPS & 0xAAAA
+    cycle = bring_up(case, ALL_GROUPS)
+    first = cycle + 150
+    strobes = [first + INSTANT * k for k in range(5)]
+    for strobe in strobes:
+        case.strobe(strobe)
+    starts, _, _ = instant_timeline(strobes)
+
+    # No group has a sample, so no tap reads the history. The odd groups are cleared and
+    # set again in the cycle that group 2 of instant 3 issues, and then get one sample each
+    # in the eight cycles before the next strobe, group 15 last. Every one is taken before
+    # the strobe, so every odd group re-centres and locks at its update in instant 4.
+    issue = starts[3] + 32 * 2
+    case.write(issue, GROUP_ENABLE, ALL_GROUPS & ~odd, exact=True)
+    case.write(issue + 1, GROUP_ENABLE, ALL_GROUPS, exact=True)
+    for offset, group in enumerate(group_list(odd)):
+        case.sample(strobes[4] - 8 + offset, group, exact=True)
+    idle = starts[4] + INSTANT + 80
+    case.read(idle, LOCK_STATE)
+
+    # Then every group fed at four samples per instant, and five samples of odd groups two
+    # cycles apart while group 15 reads the odd bank just before a strobe. All five are in
+    # that strobe's snapshot.
+    cycle = idle + 20
+    case.write(cycle, GROUP_ENABLE, 0)
+    for group in range(16):
+        case.write(cycle + 1 + group, RATIO_SEED, 4 * ONE, group)
+    case.write(cycle + 17, GROUP_ENABLE, ALL_GROUPS)
+    cycle = case.prefill(cycle + 20, list(range(16)), 36)
+    second = cycle + 150
+    tail = [second + INSTANT * k for k in range(6)]
+    for strobe in tail:
+        case.strobe(strobe)
+    crowded = tail[2]
+    burst = [1, 3, 5, 7, 9]
+    for offset, group in enumerate(burst):
+        case.sample(crowded - 20 + 2 * offset, group, exact=True)
+    for group in range(16):
+        case.periodic(group, second - 400 + 13 * group, INSTANT / 4, tail[-1],
+                      skip=lambda t: crowded - SAMPLE_GUARD_BEFORE <= t <= crowded + SAMPLE_GUARD_AFTER)
+    idle = tail[-1] + INSTANT + 80
+    case.read(idle, LOCK_STATE)
+    case.read(idle + 1, WINDOW_ERROR_COUNT)
+
+    def check(model, samples, status):
+        require(status[0][2] == odd, "snapshot: lock state 0x%x after the eight samples" % status[0][2])
+        log = {(entry[0], entry[1]): entry for entry in model.update_log}
+        require(all(log[(4, group)][4] and not log[(4, group)][3] for group in group_list(odd)),
+                "snapshot: odd groups not re-centred in instant 4")
+        require(status[1][2] == ALL_GROUPS and status[2][2] == 0, "snapshot: groups not locked at the end")
+    case.checks.append(check)
+    return case
+
+
 BUILDERS = {
     "workload": build_workload,
     # Strobes one cycle short of the instant keep the 4-lane slice busy back to back, so
@@ -1353,6 +1482,9 @@ BUILDERS = {
     "phase_stall": build_phase_stall,
     "long": build_long,
     "enables": build_enables,
+    "fullscale": build_fullscale,
+    "snapshot": build_snapshot,
+    "loop_lanes4": build_loop_lanes4,
 }
 
 
