@@ -33,7 +33,7 @@ if {[worst_slack -max] < $setup_margin} {
 if {[worst_slack -max] < $setup_margin} {
   repair_timing -setup -setup_margin $setup_margin
 }
-repair_hold 15
+repair_hold 15 $route_stream_hold_room
 detailed_placement
 global_route -end_incremental -congestion_report_file $route_dir/congestion_repaired.rpt
 estimate_parasitics -global_routing

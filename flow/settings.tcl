@@ -85,14 +85,24 @@ set stream_hold_room 8.0
 # never pick them.
 set hold_cell_patterns {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}
 
-proc repair_hold {margin} {
+# On the global routes the input stream's ends in the framer read FF hold about 20 ps
+# below the extracted layout (skid_data[38]: +31.3 ps after the tree stage's repair,
+# +50.9 ps at the final stage with two more buffers from the route stage's). The route
+# stage therefore repairs them against 10 ps less than the input delay gives.
+set route_stream_hold_room -10.0
+
+proc repair_hold {margin {input_stream_room {}}} {
   global outside port_hold_room stream_hold_room hold_cell_patterns
   set hold_cells [get_lib_cells -quiet $hold_cell_patterns]
   if {![llength $hold_cells]} {
     error "repair_hold: no hold cells match $hold_cell_patterns"
   }
-  set streams [get_ports {in_valid in_kind* in_group* in_timestamp* in_data* instant_*}]
-  set names [lmap port $streams {get_full_name $port}]
+  if {$input_stream_room eq {}} {
+    set input_stream_room $stream_hold_room
+  }
+  set input_stream [get_ports {in_valid in_kind* in_group* in_timestamp* in_data*}]
+  set instants [get_ports {instant_*}]
+  set names [lmap port [concat $input_stream $instants] {get_full_name $port}]
   set others {}
   foreach port [all_inputs -no_clocks] {
     if {[get_full_name $port] ni $names} {
@@ -100,7 +110,8 @@ proc repair_hold {margin} {
     }
   }
   set_input_delay {*}$outside -min [expr {-$port_hold_room}] $others
-  set_input_delay {*}$outside -min [expr {-$stream_hold_room}] $streams
+  set_input_delay {*}$outside -min [expr {-$stream_hold_room}] $instants
+  set_input_delay {*}$outside -min [expr {-$input_stream_room}] $input_stream
 
   # The hold cells drive weakly, and on a long scan link one came to 293 ps of slew
   # in the flow and 355 ps in sign-off, over the 320 ps limit. Slew is therefore
