@@ -139,11 +139,25 @@ proc search_feed {inst_name first feed aim} {
   return $best
 }
 
+# The tuning stage later brings every gate's registers to within a few ps of the mean
+# of all registers, so an SRAM whose registers stand later than that mean is aimed from
+# it. Aimed from its own registers, lane 3's banks kept 22 ps of their 35 ps offset
+# here and none after the tuning (run route-3).
+set register_total 0.0
+set register_count 0
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    set register_total [expr {$register_total + [clock_arrival "[$inst getName]/CLK"]}]
+    incr register_count
+  }
+}
+set register_mean [expr {$register_total / $register_count}]
+
 set firsts {}
 dict for {inst_name feed_info} $sram_feeds {
   lassign $feed_info name sram_buffer feed leaf_buffer distance first_x first_y
   lassign [partner_span $inst_name] earliest latest partners mean
-  set aim [expr {$mean - [sram_clock_offset $inst_name]}]
+  set aim [expr {min($mean, $register_mean) - [sram_clock_offset $inst_name]}]
   set arrival [clock_arrival $inst_name/clk]
   set how "ahead of [$leaf_buffer getName], [format %.1f [expr {double($distance) / $dbu}]] um away"
   if {$arrival > $aim} {
