@@ -24,6 +24,9 @@ C      the framer as released: a sample is      +17.8   +9.3    1,332, 521      
        handled in its first cycle in the framer
 D      C, with the route stage's hold room at    +18.1   +10.1   1,036, 230       18 edges   26.43
        the input stream's ends at -10 ps
+E      D, with each SRAM's clock aimed from the  +27.6   +13.2   1,057            24 edges   \-
+       lower of its registers' mean and the
+       mean of all registers
 ====== ========================================= ======= ======= ================ ========== ========
 
 * A's framer was replaced before any other work on its layout: its port refused beats
@@ -47,10 +50,29 @@ D      C, with the route stage's hold room at    +18.1   +10.1   1,036, 230     
   +5.4 ps and +9.0 ps for the grade's round 3 at 909 ps. Its rounds touched 42 cells at
   940 ps (0.07%) and 751 for the grade (1.34%).
 
+* The own target checks on D's final stage failed twice. Lane 3's two banks stood
+  3.1 and 5.6 ps behind their registers' mean, against an offset of at least 0: the
+  tree stage aimed them from their registers, which stood 10 to 14 ps late (mean
+  352.6 ps on placed wires), and kept 22 ps of the 35 ps offset, and the tuning stage
+  then brought those registers to the mean of all registers while the banks' own
+  buffers had no threshold step left (338.6 to 323.0 ps against an aim of 284.8 ps).
+  The register skew read 30.4 ps against 30, from ``u_tracker.phase[78]`` to
+  ``u_tracker.status_phase[38]``.
+* E aims each SRAM from the lower of its registers' mean and the mean of all registers
+  (commit d606436): all 18 SRAMs stand 28.8 to 42.1 ps ahead of their registers. The
+  new tree read the register skew at 33.3 ps, on the same pair: the status register's
+  free-running leaf stands at 336 ps against the mean of 321.5 ps, behind seven levels
+  and already at the fastest threshold, and the tracker's loop gate drives 3,103
+  registers. A tuning step on the buffers above such a leaf, where every leaf below
+  stands off on the same side, found no buffer to swap and was not kept. E's rounds
+  touched 25 cells at 940 ps (flow +1.0 ps) and 524 for the grade (flow -0.8 ps). E is
+  the base of the release run: it passes every own target but the register skew, and
+  keeps 9.5 ps more setup than D in the flow.
+
 Every attempt's overflowing edges are horizontal, one track over a capacity of 6, in
 the gcells that straddle the kernel stores' edges (x 41.6, 58.1 and 68.4 to 69.5 um),
 where the stores block the lower layers; the detailed router finished each with no
-violation. No attempt met the aim of at most one edge, and the base is D, which meets
-every hold target. Its standard cells draw 26.43 mW against at most 25.0 mW (release
-1.6: 25.82 mW), with 663 more cells at synthesis. Power was not worked on further in
-this run.
+violation. No attempt met the aim of at most one edge. D's standard cells draw
+26.43 mW against at most 25.0 mW (release 1.6: 25.82 mW), with 663 more cells at
+synthesis; E's power is measured by its release run. Power was not worked on further
+in this run.
