@@ -89,18 +89,16 @@ revisions' netlists, GDS and parasitics, and they change their leakage and switc
 power, so each revision's power and static drop come from its own sign-off run and
 not from the base's. The outline, the pins, the power grid and the clock tree are
 the same in every revision, and so is the abstract. The chip's floorplan and its
-supply connections on M8 and M9 therefore serve any of them. In release 1.3 the
-940 ps revision's round swapped 100 cells to a faster threshold flavour and added or
-moved none (run eco-9), so against the base its netlist, GDS and parasitics differ in
-those cells, and its models only where one of them sits on a port path.
+supply connections on M8 and M9 therefore serve any of them. The 940 ps revision's
+round touched 70 of the base's 55,487 cells (0.13%), and the grade's rounds 749
+(1.35%, 748 of them in round 2), and both revisions place 55,489 cells (run
+signoff-16). Against the base their netlists, GDS and parasitics differ in those
+cells and their nets, and their models only where one of them sits on a port path.
 
-The grade continues from the ECO revision's last round. Its rounds swapped 948 cells
-to another threshold flavour and resized 9 hold cells, 1,054 of the base's 51,215
-cells with round 1's, and added or moved none (run eco-10). So against the other two
-revisions its netlist, GDS and parasitics differ in those cells and their nets, and
-its models in the port paths through them. Its setup at 909 ps holds +6.1 ps at SS
-and its FF hold +10.2 ps (run signoff-13). Its power and static drop are its own: the
-SLVT cells leak more, and every cell switches 3% more often than at 940 ps.
+The grade continues from the ECO revision's last round. Its setup at 909 ps holds
++6.2 ps at SS and its FF hold +10.0 ps (run signoff-16). Its power and static drop
+are its own: the SLVT cells leak more, and every cell switches 3% more often than at
+940 ps.
 
 ``make views`` checks each folder once it is written, and fails unless:
 
@@ -132,42 +130,45 @@ lane field.
 Clock and timing
 ----------------
 
-The clock pin feeds one tree with a mean register arrival of about 251 ps at SS
-and 152 ps at FF (sign-off, run signoff-13), the same in every revision. Port
-budgets count from that mean arrival, so the chip-level tree must deliver ``clk`` to
-the block pin early by the same amount relative to the sinks that talk to the slice.
+The clock pin feeds one tree with a mean register arrival of 298.3 ps at SS
+(sign-off, run signoff-16), the same in every revision. The record of that run gives
+no mean arrival at FF. Port budgets count from that mean arrival, so the chip-level
+tree must deliver ``clk`` to the block pin early by the same amount relative to the
+sinks that talk to the slice.
 The budgets are those of the specification: 40% of the period for the input stream
 and the strobe, 50% for the output stream in both directions and 45% for the
 pass-through in each direction, with no minimum delay allowed below 0.
 
-Release 1.1 gates the clocks of the register banks that hold on most cycles (the
-specification's clock gating section): 61 clock gates in all, 52 of them new. Release
-1.5 adds nine more for the SRAM test collars, which pass the clock only in test mode. A gate
-sits above a small tree of its own, because a bank's bits are placed next to the
-logic that reads them, and it leads its registers by 48 to 136 ps. The gated and
-free-running registers are balanced to the same arrival, and the skew between
-registers is 23.1 ps against the budget's 30 ps. The SRAMs are clocked ahead of the
-registers that they exchange data with, by 35 ps (history) and 60 ps (kernel) as
-planned, 30.8 to 60.2 ps as built, which gives their inputs hold in place of hold
-buffers; the insertion delay at the register and SRAM clock pins is therefore 192.9
-to 266.3 ps at SS without derates (run signoff-13, own clock report). Registers that capture from or launch to the
-ports are gated too: the framer's skid entry loads from the input stream, and the
-packer's FIFO entries drive the output stream. They keep the same budgets, and
-sign-off's check of the clock skew at port registers passes (at most 8.3 ps from the
-mean, against 49 ps, in run signoff-13). Two gate
-enables start at input ports, ``in_valid`` at the framer's skid and queue gates and
-``out_ready`` at the packer's shift, and are timed by sign-off at the revision's
-period like any other path. For the chip this changes nothing at the pins; the
-block's clock power falls, as the next section gives.
+The tree feeds 70 clock gates: 61 on the register banks that hold on most cycles
+(the specification's clock gating section) and nine on the SRAM test collars, which
+pass the clock only in test mode. A gate sits above a small tree of its own, because
+a bank's bits are placed next to the logic that reads them, and it leads its
+registers by 48 to 136 ps as measured in run cts-3, a figure not measured on later
+trees. The gated and free-running registers are balanced to the same arrival, and
+the skew between registers is 18.5 ps without derates against the budget's 30 ps
+(own clock check, run signoff-16). The SRAMs are clocked ahead of the registers that
+they exchange data with, by a planned 35 ps (history) and 60 ps (kernel), which
+gives their inputs hold in place of hold buffers. The own checks of run signoff-16
+passed on the SRAMs' offsets and the insertion delay, but its record gives neither
+figure. Registers that capture from or launch to the ports are gated too: the
+framer's skid entry loads from the input stream, and the packer's FIFO entries drive
+the output stream. They keep the same budgets, and sign-off's check of the clock
+skew at port registers passes (at most 9.5 ps from the mean, against 49 ps, in run
+signoff-16). Two gate enables start at input ports, ``in_valid`` at the framer's
+skid gate and ``out_ready`` at the packer's shift, and are timed by sign-off at the
+revision's period like any other path. For the chip this changes nothing at the
+pins.
 
 Hold at the inputs counts from a minimum input delay of 0 ps. The layout's hold
-repair holds 15 ps of room at every data input, and the 636 hold buffers on the
-pass-through's first stage, whose registers sit next to their pins, come from that
-(run hold-3). In sign-off's timing the least hold slack from an input is +15.1 ps
-at FF, at ``pass_in_data[125]`` into the first stage (run signoff-13; +18.8 ps in
-release 1.2). A driver outside the block may therefore let its data change up to
-about 15 ps before the mean register clock edge, that is with a minimum input delay
-down to about -15 ps.
+repair keeps room at the inputs as the specification's Hold section gives: 15 ps at
+the pass-through, scan and control inputs, 8 ps at the instant inputs, and 8 ps at the
+input stream after the tree stage, which the route stage reads 10 ps later. The pass-through's first stage,
+whose registers sit next to their pins, carries 506 hold buffers for that room and
+the minimum input delay of 0 (run signoff-16). Sign-off's worst FF hold over every
+end is +10.0 ps in each revision (run signoff-16), and the records give no slack per
+input. A driver outside the block may therefore let its data change up to about
+10 ps before the mean register clock edge, that is with a minimum input delay down
+to about -10 ps.
 
 Reset and scan
 --------------
@@ -176,8 +177,8 @@ Reset and scan
 specification gives the exact entry and exit latencies, during which ``in_ready`` and
 ``out_valid`` are held low. In scan mode (``scan_mode`` high) the pin drives the
 internal reset directly. Eight scan chains run from ``scan_in[i]`` to
-``scan_out[i]``, 1,350 or 1,351 flops each since release 1.5 (1,254 or 1,255 before).
-The scan flops have only an inverted output, so the chains invert.
+``scan_out[i]``, 1,350 or 1,351 flops each. The scan flops have only an inverted
+output, so the chains invert.
 
 The block's stuck-at patterns come as a STIL file (IEEE 1450) in each revision's
 folder, with the chains (ports, length, inversion and cells in order), the timing,
@@ -190,15 +191,14 @@ during load and unload. ``scan_en`` and ``rst_n`` must keep those times at the b
 pins, since the test-mode timing of the SE and TE pins and of the reset bypass was
 checked with them. The specification's section Scan gives the procedures.
 Pattern 0 is the chain test, and patterns 1 and 2 are captures with ``rst_n`` at 0.
-A pattern takes 1,351 shifts and one capture, 13.52 us at 10 ns against 12.56 us
-before the collars, so shift time and the chain test grow by about 7.7%. The collars
-also change the pattern count, the test time and both coverage figures (with the
-block's ports controlled and observed, and with the functional ports unknown and
-unobserved, since the block has no wrapper cells). Those figures are given in the
-test records of release 1.5.
+A pattern takes 1,351 shifts and one capture, 13.52 us at 10 ns. The set has 1,555
+patterns, 21.04 ms of test time, and reaches 98.71% test coverage with the block's
+ports controlled and observed (run signoff-16). The block has no wrapper cells, so a
+chip test that cannot control and observe its functional ports reaches less, and the
+record of that run gives no coverage for that case.
 
-Since release 1.5 each SRAM wrapper has a test collar, which changes nothing at the
-pins while ``scan_mode`` is 0. With ``scan_mode`` at 1 the
+Each SRAM wrapper has a test collar, which changes nothing at the pins while
+``scan_mode`` is 0. With ``scan_mode`` at 1 the
 wrapper's read data comes from a shadow register on the chains, and the shadow
 register captures the macro's input pins, so the patterns test the logic around the
 SRAMs while the macros stay black boxes. The macros themselves, the collars' path
@@ -211,13 +211,13 @@ made.
 Power
 -----
 
-The block's static drop at the workload's power is 1.47% on VDD and 1.43% on VSS in
-the base (118.5 mW at TT, 93.8 mW of it in the SRAMs, an estimate from their
-typical-only views), 1.53% and 1.49% in the ECO revision (121.6 mW at its faster
-clock) and 1.58% and 1.53% in the 1.1 GHz grade (124.3 mW), measured with ideal
-supplies on the block's M9 pins (run signoff-13). The
-limit of 3% is shared with the chip's grid above the block, so the chip has about
-1.4% of the supply left for its own grid at the slice's pins. The standard cells take
-24.6 mW of the base's power, against 31.5 mW in release 1.0, because of the clock
-gates (run release-1.1) and the fewer hold buffers of release 1.3, and 26.6 mW of the
-grade's (run release-1.3).
+The block's static drop on its worst rail at the workload's power is 1.93% in the
+base (119.76 mW at TT, 93.95 mW of it in the SRAMs, an estimate from their
+typical-only views), 2.00% in the ECO revision (122.98 mW at its faster clock) and
+2.06% in the 1.1 GHz grade (125.66 mW), measured with ideal supplies on the block's
+M9 pins (run signoff-16). The limit of 3% is shared with the chip's grid above the
+block, so the chip has 1.07%, 1.00% and 0.94% of the supply left for its own grid
+at the slice's pins, in the same order. A chip grid that is to carry any revision
+must therefore hold its own drop to 0.94%. The standard cells take 25.82 mW of the
+base's power, 26.92 mW of the ECO revision's and 27.89 mW of the grade's (run
+signoff-16). The base misses the specification's aim of at most 25.0 mW.

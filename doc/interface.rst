@@ -192,14 +192,19 @@ Beats
      - address of the read
      - register value, zero-extended
 
-Beats are handled in order. A sample beat for a group whose ``GROUP_ENABLE``
-bit is 0 is accepted and dropped. Every status read gives exactly one status
-response. Each instant gives one sample beat per group enabled at the
-instant's start, in group order, and no beat for any other group. A strobe on
-an idle slice issues group 0 in the next cycle, and instants run back to back
-every 512 cycles (1,024 at ``LANES`` = 4) while strobes keep up. The
-conversion itself is defined in the specification, sections Ratio tracker to
-MAC and output.
+Beats are handled in order. Outside reset ``in_ready`` is 1 while the framer's
+skid entry is empty. A sample beat is handled in the cycle after its transfer
+unless it waits behind a status read, and a write or read when it leaves the
+framer's head register, which can be later while a sample ahead of it waits for
+room in its bank queue. The specification describes the framer in section Input
+beats and sample state and gives the highest input rates in section Highest input
+rate. A sample beat for a group whose ``GROUP_ENABLE`` bit is 0 when it is handled
+is taken and dropped. Every status read gives exactly one status response. Each
+instant gives one sample beat per group enabled at the instant's start, in group
+order, and no beat for any other group. A strobe on an idle slice issues group 0
+in the next cycle, and instants run back to back every 512 cycles (1,024 at
+``LANES`` = 4) while strobes keep up. The conversion itself is defined in the
+specification, sections Ratio tracker to MAC and output.
 
 Registers
 ---------
@@ -334,8 +339,10 @@ error. A write to a read-only or unmapped address counts an address error and
 changes nothing. Every other address in 0x0000 to 0xFFFF is unmapped.
 
 A status response carries the value at the cycle the read is handled in the
-slice. ``PHASE``, ``PHASE_INCREMENT`` and ``LOCK_STATE`` are only defined while
-no instant runs, since the tracker updates each group during an instant.
+slice. While an instant runs, a read of ``PHASE``, ``PHASE_INCREMENT`` or
+``LOCK_STATE`` in the 19 cycles (20 at ``LANES`` = 4) that follow the group's issue
+returns the value before or after its update, and any other read returns the
+current value.
 
 Kernel select
 -------------
@@ -345,8 +352,9 @@ is always the one that is not active, and a select is pending while requested
 and active differ. The active kernel takes the requested value at the start of
 an instant (the group 0 issue), or in the cycle of the ``KERNEL_SELECT`` write
 itself when the sequencer is idle, with no instant running and none pending.
-Taps of an instant read the kernel that was active at its start, so a kernel
-in use is never written.
+The sequencer is idle from the cycle after the last issue cycle of group 15, while
+no instant is pending. Taps of an instant read the kernel that was active at its
+start, so a kernel in use is never written.
 
 A ``COEFFICIENT`` write while a select is pending is dropped and counted in
 ``DROPPED_LOAD_COUNT``. Otherwise it writes the shadow kernel. A select written
@@ -436,36 +444,51 @@ Where requests meet
      - The running instant issues, updates and gives beats by the enables
        latched at its start. Clearing a bit acts at once on the group's fill
        (held at 0), lock and idle state, and on its sample beats (dropped), so
-       a group cleared after the start still gives a beat in that instant,
-       with all-zero data. Setting a bit admits the group's samples at once,
-       and the group issues from the next instant start.
+       a group cleared after the start still gives a beat in that instant, all
+       zero if it was cleared before its issue, and its computed data if after.
+       A group cleared after the start but before its issue still gets its
+       update, as an unlocked group (its phase is re-centred or runs free), and
+       its lock and idle stay 0. Setting a bit admits the group's samples at
+       once, and the group issues from the next instant start.
    * - Status response and sample beats
-     - When both wait for the output port the status response leaves first.
-       Otherwise beats leave in the order they become ready. Sample beats keep
-       group and instant order and status responses keep the order of their
-       reads. A status response takes no credit, so it never waits for
-       sample beats, but a read waits in the input stream while an earlier
-       response has not left.
+     - When both wait for the output port the status response leaves first. A
+       beat on the port stays there until it is taken. A status response that
+       becomes ready meanwhile leaves next, before any sample beat not yet on
+       the port. Otherwise beats leave in the order they become ready. Sample
+       beats keep group and instant order and status responses keep the order
+       of their reads. A status response takes no credit, so it never waits
+       for sample beats. At most two status responses wait in the slice. A
+       read is handled no sooner than three cycles after the read before it,
+       and it waits in the input stream while two earlier responses have not
+       left. A read that waits is handled in the second cycle after the
+       transfer of the earlier response.
    * - History write and a group's first read
      - The read wins. A read-modify-write on a bank starts only if neither of
-       its two cycles meets a read of that bank, so the queued sample is
-       written after the group's reads and the reads see the old word. With
-       the loop locked, the window ends about two samples before the newest,
-       so this never changes an output.
+       its two cycles meets a read of that bank, so a sample still queued when
+       the reads begin is written after them, and they see the old word. A
+       queued sample is written within the bound of the specification, section
+       History and bank conflicts. With the loop locked, the window ends about
+       two samples before the newest, so at input rates within the
+       specification's (section Highest input rate) this never changes an
+       output.
    * - Strobe while an instant is pending
      - An overrun: ``OVERRUN_COUNT`` counts it, the pending instant's skip
        count steps by one up to 7, and no snapshot is taken. A strobe in the
        cycle in which the pending instant starts finds the pending register
        free and becomes the new pending instant.
-   * - Sample beat in the cycle of a strobe
+   * - ``KERNEL_SELECT`` write and a strobe in the same cycle
+     - A ``KERNEL_SELECT`` write handled in the cycle in which a strobe is
+       handled on an idle slice finds the sequencer idle and applies at once.
+   * - Sample beat handled in the cycle in which a strobe is handled
      - The sample is not in the strobe's snapshot and counts for the next
-       instant.
+       instant. A sample beat and a strobe at the ports in one cycle are both
+       handled in the next, unless the beat waits behind a status read.
    * - Status read of ``PHASE``, ``PHASE_INCREMENT`` or ``LOCK_STATE`` during
        the update of that group
-     - Order free: the read returns the value before or after the update.
-       The update takes the 19 cycles that follow the group's issue, and
-       ``WINDOW_ERROR_COUNT`` counts at its end. Counters read in the cycle
-       they count may likewise return either value.
+     - Order free: the read returns the value before or after the update, in
+       the cycles that section Registers gives. ``WINDOW_ERROR_COUNT`` counts
+       at the end of the update. Counters read in the cycle they count may
+       likewise return either value.
    * - ``RATIO_SEED`` write during an instant
      - The integrator is cleared by the write. A write handled before the
        group's update is used by that update, and one handled after it takes

@@ -21,7 +21,8 @@ with no gap, and the pipeline latency is paid once, not per instant.
 
 The design is flat, runs on one clock, and is built as one level. The size
 parameter is ``LANES`` in the RTL package, planned at 8. At 4 lanes each lane
-serves two channels and an instant takes 1,024 cycles.
+serves two channels and an instant takes 1,024 cycles. The figures that follow
+from the instant's length are given below for both values.
 
 Data flow
 ---------
@@ -39,7 +40,8 @@ Data flow
        beats per history bank, passes configuration requests on
    * - Configuration
      - ``asrc_config``
-     - registers, kernel select, coefficient loads, status responses
+     - registers, kernel select, coefficient loads, a response register that
+       holds each status response until the packer takes it
    * - Ratio tracker
      - ``asrc_tracker``
      - snapshots, per-group second-order loop on one shared datapath
@@ -58,8 +60,8 @@ Data flow
      - history SRAMs, 16x20 multiply, 40-bit accumulate, round and saturate
    * - Packer
      - ``asrc_packer``
-     - output FIFO of four beats, status response register, output mux,
-       credit return
+     - output FIFO of four beats, a status register that takes one response
+       from the configuration, output mux, credit return
    * - Pass-through
      - ``asrc_pass_through``
      - two register stages for the neighbouring capture block's bus
@@ -127,7 +129,7 @@ Lane MAC registers               8     1,480 a tap between its operand stage and
 Tracker loop state               1     3,103 a group update or snapshot in progress
 Framer skid entry                1     150   ``in_valid`` and ``in_ready`` (starts at the port)
 Framer queue entries             8     1,096 a push into that entry
-Framer group state               16    480   an accepted beat of the group, a snapshot, or the
+Framer group state               16    480   a handled sample of the group, a snapshot, or the
                                              clear of a disabled group's fill
 Configuration, per group         16    768   a seed or bandwidth write to the group
 Configuration control            1     124   any accepted write or read, its response stage, or
@@ -180,8 +182,8 @@ registers by 60 to 130 ps rather than by its own delay. Those trees stop with th
 gates, but the free-running tree above them grows. The measured figure is in the
 release record.
 
-Two enables start at input ports: the framer's skid and queue enables at ``in_valid``
-and the packer's shift at ``out_ready``. The gates' own clocks arrive earlier than the
+Two enables start at input ports: the framer's skid enable at ``in_valid`` and the
+packer's shift at ``out_ready``. The gates' own clocks arrive earlier than the
 registers' mean, which the port budgets count from, so these paths have less time
 than a port-to-register path. In the flow's extracted timing of the release layout at
 940 ps they meet with +83 ps (``in_valid``) and +39 ps (``out_ready``), and sign-off
@@ -191,16 +193,38 @@ and +23.8 ps, sign-off +65.8 and +27.0 ps (run grade-1).
 Input beats and sample state
 ----------------------------
 
-The framer handles one beat per cycle, in order. ``in_ready`` comes from
-registers and has no combinational path from ``in_*``. For each group the
-framer keeps a 6-bit ``write_count``, a 7-bit ``fill``, the 16-bit
-``newest_time`` and a ``seen`` flag. An accepted sample beat of an enabled
-group takes ring slot ``write_count``, and at acceptance ``write_count``
-steps by one (mod 64), ``fill`` becomes min(fill + 1, 64), ``newest_time``
-takes ``in_timestamp`` and ``seen`` is set. A sample beat for a disabled group
-is accepted and dropped. While a group's enable bit is 0 its ``fill`` is held
-at 0, and ``write_count`` and ``newest_time`` hold. The beat itself is queued
-for bank ``group[0]``.
+A beat taken at the port enters the framer's head register, or the skid entry behind
+it while the head is occupied, and beats leave the head in order. ``in_ready`` is 1
+while the skid entry is empty and ``port_quiet`` is low, so it comes from registers
+and has no combinational path from ``in_*``. A write or reserved beat leaves the head
+in the cycle it gets there, a read when the configuration unit takes it (interface
+description, section Where requests meet), and a sample beat when the four-beat queue
+of bank ``group[0]`` has room. A queue drains only while its bank is not being read,
+so a sample can wait at the head for up to a read run, and the beat taken behind it
+then waits in the skid entry.
+
+A sample beat is handled in its first cycle in the framer, the cycle after its
+transfer. That is at the head, or in the skid entry when the head holds a sample that
+waits for queue room. Only a sample taken behind a read that waits is handled later,
+in the cycle it reaches the head. A write or read is handled when it leaves the head,
+so it can wait behind a sample. A handled sample keeps its outcome and slot and enters
+its queue in order, so a sample for bank 0 in the skid entry still waits behind a
+bank-1 sample at the head before its push, but its handling never waits for the other
+bank.
+
+For example, while group 15 reads the odd bank, four samples of odd groups fill that
+bank's queue, a fifth waits at the head and a sixth, for group 2, lands in the skid
+entry. Each is handled in the cycle after its transfer, so a strobe that follows them
+finds all six in its snapshot. The port stays closed until the odd bank's first write
+after the run lets the head sample into its queue and the group 2 sample moves up.
+
+For each group the framer keeps a 6-bit ``write_count``, a 7-bit ``fill``, the 16-bit
+``newest_time`` and a ``seen`` flag. A sample beat whose group's enable bit is 1 in the
+cycle it is handled takes ring slot ``write_count``, and in that cycle ``write_count``
+steps by one (mod 64), ``fill`` becomes min(fill + 1, 64), ``newest_time`` takes its
+timestamp and ``seen`` is set. A sample beat whose group's bit is 0 then is dropped.
+While a group's enable bit is 0 its ``fill`` is held at 0, and ``write_count`` and
+``newest_time`` hold. Clearing the bit does not clear ``seen``.
 
 Instants, strobes, overruns and credits
 ---------------------------------------
@@ -208,7 +232,7 @@ Instants, strobes, overruns and credits
 The sequencer has one pending and one running instant. A strobe that finds no
 pending instant becomes the pending one, with its time and a skip count of 0,
 and the tracker copies every group's sample state into the pending snapshot
-(``seen`` flags then clear). A sample accepted in the strobe's own cycle is not
+(``seen`` flags then clear). A sample handled in the strobe's own cycle is not
 in the snapshot and leaves ``seen`` set. A strobe that finds an instant
 pending is an overrun: ``OVERRUN_COUNT`` counts it, the pending instant's skip
 count steps by one (saturating at 7), and nothing else happens.
@@ -219,22 +243,25 @@ is idle. In the start cycle the pending instant and its snapshot become the
 running ones, ``INSTANT_COUNT`` steps, the group enables are latched, the
 kernel select is applied, and group 0 issues. A strobe in that same cycle finds
 the pending register being emptied and becomes the new pending instant. The
-strobe and the input beats are registered at the ports, so the slice handles
-each of them one cycle after it appears there, and the cycles in this section
-count from that handling. For example, a strobe at the port in cycle 999 is
-handled in cycle 1000, tap 0 of group 0 issues in cycle 1001 on an idle slice,
-and back-to-back instants start exactly 512 cycles apart.
+strobe is registered at its port and handled one cycle after it appears there,
+and the cycles in this section count from that handling. For example, a strobe at
+the port in cycle 999 is handled in cycle 1000, tap 0 of group 0 issues in cycle
+1001 on an idle slice, and back-to-back instants start exactly 512 cycles apart
+(1,024 at ``LANES`` = 4).
 
-Group g issues taps 0 to 31 in 32 consecutive cycles and group g + 1 follows
-at once. A group whose latched enable is 0 issues no taps, gets no tracker
-update and gives no beat, but still takes its 32 cycles, so the instant length
-does not depend on the enables.
+Group g issues taps 0 to 31 in 32 consecutive cycles (at ``LANES`` = 4 twice,
+once per channel slice, in 64 cycles) and group g + 1 follows at once. A group
+whose latched enable is 0 issues no taps, gets no tracker update and gives no
+beat, but still takes its cycles, so the instant length does not depend on the
+enables.
 
 Credits keep the output FIFO from overflowing. The sequencer holds 4 credits
 after reset, and an enabled group starts only if it holds one, which it takes.
 A sample beat leaving the output port returns one. Without a credit at a group
-boundary the issue waits, and every later group with it. The instant start
-itself (snapshot, count, enables, kernel select) is not delayed, only the taps.
+boundary the issue waits, and every later group with it. A group that waits for
+a credit issues at the earliest in the second cycle after the cycle in which a
+sample beat is taken at the output port. The instant start itself (snapshot,
+count, enables, kernel select) is not delayed, only the taps.
 Status responses have their own register and take no credit.
 
 Phases are tied to instants. Group g issued in instant k uses the phase the
@@ -259,16 +286,19 @@ the phase for this instant has been taken. With the running snapshot's
 
    inc     = seed + integ
    step    = (1 + s) * inc
-   elapsed = min((T - ts) mod 2^16, 1023)
-   frac    = bits [49:9] of elapsed * inc          (50-bit product)
+   elapsed = min((T - ts) mod 2^16, 2^(b+1) - 1)
+   frac    = (elapsed * inc) >> b
    W       = ((n - 1) mod 64) << 34  +  frac
    e       = W - (18 << 34) - phase                 (signed 40-bit)
 
 ``W`` is the write position at the instant: the newest sample plus the time
-since it arrived, converted to samples with the current increment (an instant
-is 2^9 cycles). The loop holds the read position 18 samples behind it, so the
-32-tap window ends about two samples before the newest sample and never reads
-one that may still wait in a queue. Then, with ``>>>`` an arithmetic shift:
+since it arrived, converted to samples with the current increment. An instant
+is 2^b cycles, with b = 9 at ``LANES`` = 8 and b = 10 at ``LANES`` = 4, and the
+elapsed time is clamped at two instants less a cycle (1,023 cycles, 2,047 at
+``LANES`` = 4). The loop holds the read position 18 samples behind it, so the
+32-tap window ends about two samples before the newest sample and, within the
+input rates of section Highest input rate, never reads one that may still wait in a
+queue. Then, with ``>>>`` an arithmetic shift:
 
 .. list-table::
    :header-rows: 1
@@ -289,8 +319,8 @@ one that may still wait in a queue. Then, with ``>>>`` an arithmetic shift:
    * - unlocked, not seen
      - ``phase += step``, ``idle`` holds
 
-A group whose enable bit is 0 gets no update, and its ``locked`` and ``idle``
-are cleared for as long as the bit is 0. A ``RATIO_SEED`` write clears the
+A group whose latched enable bit is 0 gets no update. While a group's enable bit
+is 0, its ``locked`` and ``idle`` are held at 0. A ``RATIO_SEED`` write clears the
 group's integrator. An unlocked group still issues its taps, but its beat
 carries all-zero data.
 
@@ -308,7 +338,8 @@ value 0x83 (``kp`` = 3, ``ki`` = 8) puts the poles at 0.951 and 0.920, just
 over critical damping, with a time constant of about 20 instants. In the
 reference model's self-test, input 0.4% faster than the instants locks at the
 first update, the largest ``|e|`` is 0.025 samples, it is under 0.0015 samples
-after 200 instants, and the increment settles at 1.004007.
+after 200 instants, and the increment settles at 1.004007. At ``LANES`` = 4, with
+group 0 alone, the same case gives 0.024 samples, 0.0006 samples and 1.004002.
 
 Read window
 -----------
@@ -369,10 +400,10 @@ The reference model fits the words offline. Each segment is a least-squares
 cubic over 256 points (x = 8, 24, .. 4088), computed in plain double-precision
 arithmetic without a vector library so that the words are repeatable, and
 rounded to the nearest 2^-30. Because x < 4096, every Horner intermediate is
-bounded by the sum of the coefficient magnitudes, which is at most 1.05 for
+bounded by the sum of the coefficient magnitudes, which is at most 1.0516 for
 these words, so nothing wraps. Measured over every word and every x, the
-coefficient is within 1.0 LSB of h(t) and the 32 coefficients of any phase
-sum to 1.0 within 1.2e-5.
+coefficient is within 1.214 LSB of h(t) (within 1 LSB of h(t) rounded to 20 bits),
+and the 32 coefficients of any phase sum to 1.0 within 2.67e-5.
 
 The two kernel SRAMs are A (select 0) and B (select 1). One is active and the
 other is the shadow, which takes the coefficient loads. Taps issued from group
@@ -386,13 +417,14 @@ History and bank conflicts
 Each lane holds, per channel slice, an even bank (groups 0, 2, .. 14) and an
 odd bank (groups 1, 3, .. 15), each a 256x32 SRAM of 8 groups x 32 words of two
 samples. During group g the lanes read bank ``g[0]`` once per cycle. Because
-groups alternate banks, each bank is read for 32 cycles and left free for 32.
+groups alternate banks, each bank is read for 32 cycles and left free for 32
+(64 and 64 at ``LANES`` = 4).
 
 The SRAM has no write mask, so a sample write is a read-modify-write: the word
 is read in cycle c and the merged word written in c + 1, in all eight lanes'
 same bank at the same address, each lane merging its own channel. The framer
-keeps one queue of four beats per bank, so a beat never waits behind a beat for
-the other bank, and a free window can take up to 16 writes.
+keeps one queue of four beats per bank, and a free window can take up to 16
+writes (32 at ``LANES`` = 4).
 
 Reads always win. The lanes read the history a fixed number of cycles after
 the tap issue, to line up with the coefficient pipeline, so the history write
@@ -401,6 +433,54 @@ c only if bank b has no read in cycles c and c + 1. A write therefore never
 corrupts a read, a read never sees a half-written word, and the first read of
 a group needs no warning. The kit's behavioural SRAM models OR new data into
 the word. The project's simulation models write plainly.
+
+A queued sample is written at most 66 cycles after it is handled (130 at ``LANES`` =
+4). A tap read of its word before then returns the old or the new word, and the
+writes of one bank land in the order their samples were handled. The worst case is a
+sample handled in the skid entry in the cycle before the other bank's read run
+begins, behind a sample for that other bank that waits at the head with its queue
+full. The head sample enters its queue only after that run, and the sample behind it
+reaches its own queue as its own bank's run begins, so it waits through both runs.
+Its word is read in the cycle after the second run and the merged word written in
+the next, 1 + 2 x 32 + 1 = 66 cycles after it was handled (1 + 2 x 64 + 1 = 130 at
+``LANES`` = 4). A sample cannot land in the skid entry earlier behind a head that
+stays through the run, because the full queue of a bank that is not being read
+starts a write in every second cycle and so takes its head in. Behind a sample of
+its own bank a sample waits through one run and for the five writes ahead of it, 44
+cycles (76).
+
+Highest input rate
+------------------
+
+One group may deliver at most 15 samples per instant, and all 16 groups together at
+most 80, at either value of ``LANES``, with strobes at least an instant apart and an
+output port that does not hold issue. A higher rate is outside the specification,
+even where ``RATIO_SEED`` can express it.
+
+The group's limit is the window's reach. The oldest tap lies 33 to 34 samples behind
+the write position at the instant's time, so the sample that next takes its slot
+arrives at least 30 sample periods after that time. A write to the bank cannot land
+while the group's taps are read, so that sample does harm only if it is written
+before the group's read run begins. For group 15 the run begins up to 992 cycles
+after the snapshot (512 pending and 480 to its issue), or 1,984 at ``LANES`` = 4,
+and its first read comes 9 cycles after the issue. A sample is written at the
+earliest 4 cycles after its transfer. At 15 samples per instant 30 sample periods
+are 1,024 cycles (2,048 at ``LANES`` = 4), so the sample arrives 27 cycles (59) too
+late to be written before that read. The margin covers the locked loop's phase
+error, which for input 0.4% off its seed is about 15 x 0.025 = 0.4 samples, or 13
+cycles (26).
+
+The total is the input port's. A bank takes one write per two cycles in which it is
+not read, 16 in each free run (32 at ``LANES`` = 4), which is not the limit. The
+port closes while the skid entry is full, which for sample beats happens only behind
+a sample that waits at the head for queue room, and a bank that is being read drains
+none. In the worst order of arrival each read run begins with one sample for its
+bank that enters the queue from the skid entry, and the port then takes three more
+for that bank, a fourth that waits at the head and one for the other bank, which
+waits in the skid entry until the run ends. That is five sample beats in each of the
+16 read runs of an instant. Above that total, beats held at the port fall behind
+their timestamps, and the window's newest taps can then reach samples that are not
+yet handled.
 
 MAC and output
 --------------
@@ -415,12 +495,18 @@ loop is one 40-bit add and one mux. After tap 31:
 
    result = saturate_16((acc + 2^17) >>> 18)      (round half up, exact add)
 
+Every sum of 32 products lies above -2^39 and at most at 2^39. Only the sum 2^39
+(every product 2^34, a sample of -32768 against a coefficient of -2^19) does not fit
+in 40 bits. It wraps to -2^39, which no other sum gives, and that value saturates to
++32767, as the true sum does.
+
 The packer forms one beat per enabled group and instant: ``out_kind`` 0,
 ``out_group`` g, ``out_timestamp`` the instant's time, channel c in bits
 16c+15..16c, all zero if the group was unlocked at its issue. Beats keep group
-order. A status response and a sample beat waiting together leave status
-first. ``out_*`` come from registers, with at most a 2:1 select after them,
-and ``out_valid`` stays high until the beat is taken.
+order. A status response leaves ahead of every sample beat that is not yet on the
+port (interface description, section Where requests meet). ``out_*`` come from
+registers, with at most a 2:1 select after them, and ``out_valid`` stays high until
+the beat is taken.
 
 Pass-through
 ------------
@@ -445,12 +531,16 @@ which is how the registers behave: a write in cycle c is seen by the sequencer
 from cycle c + 1, and a coefficient load in the cycle of a group 0 issue sees
 the select state from before that issue. Without an output stall the model's
 timing is exact (start one cycle after the strobe when idle, otherwise 512
-cycles after the previous start, group g at start + 32g). Stall runs describe
-``out_ready`` to the model with ``hold_output``, which models the credits with
-an assumed result latency, so such runs keep a guard band of a few cycles.
-The model also lists history reads that fall within a few tens of cycles of a
-write to the same slot, where the RTL outcome depends on queue timing, and a
-test must avoid them.
+cycles after the previous start, group g at start + 32g, and 1,024 and 64g at
+``LANES`` = 4). Stall runs describe ``out_ready`` to the model with
+``hold_output``, which models the credits with an assumed result latency, so such
+runs keep a guard band of a few cycles. The model writes a sample into its ring in
+the cycle it is handled. It lists every tap issued less than 64 cycles (128 at
+``LANES`` = 4) after its slot's sample was handled, which covers the 66 cycles (130)
+of section History and bank conflicts because a tap reads the history 9 cycles after
+its issue, and every sample handled at most 16 cycles after the issue of a tap that
+reads its slot. There the RTL may return either word,
+and a test must avoid both.
 
 ``python3 model/asrc_model.py --selftest`` checks the words against a stored
 digest, Horner against floating point, the DC gain, register behaviour,
@@ -663,7 +753,11 @@ limits' minimum input delay of 0% makes the pass-through's first stage take hold
 buffers at the west edge. The repair sees the inputs earlier than the constraints
 give, 15 ps for the pass-through, scan and control inputs and 8 ps for the stream and
 instant inputs, whose ends came out far above hold with the full room (run start-16)
-and 3 ps under the sign-off aim without it (run route-2). The base holds these targets, in ``make signoff``.
+and 3 ps under the sign-off aim without it (run route-2). The route stage repairs the
+input stream's ends (``in_valid``, ``in_kind``, ``in_group``, ``in_timestamp``,
+``in_data``) against an input 10 ps later than the constraints give, because on the
+global routes they read FF hold about 20 ps below the extracted layout (run route-3).
+The base holds these targets, in ``make signoff``.
 
 ======================================================== =========== =================
 Figure of the base                                       Release 1.2 Target
