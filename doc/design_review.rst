@@ -593,3 +593,56 @@ rows B1 to B4.
        sign-off; a layout that stops on a floor is a floor failure, recorded
        apart and not counted.
      - The attempts of run route-2; ``signoff/pending`` if the aim is missed
+
+Release 1.7 mends three faults of the RTL, each shown at the ports on release 1.6, and
+lays the base out again. They are rows C1 to C3, and C4 is the first framer mend, which
+was replaced before its layout was kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 33 32 22
+
+   * - Row
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - C1
+     - high
+     - A sample at the framer's head was taken only when its bank queue had room,
+       and the group's state stepped only then. With every odd group emptied and
+       eight odd-group samples at the eight cycles before a strobe, while group 15
+       read the odd bank, group 15's sample missed the snapshot: ``LOCK_STATE``
+       read 0x2AAA against 0xAAAA. In steady operation a group lost its newest
+       sample from a snapshot and its beats left the loop by up to 250 LSB.
+     - A sample is handled in its first cycle in the framer, at the head or in the
+       skid entry behind a sample held for queue room, and keeps its slot until
+       its push. Only a wait behind a status read remains.
+     - Case ``snapshot`` (bench and extra sign-off bench), run bench-4
+   * - C2
+     - high
+     - The 32 products of a full-scale input (-32768 against a coefficient of
+       -2^19) sum to 2^39, which wraps the 40-bit accumulator to -2^39 and gave
+       -32768 where +32767 is due.
+     - The one wrapped value, -2^39, which no true sum reaches, saturates to
+       +32767 in the result stage, outside the accumulator loop. The model
+       rounds the exact sum.
+     - Case ``fullscale`` (bench and extra sign-off bench), run bench-4
+   * - C3
+     - medium
+     - At ``LANES`` = 4 the tracker converted elapsed cycles over 512-cycle
+       instants, so the write position counted twice the samples since the
+       newest one and the loop error stayed near one sample.
+     - The conversion takes the instant's length (2^9 or 2^10 cycles) and the
+       elapsed clamp two instants, in the RTL, the model and the specification.
+     - Case ``loop_lanes4`` and the regenerated ``workload_lanes4`` in ``make
+       bench-lanes4``; the model's 4-lane loop self-test
+   * - C4
+     - medium
+     - Closing ``in_ready`` while either queue could be full by the next push
+       refuses beats that release 1.6 takes, at most six in a row for a free
+       bank, so a case with beats on exact cycles fails on it as on release 1.6,
+       and the port's worst-order rate falls to 64 samples an instant.
+     - Replaced by C1's fix, which keeps release 1.6's ``in_ready``.
+     - Run bench-4 (``snapshot`` on the first mend), run route-3 (its layout,
+       attempt A)
