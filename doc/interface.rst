@@ -546,7 +546,7 @@ With ``scan_mode`` at 1 no macro's read data reaches a flop, so a memory test of
 the 18 SRAMs must read them with ``scan_mode`` at 0. The fold is given in the
 specification, section SRAM test collars.
 
-The eight chains hold 10,804 flops, 1,350 or 1,351 each, against 1,254 or 1,255
-before the collars, and a load or unload takes 1,351 shifts. The scan flops have
+The eight chains hold 10,820 flops, 1,352 or 1,353 each, and a load or unload takes
+1,353 shifts. The scan flops have
 only an inverted output, so values invert along a chain. The STIL file gives each
 chain's cells in order with their inversions.

@@ -837,9 +837,8 @@ or ends on a collar's shadow flop, whose gate passes no clock with ``scan_mode``
 nor starts on the synchronizer's first stage, so that every ``scan_in`` loads and every
 ``scan_out`` is driven by a flop that the functional mode times, and the functional
 Liberty view has arcs at every scan port. Where the serpentine would put a collar group
-at a chain's end, the nearest unit that the functional mode times moves there. The 10,804 flops
-of release 1.5, the collars' 768 shadow flops included, make chains of 1,350 or 1,351
-flops (10,036 flops and 1,254 or 1,255 per chain before the collars). The chains are
+at a chain's end, the nearest unit that the functional mode times moves there. The 10,820 flops,
+the collars' 768 shadow flops included, make chains of 1,352 or 1,353 flops. The chains are
 stitched gate group by gate group. All flops behind one clock gate follow each other
 in one chain, and a group is split only at a chain's end. The chains are cut across
 x, and each runs as a serpentine through its strip in bands of 5.4 um, with every
@@ -871,7 +870,7 @@ a reset term is still sampling the previous edge (review row T1).
 ================= ========================================================================
 Procedure         Vectors
 ================= ========================================================================
-Load and unload   ``scan_en`` = 1, ``rst_n`` = 1, other inputs 0. One vector a shift, 1,351
+Load and unload   ``scan_en`` = 1, ``rst_n`` = 1, other inputs 0. One vector a shift, 1,353
                   in all: ``scan_in`` applied, ``scan_out`` strobed, one pulse. The unload of
                   a pattern overlaps the load of the next.
 Capture           One vector: ``scan_en`` = 0, the pattern's values on every other input,

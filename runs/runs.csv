@@ -65,3 +65,4 @@ start-16,"start record of release 1.6 on release 1.5's and 1.3's layouts: hold b
 route-2,"release 1.6 base: three layout attempts with sign-off power (25.79, 25.24, 25.84 mW) and four floor failures; base is attempt 1 with the collar aim held within 4 ps of the register mean and 8 ps of hold room at the stream inputs (1,319 hold buffers, 499 at other functional ends, overflow 1 edge after repair)",SS FF,+21.4,0,+10.2,1,0,55487,,53.1,11.4,84.8,3.8,runs/route-2.rst
 signoff-16,"release 1.6: whole sign-off of the three collared revisions (980 / 940 / 909 ps) from a clean checkout of 662830a, SIGNOFF PASS each; own checks pass but the base's standard-cell power (25.82 mW); views every item; stuck-at 98.71%, 145 not resolved, patterns matching on the three netlists",SS TT FF,+28.6 / +4.5 / +6.2,0,+10.0 / +10.0 / +10.0,1,0,55487 / 55489 / 55489,,53.1,11.4,84.8,3.8 / 3.9 / 5.0,runs/signoff-16.rst
 route-3,"release 1.7 base for the mended RTL: five layout attempts (first framer mend; Horner region stopped at 1,131 overflow; the released framer; route-stage hold room of -10 ps at the input stream, 1,036 hold buffers, 26.43 mW, skew 30.4 ps and lane 3 SRAMs behind their registers; SRAM clocks aimed from the lower of their registers' and all registers' mean); base is E: 1,057 hold buffers, every SRAM ahead, register skew 33.3 ps against 30, overflow 24 edges after repair",SS FF,+27.6,0,+13.2,24,0,56239,,53.4,13.6,79.8,6.7,runs/route-3.rst
+signoff-17,"release 1.7: the mended RTL laid out again and the three revisions (980 / 940 / 909 ps) signed off from a clean checkout of 69cffc3, SIGNOFF PASS each; own checks pass but the register skew (33.3 ps against 30) and the base's standard-cell power (26.56 mW); views every item; stuck-at 98.78%, 177 not resolved, patterns matching on the three netlists",SS TT FF,+35.3 / +6.0 / +6.0,0,+12.6 / +12.6 / +10.4,24,0,56239 / 56239 / 56242,8569 / 8569 / 8569,53.4,13.6 / 13.6 / 12.9,79.8 / 79.8 / 79.6,6.7 / 6.7 / 7.5,runs/signoff-17.rst

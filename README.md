@@ -20,6 +20,41 @@ The routed block is 257.3 x 118.8 um. The two kernel stores stand in the west ne
 the framer and tracker, the eight lane tiles of two history banks each line the north
 and south edges, and the lane datapaths fill the band between the rows.
 
+## Release 1.7
+
+Release 1.7 is commit RELEASE_COMMIT, which adds the records of its run to commit 69cffc3.
+It mends three faults of release 1.6's RTL, each shown at the ports, and lays the base
+out again on the same outline, macros, pins, power grid and clock structure. The 940 ps
+revision and the grade were made again by their round scripts on the new base. Its
+sign-off ran on commit 69cffc3 (run signoff-17, `runs/signoff-17.rst`), one `make
+signoff SIGNOFF_FLAGS=--record` on a clean checkout with an empty build folder, followed
+by `make views` and `make check-views-broken` in the same clone; the later commits add
+only records and documents. The new cases are recorded in run bench-4 and the layout
+attempts in run route-3.
+
+- Snapshot: the framer handles a sample beat in its first cycle in the framer, at the
+  head or in the skid entry behind a sample held for queue room, so a full bank queue
+  no longer keeps a sample out of the next strobe's snapshot. Only a sample behind a
+  waiting status read is handled later. `in_ready` is release 1.6's. Case `snapshot`.
+- Full-scale sum: the one sum that wraps the 40-bit accumulator, 2^39, saturates to
+  +32767 in the result stage, and the model rounds the exact sum. Case `fullscale`.
+- 4 lanes: the tracker converts elapsed cycles over the instant's length (2^10 cycles
+  at 4 lanes) and clamps them at two instants. Case `loop_lanes4`, the regenerated
+  `workload_lanes4`, and the model's self-test of the loop figures at 4 lanes.
+- Layout: the route stage repairs hold at the input stream's ends against an input
+  10 ps later than the constraints give, and each SRAM's clock is aimed from the
+  lower of its registers' mean and the mean of all registers. The base needs 1,057
+  hold buffers (release 1.6: 1,319), 290 at other functional ends.
+- Misses, listed in the open items: the base's standard cells draw 26.56 mW against
+  at most 25.0 mW, the own check reads the register skew at 33.3 ps against 30 ps, and
+  24 global-route edges overflow after repair against at most one.
+- The proofs of release 1.5's base and RTL against release 1.4's hold for release
+  1.6's RTL and left `make signoff`; they run on a checkout of commit 662830a (`make
+  release-1.4-equivalence rtl-release-equivalence`).
+
+Release 1.6 (commit ed6e1f5) is rebuilt, with its sign-off, stuck-at test and the
+proofs against release 1.4, by `make signoff` on a checkout of commit 662830a.
+
 ## Release 1.6
 
 Release 1.6 is commit ed6e1f5, which adds the records of its run to commit 662830a.
@@ -143,53 +178,54 @@ are estimates.
 
 ## Targets and results
 
-All figures are from run signoff-16, the three revisions side by side, unless a row
+All figures are from run signoff-17, the three revisions side by side, unless a row
 names another run.
 
 | Target | Specification | Base, 980 ps | ECO revision, 940 ps | 1.1 GHz grade, 909 ps |
 |---|---|---|---|---|
 | Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
-| Setup at SS with 5% OCV | met | +28.6 ps | +4.5 ps | +6.2 ps |
-| Hold at SS and FF | met | +26.0 ps SS, +10.0 ps FF | +26.0 ps SS, +10.0 ps FF | +25.4 ps SS, +10.0 ps FF |
-| Worst FF hold of the base | at least +7.3 ps | +10.0 ps | | |
-| Shift mode (10 ns) setup, hold at FF | met | +1,151 ps, +10.0 ps | +1,151 ps, +10.0 ps | +1,199 ps, +10.0 ps |
+| Setup at SS with 5% OCV | met | +35.3 ps | +6.0 ps | +6.0 ps |
+| Hold at SS and FF | met | +32.6 ps SS, +12.6 ps FF | +32.6 ps SS, +12.6 ps FF | +30.4 ps SS, +10.4 ps FF |
+| Worst FF hold of the base | at least +7.3 ps | +12.6 ps | | |
+| Shift mode (10 ns) setup, hold at FF | met | +1,313 ps, +12.6 ps | +1,313 ps, +12.6 ps | +1,313 ps, +10.4 ps |
 | Input stream and strobe inputs | 40% of the period | met, 392 ps | met, 376 ps | met, 363.6 ps |
 | Output stream | 50% | met, 490 ps | met, 470 ps | met, 454.5 ps |
 | Pass-through in and out | 45% each | met, 441 ps | met, 423 ps | met, 409.05 ps |
 | Cycles per output instant (bench) | at most 512 | 512 at 0.98 ns | 512 at 0.94 ns | 512 at 0.909 ns |
-| Standard cells placed | planned 48,000 logic cells | 55,487 (47,568 logic) | 55,489 | 55,489 |
+| Standard cells placed | planned 48,000 logic cells | 56,239 (48,249 logic) | 56,239 | 56,242 |
 | Views (`make views`), broken copies refused | every item | 49 of 49 | 50 of 50 | 50 of 50 |
 | Test collars: cells at synthesis, area | about 1,730 cells (plan), recorded | 3,234 cells, 383.1 um2 (run collar-1) | same | same |
-| Utilization at the floorplan | 52% plus the collars' area (53.32%), within 0.5% | 53.1% | same outline | same outline |
-| Hold buffers, all; other functional ends | at most 1,700; at most 500 | 1,319; 499 | 1,321; 499 | 1,321; 499 |
-| Hold buffers on scan links, at SRAM pins | at most 500, at most 495 | 186, 128 | 188, 128 | 188, 128 |
-| Scan links between clock groups | at most 100 plus one per collar gate (109) | 100 | same chains | same chains |
+| Utilization at the floorplan | 52% plus the collars' area (53.32%), within 0.5% | 53.4% | same outline | same outline |
+| Hold buffers, all; other functional ends | at most 1,700; at most 500 | 1,057; 290 | 1,057; 290 | 1,060; 290 |
+| Hold buffers on scan links, at SRAM pins | at most 500, at most 495 | 172, 44 | 172, 44 | 175, 44 |
+| Scan links between clock groups | at most 100 plus one per collar gate (109) | 98 | same chains | same chains |
 | Chains' first and last flops | timed by `func`, never a shadow flop | all 16 (scan check) | same chains | same chains |
-| Global-route overflow after repair | at most 1 edge | 1 edge | | |
-| SLVT share of cells | at most 35% (base aim 30%) | 3.8% | 3.9% | 5.0% |
-| ECO cells touched, from the base | at most 4% (2,219) | | 70 (round 1, 0.13%) | 749 (round 2: 748, round 3: 1; 1.35%) |
-| Static IR drop, worst rail | at most 3% | 1.93% | 2.00% | 2.06% |
-| Power at TT, workload | recorded | 119.8 mW (SRAMs 93.9 mW, estimate) | 123.0 mW (SRAMs 96.1 mW) | 125.7 mW (SRAMs 97.8 mW) |
-| Standard-cell power at TT, workload | at most 25.0 mW in the base | 25.82 mW, missed (open item) | 26.9 mW | 27.9 mW |
+| Global-route overflow after repair | at most 1 edge | 24 edges, missed (open item); router 0 violations | | |
+| SLVT share of cells | at most 35% (base aim 30%) | 6.7% | 6.7% | 7.5% |
+| ECO cells touched, from the base | at most 4% (2,249) | | 25 (round 1, 0.04%) | 524 (round 2: 524, round 3: 0; 0.93%) |
+| Static IR drop, worst rail | at most 3% | 1.40% | 1.45% | 1.50% |
+| Power at TT, workload | recorded | 120.5 mW (SRAMs 93.9 mW, estimate) | 123.7 mW (SRAMs 96.1 mW) | 126.4 mW (SRAMs 97.8 mW) |
+| Standard-cell power at TT, workload | at most 25.0 mW in the base | 26.56 mW, missed (open item) | 27.7 mW | 28.7 mW |
 | Outline | 2.2 : 1, east-west | die 257.256 x 118.800 um | same | same |
-| Clock skew between registers, port registers | 30 ps, 49 ps | 18.5 ps, 9.5 ps | same tree | same tree |
-| Clock insertion delay | recorded | 298.3 ps mean at SS | same tree | same tree |
+| Clock skew between registers (own check), port registers | 30 ps, 49 ps | 33.3 ps, missed (open item; sign-off's skew 24.4 ps), 12.5 ps | same tree | same tree |
+| SRAM clocks ahead of their registers | planned 35 ps (history), 60 ps (kernel), at least 0 | 28.8 to 42.1 ps | same tree | same tree |
+| Clock insertion delay | recorded | 300.6 ps mean at SS | same tree | same tree |
 | Pass-through stages | exactly two | two, all 257 bits | same | same |
 | Supply wiring against the base | unchanged | | 67,983 shapes the same | 67,983 shapes the same |
 | DRC, LVS, router violations | clean | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 |
-| Equivalence | proved | final netlist and RTL, `scan_en` and `scan_mode` at 0; release 1.4's base and RTL, shadows unpaired | round 1 and the base, registers paired | rounds 2 and 3 and the base, registers paired |
+| Equivalence | proved | final netlist and RTL, `scan_en` and `scan_mode` at 0 | round 1 and the base, registers paired | rounds 2 and 3 and the base, registers paired |
 | Coverage, lines and branches | 90% | 100%, 100% | 100%, 100% | 100%, 100% |
 | Mutants, all and control | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 |
-| Stuck-at test coverage, ports controlled and observed | at least 98% | 98.71% | the base's patterns | the base's patterns |
-| Stuck-at fault coverage; with the ports unknown | recorded | 93.40%; 95.34% | | |
-| Faults not resolved | at most 0.1% | 145 (0.032%) | | |
-| Faults left to the memory test (collar muxes' macro leg and select) | in the denominator, by cause | 4,100; SRAM control 490, SRAM observe 864 | | |
-| Patterns and test time at 10 ns | recorded | 1,555, 21.04 ms | same file | same file |
-| Patterns in simulation of the routed netlist | every compared bit matches | 17,448,238 bits, all match | 17,448,238, all match | 17,448,238, all match |
+| Stuck-at test coverage, ports controlled and observed | at least 98% | 98.78% | the base's patterns | the base's patterns |
+| Stuck-at fault coverage; with the ports unknown | recorded | 93.72%; 95.42% | | |
+| Faults not resolved | at most 0.1% | 177 (0.038%) | | |
+| Faults left to the memory test (collar muxes' macro leg and select) | in the denominator, by cause | 4,200; SRAM control 374, SRAM observe 620 | | |
+| Patterns and test time at 10 ns | recorded | 1,534, 20.78 ms | same file | same file |
+| Patterns in simulation of the routed netlist | every compared bit matches | 17,237,141 bits, all match | 17,237,141, all match | 17,237,141, all match |
 | Planted faults, one in a collar | each fails at the named pattern | 5 of 5 (patterns 3, 2, 0, 0, collar fold gate 4) | | |
-| Collar simulation of the stitched netlist | pass, and fails on a broken collar | pass; the broken collar fails | | |
-| Capture through the collars at 10 ns, SS setup, SS and FF hold | met, collars at least 15 ps at FF | setup +8,779.2 ps; hold +26.4 ps SS, +16.0 ps FF (collars: +21.5, +33.5 ps FF) | +8,794.5 ps; +26.4, +16.0 ps (same collars) | +8,825.8 ps; +26.3, +15.9 ps (same collars) |
-| `scan_en` at SE and TE pins, `rst_n` through the bypass, SS and FF | met | worst of the three: setup +5,315.2 ps, hold +2,788.6 ps | | |
+| Collar simulation of the stitched netlist | pass, and fails on a broken collar | pass; the broken collar fails (`make collar-sim-broken`, in the same clone after the run) | | |
+| Capture through the collars at 10 ns, SS setup, SS and FF hold | met, collars at least 15 ps at FF | setup +8,784.2 ps; hold +35.4 ps SS, +16.0 ps FF (collars: +32.6, +31.8 ps FF) | +8,795.3 ps; +35.8, +16.0 ps (same collars) | +8,826.4 ps; +35.8, +16.0 ps (same collars) |
+| `scan_en` at SE and TE pins, `rst_n` through the bypass, SS and FF | met | worst of the three: setup +5,572.7 ps, hold +2,781.7 ps | | |
 
 The own checks ran on the same layouts in the same run: on the base and on the last
 round of each ECO revision, floorplan and scan targets with the crossings, scan shift
@@ -198,10 +234,22 @@ SLVT share, cell count, pass-through stages, outline, clock skew, insertion dela
 the SRAMs' offsets, and the equivalence with the RTL; each round's equivalence with the
 base, registers paired, and its supply wiring against the base; the hold buffers of
 every revision by kind, with the base held to the targets above (`make hold-buffers`);
-the base against release 1.4's, and both releases' RTL; and the stuck-at checks.
-Sign-off's DRC deck ran on 63 of the die's 312 windows, as it draws them.
+and the stuck-at checks.
 
 ## Status
+
+Release 1.7: the three revisions give SIGNOFF PASS in signoff-17, one whole run on a
+clean checkout of commit 69cffc3. The design is signed off by the command; the own
+checks pass but for three listed misses: the register skew of the own target check
+(33.3 ps against 30 ps, in `make checks`, `eco-checks` and `grade-checks`), the base's
+standard cells (26.56 mW against at most 25.0 mW, in `make hold-buffers`), and the
+global-route overflow after repair (24 edges against at most one), which no script
+checks. Every other own check passed in the run itself, the stuck-at test, the
+test-mode timing and the loop-credit checks included. The stuck-at test was made again
+on the new base and meets both aims (98.78% test coverage, 177 faults or 0.038% not
+resolved). `make views` then passed every item (49 of 49, 50 of 50 and 50 of 50) and
+refused its broken copies in the same clone. Continuous integration passed on a clean
+clone of commit 69cffc3 with an empty HOME in 9 minutes 40 seconds.
 
 Release 1.6: the three revisions give SIGNOFF PASS in signoff-16, one whole run on a
 clean checkout of commit 662830a. The own checks pass but for the listed miss: the
@@ -264,41 +312,55 @@ change after the freeze, with the power record (run power-1) as its reason; func
 ports, outline, macro placement and power grid are as released. The outline is die
 257.256 x 118.800 um (30,562 um2), core 252.936 x 114.480 um (28,956 um2).
 
-Open items and known weaknesses. The standard-cell power and the ECO revisions' setup
-uncertainty are also listed in `signoff/pending`:
+Open items and known weaknesses. The standard-cell power, the register skew, the
+global-route overflow and the ECO revisions' setup uncertainty are also listed in
+`signoff/pending`:
 
-- The base's standard cells draw 25.82 mW at TT on the workload, against the aim of at
-  most 25.0 mW (release 1.3: 24.63 mW, release 1.5: 25.53 mW). Per instance class,
-  the collars take 0.37 mW of the difference to release 1.3, and the rest is in the
-  layout's repair of data nets: its buffers, inverters and large drivers (run start-16).
-  Three layout attempts on the release 1.6 base read 25.79, 25.24 and 25.84 mW: clock
-  inverters barred from repair (the repair took INVx13 and BUFx12f instead), allowed
-  again, and the tree stage's spare setup slack given to power with the grade's floors
-  held as path bounds. The one at 25.24 mW kept 13 overflowing global-route edges.
-  Four more changes stopped at a floor of the flow and have no power figure: repair
-  limited to failing paths, spare slack given without the floors' bounds, the largest
-  drivers barred, and no hold room at the scan inputs (run route-2). The power moves
-  by about 0.3 mW between placements. A repair that prices switching power needs
+- The base's standard cells draw 26.56 mW at TT on the workload, against the aim of at
+  most 25.0 mW (release 1.3: 24.63 mW, release 1.5: 25.53 mW, release 1.6: 25.82 mW).
+  The mended RTL adds 663 cells at synthesis, and release 1.7's layout attempts were
+  aimed at the hold buffers and clocks, not at power (run route-3). Per instance
+  class, release 1.6's collars took 0.37 mW of the difference to release 1.3, and the
+  rest is in the layout's repair of data nets: its buffers, inverters and large
+  drivers (run start-16). Three layout attempts on the release 1.6 base read 25.79,
+  25.24 and 25.84 mW: clock inverters barred from repair (the repair took INVx13 and
+  BUFx12f instead), allowed again, and the tree stage's spare setup slack given to
+  power with the grade's floors held as path bounds. Four more changes stopped at a
+  floor of the flow (run route-2). The power moves by about 0.3 mW between
+  placements.
+- The own target check reads the clock skew between registers at 33.3 ps against
+  30 ps in all three revisions, from `u_tracker.phase[78]` behind the tracker's loop
+  gate (3,103 registers) to `u_tracker.status_phase[38]`, whose free-running leaf stands
+  15 ps behind the mean of all registers, seven levels deep and already at the fastest
+  threshold. The tuning stage's threshold steps cannot reach it, and a step on the
+  buffers above such leaves found nothing to swap (run route-3). Sign-off's own skew
+  figure is 24.4 ps.
+- The base's global routes keep 24 overflowing edges after repair, one track each over
+  a capacity of 6, in the gcells that straddle the kernel stores' edges, against the
+  specification's condition of at most one edge before detailed routing. Detailed
+  routing went on and finished with no violation. None of the five layouts of run
+  route-3 met the condition (11 to 24 edges); holding the Horner pipeline out of the
+  west made it far worse.
+- The framer's handling in the skid entry has no case that fails without it: in
+  `snapshot` the one sample handled there comes after the strobe. No case has a
+  sample waiting behind a status read (run bench-4). A repair that prices switching power needs
   the layout tool's simulation of a port trace: from a trace of the workload's ports
   it read 11.9 mW against sign-off's 25.8 mW, since it starts from random register
   states and the configuration is written before the trace begins, so it was not
   used.
-- 145 faults (0.032%) stay not resolved, nearly all on scan enables, for the causes
+- 177 faults (0.038%) stay not resolved, nearly all on scan enables, for the causes
   of run test-5 (scan-enable tree buffers whose nearest broken flop reads another,
   clock gates' test enables, and single SE pins whose D equals the good shift value
   in the chain test's 0011 word); a second chain-test word would settle the last.
-- Other functional ends carry 499 hold buffers against the limit of 500. The tracker's
-  registers came back together with the new stitch and placement (95th percentile of
-  x at 104 um), not by a placement constraint of their own, so a later placement can
-  spread them again.
-- Sign-off reads FF hold at the input ports 4 to 5 ps under the flow, and the final
-  stage's floor of 5 ps does not cover that: the first build of run signoff-16 passed
-  the flow and read +4.1 ps in sign-off.
+- Sign-off reads FF hold at the input ports a few ps under the flow. The instant
+  inputs read +6.5 to +7.2 ps in a timing probe of release 1.7's layouts (run route-3),
+  where the sign-off aim is +7.3 ps at the base's worst end; the base read +12.6 ps in
+  sign-off.
 - A collar gate's aim is held within 4 ps of the mean of all registers, so where the
   launching registers stand further off (the history writers up to 11 ps late) the
   shadows do not follow them all the way.
-- The static IR drop reads 1.93% in the base against 1.28% in release 1.5, on the same
-  grid; the cause was not traced.
+- The static IR drop reads 1.40% in the base, against 1.93% in release 1.6 and 1.28% in
+  release 1.5, on the same grid; the cause of the changes was not traced.
 - The kernel channel is the busiest routing channel, 76% of its tracks at mid-length
   in release 1.5 (release 1.3: 31%), with the kernel stores' collars and read register
   in it (run place-4); it was not measured again on release 1.6's placement.
@@ -306,7 +368,7 @@ uncertainty are also listed in `signoff/pending`:
   they are not the base's worst paths after the tree.
 - The block has no memory test for its 18 SRAMs. The patterns read the collars'
   shadow registers in place of the macros, so the macros' own cells, the collar muxes'
-  macro leg and select (4,072 faults classed memory test, in the denominator) and the
+  macro leg and select (4,200 faults classed memory test, in the denominator) and the
   cells that drive only macro pins are left to a memory test that the block does not
   contain; it must read through the collars with `scan_mode` at 0.
 - No transition-fault (at-speed) patterns were made. The stuck-at patterns capture
@@ -331,20 +393,22 @@ uncertainty are also listed in `signoff/pending`:
   the specification's limits hold for `clk` in every revision, where 3% of the
   period would be 28.2 ps at 940 ps and 27.3 ps at 909 ps. It is the stricter
   figure, and it is met.
-- The base holds setup at 980 ps with +28.6 ps in sign-off, against +46.2 ps in
-  release 1.2, so both ECO revisions have little in hand: +4.5 ps at 940 ps and +6.2 ps
+- The base holds setup at 980 ps with +35.3 ps in sign-off, against +46.2 ps in
+  release 1.2, so both ECO revisions have little in hand: +6.0 ps at 940 ps and +6.0 ps
   at 909 ps, where the rounds close every end to about 0 ps in the flow's extracted
-  timing. The group chains pull each gate's flops together in the second placement,
-  which read -181 ps at placement with ideal clocks; the tree stage's repair
-  recovered it. Stitching after that placement was tried and kept less setup (run
-  hold-3).
+  timing (the grade's round 3 at -0.8 ps in the flow). The group chains pull each
+  gate's flops together in the second placement, which read -181 ps at placement with
+  ideal clocks; the tree stage's repair recovered it. Stitching after that placement
+  was tried and kept less setup (run hold-3).
 - The group chains are longer: 45.9 mm from flop to flop against 31.8 mm, and the
   shift mode keeps 94 ps less at 10 ns (still +1,156 ps).
-- 506 hold buffers remain on the pass-through's first stage, which follow from the
-  limits' minimum input delay of 0%. The worst FF hold is +10.0 ps in every revision
-  (run signoff-16).
-- The SRAMs land 7.1 ps short of to 2.9 ps beyond their planned offsets; the tree
-  stage reaches them by choosing among tree nets up to five levels above the leaves.
+- 551 hold buffers remain on the pass-through's first stage, which follow from the
+  limits' minimum input delay of 0%. The worst FF hold is +12.6 ps in the base and the
+  940 ps revision and +10.4 ps in the grade (run signoff-17).
+- The SRAMs land 23.5 ps short of to 5.4 ps beyond their planned offsets, all ahead of
+  their registers (28.8 to 42.1 ps). The tree stage aims each from the lower of its
+  registers' mean and the mean of all registers, and reaches it by choosing among tree
+  nets up to five levels above the leaves.
 - The final stage stops on FF hold below 5 ps in the flow's own timing, which reads
   FF hold about 2 ps above sign-off; the sign-off target of +7.3 ps is checked after
   sign-off by `make hold-buffers`.
@@ -368,9 +432,6 @@ uncertainty are also listed in `signoff/pending`:
   read as enables; as plain cells the proof ends undecided.
 - The maximum delay from `rst_n` is tighter than its written reason reads, and the
   flow's own mode keeps that path out of its view; only sign-off times it.
-- At `LANES` = 4 the workload is bit-exact against the model with 1,024 cycles per
-  instant (run bench-3, in `make ci`), but the tracker scales the write position for
-  512-cycle instants, so the 4-lane option's loop error grows to about one sample.
 - RVT is the main threshold flavour (85% of cells), where the plan names LVT (run
   vt-1).
 - Mutant 101 of the sign-off's default draw survives (run bench-2); a formal proof
@@ -389,8 +450,8 @@ The test command, which continuous integration runs, is
     make ci
 
 It runs the reference model's self-test, checks that the committed testbench cases
-are what the model gives, runs the workload on a 4-lane build, runs the sign-off's
-lock, design, bench, coverage and mutant checks, takes the flow through placement,
+are what the model gives, runs the workload and the loop case on a 4-lane build, runs
+the sign-off's lock, design, bench, coverage and mutant checks, takes the flow through placement,
 holds the placed design to the floorplan and scan targets, proves the placed netlist
 equal to the RTL and runs the early sign-off on the placed layout. Its stuck-at short
 form (`make test-ci`) runs the self-tests of the pattern generator, its solver and the
@@ -402,7 +463,7 @@ patterns that the generator names.
 | Target | What it does |
 |---|---|
 | `make bench` | every testbench run in Verilator (`RUN=name` for one) |
-| `make bench-lanes4` | the workload on a 4-lane build, against the model |
+| `make bench-lanes4` | the workload and the loop case on a 4-lane build, against the model |
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `make final` | synthesis to the routed, filled base and its GDS in `build/flow` |
 | `make eco` | the ECO rounds at 940 ps on copies of the base's final database, in `build/eco` |
@@ -416,7 +477,7 @@ patterns that the generator names.
 | `make supply-check` | the supply wiring of every ECO round against the base's, layer by layer |
 | `make hold-buffers` | hold buffers by kind and unit in every revision, the base held to its targets (after a sign-off run) |
 | `make eco-checks` | the own checks on the 940 ps revision's last round, and its clock-network cells against the base's |
-| `make release-1.4-base`, `make release-1.4-equivalence`, `make rtl-release-equivalence` | release 1.4's base rebuilt from commit 36fcfe6, this base proven equal to it with the shadow registers cut, and both releases' RTL against each other's netlists, scan controls at 0 |
+| `make release-1.4-base`, `make release-1.4-equivalence`, `make rtl-release-equivalence` | release 1.4's base rebuilt from commit 36fcfe6, the collared base proven equal to it with the shadow registers cut, and both releases' RTL against each other's netlists, scan controls at 0; they hold for release 1.6's RTL and run on a checkout of commit 662830a, outside `make signoff` |
 | `make release-1.2-base`, `make release-1.2-equivalence`, `make release-1.2-start` | release 1.2's base rebuilt from its commit, release 1.4's base proven equivalent to it, and the start record on it |
 | `make collar-sim`, `make collar-sim-broken` | the collar simulation of the stitched netlist (read data from the macros with `scan_mode` at 0, from the shadows and every macro pin captured with `scan_mode` at 1), and its broken collar, which must fail |
 | `make placement-read` | the placed base's SRAM read paths at 980 and 909 ps, its power on the workload's activity and the macro channels' usage, against release 1.3's, with the congestion pictures in `doc/images` |
