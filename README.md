@@ -22,7 +22,7 @@ and south edges, and the lane datapaths fill the band between the rows.
 
 ## Release 1.7
 
-Release 1.7 is commit RELEASE_COMMIT, which adds the records of its run to commit 69cffc3.
+Release 1.7 is commit db17d2d, which adds the records of its run to commit 69cffc3.
 It mends three faults of release 1.6's RTL, each shown at the ports, and lays the base
 out again on the same outline, macros, pins, power grid and clock structure. The 940 ps
 revision and the grade were made again by their round scripts on the new base. Its
