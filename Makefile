@@ -62,7 +62,7 @@ cases-check:
 # Testbench in Verilator, outside the sign-off
 BENCH_DIR := build/bench
 BENCH_RUNS := workload overrun burst stall starve reset reload registers collision phase_stall enables long \
-  fullscale snapshot
+  fullscale snapshot handling
 BENCH_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 BENCH_SOURCES := $(BENCH_RTL) $(wildcard tb/models/*.sv) tb/asrc_slice_tb.sv
 RUN ?= $(BENCH_RUNS)

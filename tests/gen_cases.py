@@ -67,6 +67,8 @@ class Beat:
         self.lost = lost
         # further transfers of the same beat on the following cycles
         self.repeat = repeat
+        # cycle given to the model when the slice handles the beat later than its transfer
+        self.handled = None
         self.cycle = None
         self.deadline = None
 
@@ -253,8 +255,9 @@ class Case:
     def model_cycles(self, late):
         """Cycle at which the model handles each beat: as presented, or as late as allowed."""
         if not late:
-            return [beat.cycle for beat in self.beats]
-        cycles = [beat.cycle if beat.exact else beat.deadline + HANDLING for beat in self.beats]
+            return [beat.cycle if beat.handled is None else beat.handled for beat in self.beats]
+        cycles = [beat.handled if beat.handled is not None else beat.cycle if beat.exact
+                  else beat.deadline + HANDLING for beat in self.beats]
         for index in range(len(cycles) - 2, -1, -1):
             cycles[index] = min(cycles[index], cycles[index + 1])
         return cycles
@@ -1466,6 +1469,73 @@ def build_snapshot():
     return case
 
 
+def build_handling():
+    case = Case("handling", 16)
+    cycle = bring_up(case, ALL_GROUPS)
+    # a full ring for group 15 alone, so that every one of its taps reads the odd bank
+    case.prefill(cycle + 2, [15], reference.RING)
+    first = cycle + 2 + BANK_SPACING * reference.RING + 150
+    strobes = [first, first + INSTANT]
+    for strobe in strobes:
+        case.strobe(strobe)
+    starts, _, _ = instant_timeline(strobes)
+    crowded = strobes[1]
+
+    # No other group has a sample before. While group 15 reads the odd bank, four odd
+    # samples fill its queue, group 9 waits at the head through the strobe, and group 2
+    # lands in the skid entry behind it. Group 2 is handled there in the cycle after its
+    # transfer, so it is in the strobe's snapshot and re-centres and locks in the next
+    # instant.
+    burst = [1, 3, 5, 7, 9]
+    for offset, group in enumerate(burst):
+        case.sample(crowded - 20 + 2 * offset, group, exact=True)
+    case.sample(crowded - 10, 2, exact=True)
+    skid = case.beats[-1]
+    locked = sum(1 << group for group in burst + [2, 15])
+    idle = starts[1] + INSTANT + 80
+    case.read(idle, LOCK_STATE)
+
+    # Output held on an idle slice: the first response waits at the port, the second in
+    # the configuration unit, and the third read waits at the head. Group 4's sample behind
+    # it is handled only when it reaches the head, after the next strobe, so group 4 stays
+    # unlocked in that instant and locks in the one after. The read leaves two cycles after
+    # the first response, and the sample is handled in the cycle after that.
+    reads = idle + 40
+    late = reads + 40
+    release = late + 20
+    case.hold(reads - 4, release)
+    for offset, address in enumerate((ID, GROUP_ENABLE, LOCK_STATE)):
+        case.read(reads + READ_SPACING * offset, address, exact=True)
+    case.sample(reads + 2 * READ_SPACING + 2, 4, exact=True)
+    waiting = case.beats[-1]
+    waiting.handled = release + 2
+    case.strobe(late)
+    idle = late + 1 + INSTANT + 80
+    case.read(idle, LOCK_STATE)
+    last = idle + 100
+    case.strobe(last)
+    case.read(last + 1 + INSTANT + 80, LOCK_STATE)
+
+    def differs(beat, handled):
+        kept = beat.handled
+        beat.handled = handled
+        other = case.expected(case.run_model(latency=LATENCIES[0]))
+        beat.handled = kept
+        return other != case.expected(case.run_model(latency=LATENCIES[0]))
+
+    def check(model, samples, status):
+        values = [value for group, address, value in status if address == LOCK_STATE]
+        require(values == [locked, locked, locked, locked | 1 << 4],
+                "handling: lock states %s" % [hex(value) for value in values])
+        later = [beat for beat in case.beats if beat.cycle > waiting.cycle]
+        require(all(beat.cycle > waiting.handled for beat in later), "handling: a beat overtakes the late sample")
+        require(waiting.cycle < late < waiting.handled, "handling: the late sample does not straddle the strobe")
+        require(differs(skid, crowded + 3), "handling: the skid sample's handling changes nothing")
+        require(differs(waiting, waiting.cycle), "handling: the late sample's handling changes nothing")
+    case.checks.append(check)
+    return case
+
+
 BUILDERS = {
     "workload": build_workload,
     # Strobes one cycle short of the instant keep the 4-lane slice busy back to back, so
@@ -1484,6 +1554,7 @@ BUILDERS = {
     "enables": build_enables,
     "fullscale": build_fullscale,
     "snapshot": build_snapshot,
+    "handling": build_handling,
     "loop_lanes4": build_loop_lanes4,
 }
 
