@@ -29,8 +29,9 @@ revision and the grade were made again by their round scripts on the new base. I
 sign-off ran on commit 69cffc3 (run signoff-17, `runs/signoff-17.rst`), one `make
 signoff SIGNOFF_FLAGS=--record` on a clean checkout with an empty build folder, followed
 by `make views` and `make check-views-broken` in the same clone. The later commits add
-records and documents, and the case `handling`, which `make bench` and continuous
-integration run; it was not part of the release run. The new cases are recorded in run bench-4 and the layout
+records and documents, and the case `handling`, which `make bench` runs and the three
+sign-off configurations take as an extra bench (in continuous integration through
+`make function`); it was not part of the release run. The new cases are recorded in run bench-4 and the layout
 attempts in run route-3.
 
 - Snapshot: the framer handles a sample beat in its first cycle in the framer, at the
@@ -345,8 +346,9 @@ global-route overflow and the ECO revisions' setup uncertainty are also listed i
   west made it far worse.
 - The case `handling`, which fails without the framer's handling in the skid entry
   and with a sample behind a waiting read handled early, came after the release run:
-  it runs in `make bench` and continuous integration, not yet in the sign-off's
-  benches, and shows its outcome only through `LOCK_STATE` (run bench-4). A repair that prices switching power needs
+  it runs in `make bench` and as an extra sign-off bench, which continuous
+  integration runs for coverage and mutants, but no release run has run it on the
+  netlists, and it shows its outcome only through `LOCK_STATE` (run bench-4). A repair that prices switching power needs
   the layout tool's simulation of a port trace: from a trace of the workload's ports
   it read 11.9 mW against sign-off's 25.8 mW, since it starts from random register
   states and the configuration is written before the trace begins, so it was not
