@@ -252,7 +252,8 @@ on the new base and meets both aims (98.78% test coverage, 177 faults or 0.038% 
 resolved). `make views` then passed every item (49 of 49, 50 of 50 and 50 of 50) and
 refused its broken copies in the same clone. Continuous integration passed on a clean
 clone of commit 69cffc3 with an empty HOME in 9 minutes 40 seconds, and on a clean
-clone of commit 2b7ca57, which names the release, in 8 minutes 15 seconds.
+clone of commit 2b7ca57, which names the release, in 8 minutes 15 seconds, and on a
+clean clone of commit aceb574, with the case `handling`, in 7 minutes 59 seconds.
 
 Release 1.6: the three revisions give SIGNOFF PASS in signoff-16, one whole run on a
 clean checkout of commit 662830a. The own checks pass but for the listed miss: the
