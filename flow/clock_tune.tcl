@@ -181,6 +181,117 @@ foreach inst [$block getInsts] {
 }
 puts $report [format "leaf buffers: %d swapped of %d" $leaf_swaps $leaves]
 
+# Then the buffers above the leaves that are still more than 4 ps off after their own
+# step, from the leaf's driver up to four levels, through a clock gate where the leaf
+# stands behind one: a buffer takes one threshold step where
+# that brings the worst leaf below it nearer the aim, weighed by each leaf's registers'
+# mean, and leaves no leaf below it further off than that worst one was. This reaches a
+# leaf whose own buffer has no faster threshold left, where its siblings stand off the
+# same way.
+proc clock_output {inst} {
+  set output [$inst findITerm Y]
+  if {$output eq "NULL"} {
+    set output [$inst findITerm GCLK]
+  }
+  return $output
+}
+
+proc leaf_pins {inst} {
+  set pins {}
+  foreach iterm [[[clock_output $inst] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    if {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+      lappend pins "[[$iterm getInst] getName]/CLK"
+    }
+  }
+  return $pins
+}
+
+# Leaf buffers below a clock buffer, through buffers and clock gates: {leaf pins ...}
+proc leaves_below {inst} {
+  set found [dict create]
+  set cells [list $inst]
+  while {[llength $cells]} {
+    set cell [lindex $cells 0]
+    set cells [lrange $cells 1 end]
+    set pins [leaf_pins $cell]
+    if {[llength $pins]} {
+      dict set found [$cell getName] $pins
+    }
+    foreach iterm [[[clock_output $cell] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set load [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      set kind [[$load getMaster] getName]
+      if {([string match BUF* $kind] && $pin eq "A") || ([string match ICG* $kind] && $pin eq "CLK")} {
+        lappend cells $load
+      }
+    }
+  }
+  return $found
+}
+
+proc worst_offset {below} {
+  global register_mean branch_aims
+  set worst 0.0
+  dict for {name pins} $below {
+    set aim [expr {[dict exists $branch_aims $name] ? [dict get $branch_aims $name] : $register_mean}]
+    set offset [expr {[mean_arrival $pins] - $aim}]
+    if {abs($offset) > abs($worst)} {
+      set worst $offset
+    }
+  }
+  return $worst
+}
+
+set upper_swaps 0
+set tuned_uppers [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![string match BUF* [$master getName]]} continue
+  set output [$inst findITerm Y]
+  if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} continue
+  set pins [leaf_pins $inst]
+  if {![llength $pins]} continue
+  set aim [expr {[dict exists $branch_aims [$inst getName]] ? [dict get $branch_aims [$inst getName]] : $register_mean}]
+  set offset [expr {[mean_arrival $pins] - $aim}]
+  if {abs($offset) <= 4.0} continue
+  set upper $inst
+  for {set level 1} {$level <= 4} {incr level} {
+    set input [$upper findITerm A]
+    if {$input eq "NULL"} {
+      set input [$upper findITerm CLK]
+    }
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} break
+    set driver [[$input getNet] getFirstOutput]
+    if {$driver eq "NULL"} break
+    set upper [$driver getInst]
+    set upper_master [$upper getMaster]
+    # A clock gate is passed on the way up, its own threshold left to the gate pass
+    if {[string match ICG* [$upper_master getName]]} continue
+    if {![string match BUF* [$upper_master getName]] || [string match clkbuf_sram_* [$upper getName]]} break
+    if {[dict exists $tuned_uppers [$upper getName]]} continue
+    set below [leaves_below $upper]
+    set before [worst_offset $below]
+    if {abs($before) <= 4.0} break
+    set order [expr {$before > 0 ? $faster : $slower}]
+    if {![regexp {_ASAP7_75t_(L|R|SL)$} [$upper_master getName] -> flavour] || ![dict exists $order $flavour]} continue
+    set other [flavoured $upper_master [dict get $order $flavour]]
+    if {$other eq "NULL"} continue
+    $upper swapMaster $other
+    set after [worst_offset $below]
+    if {abs($after) < abs($before)} {
+      incr upper_swaps
+      dict set tuned_uppers [$upper getName] 1
+      puts $swaps "[$upper getName] [$other getName]"
+      puts $report [format "%-58s %3d leaves below, worst %+.1f -> %+.1f ps" [$upper getName] [dict size $below] $before $after]
+    } else {
+      $upper swapMaster $upper_master
+    }
+  }
+}
+puts $report [format "buffers above the leaves: %d swapped" $upper_swaps]
+
 set sram_swaps [dict create]
 # Each SRAM's clock buffers, placed by the tree stage, get the same treatment against
 # the tree stage's aim: the mean of the registers that it exchanges data with, less

@@ -205,6 +205,12 @@ dict for {inst_name feed_info} $sram_feeds {
 }
 close $joined
 
+# The tree is evened out once more, with the SRAM feeds in place and before any repair,
+# so that hold repair pads no path for skew that the tuning stage would take away later:
+# the framer's group state and the tracker's copies of it stood apart by enough for 500
+# hold cells on those copies (run route-5).
+repair_clock_tree -no_timing -max_skew 20
+
 # Port budgets now count from the registers' mean clock arrival, so the constraints
 # are read again over the built tree
 set_propagated_clock [all_clocks]
@@ -221,11 +227,13 @@ report_slacks $cts_dir/slack_before_repair.rpt
 # to power, mostly as swaps to slower thresholds, which also leaves the ECO room under
 # the SLVT cap.
 set setup_margin 5
-repair_timing -setup -setup_margin $setup_margin -skip_vt_swap
-if {[worst_slack -max] < $setup_margin} {
-  repair_timing -setup -setup_margin $setup_margin
+with_gate_port_room $setup_margin {
+  repair_timing -setup -setup_margin $setup_margin -skip_vt_swap
+  if {[worst_slack -max] < $setup_margin} {
+    repair_timing -setup -setup_margin $setup_margin
+  }
+  repair_timing -recover_power 100 -setup_margin $setup_margin
 }
-repair_timing -recover_power 100 -setup_margin $setup_margin
 
 # Hold gets 15 ps at both corners, with room at the input ports (repair_hold), and the
 # SRAM inputs take their 50 ps from the library. With 10 ps, FF hold at the first

@@ -13,26 +13,71 @@ set_global_routing_layer_adjustment M2-M7 0.25
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* SDFL* DHL* DLL* ICG* CKINVDC*}
 
 # Pass-through stages next to their pins: the first along the west edge, the second
-# along the east edge, so that the bus crosses the die between the two stages
+# along the east edge, so that the bus crosses the die between the two stages. Each
+# stage's flops stand in the band of height of their own pins, the north third or the
+# south third, so that each bit runs straight across on M6 as the pins are laid, and
+# no bit climbs along an edge to cross over the kernel stores with the other half.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set stage_width [expr {round(8.0 * $dbu)}]
+set band_reach [expr {round(2.0 * $dbu)}]
+
+# The port that a stage's flop belongs to: pass_in_data[N] or pass_in_valid
+proc stage_port {name} {
+  if {[regexp {_data\[(\d+)\]} $name -> bit]} {
+    return "pass_in_data\[$bit\]"
+  }
+  if {[string match *valid* $name]} {
+    return pass_in_valid
+  }
+  error "pass-through flop $name has no bit"
+}
 
 proc stage_fence {name pattern x_low x_high} {
-  global block core
+  global block core band_reach
   set members [lmap inst [$block getInsts] {
     expr {[string match $pattern [string map {\\ {}} [$inst getName]]] ? $inst : [continue]}
   }]
   if {[llength $members] != 257} {
     error "the pass-through stage $pattern has [llength $members] flops, not 257"
   }
-  set region [odb::dbRegion_create $block $name]
-  $region setRegionType INCLUSIVE
-  odb::dbBox_create $region $x_low [$core yMin] $x_high [$core yMax]
-  set group [odb::dbGroup_create $region $name]
+  # Members by band of their pins' height: below or above the core's middle
+  set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+  set bands [dict create south {} north {}]
+  set spans [dict create]
   foreach inst $members {
-    $group addInst $inst
+    set port [stage_port [string map {\\ {}} [$inst getName]]]
+    set term [$block findBTerm $port]
+    if {$term eq "NULL"} {
+      error "no port $port for [$inst getName]"
+    }
+    lassign [$term getFirstPinLocation] found x y
+    if {!$found} {
+      error "port $port has no pin"
+    }
+    set band [expr {$y < $middle ? "south" : "north"}]
+    dict lappend bands $band $inst
+    if {[dict exists $spans $band]} {
+      lassign [dict get $spans $band] low high
+      dict set spans $band [list [expr {min($low, $y)}] [expr {max($high, $y)}]]
+    } else {
+      dict set spans $band [list $y $y]
+    }
+  }
+  dict for {band insts} $bands {
+    if {![llength $insts]} {
+      error "the pass-through stage $pattern has no flop in the $band band"
+    }
+    lassign [dict get $spans $band] low high
+    set region [odb::dbRegion_create $block ${name}_$band]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region $x_low [expr {max([$core yMin], $low - $band_reach)}] \
+      $x_high [expr {min([$core yMax], $high + $band_reach)}]
+    set group [odb::dbGroup_create $region ${name}_$band]
+    foreach inst $insts {
+      $group addInst $inst
+    }
   }
 }
 

@@ -27,11 +27,13 @@ report_slacks $route_dir/slack_global_route.rpt
 global_route -start_incremental
 repair_design
 set setup_margin 5
-if {[worst_slack -max] < $setup_margin} {
-  repair_timing -setup -setup_margin $setup_margin -skip_vt_swap
-}
-if {[worst_slack -max] < $setup_margin} {
-  repair_timing -setup -setup_margin $setup_margin
+with_gate_port_room $setup_margin {
+  if {[worst_slack -max] < $setup_margin} {
+    repair_timing -setup -setup_margin $setup_margin -skip_vt_swap
+  }
+  if {[worst_slack -max] < $setup_margin} {
+    repair_timing -setup -setup_margin $setup_margin
+  }
 }
 repair_hold 15 $route_stream_hold_room
 detailed_placement

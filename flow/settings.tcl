@@ -112,6 +112,9 @@ proc repair_hold {margin {input_stream_room {}}} {
   set_input_delay {*}$outside -min [expr {-$port_hold_room}] $others
   set_input_delay {*}$outside -min [expr {-$stream_hold_room}] $instants
   set_input_delay {*}$outside -min [expr {-$input_stream_room}] $input_stream
+  # Hold repair keeps the setup slack that it finds, so it sees the gate ports' setup
+  # room too and puts no hold cell on a gate enable's path that the room would not allow
+  apply_gate_port_room 0.0
 
   # The hold cells drive weakly, and on a long scan link one came to 293 ps of slew
   # in the flow and 355 ps in sign-off, over the 320 ps limit. Slew is therefore
@@ -127,6 +130,33 @@ proc repair_hold {margin {input_stream_room {}}} {
     repair_design -slew_margin 20
   }
   read_constraints
+}
+
+# Setup room at the ports that open the clock gates. The grade's floors on in_valid and
+# out_ready to the gate enables (grade_floors) are kept by the base alone, and a port's
+# path loses (1 - share) x (980 - 909) ps at the grade's 909 ps, where share is its
+# budget's part of the period (0.40 and 0.50 in the constraints). The tree and route
+# stages' repairs therefore see these ports later by that much and the floor, less their
+# own setup margin; the constraints are read again after.
+set gate_port_shares {in_valid 0.40 out_ready 0.50}
+set grade_period 909.0
+
+proc apply_gate_port_room {margin} {
+  global outside clock_period gate_port_shares grade_floors grade_period
+  set floor [dict get $grade_floors enables]
+  dict for {port share} $gate_port_shares {
+    set room [expr {(1.0 - $share) * ($clock_period - $grade_period) + $floor - $margin}]
+    set_input_delay {*}$outside -max [expr {$share * $clock_period + $room}] [get_ports $port]
+  }
+}
+
+proc with_gate_port_room {margin body} {
+  apply_gate_port_room $margin
+  try {
+    uplevel 1 $body
+  } finally {
+    read_constraints
+  }
 }
 
 proc check_constraints {report} {
@@ -156,11 +186,21 @@ proc stage_dir {stage} {
   return $build_dir/$stage
 }
 
+# The placement, tree and route stages price power on the workload's port activity
+# (POWER_TEST_VCD, which the simulator writes from the locked bench: 2,048 cycles from
+# the second instant on, where sign-off's power window starts), so that placement and
+# repair keep the busy nets short.
 proc open_stage {stage} {
   global build_dir design platform
   read_db $build_dir/$stage/$design.odb
   read_constraints
   source $platform/setRC.tcl
+  if {[info exists ::env(POWER_TEST_VCD)]} {
+    if {![file isfile $::env(POWER_TEST_VCD)]} {
+      error "no port activity file $::env(POWER_TEST_VCD)"
+    }
+    set_power_test -input_vcd $::env(POWER_TEST_VCD) -scope asrc_slice_tb/dut
+  }
 }
 
 proc save_stage {stage} {
