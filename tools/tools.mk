@@ -37,6 +37,26 @@ $(FLOW_GRADE_SDC): constraints/asrc_slice.sdc grade/asrc_slice.sdc.patch
 .PHONY: always
 always:
 
+# Port activity of the workload, simulated by Poppy from the RTL and the locked bench with
+# tb/port_dump.sv bound in: the placement, tree and route stages price power on it
+# (set_power_test in flow/settings.tcl)
+SIMULATE := poppy sim
+ACTIVITY_VCD := $(FLOW_DIR)/activity/ports.vcd
+ACTIVITY_SOURCES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))") \
+  $(wildcard tb/models/*.sv) tb/asrc_slice_tb.sv tb/port_dump.sv
+
+$(FLOW_DIR)/activity/inputs.sha: always
+	@$(STAMP) $@ $(ACTIVITY_SOURCES) $(wildcard tests/cases/workload/*.hex)
+
+$(ACTIVITY_VCD): $(FLOW_DIR)/activity/inputs.sha
+	mkdir -p $(@D)
+	rm -f $@ $@.part
+	$(SIMULATE) --timescale 1ns/1ps --top asrc_slice_tb --threads 4 $(ACTIVITY_SOURCES) \
+	  +test=workload +period_ns=0.98 +port_vcd=$@.part > $(@D)/simulation.log 2>&1 || (tail -20 $(@D)/simulation.log; exit 1)
+	@grep -E '^BENCH' $(@D)/simulation.log | tail -n 1 | grep -q '^BENCH PASS' || (echo "activity: the workload did not pass, see $(@D)/simulation.log"; exit 1)
+	@grep -q 'pass_in_data' $@.part || (echo "activity: $@.part holds no port"; exit 1)
+	mv $@.part $@
+
 # Each stage depends on a stamp that changes only with the content of its inputs
 $(FLOW_DIR)/synth/inputs.sha: always
 	@$(STAMP) $@ tools/synth.tcl $(SDC_FILES) $(RTL_FILES)
@@ -50,13 +70,13 @@ $(FLOW_DIR)/scan/inputs.sha: $(FLOW_DIR)/floorplan/asrc_slice.odb always
 $(FLOW_DIR)/pdn/inputs.sha: $(FLOW_DIR)/scan/asrc_slice.odb always
 	@$(STAMP) $@ flow/pdn.tcl $(FLOW_COMMON) $<
 
-$(FLOW_DIR)/place/inputs.sha: $(FLOW_DIR)/pdn/asrc_slice.odb always
-	@$(STAMP) $@ flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON) $<
+$(FLOW_DIR)/place/inputs.sha: $(FLOW_DIR)/pdn/asrc_slice.odb $(ACTIVITY_VCD) always
+	@$(STAMP) $@ flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON) $(filter-out always,$^)
 
-$(FLOW_DIR)/cts/inputs.sha: $(FLOW_DIR)/place/asrc_slice.odb always
-	@$(STAMP) $@ flow/cts.tcl tools/tools.mk $(FLOW_COMMON) $<
+$(FLOW_DIR)/cts/inputs.sha: $(FLOW_DIR)/place/asrc_slice.odb $(ACTIVITY_VCD) always
+	@$(STAMP) $@ flow/cts.tcl tools/tools.mk $(FLOW_COMMON) $(filter-out always,$^)
 
-$(FLOW_DIR)/route/inputs.sha: $(FLOW_DIR)/cts/asrc_slice.odb $(FLOW_GRADE_SDC) always
+$(FLOW_DIR)/route/inputs.sha: $(FLOW_DIR)/cts/asrc_slice.odb $(FLOW_GRADE_SDC) $(ACTIVITY_VCD) always
 	@$(STAMP) $@ flow/route.tcl $(FLOW_COMMON) $(filter-out always,$^)
 
 $(FLOW_DIR)/tune/inputs.sha: $(FLOW_DIR)/route/asrc_slice.odb $(FLOW_GRADE_SDC) always
@@ -83,7 +103,7 @@ $(FLOW_DIR)/pdn/asrc_slice.odb: $(FLOW_DIR)/pdn/inputs.sha
 
 $(FLOW_DIR)/place/asrc_slice.odb: $(FLOW_DIR)/place/inputs.sha
 	mkdir -p $(@D)
-	$(LAYOUT) flow/place.tcl > $(@D)/place.log 2>&1 || (tail -20 $(@D)/place.log; exit 1)
+	POWER_TEST_VCD=$(ACTIVITY_VCD) $(LAYOUT) flow/place.tcl > $(@D)/place.log 2>&1 || (tail -20 $(@D)/place.log; exit 1)
 
 # laypnr's tree builder trades skew between registers for slack unless -max_skew
 # bounds it. With 20 ps the registers stay within a few ps of each other before routing.
@@ -94,11 +114,11 @@ CTS_ARGS := -max_skew 20 -apply_ndr full
 
 $(FLOW_DIR)/cts/asrc_slice.odb: $(FLOW_DIR)/cts/inputs.sha
 	mkdir -p $(@D)
-	CTS_ARGS="$(CTS_ARGS)" $(LAYOUT) flow/cts.tcl > $(@D)/cts.log 2>&1 || (tail -20 $(@D)/cts.log; exit 1)
+	CTS_ARGS="$(CTS_ARGS)" POWER_TEST_VCD=$(ACTIVITY_VCD) $(LAYOUT) flow/cts.tcl > $(@D)/cts.log 2>&1 || (tail -20 $(@D)/cts.log; exit 1)
 
 $(FLOW_DIR)/route/asrc_slice.odb: $(FLOW_DIR)/route/inputs.sha
 	mkdir -p $(@D)
-	GRADE_SDC_FILE=$(FLOW_GRADE_SDC) $(LAYOUT) flow/route.tcl > $(@D)/route.log 2>&1 || (tail -20 $(@D)/route.log; exit 1)
+	GRADE_SDC_FILE=$(FLOW_GRADE_SDC) POWER_TEST_VCD=$(ACTIVITY_VCD) $(LAYOUT) flow/route.tcl > $(@D)/route.log 2>&1 || (tail -20 $(@D)/route.log; exit 1)
 
 $(FLOW_DIR)/tune/swaps.txt: $(FLOW_DIR)/tune/inputs.sha
 	mkdir -p $(@D)
