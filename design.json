@@ -52,7 +52,10 @@
       "+test=registers",
       "+test=collision",
       "+test=phase_stall",
-      "+test=enables"
+      "+test=enables",
+      "+test=fullscale",
+      "+test=snapshot",
+      "+test=handling"
     ]
   },
   "spec": "doc/specification.rst",

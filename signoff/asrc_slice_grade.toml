@@ -107,23 +107,3 @@ top = "asrc_slice_collar_tb"
 files = ["tb/asrc_slice_collar_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=collar"]
-
-# The full-scale sum, whose 40-bit accumulator value wraps, samples taken just before a
-# strobe while a bank queue is full, and samples handled in the skid entry or behind a read
-[[extra_bench]]
-top = "asrc_slice_tb"
-files = ["tb/asrc_slice_tb.sv"]
-timescale = "1ns/1ps"
-plusargs = ["+test=fullscale"]
-
-[[extra_bench]]
-top = "asrc_slice_tb"
-files = ["tb/asrc_slice_tb.sv"]
-timescale = "1ns/1ps"
-plusargs = ["+test=snapshot"]
-
-[[extra_bench]]
-top = "asrc_slice_tb"
-files = ["tb/asrc_slice_tb.sv"]
-timescale = "1ns/1ps"
-plusargs = ["+test=handling"]
