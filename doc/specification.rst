@@ -608,7 +608,8 @@ the east zone.
        near the middle of the lane field
 
 The pass-through bits run straight over the macro rows on M6 and leave the
-centre band to the lanes. Routing uses M1 to M7. Power uses M1 and M2 rails,
+centre band to the lanes: each stage's flops stand at their edge in the band of their
+own pins' height, the north or the south third. Routing uses M1 to M7. Power uses M1 and M2 rails,
 M5 and M6 straps, and wide M8 and M9 straps with the block pins on M9. Macros
 join through M5 over their M4 supply pins. The static drop limit is 3% per rail
 at TT with 42 mW of SRAM power (2 mW per history macro, 5 mW per kernel macro).
@@ -825,7 +826,20 @@ hold about 2 ps above sign-off. Two kinds of end can only be changed in the base
 no ECO round may touch the clock network: the gate enables that start at ``in_valid``
 and ``out_ready``, and the paths into the SRAMs, whose clock is early. The base's
 route and final stages therefore also time them at 909 ps with the grade's
-constraints and stop below 10 ps for the enables and 30 ps for the SRAM inputs.
+constraints and stop below 10 ps for the enables and 30 ps for the SRAM inputs. The
+tree and route stages' setup repairs, and every hold repair, see ``in_valid`` and
+``out_ready`` later than their budgets by what 909 ps and that floor ask of a path from
+the port (47.6 and 40.5 ps above the repair's own 5 ps margin), so that the base keeps
+the floor and no hold cell lands on a gate enable's path.
+
+The tree is evened out once more after the SRAM feeds are in place and before any
+repair, and the tuning stage, after a branch's or a leaf's own threshold step, steps
+the buffers above a leaf that stays more than 4 ps from its aim, through a clock gate
+where the leaf stands behind one, where that brings the worst leaf below nearer.
+
+The placement, tree and route stages price power on the workload's port activity: a
+trace of the ports over 2,048 cycles from the workload's second instant, where
+sign-off's power window starts, written by the simulator from the locked bench.
 
 Scan
 ----
