@@ -53,8 +53,6 @@
       "+test=collision",
       "+test=phase_stall",
       "+test=enables",
-      "+test=fullscale",
-      "+test=snapshot",
       "+test=handling"
     ]
   },

@@ -107,3 +107,18 @@ top = "asrc_slice_collar_tb"
 files = ["tb/asrc_slice_collar_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=collar"]
+
+# The full-scale sum, whose 40-bit accumulator value wraps, and samples taken just before
+# a strobe while a bank queue is full. The design's bench takes at most 12 runs, so these
+# two run as extra benches (RTL only), and the case handling is the bench's twelfth run.
+[[extra_bench]]
+top = "asrc_slice_tb"
+files = ["tb/asrc_slice_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=fullscale"]
+
+[[extra_bench]]
+top = "asrc_slice_tb"
+files = ["tb/asrc_slice_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=snapshot"]
