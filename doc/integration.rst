@@ -90,13 +90,13 @@ power, so each revision's power and static drop come from its own sign-off run a
 not from the base's. The outline, the pins, the power grid and the clock tree are
 the same in every revision, and so is the abstract. The chip's floorplan and its
 supply connections on M8 and M9 therefore serve any of them. The 940 ps revision's
-round touched 25 of the base's 56,239 cells (0.04%), and the grade's rounds 524
-(0.93%, all in round 2); the ECO revision places 56,239 cells and the grade 56,242 (run
-signoff-17). Against the base their netlists, GDS and parasitics differ in those
+round touched 70 of the base's 55,223 cells (0.13%), and the grade's rounds 799 in
+all (1.45%: round 1's 70 and round 2's 729); the ECO revision places 55,227 cells and
+the grade 55,231 (run signoff-18). Against the base their netlists, GDS and parasitics differ in those
 cells and their nets, and their models only where one of them sits on a port path.
 
 The grade continues from the ECO revision's last round. Its setup at 909 ps holds
-+6.0 ps at SS and its FF hold +10.4 ps (run signoff-17). Its power and static drop
++6.0 ps at SS and its FF hold +10.8 ps (run signoff-18). Its power and static drop
 are its own: the SLVT cells leak more, and every cell switches 3% more often than at
 940 ps.
 
@@ -130,8 +130,8 @@ lane field.
 Clock and timing
 ----------------
 
-The clock pin feeds one tree with a mean register arrival of 300.6 ps at SS and
-174.4 ps at FF (sign-off, run signoff-17), the same in every revision. Port budgets count from that mean arrival, so the chip-level
+The clock pin feeds one tree with a mean register arrival of 279.7 ps at SS and
+166.6 ps at FF (sign-off, run signoff-18), the same in every revision. Port budgets count from that mean arrival, so the chip-level
 tree must deliver ``clk`` to the block pin early by the same amount relative to the
 sinks that talk to the slice.
 The budgets are those of the specification: 40% of the period for the input stream
@@ -144,17 +144,16 @@ pass the clock only in test mode. A gate sits above a small tree of its own, bec
 a bank's bits are placed next to the logic that reads them, and it leads its
 registers by 48 to 136 ps as measured in run cts-3, a figure not measured on later
 trees. The gated and free-running registers are balanced to the same arrival, and
-the skew between registers is 33.3 ps without derates against the budget's 30 ps
-(own clock check, run signoff-17), a listed miss between a tracker register and a
-late free-running leaf; sign-off's own skew figure is 24.4 ps. The SRAMs are clocked
+the skew between registers is 28.0 ps without derates against the budget's 30 ps
+(own clock check, run signoff-18); sign-off's own skew figure is 22.2 ps. The SRAMs are clocked
 ahead of the registers that they exchange data with, by a planned 35 ps (history) and
 60 ps (kernel), which gives their inputs hold in place of hold buffers; they stand
-28.8 to 42.1 ps ahead, and the insertion delay runs from 257.9 to 321.2 ps at the
-register and macro clock pins without derates (own checks, run signoff-17). Registers that capture from or launch to the ports are gated too: the
+28.9 to 56.8 ps ahead, and the insertion delay runs from 221.4 to 293.2 ps at the
+register and macro clock pins without derates (own checks, run signoff-18). Registers that capture from or launch to the ports are gated too: the
 framer's skid entry loads from the input stream, and the packer's FIFO entries drive
 the output stream. They keep the same budgets, and sign-off's check of the clock
-skew at port registers passes (at most 12.5 ps from the mean, against 49 ps, in run
-signoff-17). Two gate enables start at input ports, ``in_valid`` at the framer's
+skew at port registers passes (at most 10.9 ps from the mean, against 49 ps, in run
+signoff-18). Two gate enables start at input ports, ``in_valid`` at the framer's
 skid gate and ``out_ready`` at the packer's shift, and are timed by sign-off at the
 revision's period like any other path. For the chip this changes nothing at the
 pins.
@@ -163,10 +162,10 @@ Hold at the inputs counts from a minimum input delay of 0 ps. The layout's hold
 repair keeps room at the inputs as the specification's Hold section gives: 15 ps at
 the pass-through, scan and control inputs, 8 ps at the instant inputs, and 8 ps at the
 input stream after the tree stage, which the route stage reads 10 ps later. The
-pass-through's first stage, whose registers sit next to their pins, carries 551 hold
-buffers for that room and the minimum input delay of 0 (run signoff-17). Sign-off's
-worst FF hold over every end is +12.6 ps in the base and the ECO revision and
-+10.4 ps in the grade (run signoff-17), and the records give no slack per input. A driver outside the block may therefore let its data change up to about
+pass-through's first stage, whose registers sit next to their pins, carries 483 hold
+buffers for that room and the minimum input delay of 0 (run signoff-18). Sign-off's
+worst FF hold over every end is +10.9 ps in the base and the ECO revision and
++10.8 ps in the grade (run signoff-18), and the records give no slack per input. A driver outside the block may therefore let its data change up to about
 10 ps before the mean register clock edge, that is with a minimum input delay down
 to about -10 ps.
 
@@ -191,10 +190,10 @@ during load and unload. ``scan_en`` and ``rst_n`` must keep those times at the b
 pins, since the test-mode timing of the SE and TE pins and of the reset bypass was
 checked with them. The specification's section Scan gives the procedures.
 Pattern 0 is the chain test, and patterns 1 and 2 are captures with ``rst_n`` at 0.
-A pattern takes 1,353 shifts and one capture, 13.54 us at 10 ns. The set has 1,534
-patterns, 20.78 ms of test time, and reaches 98.78% test coverage with the block's
-ports controlled and observed (run signoff-17). The block has no wrapper cells, so a
-chip test that cannot control and observe its functional ports reaches less: 95.42%
+A pattern takes 1,353 shifts and one capture, 13.54 us at 10 ns. The set has 1,540
+patterns, 20.87 ms of test time, and reaches 98.80% test coverage with the block's
+ports controlled and observed (run signoff-18). The block has no wrapper cells, so a
+chip test that cannot control and observe its functional ports reaches less: 95.59%
 with them unknown and unobserved.
 
 Each SRAM wrapper has a test collar, which changes nothing at the pins while
@@ -211,13 +210,13 @@ made.
 Power
 -----
 
-The block's static drop on its worst rail at the workload's power is 1.40% in the
-base (120.50 mW at TT, 93.94 mW of it in the SRAMs, an estimate from their
-typical-only views), 1.45% in the ECO revision (123.74 mW at its faster clock) and
-1.50% in the 1.1 GHz grade (126.42 mW), measured with ideal supplies on the block's
-M9 pins (run signoff-17). The limit of 3% is shared with the chip's grid above the
-block, so the chip has 1.60%, 1.55% and 1.50% of the supply left for its own grid
+The block's static drop on its worst rail at the workload's power is 1.54% in the
+base (118.79 mW at TT, 93.91 mW of it in the SRAMs, an estimate from their
+typical-only views), 1.59% in the ECO revision (121.96 mW at its faster clock) and
+1.64% in the 1.1 GHz grade (124.61 mW), measured with ideal supplies on the block's
+M9 pins (run signoff-18). The limit of 3% is shared with the chip's grid above the
+block, so the chip has 1.46%, 1.41% and 1.36% of the supply left for its own grid
 at the slice's pins, in the same order. A chip grid that is to carry any revision
-must therefore hold its own drop to 1.50%. The standard cells take 26.56 mW of the
-base's power, 27.69 mW of the ECO revision's and 28.66 mW of the grade's (run
-signoff-17). The base misses the specification's aim of at most 25.0 mW.
+must therefore hold its own drop to 1.36%. The standard cells take 24.88 mW of the
+base's power, 25.95 mW of the ECO revision's and 26.89 mW of the grade's (run
+signoff-18), within the specification's aim of at most 25.0 mW in the base.

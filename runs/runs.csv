@@ -67,3 +67,4 @@ signoff-16,"release 1.6: whole sign-off of the three collared revisions (980 / 9
 route-3,"release 1.7 base for the mended RTL: five layout attempts (first framer mend; Horner region stopped at 1,131 overflow; the released framer; route-stage hold room of -10 ps at the input stream, 1,036 hold buffers, 26.43 mW, skew 30.4 ps and lane 3 SRAMs behind their registers; SRAM clocks aimed from the lower of their registers' and all registers' mean); base is E: 1,057 hold buffers, every SRAM ahead, register skew 33.3 ps against 30, overflow 24 edges after repair",SS FF,+27.6,0,+13.2,24,0,56239,,53.4,13.6,79.8,6.7,runs/route-3.rst
 signoff-17,"release 1.7: the mended RTL laid out again and the three revisions (980 / 940 / 909 ps) signed off from a clean checkout of 69cffc3, SIGNOFF PASS each; own checks pass but the register skew (33.3 ps against 30) and the base's standard-cell power (26.56 mW); views every item; stuck-at 98.78%, 177 not resolved, patterns matching on the three netlists",SS TT FF,+35.3 / +6.0 / +6.0,0,+12.6 / +12.6 / +10.4,24,0,56239 / 56239 / 56242,8569 / 8569 / 8569,53.4,13.6 / 13.6 / 12.9,79.8 / 79.8 / 79.6,6.7 / 6.7 / 7.5,runs/signoff-17.rst
 route-5,"release 1.8 base: register skew, overflow and power read on release 1.7 and 21 attempts (tree evened at three places, more global-route rounds, power recovery, pass-through bands, estimates foretelling extraction, Horner fences, power priced on the workload's port activity, setup room at the gate ports in setup and hold repair, density, routability, padding, tuning above the leaves); base is T: skew 28.0 ps, overflow 2 edges after repair, 1,017 hold buffers (353 other functional), standard cells 24.88 mW",SS FF,+28.4,0,+11.5,2,0,55223,,53.4,13.7,84.3,2.1,runs/route-5.rst
+signoff-18,"release 1.8: the base laid out again (run route-5, attempt T) and the three revisions (980 / 940 / 909 ps) signed off from a clean checkout of 21d9a1e, SIGNOFF PASS each and OWN CHECKS PASS (register skew 28.0 ps, standard cells 24.88 mW); the case handling on both netlists; views every item; stuck-at 98.80%, 149 not resolved, patterns matching on the three netlists; global-route overflow 2 edges after repair, a listed miss",SS TT FF,+35.3 / +5.8 / +6.0,0,+10.9 / +10.9 / +10.8,2,0,55223 / 55227 / 55231,8455 / 8455 / 8455,53.4,13.7 / 13.6 / 12.5,84.3 / 84.2 / 84.1,2.1 / 2.2 / 3.5,runs/signoff-18.rst

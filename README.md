@@ -20,6 +20,41 @@ The routed block is 257.3 x 118.8 um. The two kernel stores stand in the west ne
 the framer and tracker, the eight lane tiles of two history banks each line the north
 and south edges, and the lane datapaths fill the band between the rows.
 
+## Release 1.8
+
+Release 1.8 lays the base out again for release 1.7's RTL, on the same outline, macros,
+pins, power grid and clock structure, and makes the 940 ps revision and the grade again
+with their round scripts. The RTL, testbench, limits and constraints are release 1.7's.
+Its sign-off ran on commit 21d9a1e (run signoff-18, `runs/signoff-18.rst`), one `make
+signoff SIGNOFF_FLAGS=--record` on a clean checkout with an empty build folder, followed
+by `make views` and `make check-views-broken` in the same clone. The layout's causes
+and 21 attempts are in run route-5.
+
+- Power: the placement, tree and route stages price power on a trace of the ports over
+  2,048 cycles of the workload, which the simulator writes from the locked bench
+  (`tb/port_dump.sv`, `build/flow/activity/ports.vcd`). The base's standard cells draw
+  24.88 mW at TT on the workload (release 1.7: 26.56 mW), within the aim of 25.0 mW.
+- Register skew: the tree is evened out once more after the SRAM feeds and before any
+  repair, and the tuning stage also steps the buffers above a leaf that stays more than
+  4 ps off, through a clock gate where needed. The own check reads 28.0 ps against
+  30 ps (release 1.7: 33.3 ps). The SRAMs stand 28.9 to 56.8 ps ahead of their
+  registers.
+- Pass-through: each stage's flops stand in the band of their own pins' height, so the
+  bus runs straight across.
+- Gate enables: the tree and route stages' repairs, hold repair included, see
+  `in_valid` and `out_ready` later by what the grade's 909 ps and its 10 ps floor ask.
+- Hold buffers: 1,017 in the base (release 1.7: 1,057), 353 at other functional ends.
+- Sign-off's bench has the case `handling` as its twelfth run, so it runs on the RTL
+  and on the synthesized and routed netlists of every revision; `fullscale` and
+  `snapshot` stay extra benches, since the design's bench takes at most 12 runs.
+- Miss, listed in the open items: the global routes keep 2 overflowing edges after
+  repair against at most one (release 1.7: 24). The design is therefore not signed
+  off by the requirements' definition, though every revision gives SIGNOFF PASS and
+  every own check passes.
+
+Release 1.7 (commit db17d2d) is rebuilt, with its sign-off and stuck-at test, by `make
+signoff` on a checkout of commit 69cffc3.
+
 ## Release 1.7
 
 Release 1.7 is commit db17d2d, which adds the records of its run to commit 69cffc3.
@@ -47,9 +82,9 @@ attempts in run route-3.
   10 ps later than the constraints give, and each SRAM's clock is aimed from the
   lower of its registers' mean and the mean of all registers. The base needs 1,057
   hold buffers (release 1.6: 1,319), 290 at other functional ends.
-- Misses, listed in the open items: the base's standard cells draw 26.56 mW against
-  at most 25.0 mW, the own check reads the register skew at 33.3 ps against 30 ps, and
-  24 global-route edges overflow after repair against at most one.
+- Misses of that release, which release 1.8 works on: the base's standard cells drew
+  26.56 mW against at most 25.0 mW, the own check read the register skew at 33.3 ps
+  against 30 ps, and 24 global-route edges overflowed after repair against at most one.
 - The proofs of release 1.5's base and RTL against release 1.4's hold for release
   1.6's RTL and left `make signoff`; they run on a checkout of commit 662830a (`make
   release-1.4-equivalence rtl-release-equivalence`).
@@ -180,54 +215,54 @@ are estimates.
 
 ## Targets and results
 
-All figures are from run signoff-17, the three revisions side by side, unless a row
+All figures are from run signoff-18, the three revisions side by side, unless a row
 names another run.
 
 | Target | Specification | Base, 980 ps | ECO revision, 940 ps | 1.1 GHz grade, 909 ps |
 |---|---|---|---|---|
 | Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
-| Setup at SS with 5% OCV | met | +35.3 ps | +6.0 ps | +6.0 ps |
-| Hold at SS and FF | met | +32.6 ps SS, +12.6 ps FF | +32.6 ps SS, +12.6 ps FF | +30.4 ps SS, +10.4 ps FF |
-| Worst FF hold of the base | at least +7.3 ps | +12.6 ps | | |
-| Shift mode (10 ns) setup, hold at FF | met | +1,313 ps, +12.6 ps | +1,313 ps, +12.6 ps | +1,313 ps, +10.4 ps |
+| Setup at SS with 5% OCV | met | +35.3 ps | +5.8 ps | +6.0 ps |
+| Hold at SS and FF | met | +28.8 ps SS, +10.9 ps FF | +28.8 ps SS, +10.9 ps FF | +28.6 ps SS, +10.8 ps FF |
+| Worst FF hold of the base | at least +7.3 ps | +10.9 ps | | |
+| Shift mode (10 ns) setup, hold at FF | met | +1,232 ps, +10.9 ps | +1,232 ps, +10.9 ps | +1,232 ps, +10.8 ps |
 | Input stream and strobe inputs | 40% of the period | met, 392 ps | met, 376 ps | met, 363.6 ps |
 | Output stream | 50% | met, 490 ps | met, 470 ps | met, 454.5 ps |
 | Pass-through in and out | 45% each | met, 441 ps | met, 423 ps | met, 409.05 ps |
 | Cycles per output instant (bench) | at most 512 | 512 at 0.98 ns | 512 at 0.94 ns | 512 at 0.909 ns |
-| Standard cells placed | planned 48,000 logic cells | 56,239 (48,249 logic) | 56,239 | 56,242 |
+| Standard cells placed | planned 48,000 logic cells | 55,223 (48,249 logic) | 55,227 | 55,231 |
 | Views (`make views`), broken copies refused | every item | 49 of 49 | 50 of 50 | 50 of 50 |
 | Test collars: cells at synthesis, area | about 1,730 cells (plan), recorded | 3,234 cells, 383.1 um2 (run collar-1) | same | same |
 | Utilization at the floorplan | 52% plus the collars' area (53.32%), within 0.5% | 53.4% | same outline | same outline |
-| Hold buffers, all; other functional ends | at most 1,700; at most 500 | 1,057; 290 | 1,057; 290 | 1,060; 290 |
-| Hold buffers on scan links, at SRAM pins | at most 500, at most 495 | 172, 44 | 172, 44 | 175, 44 |
-| Scan links between clock groups | at most 100 plus one per collar gate (109) | 98 | same chains | same chains |
+| Hold buffers, all; other functional ends | at most 1,700; at most 500 | 1,017; 353 | 1,021; 353 | 1,025; 353 |
+| Hold buffers on scan links, at SRAM pins | at most 500, at most 495 | 155, 26 | 159, 26 | 163, 26 |
+| Scan links between clock groups | at most 100 plus one per collar gate (109) | 103 | same chains | same chains |
 | Chains' first and last flops | timed by `func`, never a shadow flop | all 16 (scan check) | same chains | same chains |
-| Global-route overflow after repair | at most 1 edge | 24 edges, missed (open item); router 0 violations | | |
-| SLVT share of cells | at most 35% (base aim 30%) | 6.7% | 6.7% | 7.5% |
-| ECO cells touched, from the base | at most 4% (2,249) | | 25 (round 1, 0.04%) | 524 (round 2: 524, round 3: 0; 0.93%) |
-| Static IR drop, worst rail | at most 3% | 1.40% | 1.45% | 1.50% |
-| Power at TT, workload | recorded | 120.5 mW (SRAMs 93.9 mW, estimate) | 123.7 mW (SRAMs 96.1 mW) | 126.4 mW (SRAMs 97.8 mW) |
-| Standard-cell power at TT, workload | at most 25.0 mW in the base | 26.56 mW, missed (open item) | 27.7 mW | 28.7 mW |
+| Global-route overflow after repair | at most 1 edge | 2 edges, missed (open item); router 0 violations | | |
+| SLVT share of cells | at most 35% (base aim 30%) | 2.1% | 2.2% | 3.5% |
+| ECO cells touched, from the base | at most 4% (2,208) | | 70 (round 1, 0.13%) | 799 (round 1's 70, round 2: 729, round 3: 0; 1.45%) |
+| Static IR drop, worst rail | at most 3% | 1.54% | 1.59% | 1.64% |
+| Power at TT, workload | recorded | 118.8 mW (SRAMs 93.9 mW, estimate) | 122.0 mW (SRAMs 96.0 mW) | 124.6 mW (SRAMs 97.7 mW) |
+| Standard-cell power at TT, workload | at most 25.0 mW in the base | 24.88 mW | 25.95 mW | 26.89 mW |
 | Outline | 2.2 : 1, east-west | die 257.256 x 118.800 um | same | same |
-| Clock skew between registers (own check), port registers | 30 ps, 49 ps | 33.3 ps, missed (open item; sign-off's skew 24.4 ps), 12.5 ps | same tree | same tree |
-| SRAM clocks ahead of their registers | planned 35 ps (history), 60 ps (kernel), at least 0 | 28.8 to 42.1 ps | same tree | same tree |
-| Clock insertion delay | recorded | 300.6 ps mean at SS | same tree | same tree |
+| Clock skew between registers (own check), port registers | 30 ps, 49 ps | 28.0 ps (sign-off's skew 22.2 ps), 10.9 ps | same tree | same tree |
+| SRAM clocks ahead of their registers | planned 35 ps (history), 60 ps (kernel), at least 0 | 28.9 to 56.8 ps | same tree | same tree |
+| Clock insertion delay | recorded | 279.7 ps mean at SS | same tree | same tree |
 | Pass-through stages | exactly two | two, all 257 bits | same | same |
 | Supply wiring against the base | unchanged | | 67,983 shapes the same | 67,983 shapes the same |
 | DRC, LVS, router violations | clean | 0, pass, 0 | 0, pass, 0 | 0, pass, 0 |
 | Equivalence | proved | final netlist and RTL, `scan_en` and `scan_mode` at 0 | round 1 and the base, registers paired | rounds 2 and 3 and the base, registers paired |
 | Coverage, lines and branches | 90% | 100%, 100% | 100%, 100% | 100%, 100% |
 | Mutants, all and control | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 |
-| Stuck-at test coverage, ports controlled and observed | at least 98% | 98.78% | the base's patterns | the base's patterns |
-| Stuck-at fault coverage; with the ports unknown | recorded | 93.72%; 95.42% | | |
-| Faults not resolved | at most 0.1% | 177 (0.038%) | | |
-| Faults left to the memory test (collar muxes' macro leg and select) | in the denominator, by cause | 4,200; SRAM control 374, SRAM observe 620 | | |
-| Patterns and test time at 10 ns | recorded | 1,534, 20.78 ms | same file | same file |
-| Patterns in simulation of the routed netlist | every compared bit matches | 17,237,141 bits, all match | 17,237,141, all match | 17,237,141, all match |
-| Planted faults, one in a collar | each fails at the named pattern | 5 of 5 (patterns 3, 2, 0, 0, collar fold gate 4) | | |
+| Stuck-at test coverage, ports controlled and observed | at least 98% | 98.80% | the base's patterns | the base's patterns |
+| Stuck-at fault coverage; with the ports unknown | recorded | 93.70%; 95.59% | | |
+| Faults not resolved | at most 0.1% | 149 (0.032%) | | |
+| Faults left to the memory test (collar muxes' macro leg and select) | in the denominator, by cause | 4,219; SRAM control 382, SRAM observe 472 | | |
+| Patterns and test time at 10 ns | recorded | 1,540, 20.87 ms | same file | same file |
+| Patterns in simulation of the routed netlist | every compared bit matches | 17,304,563 bits, all match | 17,304,563, all match | 17,304,563, all match |
+| Planted faults, one in a collar | each fails at the named pattern | 5 of 5 (patterns 4, 2, 0, 0, collar fold gate 5) | | |
 | Collar simulation of the stitched netlist | pass, and fails on a broken collar | pass; the broken collar fails (`make collar-sim-broken`, in the same clone after the run) | | |
-| Capture through the collars at 10 ns, SS setup, SS and FF hold | met, collars at least 15 ps at FF | setup +8,784.2 ps; hold +35.4 ps SS, +16.0 ps FF (collars: +32.6, +31.8 ps FF) | +8,795.3 ps; +35.8, +16.0 ps (same collars) | +8,826.4 ps; +35.8, +16.0 ps (same collars) |
-| `scan_en` at SE and TE pins, `rst_n` through the bypass, SS and FF | met | worst of the three: setup +5,572.7 ps, hold +2,781.7 ps | | |
+| Capture through the collars at 10 ns, SS setup, SS and FF hold | met, collars at least 15 ps at FF | setup +8,784.4 ps; hold +51.5 ps SS, +17.9 ps FF (collars: +35.3, +38.2 ps FF) | +8,794.7 ps; +51.5, +17.9 ps (same collars) | +8,826.4 ps; +43.5, +18.1 ps (same collars) |
+| `scan_en` at SE and TE pins, `rst_n` through the bypass, SS and FF | met | worst of the three: setup +5,091.2 ps, hold +2,835.6 ps | | |
 
 The own checks ran on the same layouts in the same run: on the base and on the last
 round of each ECO revision, floorplan and scan targets with the crossings, scan shift
@@ -239,6 +274,19 @@ every revision by kind, with the base held to the targets above (`make hold-buff
 and the stuck-at checks.
 
 ## Status
+
+Release 1.8 is not signed off. The three revisions give SIGNOFF PASS in signoff-18, one
+whole run on a clean checkout of commit 21d9a1e, and every own check passed in the run
+itself (`OWN CHECKS PASS`): the register skew (28.0 ps against 30 ps) and the base's
+standard cells (24.88 mW against at most 25.0 mW) are met again, and so are the hold
+buffer targets, the SRAM offsets, the stuck-at aims (98.80% test coverage, 149 faults or
+0.032% not resolved), the test-mode timing and the loop-credit checks. One target of the
+specification is missed: the base's global routes keep 2 overflowing edges after repair
+against at most one, which no script checks, after the attempts of run route-5. By the
+requirements' definition the design is therefore not signed off. `make views` then
+passed every item (49 of 49, 50 of 50 and 50 of 50) and refused its broken copies, and
+`make collar-sim-broken` failed as it should, in the same clone. Continuous integration
+passed on a clean clone of commit 21d9a1e with an empty HOME in 9 minutes 29 seconds.
 
 Release 1.7: the three revisions give SIGNOFF PASS in signoff-17, one whole run on a
 clean checkout of commit 69cffc3. The design is signed off by the command; the own
@@ -316,57 +364,44 @@ change after the freeze, with the power record (run power-1) as its reason; func
 ports, outline, macro placement and power grid are as released. The outline is die
 257.256 x 118.800 um (30,562 um2), core 252.936 x 114.480 um (28,956 um2).
 
-Open items and known weaknesses. The standard-cell power, the register skew, the
-global-route overflow and the ECO revisions' setup uncertainty are also listed in
-`signoff/pending`:
+Open items and known weaknesses. The global-route overflow and the ECO revisions'
+setup uncertainty are also listed in `signoff/pending`:
 
-- The base's standard cells draw 26.56 mW at TT on the workload, against the aim of at
-  most 25.0 mW (release 1.3: 24.63 mW, release 1.5: 25.53 mW, release 1.6: 25.82 mW).
-  The mended RTL adds 663 cells at synthesis, and release 1.7's layout attempts were
-  aimed at the hold buffers and clocks, not at power (run route-3). Per instance
-  class, release 1.6's collars took 0.37 mW of the difference to release 1.3, and the
-  rest is in the layout's repair of data nets: its buffers, inverters and large
-  drivers (run start-16). Three layout attempts on the release 1.6 base read 25.79,
-  25.24 and 25.84 mW: clock inverters barred from repair (the repair took INVx13 and
-  BUFx12f instead), allowed again, and the tree stage's spare setup slack given to
-  power with the grade's floors held as path bounds. Four more changes stopped at a
-  floor of the flow (run route-2). The power moves by about 0.3 mW between
-  placements.
-- The own target check reads the clock skew between registers at 33.3 ps against
-  30 ps in all three revisions, from `u_tracker.phase[78]` behind the tracker's loop
-  gate (3,103 registers) to `u_tracker.status_phase[38]`, whose free-running leaf stands
-  15 ps behind the mean of all registers, seven levels deep and already at the fastest
-  threshold. The tuning stage's threshold steps cannot reach it, and a step on the
-  buffers above such leaves found nothing to swap (run route-3). Sign-off's own skew
-  figure is 24.4 ps.
-- The base's global routes keep 24 overflowing edges after repair, one track each over
-  a capacity of 6, in the gcells that straddle the kernel stores' edges, against the
-  specification's condition of at most one edge before detailed routing. Detailed
-  routing went on and finished with no violation. None of the five layouts of run
-  route-3 met the condition (11 to 24 edges); holding the Horner pipeline out of the
-  west made it far worse.
+- The base's global routes keep 2 overflowing edges after repair, one track each,
+  against the specification's condition of at most one edge before detailed routing:
+  one over kernel A's west edge at y 46.2 um, in a gcell row where an M6 strap pair
+  leaves a capacity of 3, crossed by the input stream and the framer's nets, and one in
+  the configuration's ratio-seed logic at (83.2, 17.7) um, capacity 18. The detailed
+  router finished with no violation. Release 1.7 kept 24 edges. The pass-through bands
+  and the tree evened out before repair brought them to 2; more global-route rounds,
+  Horner pipeline fences south of the kernel stores, a lower placement density,
+  routability-driven placement and room beside the configuration's registers did not
+  bring them lower, and moved the placement so that most rose (run route-5).
+- The layout stages price power on the layout tool's own simulation of the port
+  trace, which starts from random register states, with the configuration written
+  before the trace begins; on release 1.6's layout it read 11.9 mW where sign-off read
+  25.8 mW. The pricing steers placement and repair; sign-off's power check is the
+  figure, and the base's standard cells read 24.88 mW there, 0.12 mW under the aim.
 - The case `handling`, which fails without the framer's handling in the skid entry
-  and with a sample behind a waiting read handled early, came after the release run:
-  it runs in `make bench` and as an extra sign-off bench, which continuous
-  integration runs for coverage and mutants, but no release run has run it on the
-  netlists, and it shows its outcome only through `LOCK_STATE` (run bench-4). A repair that prices switching power needs
-  the layout tool's simulation of a port trace: from a trace of the workload's ports
-  it read 11.9 mW against sign-off's 25.8 mW, since it starts from random register
-  states and the configuration is written before the trace begins, so it was not
-  used.
-- 177 faults (0.038%) stay not resolved, nearly all on scan enables, for the causes
+  and with a sample behind a waiting read handled early, shows its outcome only
+  through `LOCK_STATE` (run bench-4). It is the twelfth run of sign-off's bench and ran
+  on the RTL and both netlists of every revision in run signoff-18. `fullscale` and
+  `snapshot` run on the RTL alone, as extra benches, since the bench takes at most 12
+  runs.
+- 149 faults (0.032%) stay not resolved, nearly all on scan enables, for the causes
   of run test-5 (scan-enable tree buffers whose nearest broken flop reads another,
   clock gates' test enables, and single SE pins whose D equals the good shift value
   in the chain test's 0011 word); a second chain-test word would settle the last.
 - Sign-off reads FF hold at the input ports a few ps under the flow. The instant
   inputs read +6.5 to +7.2 ps in a timing probe of release 1.7's layouts (run route-3),
-  where the sign-off aim is +7.3 ps at the base's worst end; the base read +12.6 ps in
-  sign-off.
+  where the sign-off aim is +7.3 ps at the base's worst end; release 1.8's layout was
+  not probed so, and its base read +10.9 ps in sign-off (run signoff-18).
 - A collar gate's aim is held within 4 ps of the mean of all registers, so where the
   launching registers stand further off (the history writers up to 11 ps late) the
   shadows do not follow them all the way.
-- The static IR drop reads 1.40% in the base, against 1.93% in release 1.6 and 1.28% in
-  release 1.5, on the same grid; the cause of the changes was not traced.
+- The static IR drop reads 1.54% in the base, against 1.40% in release 1.7, 1.93% in
+  release 1.6 and 1.28% in release 1.5, on the same grid; the cause of the changes was
+  not traced.
 - The kernel channel is the busiest routing channel, 76% of its tracks at mid-length
   in release 1.5 (release 1.3: 31%), with the kernel stores' collars and read register
   in it (run place-4); it was not measured again on release 1.6's placement.
@@ -374,7 +409,7 @@ global-route overflow and the ECO revisions' setup uncertainty are also listed i
   they are not the base's worst paths after the tree.
 - The block has no memory test for its 18 SRAMs. The patterns read the collars'
   shadow registers in place of the macros, so the macros' own cells, the collar muxes'
-  macro leg and select (4,200 faults classed memory test, in the denominator) and the
+  macro leg and select (4,219 faults classed memory test, in the denominator) and the
   cells that drive only macro pins are left to a memory test that the block does not
   contain; it must read through the collars with `scan_mode` at 0.
 - No transition-fault (at-speed) patterns were made. The stuck-at patterns capture
@@ -400,19 +435,20 @@ global-route overflow and the ECO revisions' setup uncertainty are also listed i
   period would be 28.2 ps at 940 ps and 27.3 ps at 909 ps. It is the stricter
   figure, and it is met.
 - The base holds setup at 980 ps with +35.3 ps in sign-off, against +46.2 ps in
-  release 1.2, so both ECO revisions have little in hand: +6.0 ps at 940 ps and +6.0 ps
+  release 1.2, so both ECO revisions have little in hand: +5.8 ps at 940 ps and +6.0 ps
   at 909 ps, where the rounds close every end to about 0 ps in the flow's extracted
-  timing (the grade's round 3 at -0.8 ps in the flow). The group chains pull each
+  timing (the 940 ps round at -0.1 ps and the grade's round 3 at +0.1 ps in the flow,
+  run signoff-18). The group chains pull each
   gate's flops together in the second placement, which read -181 ps at placement with
   ideal clocks; the tree stage's repair recovered it. Stitching after that placement
   was tried and kept less setup (run hold-3).
 - The group chains are longer: 45.9 mm from flop to flop against 31.8 mm, and the
-  shift mode keeps 94 ps less at 10 ns (still +1,156 ps).
-- 551 hold buffers remain on the pass-through's first stage, which follow from the
-  limits' minimum input delay of 0%. The worst FF hold is +12.6 ps in the base and the
-  940 ps revision and +10.4 ps in the grade (run signoff-17).
-- The SRAMs land 23.5 ps short of to 5.4 ps beyond their planned offsets, all ahead of
-  their registers (28.8 to 42.1 ps). The tree stage aims each from the lower of its
+  shift mode keeps +1,232 ps of setup at 10 ns (run signoff-18).
+- 483 hold buffers remain on the pass-through's first stage, which follow from the
+  limits' minimum input delay of 0%. The worst FF hold is +10.9 ps in the base and the
+  940 ps revision and +10.8 ps in the grade (run signoff-18).
+- The SRAMs land 6.1 ps short of to 3.9 ps beyond their planned offsets, all ahead of
+  their registers (28.9 to 56.8 ps). The tree stage aims each from the lower of its
   registers' mean and the mean of all registers, and reaches it by choosing among tree
   nets up to five levels above the leaves.
 - The final stage stops on FF hold below 5 ps in the flow's own timing, which reads
@@ -421,7 +457,7 @@ global-route overflow and the ECO revisions' setup uncertainty are also listed i
 - The grade's new start was taken in the flow only (run grade-2); release 1.2's also
   had sign-off's timing of the unedited base at 909 ps (run grade-1).
 - The 940 ps revision's round script does not lock the clock network, as the grade's
-  does. Its round changed none of the 668 clock-network cells (`make
+  does. Its round changed none of the 689 clock-network cells (`make
   eco-clock-check`, added to `make eco-checks` after run signoff-13 and run beside
   it on the same layouts), and the exception check in `make signoff` refuses a moved
   or removed one.
@@ -471,7 +507,7 @@ patterns that the generator names.
 | `make bench` | every testbench run in Verilator (`RUN=name` for one) |
 | `make bench-lanes4` | the workload and the loop case on a 4-lane build, against the model |
 | `make cases` | regenerates `tests/cases` from the reference model |
-| `make final` | synthesis to the routed, filled base and its GDS in `build/flow` |
+| `make final` | synthesis to the routed, filled base and its GDS in `build/flow`, with the workload's port activity (`build/flow/activity`) that the placement, tree and route stages price power on |
 | `make eco` | the ECO rounds at 940 ps on copies of the base's final database, in `build/eco` |
 | `make eco-start` | the base's final layout as round0, for sign-off's timing at 940 ps |
 | `make checks` | the own checks: floorplan, scan shift, four-state reset, targets, equivalence |
