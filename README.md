@@ -25,7 +25,8 @@ and south edges, and the lane datapaths fill the band between the rows.
 Release 1.8 is commit e150110, which adds the records of its run to commit 21d9a1e.
 It lays the base out again for release 1.7's RTL, on the same outline, macros,
 pins, power grid and clock structure, and makes the 940 ps revision and the grade again
-with their round scripts. The RTL, testbench, limits and constraints are release 1.7's.
+with their round scripts. The RTL, the locked bench, limits and constraints are release
+1.7's.
 Its sign-off ran on commit 21d9a1e (run signoff-18, `runs/signoff-18.rst`), one `make
 signoff SIGNOFF_FLAGS=--record` on a clean checkout with an empty build folder, followed
 by `make views` and `make check-views-broken` in the same clone. The later commits add
