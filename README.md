@@ -289,7 +289,8 @@ against at most one, which no script checks, after the attempts of run route-5. 
 requirements' definition the design is therefore not signed off. `make views` then
 passed every item (49 of 49, 50 of 50 and 50 of 50) and refused its broken copies, and
 `make collar-sim-broken` failed as it should, in the same clone. Continuous integration
-passed on a clean clone of commit 21d9a1e with an empty HOME in 9 minutes 29 seconds.
+passed on a clean clone of commit 21d9a1e with an empty HOME in 9 minutes 28 seconds,
+and on a clean clone of commit b202132, which names the release, in 8 minutes 18 seconds.
 
 Release 1.7: the three revisions give SIGNOFF PASS in signoff-17, one whole run on a
 clean checkout of commit 69cffc3. The design is signed off by the command; the own
